@@ -1,0 +1,131 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it.
+They worked concrete cases through ordinary operation, limits with errors and
+mode changes, and the budgets, and reported only faults that they could show.
+A second reading of the revised plan found three more cases (R8 to R10). The
+table keeps each failing case, its severity, the fix now in the
+specification, and the bench run or flow run that covers it. Results are kept
+in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - From idle, ``trig_valid`` and ``cand_tvalid`` rise together and both are
+       taken at one edge. The beat's write meets the decision's first read on
+       the single SRAM port, or the decision reads one new and 255 old tone
+       groups. Back-to-back packets meet this at every boundary.
+     - high
+     - The trigger wins. The beat waits in the ingress register, and its write
+       and the rest of its packet wait until the decision ends. The loaded bit
+       clears at once (see R9).
+     - ``test=collisions``, each ``tdest`` on both streams and a trigger
+       inside a packet train
+   * - R2
+     - After idle, the registered ingress enable first sees ``tvalid`` on the
+       edge that takes beat 0, so beat 0 is lost. After ``tlast`` the SRAM gate
+       closes before the write of beat 256, so tone group 255 is not written
+       while the memory is marked loaded. A decision's last read capture is
+       lost the same way.
+     - high
+     - Each gate condition is computed one cycle ahead from upstream valid
+       bits and holds until its group drains. ``tready`` rises only on an edge
+       that the ingress gate passes. The loaded bit sets when the write of beat
+       256 is committed.
+     - ``test=edges`` (one packet from idle, ranges of one tone group at 0 and
+       at 255), ``test=cases`` (``range_edges``)
+   * - R3
+     - The sounding unit stops after beat 99 of a packet to station 3. With
+       ``trig_ready`` held low during an open packet, all later triggers
+       miss the MAC's 10 us, even those that do not name station 3.
+     - medium
+     - Stream traffic never holds ``trig_ready`` low. The open memory is not
+       loaded, so a trigger that names it is rejected and any other runs.
+     - ``test=stream_errors``, a truncated packet and one without ``tlast``,
+       each followed by triggers that name the open memory and another one
+   * - R4
+     - Status and results kept in ``clk_csr`` flops miss a one-cycle ``clk``
+       event on every other edge, so about half of the result updates and
+       error pulses are lost. ``rst_csr_n`` alone would clear the loaded bits
+       of intact memories, and a ``clk_csr`` clear would last two ``clk``
+       cycles.
+     - medium
+     - Loaded bits, errors and records are ``clk``-domain registers under
+       ``rst_n``, read as steady values. A write-one-to-clear becomes one
+       ``clk`` strobe, and a set in the same cycle wins.
+     - ``test=collisions`` (events on both ``clk`` phases, a clear against a
+       set), ``test=resets``
+   * - R5
+     - With all bytes of the row and the stream at -128, im = 131,072, which
+       rounds to 2,048 and must saturate. The plan had claimed plus or minus
+       130,560 and excluded the 12-bit saturation from coverage.
+     - medium
+     - The bounds are corrected. The 12-bit saturation stays in coverage and
+       the model saturates. The accumulator bound still holds, so only the
+       unreachable accumulator and combine arms are excluded.
+     - ``test=cases`` (``all_min``), through the model and the RTL
+   * - R6
+     - Stage 7 held rounding, saturation, a full 12-bit squarer and its final
+       adder, about 880 to 950 ps at SS against about 720 ps available, while
+       stage 8 held about 290 ps.
+     - high
+     - Stages 5 to 8 are rebalanced so that no stage holds both a
+       carry-propagate add and a multiplier array. The tenth cycle stays in
+       reserve.
+     - placed timing at SS with scan flops, clock gates, OCV and uncertainty
+   * - R7
+     - At chip level ``clk_csr`` can lag ``clk`` by its divider's clock to
+       output, about 37 ps at FF. Hold on the roughly 700 register-file
+       crossing bits then fails by about 36 ps, and the block's Liberty model
+       hides those paths from chip timing.
+     - high
+     - The chip delivers ``clk_csr`` within 50 ps of ``clk`` at the ports,
+       either way. The SDC models the window as source latency on ``clk_csr``,
+       and the integration notes state it.
+     - sign-off timing, setup at SS and hold at FF on all crossings in both
+       directions with the window applied
+   * - R8
+     - Beat 256 of a packet to memory m is taken at t and the next packet's
+       first beat to m at t+1. The set due at t+2 marks m loaded while the
+       second packet writes it, and a trigger then reads a half-written memory.
+     - high
+     - A first beat to m at t+1 or t+2 cancels the pending set.
+     - ``test=collisions``, back-to-back packets to one memory with a trigger
+       during the second
+   * - R9
+     - A first beat taken at a trigger's acceptance edge is held through the
+       decision. If its loaded bit cleared only when the held write went ahead,
+       a trigger waiting at the MAC is accepted right after the result, sees
+       the memory loaded, and reads it while the new packet overwrites it.
+     - high
+     - The first beat clears the loaded bit on the edge that takes it, also
+       while it is held, so no guard cycle is needed.
+     - ``test=collisions``, a held first beat followed by a waiting trigger
+   * - R10
+     - Software reads the per-candidate records while the next decision runs
+       and gets a set mixed from two decisions.
+     - medium
+     - Records are cleared at acceptance and updated in place. ``STATUS`` holds
+       a busy bit and a decision count, and software reads it before and after
+       the records and discards a set that overlapped a decision.
+     - ``test=collisions``, record reads during a decision
+   * - 
+     - Examined and not taken. The stream readies were said to miss their
+       445 ps output budget if their flops sit at the 350 ps insertion cap.
+     - none
+     - Port budgets count from the mean clock arrival at the registers, so the
+       absolute insertion cancels and only each port register's offset from
+       the mean counts. Port registers are kept near the mean.
+     - sign-off's clock check on port registers
+
+``test=review`` repeats the failing cases of R1 to R5 and R8 to
+R10 in one run.

@@ -1,0 +1,635 @@
+=========
+Interface
+=========
+
+This page gives what is seen at the ports and registers of ``cloister_srp``.
+A rising edge of ``clk`` is called an edge, and edges are numbered in ``clk``
+cycles. A transfer completes at edge t when its valid and ready are both high
+in the cycle before t, and "the cycle after t" is the cycle that edge t starts.
+Every ``clk_csr`` edge is also an edge of ``clk``.
+
+Ports
+=====
+
+Input and output budgets count from the mean clock arrival at the registers.
+The ``shift`` budget of all ports is 40% of the 4 ns test clock period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge of die
+     - Budget (func)
+   * - ``clk``
+     - in
+     - 1
+     -
+     - north, centre
+     -
+   * - ``clk_csr``
+     - in
+     - 1
+     -
+     - north, centre
+     - within 50 ps of ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - north, centre
+     - 320 ps
+   * - ``rst_csr_n``
+     - in
+     - 1
+     - ``clk_csr``
+     - north, centre
+     - 800 ps
+   * - ``snap_tdata``
+     - in
+     - 64
+     - ``clk``
+     - west
+     - 445 ps
+   * - ``snap_tvalid``, ``snap_tlast``
+     - in
+     - 1 each
+     - ``clk``
+     - west
+     - 445 ps
+   * - ``snap_tdest``
+     - in
+     - 3
+     - ``clk``
+     - west
+     - 445 ps
+   * - ``snap_tready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - 445 ps
+   * - ``cand_tdata``
+     - in
+     - 128
+     - ``clk``
+     - west
+     - 445 ps
+   * - ``cand_tvalid``, ``cand_tlast``
+     - in
+     - 1 each
+     - ``clk``
+     - west
+     - 445 ps
+   * - ``cand_tdest``
+     - in
+     - 2
+     - ``clk``
+     - west
+     - 445 ps
+   * - ``cand_tready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - 445 ps
+   * - ``trig_valid``, ``trig_data``
+     - in
+     - 1, 32
+     - ``clk``
+     - north
+     - 320 ps
+   * - ``trig_ready``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - 320 ps
+   * - ``res_valid``, ``res_data``
+     - out
+     - 1, 32
+     - ``clk``
+     - north
+     - 320 ps
+   * - ``res_ready``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - 320 ps
+   * - ``csr_awvalid``, ``csr_awaddr``
+     - in
+     - 1, 8
+     - ``clk_csr``
+     - north
+     - 800 ps
+   * - ``csr_wvalid``, ``csr_wdata``, ``csr_wstrb``
+     - in
+     - 1, 32, 4
+     - ``clk_csr``
+     - north
+     - 800 ps
+   * - ``csr_awready``, ``csr_wready``
+     - out
+     - 1 each
+     - ``clk_csr``
+     - north
+     - 800 ps
+   * - ``csr_bvalid``, ``csr_bresp``
+     - out
+     - 1, 2
+     - ``clk_csr``
+     - north
+     - 800 ps
+   * - ``csr_bready``
+     - in
+     - 1
+     - ``clk_csr``
+     - north
+     - 800 ps
+   * - ``csr_arvalid``, ``csr_araddr``
+     - in
+     - 1, 8
+     - ``clk_csr``
+     - north
+     - 800 ps
+   * - ``csr_arready``
+     - out
+     - 1
+     - ``clk_csr``
+     - north
+     - 800 ps
+   * - ``csr_rvalid``, ``csr_rdata``, ``csr_rresp``
+     - out
+     - 1, 32, 2
+     - ``clk_csr``
+     - north
+     - 800 ps
+   * - ``csr_rready``
+     - in
+     - 1
+     - ``clk_csr``
+     - north
+     - 800 ps
+   * - ``scan_en``
+     - in
+     - 1
+     - test clock
+     - east
+     - held at 0 in ``func``
+   * - ``scan_in``
+     - in
+     - 16
+     - test clock
+     - east
+     - ``shift`` only
+   * - ``scan_out``
+     - out
+     - 16
+     - test clock
+     - east
+     - ``shift`` only
+
+The stream handshake pins (``tvalid``, ``tready``, ``tlast``, ``tdest``) of both
+streams sit at the north end of the west edge. ``scan_out`` carries the last
+flop of each chain and has no meaning outside scan shift.
+
+Stream packets
+==============
+
+A snapshot packet is 256 beats of 64 bits, tone group 0 first, with ``tlast``
+on beat 256. ``snap_tdest`` names the station, 0 for our own and 1 to 4 for the
+neighbours. Values 5 to 7 are out of range. A candidate packet is 256 beats of
+128 bits, and ``cand_tdest`` names candidate 0 to 3. Only the first beat's
+``tdest`` is used, and ``tdest`` on later beats of a packet is ignored.
+
+.. list-table:: Beat layout (a = antenna 0 to 3, s = stream 0 or 1)
+   :header-rows: 1
+
+   * - Packet
+     - Bits
+     - Field
+   * - Snapshot
+     - 16a+7 to 16a
+     - I of antenna a, signed 8-bit
+   * - Snapshot
+     - 16a+15 to 16a+8
+     - Q of antenna a, signed 8-bit
+   * - Candidate
+     - 64s+16a+7 to 64s+16a
+     - I of antenna a of stream s, signed 8-bit
+   * - Candidate
+     - 64s+16a+15 to 64s+16a+8
+     - Q of antenna a of stream s, signed 8-bit
+
+For example, the snapshot beat ``0x000140400580DB64`` holds antenna 0 as
+(I, Q) = (100, -37) in bits 15:0 (``0xDB64``) and antenna 1 as (-128, 5) in
+bits 31:16 (``0x0580``).
+
+Trigger and result words
+========================
+
+.. list-table:: Trigger word (``trig_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - tag, returned in the result
+   * - 11:8
+     - neighbour mask, bit 8 for station 1 up to bit 11 for station 4
+   * - 15:12
+     - candidate mask, bit 12 for candidate 0 up to bit 15 for candidate 3
+   * - 31:16
+     - ignored
+
+Station 0 always takes part.
+
+.. list-table:: Result word (``res_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - tag of the trigger
+   * - 9:8
+     - chosen candidate
+   * - 15:10
+     - power code
+   * - 17:16
+     - status: 0 chosen, 1 none feasible, 2 rejected
+   * - 31:18
+     - 0
+
+With status 1 or 2 the chosen candidate and the power code are 0. For
+example, tag 0x5A with candidate 2 chosen at code 49 gives ``0x0000C65A``.
+
+A trigger is rejected when, in the cycle before its acceptance edge, its
+candidate mask is zero, or a memory that it names is not loaded (station 0,
+each station in the neighbour mask and each candidate in the candidate
+mask), or a station that takes part has a first tone group above its last.
+
+Registers
+=========
+
+The AXI4-Lite slave has 8-bit byte addresses and 32-bit words. Address bits
+7:2 select the word and bits 1:0 are ignored. All responses are OKAY.
+Unmapped addresses read as 0. Writes to read-only or unmapped addresses are
+ignored. Bits not listed read as 0 and ignore writes.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Domain, reset by
+     - Reset value
+   * - 0x00
+     - ``ID``
+     - RO
+     - constant
+     - 0x535201LL (LL = ``LANES``)
+   * - 0x04
+     - ``STATUS``
+     - RO
+     - ``clk``, ``rst_n``
+     - 0
+   * - 0x08
+     - ``ERRORS``
+     - W1C
+     - ``clk``, ``rst_n``
+     - 0
+   * - 0x0C
+     - ``LAST``
+     - RO
+     - ``clk``, ``rst_n``
+     - 0
+   * - 0x10, 0x14, 0x18, 0x1C
+     - ``LIMIT1`` to ``LIMIT4``
+     - RW
+     - ``clk_csr``, ``rst_csr_n``
+     - 0xFFFFFFFF
+   * - 0x20
+     - ``THRESH``
+     - RW
+     - ``clk_csr``, ``rst_csr_n``
+     - 0
+   * - 0x24, 0x28, 0x2C, 0x30, 0x34
+     - ``RANGE0`` to ``RANGE4``
+     - RW
+     - ``clk_csr``, ``rst_csr_n``
+     - 0x0000FF00
+   * - 0x40 + 0x20c
+     - ``RESULT_c``
+     - RO
+     - ``clk``, ``rst_n``
+     - 0
+   * - 0x44 + 0x20c
+     - ``SIG_c``
+     - RO
+     - ``clk``, ``rst_n``
+     - 0
+   * - 0x48 + 0x20c + 4(k-1)
+     - ``INTF_c_k``, k = 1 to 4
+     - RO
+     - ``clk``, ``rst_n``
+     - 0
+
+Candidate c runs from 0 to 3, so the records occupy 0x40 to 0x54, 0x60 to
+0x74, 0x80 to 0x94 and 0xA0 to 0xB4.
+
+.. list-table:: Fields
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Field
+   * - ``ID``
+     - 31:24, 23:16, 15:8, 7:0
+     - 0x53, 0x52, version 0x01, ``LANES``
+   * - ``STATUS``
+     - 4:0
+     - snapshot loaded, bit k for station k
+   * - ``STATUS``
+     - 8:5
+     - candidate loaded, bit 5+c for candidate c
+   * - ``STATUS``
+     - 16
+     - busy
+   * - ``STATUS``
+     - 31:24
+     - decision count, 8 bits, wraps
+   * - ``ERRORS``
+     - 0, 1, 2
+     - snapshot early ``tlast``, missing ``tlast``, ``tdest`` out of range
+   * - ``ERRORS``
+     - 3, 4
+     - candidate early ``tlast``, missing ``tlast``
+   * - ``LAST``
+     - 31:0
+     - the last result word handed over on ``res_data``
+   * - ``LIMITk``
+     - 31:0
+     - interference limit of station k, unsigned
+   * - ``THRESH``
+     - 31:0
+     - SINR threshold, unsigned
+   * - ``RANGEk``
+     - 7:0, 15:8
+     - first and last tone group of station k
+   * - ``RESULT_c``
+     - 5:0, 8
+     - power code and feasible bit of candidate c
+   * - ``SIG_c``
+     - 31:0
+     - S of candidate c
+   * - ``INTF_c_k``
+     - 31:0
+     - Ik of candidate c
+
+``wstrb`` is honoured byte by byte on the RW registers. On ``ERRORS`` a byte
+lane whose strobe is 0 clears nothing, so a clear needs ``wstrb[0]``.
+
+AXI4-Lite behaviour
+===================
+
+The slave has one write and one read outstanding at most, and its read and
+write channels are independent.
+
+* ``csr_awready`` and ``csr_wready`` are equal. They are high in a cycle when
+  ``csr_awvalid`` and ``csr_wvalid`` are both high, ``csr_bvalid`` is low and
+  ``rst_csr_n`` is high. A write is therefore taken at the first ``clk_csr``
+  edge that sees both valids with no response pending. AW and W may arrive in
+  either order.
+* The register takes the written value at that acceptance edge T.
+  ``csr_bvalid`` is high from the cycle after T until the B handshake.
+* ``csr_arready`` is high in a cycle when ``csr_rvalid`` is low and
+  ``rst_csr_n`` is high.
+* ``csr_rdata`` is sampled at the AR acceptance edge T from the values in the
+  cycle before T, for fields of either domain. ``csr_rvalid`` is high from the
+  cycle after T until the R handshake, with ``csr_rdata`` steady.
+* ``csr_bresp`` and ``csr_rresp`` are 0.
+
+Timing of handshakes and state
+==============================
+
+Trigger and result
+------------------
+
+A decision lasts from its trigger acceptance edge a to its result handshake
+edge r.
+
+* ``trig_ready`` is high in every cycle outside a decision in which neither
+  reset is in force (see Resets). It is low from the cycle after a through the
+  cycle that ends at r, and high again in the cycle after r. Stream traffic
+  never affects it.
+* ``trig_data`` is sampled at a. The shadows of ``LIMIT1`` to ``LIMIT4``,
+  ``THRESH`` and ``RANGE0`` to ``RANGE4`` take the values from the cycle before
+  a, and the decision uses only them.
+* ``res_valid`` rises when the result is ready, and ``res_data`` stays steady
+  until r, the first edge with ``res_valid`` and ``res_ready`` high. It is low
+  in the cycle after r.
+* The decision time is v - a cycles, where v is the edge after which
+  ``res_valid`` is first high. It is at most 10,240/``LANES`` + 300 cycles
+  for any trigger.
+* Busy is set at a and cleared at r. At r, ``LAST`` takes ``res_data`` and the
+  decision count adds one. Rejected triggers count too.
+* At the acceptance of a trigger that is not rejected, all four records are
+  cleared. Each ``SIG_c`` and ``INTF_c_k`` is written when its pass completes,
+  and ``RESULT_c`` when power control for candidate c ends. Records of inactive
+  candidates and sums of inactive neighbours stay 0. A rejected trigger leaves
+  the records unchanged.
+
+Streams
+-------
+
+A packet's first beat is the first beat taken after ``rst_n``, or after a beat
+that ended a packet. A beat with ``tlast`` ends a packet.
+
+* ``tready`` is low in every cycle in which ``rst_n`` is low, and from the cycle
+  after a trigger acceptance edge a through the cycle that ends at r.
+* Outside those cycles ``tready`` may be low while the ingress is idle. If
+  ``tvalid`` is high in the cycle before edge n, the beat is taken no later than
+  edge n+2. After a decision, a waiting beat is taken no later than edge r+2,
+  unless another trigger is accepted at r+1.
+* While ``tvalid`` stays high outside a decision and a reset, ``tready`` stays
+  high, so a packet can be taken in 256 consecutive cycles.
+* A beat taken at a trigger acceptance edge a is held in the ingress register
+  and released at r. Beats taken before a are written during the decision.
+* The SRAM write of a beat taken at edge t is committed at t+2, or at r+2 for a
+  beat held until r. Masters must follow the handshake and assume no fixed
+  latency for ``tready``.
+
+Loaded bits
+-----------
+
+* A first beat to memory m taken at edge t clears the loaded bit of m at t,
+  also when the beat is held behind a decision.
+* When beat 256 with ``tlast`` is taken at edge t, the loaded bit is set at t+2,
+  when its write is committed, unless a first beat to the same memory is taken
+  at t+1 or t+2. Such a beat cancels the set. For beat 256 held behind a
+  decision, the same rule applies with r in place of t.
+* A trigger accepted at edge e sees the loaded bits as they are in the cycle
+  before e. After beat 256 at t, a trigger accepted at t+1 or t+2 sees the
+  memory not loaded, and one at t+3 or later sees it loaded.
+* ``STATUS`` reads follow the same rule at the AR acceptance edge.
+
+Stream errors
+-------------
+
+Each error bit is set at edge t+1, where t is the edge that took the offending
+beat, also when that beat is held behind a decision. The memory stays not
+loaded in every case, and beats written before the error stay in the SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Error
+     - Offending beat
+     - What follows
+   * - Early ``tlast``
+     - a beat n < 256 with ``tlast``
+     - The packet ends, and the next beat is a first beat.
+   * - Missing ``tlast``
+     - beat 256 without ``tlast``
+     - Later beats are taken and dropped until a beat with ``tlast``, which is
+       dropped too and ends the packet.
+   * - Snapshot ``tdest`` out of range
+     - a first beat with ``snap_tdest`` of 5 to 7
+     - All beats of the packet are taken and dropped until ``tlast``. No memory
+       and no loaded bit changes, and no other error is raised for this packet.
+
+Register writes
+---------------
+
+* A RW register written at ``clk_csr`` edge T holds the new value from T. A
+  trigger accepted at T uses the old value, and one accepted at T+1 or later
+  uses the new value.
+* A write-one-to-clear to ``ERRORS`` accepted at ``clk_csr`` edge T clears the
+  selected bits at edge T+1, the next ``clk`` edge. A set at T+1 wins and the
+  bit stays 1. A set at T or earlier is cleared, and a set at T+2 or later
+  stands.
+
+Resets
+======
+
+Both resets are synchronous, active low, and delivered aligned to their
+clocks. A reset is sampled at the edges of its own clock.
+
+.. list-table:: Each reset alone
+   :header-rows: 1
+
+   * - 
+     - ``rst_n``
+     - ``rst_csr_n``
+   * - Minimum length
+     - 16 ``clk`` edges sampled low
+     - 4 ``clk_csr`` edges sampled low
+   * - Cleared
+     - sequencer, ingress, pipeline, power control, result port, loaded bits,
+       ``ERRORS``, records, ``LAST``, busy, decision count
+     - ``LIMITk``, ``THRESH``, ``RANGEk``, AXI4-Lite handshakes
+   * - Kept
+     - SRAM contents, RW configuration
+     - everything in the ``clk`` domain, including a decision in progress
+   * - ``trig_ready``
+     - 0 in every cycle in which ``rst_n`` is low
+     - 0 from the cycle after the first ``clk_csr`` edge that samples
+       ``rst_csr_n`` low through the cycle that ends at the first one that
+       samples it high
+   * - ``snap_tready``, ``cand_tready``, ``res_valid``
+     - 0 in every cycle in which ``rst_n`` is low
+     - unaffected
+   * - ``res_data``
+     - 0 from the first edge that samples ``rst_n`` low until the next result
+     - unaffected
+   * - ``csr_awready``, ``csr_wready``, ``csr_arready``, ``csr_bvalid``,
+       ``csr_rvalid``
+     - unaffected. Reads return the reset values of ``clk``-domain fields once
+       an edge has sampled ``rst_n`` low.
+     - 0 in every cycle in which ``rst_csr_n`` is low
+   * - First cycle after the reset ends
+     - ``trig_ready`` is high. A trigger taken then is rejected, because no
+       memory is loaded. A stream beat is taken within the bound above.
+     - The AXI4-Lite readies follow their rules, and a write taken at the first
+       edge that samples ``rst_csr_n`` high is kept. ``trig_ready`` is high
+       from that edge, so the first trigger can be taken one ``clk`` cycle
+       later.
+
+A trigger accepted at the ``clk_csr`` edge that first samples ``rst_csr_n``
+low uses the configuration from before the reset. A decision in progress when
+``rst_n`` is asserted is abandoned with no result, and the MAC must send the
+trigger again. A packet in progress is abandoned too, so the sounding and
+beamforming units must restart their packets. A packet that simply continues is
+taken as a new packet and ends with an early ``tlast`` error. A B or R response
+pending when ``rst_csr_n`` is asserted is dropped.
+
+The resets may overlap in any way and be released in either order. While both
+are in force, each port shows the stricter of the two columns. At power-up,
+both resets must be held for their minimum lengths with both clocks running.
+SRAM contents are then undefined, and no memory is loaded.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A trigger and a stream's first beat to memory m at one edge a
+     - Both are taken, and the trigger wins. The beat is held, the loaded bit of
+       m clears at a, and ``tready`` is low from the next cycle until r. The
+       trigger saw m as it was before a, so if it names m it runs on the old
+       contents, which are not overwritten until the beat's write at r+2.
+   * - A trigger during an open packet to memory m
+     - ``trig_ready`` is unaffected. A trigger that names m is rejected. Any
+       other trigger runs. Beats taken before a are written during it, a beat
+       taken at a is held, and the packet continues after r.
+   * - A configuration write taken at the trigger acceptance edge
+     - The decision uses the value from before the write. Triggers accepted at
+       later edges use the new value.
+   * - A configuration write or ``rst_csr_n`` during a decision
+     - The decision is unchanged. Only later triggers see it.
+   * - A write-one-to-clear of ``ERRORS`` against a set of the same bit
+     - The clear acts at the ``clk`` edge after the write's acceptance edge. A
+       set at that edge wins, as given under Register writes.
+   * - A read and a write of one address taken at one edge
+     - The read returns the value from before the write. For ``ERRORS``, the
+       clear shows from the next ``clk_csr`` edge.
+   * - A read and a write of different addresses
+     - The channels are independent, and their order is free.
+   * - Back-to-back packets to memory m, beat 256 of the first at t and the
+       second's first beat at t+1, with a trigger during the second
+     - The second packet's first beat cancels the set due at t+2, so m stays
+       not loaded until the second packet's beat 256 is committed. A trigger
+       that names m in that time is rejected. One that names other memories
+       runs, and holds the second packet from a to r.
+   * - The second packet's first beat at t+3 or later, at the same edge as a
+       trigger that names m
+     - m was set at t+2, so the trigger runs on the first packet's contents and
+       the beat is held.
+   * - A first beat to m held through a decision, with the next trigger waiting
+       at the MAC
+     - The loaded bit of m cleared when the beat was taken. The waiting trigger
+       is accepted at r+1. If it names m it is rejected, otherwise it runs. The
+       held beat's write is committed at r+2, and a beat taken at r+1 is held
+       again.
+   * - Reading records during a decision
+     - Records change in place from a on, busy is 1 from a to r, and the count
+       moves at r. Software reads ``STATUS``, then the records, then ``STATUS``
+       again, and keeps the set only if busy was 0 both times and the count is
+       unchanged. A core reset between the reads also clears the records and
+       the count, which software must learn of by other means.
+   * - Beats on both streams at one edge
+     - They go to different memories and are independent. Both are held if a
+       trigger is accepted at that edge.
+   * - The result handshake and a new trigger
+     - They cannot meet. ``trig_ready`` rises in the cycle after r, so the next
+       acceptance is at r+1 or later.
+   * - A trigger against the start of ``rst_n``
+     - No trigger is taken at an edge that samples ``rst_n`` low, because
+       ``trig_ready`` is low in that cycle.

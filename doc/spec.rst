@@ -1,0 +1,898 @@
+==========================
+Cloister-SRP specification
+==========================
+
+Cloister-SRP is the interference predictor of one radio of the access point.
+When the MAC sends a multi-AP trigger, the block projects each of four
+candidate two-stream precoders onto the channels of our own station and of up
+to four stations of neighbouring access points. For each candidate it finds the
+highest transmit power that keeps each named neighbour under its interference
+limit, checks our SINR target at that power, and returns one candidate with its
+power code. The block is sized for the 320 MHz channel, hardened once and flat
+as ``cloister_srp`` in ASAP7 at 1.125 GHz, and placed three times on the chip.
+
+The ports and registers are specified in :doc:`interface`. What the chip must
+provide is collected in :doc:`integration`.
+
+Function
+========
+
+Channel snapshots arrive from the sounding unit and precoders from the
+beamforming unit, each as a packet of 256 tone groups on a separate
+AXI4-Stream port. They are written into nine single-port SRAMs. A trigger
+names the neighbours and candidates that take part, and the block then reads the
+memories in a fixed schedule, forms one energy term per dot product, and sums
+the terms per station, candidate and stream.
+
+.. code-block:: text
+
+   snap_*  --> snapshot ingress  --> 5 x srp_sram_256x64  --+
+   cand_*  --> candidate ingress --> 4 x srp_sram_256x128 --+--> select --> lanes --> stream combine
+                                                            |                               |
+   trig_*  --> sequencer: shadows, schedule, addresses -----+              S, I1..I4 per candidate
+                                                                                            |
+   res_*  <-- result port <-- selection <-- power control <---------------------------------+
+   csr_*  <-> register file (clk_csr)
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Store
+     - Macro (wrapper)
+     - Count
+     - Word
+   * - Snapshot
+     - ``fakeram_256x64``, 16.72 x 42 um (``srp_sram_256x64``)
+     - 5
+     - One station at one tone group, four antennas of 8-bit I and Q
+   * - Candidate
+     - ``fakeram_256x128``, 16.72 x 84 um (``srp_sram_256x128``)
+     - 4
+     - One precoder at one tone group, two streams of four antennas
+
+Both macros are single-port with a registered read. The kit's behavioural model
+ORs a write into the old word, so the project keeps models of its own that
+write the word. Reads and writes do not meet on one SRAM, because a decision reads
+only memories that are loaded and a memory with an open packet is not loaded.
+
+Schedule
+========
+
+A decision covers 5 stations, 256 tone groups, 4 candidates and 2 streams,
+which is 10,240 four-term complex dot products. A lane forms one dot product
+per cycle. ``LANES`` is a top-level parameter, planned at 2, and 1, 2 and 4 are
+supported.
+
+The schedule has three nested loops:
+
+#. candidate groups of ``LANES``/2 candidates (one candidate when ``LANES`` is
+   1), in ascending order, skipping a group with no active candidate,
+#. the stations that take part, station 0 first and then the named neighbours in
+   ascending order,
+#. the tone groups from the station's first to its last, as set in its
+   ``RANGE`` register.
+
+Each cycle reads one station row and the candidate words of the group at the
+same tone-group address. The station row is broadcast to all lanes. Lanes
+2j and 2j+1 work on streams 0 and 1 of the group's candidate j. With one lane,
+each station pass runs twice, stream 0 first.
+
+With all stations taking part over their full ranges, the projection takes
+10,240/``LANES`` cycles:
+
+.. list-table:: Lane counts
+   :header-rows: 1
+
+   * - ``LANES``
+     - Candidates per group
+     - Groups
+     - Projection cycles
+     - Decision bound (cycles)
+     - At 889 ps
+   * - 1
+     - 1, streams in turn
+     - 4
+     - 10,240
+     - 10,540
+     - 9.37 us
+   * - 2
+     - 1
+     - 4
+     - 5,120
+     - 5,420
+     - 4.82 us
+   * - 4
+     - 2
+     - 2
+     - 2,560
+     - 2,860
+     - 2.54 us
+
+Three lanes are refused, and any value other than 1, 2 or 4 fails elaboration.
+The eight streams that share one station row would split three, three and two,
+so each row would take three cycles, or 5 x 256 x 3 = 3,840 cycles against a
+bound of 10,240/3 + 300 = 3,713. Lane pairs would also straddle candidates.
+
+Arithmetic
+==========
+
+For station k with row h (antenna a has h_a = hI + j hQ) and stream s of
+candidate c with word w (w_a = wI + j wQ), at tone group t:
+
+.. code-block:: text
+
+   re = sum over a of (hI*wI - hQ*wQ)          exact, 19-bit signed
+   im = sum over a of (hI*wQ + hQ*wI)          exact, 19-bit signed
+   I  = sat12((re + 32) >>> 6)                 >>> is arithmetic, so ties go toward +inf
+   Q  = sat12((im + 32) >>> 6)                 sat12 clamps to [-2048, 2047]
+   e  = I*I + Q*Q                              unsigned, below 2^23
+   acc[k][c][s] = sat32(sum of e over t = first_k .. last_k)
+   sum[k][c]    = sat32(acc[k][c][0] + acc[k][c][1])
+
+The product is a plain complex product with no conjugate. S is ``sum[0][c]``
+and Ik is ``sum[k][c]`` for an active neighbour k. The reference model
+(``model/srp_model.py``) computes the same values bit for bit.
+
+Bounds
+------
+
+Each byte is a signed 8-bit value from -128 to 127, so one term hI*wI - hQ*wQ
+lies within plus or minus 32,640 and one term hI*wQ + hQ*wI lies between
+-32,512 and +32,768.
+
+.. list-table:: Ranges of the intermediate values
+   :header-rows: 1
+
+   * - Value
+     - Range
+     - Note
+   * - re
+     - -130,560 to +130,560
+     - fits 19 bits
+   * - im
+     - -130,048 to +131,072
+     - +131,072 only when all bytes are -128
+   * - I
+     - -2,040 to +2,040
+     - 12-bit saturation never engages
+   * - Q
+     - -2,032 to +2,047
+     - 2,048 saturates to 2,047 for the all -128 pattern only, and otherwise
+       Q is at most 2,046
+   * - e
+     - at most 2,040^2 + 2,047^2 = 8,351,809
+     - below 2^23
+   * - One stream over 256 tone groups
+     - at most 2,138,063,104
+     - below 2^31, so the accumulator never saturates
+   * - Two streams combined
+     - at most 4,276,126,208
+     - below 2^32 - 1, so the combining add never saturates
+
+The accumulator and the combining add are still built as saturating adds. Their
+saturation arms cannot be reached, and coverage excludes only these two arms
+with the bounds above as the reason. The 12-bit saturation of Q is reachable
+and stays in coverage.
+
+Worked example
+--------------
+
+Take the station row ``0x000140400580DB64`` and the stream word
+``0x22D407FDEC80805A``:
+
+.. list-table:: One tone group
+   :header-rows: 1
+
+   * - Antenna
+     - h (hI, hQ)
+     - w (wI, wQ)
+     - hI*wI - hQ*wQ
+     - hI*wQ + hQ*wI
+   * - 0
+     - (100, -37)
+     - (90, -128)
+     - 4,264
+     - -16,130
+   * - 1
+     - (-128, 5)
+     - (-128, -20)
+     - 16,484
+     - 1,920
+   * - 2
+     - (64, 64)
+     - (-3, 7)
+     - -640
+     - 256
+   * - 3
+     - (1, 0)
+     - (-44, 34)
+     - -44
+     - 34
+
+The sums are re = 20,064 and im = -13,920. Both are 32 modulo 64, so both
+are ties and round toward plus infinity. I = 20,096 >>> 6 = 314 (313.5 rounds
+up) and Q = -13,888 >>> 6 = -217 (-217.5 rounds up). The energy is
+e = 314^2 + 217^2 = 145,685. A few more cases: re = 32 gives 1, re = -32
+gives 0, re = 96 gives 2, re = -96 gives -1 and re = -33 gives -1.
+
+When all bytes of the row and the stream are -128, re = 0 and im = 131,072, so
+I = 0 and Q saturates to 2,047. The energy is 4,190,209, one stream sums to
+1,072,693,504 over 256 tone groups, and the candidate sum is 2,145,387,008. The
+test case ``all_min`` uses this pattern.
+
+Power control and selection
+===========================
+
+Power control runs for a candidate as soon as its five sums are final, while
+the next candidate group is projected. The power table is a 64-entry ROM
+(``srp_power_table``, generated by ``model/make_power_table.py``):
+
+.. code-block:: text
+
+   LIN[p] = floor(65535 * 10^((p - 63)/20) + 0.5),   p = 0 .. 63
+
+Code 63 is full power (65,535) and each step down is 0.5 dB, so LIN[0] is 46.
+LIN[43] is 6,553.5 before rounding and becomes 6,554, so the table is
+generated with integer arithmetic rather than floating point.
+
+The search is a six-step bisection from the top bit down. Starting from p = 0,
+for b = 5 down to 0 the trial code p | 2^b passes when
+``LIN[trial] * Ik <= LIMITk * 2^16`` holds for every active neighbour k, and a
+passing trial becomes p. With no active neighbour all trials pass and p is
+63. The final code is then checked once more:
+
+.. code-block:: text
+
+   feasible = (LIN[p] * Ik <= LIMITk * 2^16 for every active k)
+              and (LIN[p] * S >= THRESH * 2^16)
+
+Both comparisons pass on equality. The repeated limit check matters when no
+trial passes, because the search then ends at code 0 untested. For example,
+with I1 = 65,536 every trial fails, and code 0 is feasible for LIMIT1 = 46
+(equality) but not for 45. The comparisons are 48 bits wide. One 16x32 multiplier,
+pipelined in two stages, serves all of them, and a candidate takes about 40
+cycles. When two candidates finish projection together (four lanes), the lower
+index is evaluated first.
+
+Among the active feasible candidates, the one with the largest score
+``LIN[p] * S`` is chosen, and a tie goes to the lower index. If none is
+feasible, the status is "none feasible" and the chosen candidate and code are
+returned as 0.
+
+As an example, take one active neighbour with I1 = 1,000,000 and LIMIT1 =
+200,000, so the limit side is 13,107,200,000.
+
+.. list-table:: Bisection example
+   :header-rows: 1
+
+   * - Trial
+     - LIN[trial]
+     - LIN[trial] x I1
+     - Passes
+     - p after
+   * - 32
+     - 1,847
+     - 1,847,000,000
+     - yes
+     - 32
+   * - 48
+     - 11,654
+     - 11,654,000,000
+     - yes
+     - 48
+   * - 56
+     - 29,273
+     - 29,273,000,000
+     - no
+     - 48
+   * - 52
+     - 18,470
+     - 18,470,000,000
+     - no
+     - 48
+   * - 50
+     - 14,671
+     - 14,671,000,000
+     - no
+     - 48
+   * - 49
+     - 13,076
+     - 13,076,000,000
+     - yes
+     - 49
+
+With S = 3,000,000 the score is 13,076 x 3,000,000 = 39,228,000,000, so the
+candidate is feasible for any THRESH up to 598,571. After reset, all limits are
+0xFFFFFFFF and THRESH is 0, so all candidates are feasible at code 63 and the
+largest S wins.
+
+Pipeline
+========
+
+The pipeline runs from the tone-group address to the accumulator in nine
+cycles, against the bound of ten. The tenth cycle is kept in reserve for a
+stage that turns out not to fit at SS. No stage holds both a carry-propagate
+add and a multiplier array.
+
+.. list-table:: Pipeline, with estimated logic and wire delay at SS
+   :header-rows: 1
+
+   * - Cycle
+     - Register loaded at the end of the cycle
+     - Logic and wire before it
+     - Estimate (ps)
+   * - 0
+     - tone-group address and chip enables, beside each SRAM
+     - sequencer count and compare, wire from the north centre to the macro row
+     - 300
+   * - 1
+     - SRAM read (address taken by the macro)
+     - short wire in the channel, 50 ps SRAM setup with the 10% derate
+     - 80
+   * - 2
+     - read data captured beside the SRAM pins
+     - 218 ps SRAM clock to data with the 10% derate, short wire
+     - 260
+   * - 3
+     - station row and candidate words at the entry of the lane field
+     - station and candidate selection, wire from the channels
+     - 250
+   * - 4
+     - per-lane operand copies
+     - broadcast fan-out
+     - 200
+   * - 5
+     - each product pair reduced to two rows
+     - 8x8 partial products, six carry-save levels
+     - 480
+   * - 6
+     - 19-bit I and Q
+     - eight rows plus the rounding constant 32 reduced to two, 19-bit add
+     - 510
+   * - 7
+     - squares as two rows each
+     - shift by 6, saturate to 12 bits, squarer partial products reduced
+     - 450
+   * - 8
+     - 25-bit energy
+     - four rows reduced to two, one 25-bit add
+     - 390
+   * - 9
+     - 32-bit saturating accumulator, one per lane
+     - 32-bit add, saturation and restart selection
+     - 350
+
+The time available for logic and wire in one stage at SS follows from the
+period and the flop:
+
+.. code-block:: text
+
+   period                                   889 ps
+   setup uncertainty                        -27
+   setup of SDFHx1 (LVT, SS)                -25
+                                            ---
+                                            837 ps for clock-to-Q, logic and wire
+   5% late derate on the data path          837 / 1.05 = 797
+   clock-to-Q of SDFHx1 (LVT, SS)           -75
+                                            ---
+   available for logic and wire             about 720 ps
+
+The estimates assume about 70 ps for one carry-save level (two XOR delays of
+LVT cells at SS) and about 40 ps per level of a prefix adder. The worst stage
+(cycle 6) leaves about 200 ps for placement, clock skew and local fan-out.
+The SRAM figures rest on the typical-only macro model and are estimates.
+All figures in the table are estimates until placed timing exists, and the
+placed results are kept in ``runs/``.
+
+Decision time
+=============
+
+A decision's length in cycles is counted from the trigger handshake edge to
+the first cycle with ``res_valid`` high. The bound is 10,240/``LANES`` + 300
+cycles, and the MAC's budget of 10 us is 11,248 cycles. At two lanes the bound
+is 5,420 cycles, or 4.8 us.
+
+.. list-table:: Expected overhead at two lanes, all stations and candidates active, full ranges
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Acceptance to the first address (shadows, rejection check, gates open)
+     - 2
+   * - Address to accumulator for the last tone group (cycles 0 to 9)
+     - 9
+   * - Pass total and stream combine
+     - 2
+   * - Power control of the last candidate
+     - 40
+   * - Selection and result register
+     - 2
+   * - Overhead
+     - 55
+
+The overhead is an estimate. With four lanes the last group holds two
+candidates and power control runs twice at the end, about 95 cycles. When the
+ranges are so short that power control of one candidate is still busy as the
+next candidate's sums arrive, all four evaluations can fall after the
+projection, which still stays below 200 cycles of overhead. The bench measures
+the longest decision of its runs.
+
+Concurrency, errors and resets
+==============================
+
+The cycle-level rules are given in :doc:`interface`. This section describes
+how the design meets them.
+
+Normal operation
+----------------
+
+Snapshot and candidate packets are loaded between decisions. Each memory has a
+loaded bit, which clears when a packet's first beat is taken and sets when the
+write of beat 256 is committed. A trigger is accepted when the block is idle.
+At the acceptance edge the sequencer copies the limits, threshold and ranges
+into shadow registers in the ``clk`` domain and checks the trigger. A decision
+then runs on the shadows alone, so a register write or a ``clk_csr`` reset
+during it changes nothing. The result stays on ``res_data`` until the MAC
+takes it, and the block accepts the next trigger in the following cycle.
+
+A trigger is rejected, with no projection, when its candidate mask is empty,
+when a memory that it names is not loaded, or when a station that takes part
+has a first tone group above its last. The MAC still gets a result word, with
+status "rejected".
+
+Streams during a decision
+-------------------------
+
+The trigger wins over the streams. Stream traffic never holds ``trig_ready``
+low, so a packet that stops without its ``tlast`` cannot stall the MAC. A beat
+taken on the edge that accepts a trigger waits in the ingress register, and the
+stream's ``tready`` is low from the next cycle until the decision ends. Beats
+taken before the acceptance edge are still written during the decision. They
+belong to a memory with an open packet, which the decision cannot name.
+
+The loaded-bit rules close three hazards:
+
+* A first beat clears the memory's loaded bit on the edge that takes it, also
+  when the beat waits behind a decision. A trigger that waits at the MAC during
+  that decision, and names the memory, is therefore rejected rather than
+  reading a memory that is about to be overwritten.
+* A first beat to the same memory in the two cycles after a packet's last beat
+  cancels the pending set. Back-to-back packets therefore cannot leave the bit set
+  while the second packet is written.
+* The bit sets only when the write of beat 256 is committed, so the last tone
+  group is in the SRAM before any trigger can see the memory loaded.
+
+Errors
+------
+
+An early ``tlast``, a missing ``tlast`` or a snapshot ``tdest`` above 4 sets a
+sticky bit in ``ERRORS`` and leaves the memory not loaded. A missing ``tlast``
+makes the ingress drop beats until a ``tlast`` arrives, and an out-of-range
+packet is dropped whole. The error bits and the loaded bits live in the ``clk``
+domain. A write-one-to-clear from the register file reaches them as a strobe of
+one ``clk`` cycle, and a set in the same cycle wins.
+
+Results during a decision
+-------------------------
+
+The per-candidate records are updated in place. The acceptance of a decision
+that is not rejected clears all four records, and each sum, code and feasible
+bit is written as soon as it is known. Software that reads records can
+therefore meet a decision half done. ``STATUS`` holds a busy bit and a
+decision count for this, and software reads ``STATUS`` before and after a set
+of record reads and discards the set if busy was seen or the count moved.
+
+Resets
+------
+
+Each domain has a synchronous, active-low reset, aligned to its clock at
+the ports: ``rst_n`` for ``clk`` and ``rst_csr_n`` for ``clk_csr``. No flop has
+an asynchronous reset, because no ASAP7 scan flop has one. Each clock gate is
+forced open while its domain's reset is asserted, because a synchronous reset
+needs the clock.
+
+``rst_n`` clears the sequencer, ingress, pipeline valid bits, power control,
+result port, loaded bits, error bits, records, ``LAST``, busy and the decision
+count. SRAM contents and the writable configuration stay. ``rst_csr_n`` returns
+only the writable configuration and the AXI4-Lite handshakes to reset, and the
+``clk`` domain runs on.
+
+No transfer may complete on an edge at which the logic that takes it is reset.
+The ready and valid outputs behind ``rst_n`` (``trig_ready``, ``snap_tready``,
+``cand_tready`` and ``res_valid``) are therefore gated with the ``rst_n`` input
+itself, and the AXI4-Lite handshake outputs with ``rst_csr_n``. A trigger is
+different. It is taken by the ``clk`` domain and only reads the configuration
+at its acceptance edge, so ``trig_ready`` follows the ``clk_csr`` reset as
+registered at the ``clk_csr`` edge. A combinational path from ``rst_csr_n``
+could not meet its 800 ps input budget into a ``clk`` output.
+
+The minimum lengths in :doc:`interface` (16 ``clk`` cycles and 4 ``clk_csr``
+cycles) come from the longest chain that each reset must clear. Under
+``rst_n`` the root gate enables are forced open at the first edge, the gated
+flops are cleared from the second edge, and a registered copy of the reset for
+fan-out adds one more edge, so three edges suffice. Under ``rst_csr_n`` the
+configuration, the handshake flops and the registered copy for ``trig_ready``
+all take the reset at the first ``clk_csr`` edge. Both minimums leave at least
+four times what is needed.
+
+Clocking
+========
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Drives
+   * - ``clk``
+     - ``clk``
+     - 889 ps (1.125 GHz)
+     - everything except the AXI4-Lite slave and the writable configuration
+   * - ``clk_csr``
+     - ``clk_csr``
+     - 1,778 ps (562.5 MHz)
+     - the AXI4-Lite slave and the writable configuration
+
+``clk_csr`` is divided from ``clk`` by the chip's clock controller and enters
+on its own port, so the block receives both the clock and its phase at the
+boundary. The SDC declares it as a generated clock of ``clk`` (divide by 2,
+source ``clk``), and the two domains form one synchronous family with no
+synchronizer. The chip must deliver each ``clk_csr`` edge within 50 ps of its
+``clk`` edge at our ports, either way. The SDC models that window as a source
+latency of -50 ps (early) to +50 ps (late) on ``clk_csr``, so setup at SS and
+hold at FF are closed against both ends of the window. The ``clk_csr`` tree is
+balanced to the ``clk`` leaves, so the roughly 700 register-file bits that
+cross in either direction need few hold buffers.
+
+The insertion delay of ``clk`` is at most 350 ps at SS, measured by a project
+script. Port budgets count from the mean clock arrival at the registers, so the
+registers on port paths are kept close to that mean, where sign-off's clock
+check holds them.
+
+Mode ``shift`` is scan shift at 250 MHz (4 ns), with ``scan_en`` held at 1 and
+the same test clock on both clock ports.
+
+Clock gating
+------------
+
+The block is idle nearly all the time, since triggers arrive a few times per
+millisecond, and the clock tree then dominates its power. Idle standard-cell
+power must stay under 15% of full-load power, so the gates sit close to the
+root. The clock ports are at the centre of the north edge, and one root gate
+for each group below sits just under them, with its enable register beside
+it.
+
+.. list-table:: Root clock gates
+   :header-rows: 1
+
+   * - Gated group
+     - Open while
+   * - Lanes and accumulators
+     - a projection is about to start or runs, or the lane pipeline has not
+       drained
+   * - SRAMs and their port registers
+     - a beat is taken or waits to be written, or a read stage is valid
+   * - Power control and selection
+     - from a candidate's final sums to the result handshake
+   * - Ingress data registers
+     - a beat can be taken on the next edge, or one waits
+
+The sequencer, the trigger and result ports, the stream handshake front, the
+gate enables and the status registers stay on the free-running clock. Register
+banks with an enable also get local gates from synthesis. All gates are
+ASAP7 ICG behind ``srp_clock_gate``, with its test pin on ``scan_en``. The SRAM
+clock pins hang on the register tree, not on a separate macro tree.
+
+A registered enable opens its gate one edge after the condition is seen. Each
+condition is therefore computed one cycle ahead from the valid bits upstream of
+its group, and stays true until the group's pipeline has drained. A
+stream's ``tready`` rises only on an edge that the ingress gate passes.
+
+The enable conditions are launched from group flops at the leaves of the tree
+and captured by enable registers near the root. That path loses the whole
+insertion delay, which is why the insertion cap sets the enable budget:
+
+.. code-block:: text
+
+   period                                        889 ps
+   launch clock at the leaves, 350 ps + 5%      -368
+   capture clock near the root, taken as 0         0
+   setup uncertainty                             -27
+   setup of the enable flop                      -25
+   clock-to-Q                                    -75
+                                                 ---
+                                                 394 ps, or 375 ps after the 5% data derate
+
+We plan the enable logic for 360 ps. The enable register drives its gate
+locally, and that second path has most of a cycle.
+
+Port paths
+----------
+
+Most port paths start or end at a register near the pins. The reset gating of
+the handshake outputs and the AXI4-Lite write handshake add paths from an input
+to an output, which get the period less both budgets and the uncertainty:
+
+.. list-table:: Paths from an input port to an output port
+   :header-rows: 1
+
+   * - From
+     - To
+     - Available
+   * - ``rst_n``
+     - ``trig_ready``, ``res_valid``
+     - 889 - 320 - 320 - 27 = 222 ps
+   * - ``rst_n``
+     - ``snap_tready``, ``cand_tready``
+     - 889 - 320 - 445 - 27 = 97 ps
+   * - ``rst_csr_n``
+     - AXI4-Lite ready and valid outputs
+     - 1,778 - 800 - 800 - 27 = 151 ps
+   * - ``csr_awvalid``, ``csr_wvalid``
+     - ``csr_awready``, ``csr_wready``
+     - 151 ps
+
+The path to the stream readies is the tightest in the block. Their gates sit
+beside the pins, and the stream handshake pins are placed at the north end of
+the west edge, nearest the reset pin. Placed timing decides whether that is
+enough.
+
+Area and outline
+================
+
+The outline is a 1.6:1 landscape rectangle. The core is sized so that the
+synthesized cell area plus the macro area fills 54% of it, and it is fixed at
+RTL freeze from the first synthesis. With the planned figures:
+
+.. code-block:: text
+
+   standard cells     50,000 x about 0.14 um2          =  7,000 um2
+   snapshot SRAMs     5 x 16.72 x 42 um   (702 um2)    =  3,511 um2
+   candidate SRAMs    4 x 16.72 x 84 um   (1,404 um2)  =  5,618 um2
+   total                                                 16,129 um2
+   core at 54%        16,129 / 0.54                    = 29,870 um2
+   width              sqrt(1.6 x 29,870)               =    219 um, taken as 220
+   height             220 / 1.6                        =    137 um
+
+The core of 220 x 137 um holds 30,140 um2, and the die adds a small margin for
+the pins. The measured cell area and outline are kept in the flow's records.
+
+The first synthesis counts cells. ``LANES`` is then set to the value of 1, 2
+or 4 whose placed count comes nearest 50,000. If no value comes near, the
+planned size is corrected, and the design is neither padded nor cut.
+
+Floorplan
+=========
+
+The floorplan follows the data flow. Packets enter at the west, the memories
+sit in one row along the south edge, the lanes sit above them where the
+station row is broadcast, and the control sits under the MAC pins at the north.
+
+Macro row
+---------
+
+The nine SRAMs stand flush with the south core edge in seven columns. The
+station SRAMs are stacked two high (S0 over S1, S2 over S3, S4 alone) and each
+candidate SRAM has a separate column. The macro pins are M4 stubs on one side
+edge (west in R0), so only R0 and MY are used. Columns pair back to back, with
+R0 pins facing west and MY pins facing east. Each pin edge then faces a logic
+channel of about 10 um. That channel holds the address, write-data and
+read-capture registers of the macros on both of its sides.
+
+.. list-table:: Macro row from west to east (row centred, nominal x in um)
+   :header-rows: 1
+
+   * - x
+     - Column
+     - Orientation
+     - Pins face
+   * - 31 to 41
+     - channel A
+     -
+     -
+   * - 41 to 58
+     - C0
+     - R0
+     - channel A
+   * - 58 to 75
+     - C2
+     - MY
+     - channel B
+   * - 75 to 85
+     - channel B
+     -
+     -
+   * - 85 to 102
+     - S0 over S1
+     - R0
+     - channel B
+   * - 102 to 118
+     - S2 over S3
+     - MY
+     - channel C
+   * - 118 to 128
+     - channel C
+     -
+     -
+   * - 128 to 145
+     - S4
+     - R0
+     - channel C
+   * - 145 to 162
+     - C1
+     - MY
+     - channel D
+   * - 162 to 172
+     - channel D
+     -
+     -
+   * - 172 to 189
+     - C3
+     - R0
+     - channel D
+
+The row is 7 x 16.72 + 4 x 10 = 157 um wide and 84 um tall. The station
+channels B and C meet near the core centre, which is where the station row is
+selected and broadcast. Candidates 0 and 2 sit at the west and 1 and 3 at the
+east, so that with four lanes each lane pair sits over the two candidates that
+it serves.
+
+Placement regions
+-----------------
+
+* The lanes sit above the macro row, centred on the broadcast point. With four
+  lanes, each pair sits over its candidate SRAMs.
+* The sequencer, power control and result port sit at the north centre, under
+  the MAC pins and beside the clock entry and the root gates.
+* The register file sits at the north-east, under the AXI4-Lite pins.
+* Ingress sits along the west edge beside the macro row, under the stream pins,
+  and write data runs east along the channel mouths.
+
+Above the macro row there are 53 um of height over the full width, and beside it
+about 31 um on each side. Together with the channels this leaves about
+21,000 um2 for 7,000 um2 of cells, a local density near 33%.
+
+Pins
+----
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+   * - West
+     - ``snap_*`` and ``cand_*``, with both streams' handshake pins at the
+       north end
+     - 203
+   * - North
+     - ``trig_*`` west of centre, ``clk``, ``clk_csr``, ``rst_n`` and
+       ``rst_csr_n`` at the centre, ``res_*`` east of centre, ``csr_*`` at the
+       east
+     - 170
+   * - East
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 33
+
+The 137 um west edge gives an average pitch of 0.67 um for 203 pins, well above
+the M4 and M6 track pitch.
+
+Power grid and IR drop
+======================
+
+Signals route on M2 to M7 only, and M8 and M9 carry only power. The grid runs
+from the M1 and M2 rails through straps on M5 to M7 up to M8 and M9, with a
+macro grid over the SRAMs that reaches their M4 supply pins. Supplies enter
+from the chip's bumps above the block, which we take to lie on a 50 um pitch
+with VDD and VSS interleaved. Those points are sign-off's power sources.
+
+The static drop must stay within 3% of the supply on each rail, which is 21 mV
+at the typical 0.7 V. In a hierarchy this limit is shared between the levels,
+because their drops add. The block is hardened flat and takes the whole 3% at
+its own level, measured from the bump points. The chip's drop down to those
+points is the chip's to budget.
+
+The SRAMs are counted at 3 mW for each 256x64 and 5 mW for each 256x128 macro,
+35 mW for the nine. We budget about 20 mW for the standard cells until the
+workload's power is measured, so the block draws about 80 mA. Over the 220 x
+137 um core there are about seven VDD bumps, each feeding about 11 mA, and no
+point of the core lies more than about 50 um from one. These figures are
+estimates until sign-off measures the drop at the workload's power.
+
+Test
+====
+
+Full scan uses 16 chains. Each chain stays within one clock domain, and the
+chain lengths are balanced so that the longest is at most 10% longer than the
+shortest. The scan ports stand in the RTL with ``scan_out`` tied low. A project
+script swaps the flops to SDFH and stitches them by location after global
+placement, because the flow's scan replacement fails on ASAP7. SDFH has only a
+QN output, so the chains invert, and a chain with an odd number of flops
+returns its input inverted. The clock gates have their test pins on
+``scan_en`` and are transparent during shift.
+
+Vt plan and leakage recovery
+============================
+
+Timing is closed with LVT as the main flavour and SLVT where needed, which is
+mostly in the multiplier arrays that the broadcast operands feed. Leakage
+recovery then swaps cells to RVT where slack allows, to reach the
+specification's mix of at most 28% SLVT and at least 35% RVT cells.
+
+Recovery follows the formulation in *ISPD 2013 Discrete Gate Sizing Contest*,
+section "Discrete Gate Sizing Contest: An Overview" (problem formulation). The
+size and threshold voltage of each cell are chosen from the library so that
+all timing constraints hold and leakage is least. We add the mix as a
+constraint and keep the contest's violation classes from section "Evaluation
+Metrics: Violations" (slack, slew and maximum capacitance) as hard limits, with
+hold added. A swap that would create any setup, hold, slew or capacitance
+violation is refused. Leakage is reported at TT before and after recovery.
+
+Verification plan
+=================
+
+The self-checking top-level testbench is written from this specification and
+:doc:`interface` by an engineer other than the RTL's author. It checks each
+result word and register against the reference model's values and prints
+``FIGURE decision_cycles N`` (the longest decision of the run) and
+``FIGURE lanes N`` (read from ``ID``).
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``test=workload``
+     - back-to-back decisions with full masks and ranges and packets between
+       them, the decision time, and the loaded and idle windows for power
+   * - ``test=cases``
+     - all model-written cases in ``tests/cases/``
+   * - ``test=edges``
+     - one packet from idle, ranges of one tone group at 0 and at 255, codes 0
+       and 63, register defaults
+   * - ``test=stream_errors``
+     - early, missing and out-of-range packets, and triggers that name the open
+       memory or another one
+   * - ``test=collisions``
+     - the cases in the collision table of :doc:`interface`
+   * - ``test=review``
+     - the failing cases of the rows in :doc:`design_review`
+   * - ``test=resets``
+     - each reset alone and both together, at the minimum length, in
+       mid-traffic, in each cycle of a register transfer, and an access in the
+       first cycle after each reset
+   * - ``test=random``
+     - random traffic, masks, ranges and register accesses against the model
+
+The model writes the test cases with ``model/make_cases.py``. Each case is a
+file ``tests/cases/NAME.hex`` of 32-bit words that the bench reads with
+``$readmemh``:
+
+.. list-table:: Case file layout
+   :header-rows: 1
+
+   * - Words
+     - Content
+   * - 0
+     - number of decisions D
+   * - 1 to 2,560
+     - snapshot images, station k row t at 1 + (256k + t) x 2, low word first
+   * - 2,561 to 6,656
+     - candidate images, candidate c row t at 2,561 + (256c + t) x 4, bits
+       31:0 first
+   * - 6,657 + 36d
+     - record of decision d: trigger word, LIMIT1 to LIMIT4, THRESH, RANGE0 to
+       RANGE4, expected ``res_data``, then six words per candidate (``RESULT``,
+       ``SIG``, ``INTF`` 1 to 4)
+
+Each case loads all nine memories first. A rejected decision expects the
+records that the previous decision left, or zero. The cases are ``all_min``,
+``round_ties``, ``select_ties``, ``code_edges``, ``none_feasible``,
+``range_edges``, ``random_a``, ``random_b`` and ``rejected``.
+
+Coverage excludes only the saturation arms of the accumulator and of the
+stream combine, with the bounds given under Arithmetic as the reason. Mutants
+that survive are answered with better tests. Beyond the bench, project scripts
+simulate a shift through each scan chain and run a short four-state
+simulation in which no control output is unknown after reset.

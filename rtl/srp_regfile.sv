@@ -89,11 +89,11 @@ module srp_regfile #(
     end
   end
 
-  // Ready and valid drop with the reset itself, not one edge later, so that no transfer
-  // completes on the first edge of a reset.
-  assign csr_awready = write_ready && rst_csr_n;
-  assign csr_wready = write_ready && rst_csr_n;
-  assign csr_bvalid = write_response && rst_csr_n;
+  // Handshake outputs come straight from flops. The port budgets leave no time for a gate from
+  // rst_csr_n, and an AXI master holds its valids low while the shared reset is asserted.
+  assign csr_awready = write_ready;
+  assign csr_wready = write_ready;
+  assign csr_bvalid = write_response;
   assign csr_bresp = 2'b00;
 
   // Configuration
@@ -187,8 +187,8 @@ module srp_regfile #(
     end
   end
 
-  assign csr_arready = read_ready && rst_csr_n;
-  assign csr_rvalid = read_response && rst_csr_n;
+  assign csr_arready = read_ready;
+  assign csr_rvalid = read_response;
   assign csr_rresp = 2'b00;
 
   // Read multiplexer

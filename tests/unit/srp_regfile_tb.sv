@@ -21,9 +21,11 @@ module srp_regfile_tb;
   int errors = 0, strobes = 0;
   always @(negedge clk) if (dut.clear_strobe === 1'b1) strobes++;
 
-  // no handshake signal in reset
+  // no handshake signal after the first edge of a reset
+  logic reset_seen = 1'b0;
   always @(posedge clk_csr) begin
-    if (!rst_csr_n && (csr_awready || csr_wready || csr_arready || csr_bvalid || csr_rvalid)) begin
+    reset_seen <= !rst_csr_n;
+    if (reset_seen && !rst_csr_n && (csr_awready || csr_wready || csr_arready || csr_bvalid || csr_rvalid)) begin
       $display("ERROR handshake signal high in rst_csr_n"); errors++;
     end
     if (csr_bresp !== 0 || csr_rresp !== 0) begin $display("ERROR resp"); errors++; end
@@ -195,8 +197,8 @@ module srp_regfile_tb;
     repeat (3) @(negedge clk_csr);
     if (!csr_rvalid) begin $display("ERROR no rvalid"); errors++; end
     rst_csr_n = 0; csr_arvalid = 0;
-    #0.1;
-    if (csr_rvalid) begin $display("ERROR rvalid in reset"); errors++; end
+    @(posedge clk_csr); #0.1;
+    if (csr_rvalid) begin $display("ERROR rvalid after the first edge of reset"); errors++; end
     repeat (4) @(negedge clk_csr); rst_csr_n = 1;
     repeat (2) @(posedge clk_csr);
     if (csr_rvalid || csr_bvalid) begin $display("ERROR response after reset"); errors++; end

@@ -1,0 +1,71 @@
+# Implementation flow of cloister_srp on ORFS (asap7)
+
+FLOW_HOME ?= /opt/orfs/flow
+WORK_HOME ?= $(CURDIR)/build/flow
+FLOW_VARIANT ?= base
+NUM_CORES ?= 8
+PYTHON ?= python3
+
+# The platform's list is replaced on the command line, since the platform overwrites the variable.
+# DFFHQx4 has no scan twin, and the scan flops stay barred only until they are swapped in.
+PLATFORM_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+SYNTH_DONT_USE = $(PLATFORM_DONT_USE) SDF*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES)
+
+RESULTS = $(WORK_HOME)/results/asap7/cloister_srp/$(FLOW_VARIANT)
+LOGS = $(WORK_HOME)/logs/asap7/cloister_srp/$(FLOW_VARIANT)
+OPENROAD = openroad -no_splash -no_init -threads $(NUM_CORES)
+
+# Stages are redone when their inputs' content changes, not their dates.
+FRESHEN = $(PYTHON) flow/freshen.py --results $(RESULTS) --logs $(LOGS) --var NUM_CORES=$(NUM_CORES)
+
+.PHONY: freshen synth floorplan place global-place ci-flow check-floorplan report-place clean
+
+freshen:
+	mkdir -p $(RESULTS) $(LOGS)
+	$(FRESHEN) check
+
+synth: freshen
+	$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
+	$(FRESHEN) record
+	grep -E "Chip area|cells$$" $(WORK_HOME)/reports/asap7/cloister_srp/$(FLOW_VARIANT)/synth_stat.txt | tail -3
+
+floorplan: synth
+	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' floorplan
+	$(FRESHEN) record
+
+global-place: floorplan
+	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' $(RESULTS)/3_3_place_gp.odb
+	$(FRESHEN) record
+
+place: global-place
+	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' place
+	$(FRESHEN) record
+
+# Fails on an unconstrained endpoint, an SDC line that matches nothing, an illegal macro or an open supply.
+ci-flow: global-place
+	for mode in func shift; do \
+		CI_MODE=$$mode CI_SDC=constraints/$$mode.sdc CI_DATABASE=$(RESULTS)/3_3_place_gp.odb FLOW_HOME=$(FLOW_HOME) \
+		$(OPENROAD) -exit -log $(LOGS)/ci_check_$$mode.log flow/ci_check.tcl > /dev/null || { grep "^CI:" $(LOGS)/ci_check_$$mode.log; exit 1; }; \
+		grep "^CI:" $(LOGS)/ci_check_$$mode.log | tail -1; \
+	done
+	$(MAKE) --no-print-directory check-floorplan DATABASE=$(RESULTS)/3_3_place_gp.odb
+
+DATABASE ?= $(RESULTS)/3_place.odb
+report-place:
+	REPORT_DATABASE=$(DATABASE) REPORT_SDC=constraints/func.sdc FLOW_HOME=$(FLOW_HOME) \
+		$(OPENROAD) -exit -log $(LOGS)/report_placed.log flow/report_placed.tcl > /dev/null
+	grep -E "^REPORT|utilization" $(LOGS)/report_placed.log
+
+check-floorplan:
+	$(OPENROAD) -python -exit scripts/check_floorplan.py \
+		--database $(DATABASE) --config flow/config.mk \
+		--synth-stat $(WORK_HOME)/reports/asap7/cloister_srp/$(FLOW_VARIANT)/synth_stat.txt
+
+clean:
+	rm -rf $(WORK_HOME)/results/asap7/cloister_srp/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/cloister_srp/$(FLOW_VARIANT) \
+		$(WORK_HOME)/reports/asap7/cloister_srp/$(FLOW_VARIANT) $(WORK_HOME)/objects/asap7/cloister_srp/$(FLOW_VARIANT)

@@ -1,0 +1,68 @@
+# ORFS design settings for cloister_srp
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PLATFORM_PATH = $(FLOW_HOME)/platforms/asap7
+
+export DESIGN_NAME = cloister_srp
+export DESIGN_NICKNAME = cloister_srp
+export PLATFORM = asap7
+
+# Design sources
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+export VERILOG_FILES = $(wildcard $(RTL_DIR)/srp_pkg.sv) $(filter-out %/srp_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export CLOISTER_SDC = $(SDC_FILE)
+
+# SRAM macros
+export ADDITIONAL_LEFS = $(PLATFORM_PATH)/lef/fakeram_256x64.lef $(PLATFORM_PATH)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_PATH)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_PATH)/lib/NLDM/fakeram_256x128.lib
+
+# Libraries and corners
+# LVT comes first, so it gives the flops and the clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# The stock adder map and ABC's default flow leave the 8x8 multipliers well short of the clock.
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 889
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# Floorplan
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 2
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+# Rows stop 1 um short of the SRAMs' sides and 2 um below their tops. That keeps the channels' port
+# registers and the SRAMs' hold buffers right at the pins.
+export MACRO_PLACE_HALO = 1 2
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.58
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/repair_placed.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/layer_rc.tcl

@@ -1,0 +1,2 @@
+# Supplies of the cells added since the grid was built
+global_connect

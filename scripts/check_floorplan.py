@@ -1,0 +1,271 @@
+"""Floorplan and scan targets of cloister_srp, checked on a placed database (run by openroad -python)."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+import odb
+
+UTILIZATION = 0.54
+ASPECT = 1.6
+CHAINS = 16
+CHAIN_SPREAD = 0.10
+SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
+SUPPLY_LAYERS = ["M8", "M9"]
+PIN_SIDES = {
+    "west": ["snap_", "cand_"],
+    "north": ["trig_", "res_", "csr_", "clk", "rst_"],
+    "east": ["scan_"],
+}
+CENTRE_PINS = ["clk", "clk_csr", "rst_n", "rst_csr_n"]
+CENTRE_WINDOW_UM = 10.0
+
+failures = []
+listed = []
+
+# Project rows of signoff/pending (keys without a colon) turn a known miss into a listed one.
+PENDING = Path(__file__).resolve().parent.parent / "signoff" / "pending"
+PENDING_KEYS = {line.split()[0] for line in PENDING.read_text().splitlines()
+                if line.strip() and not line.startswith("#")} if PENDING.exists() else set()
+
+
+def fail(message, key=None):
+    if key and key in PENDING_KEYS:
+        listed.append(message)
+        print(f"MISS {message} (listed in signoff/pending as {key})")
+        return
+    failures.append(message)
+    print(f"FAIL {message}")
+
+
+def settings(path):
+    values = {}
+    for line in open(path):
+        found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if found:
+            values[found.group(1)] = found.group(2)
+    return values
+
+
+def check_settings(values):
+    expected = {
+        "CORE_UTILIZATION": "54",
+        "MIN_ROUTING_LAYER": SIGNAL_LAYERS[0],
+        "MAX_ROUTING_LAYER": SIGNAL_LAYERS[-1],
+        "SCAN_CHAINS": str(CHAINS),
+    }
+    for name, value in expected.items():
+        if values.get(name) != value:
+            fail(f"setting {name} is {values.get(name)!r}, not {value!r}")
+    aspect = float(values.get("CORE_ASPECT_RATIO", "0"))
+    if abs(aspect * ASPECT - 1) > 0.01:
+        fail(f"CORE_ASPECT_RATIO {aspect} is not 1/{ASPECT}")
+    for name in ("MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"):
+        if float(values.get(name, "0")) <= 0:
+            fail(f"setting {name} gives the SRAMs no keep-out")
+
+
+def standard_cell_area(path):
+    """Synthesized area without the SRAMs, whose Liberty area differs from their outline."""
+    chip = None
+    macros = 0.0
+    for line in open(path):
+        found = re.search(r"Chip area for module '\\\S+': ([0-9.]+)", line)
+        if found:
+            chip = float(found.group(1))
+        found = re.match(r"\s*(\d+)\s+([0-9.E+]+)\s+fakeram_", line)
+        if found:
+            macros += float(found.group(2))
+    if chip is None:
+        fail(f"no chip area in {path}")
+        return 0.0
+    return chip - macros
+
+
+def check_outline(block, cell_area):
+    core = block.getCoreArea()
+    dbu = block.getDbUnitsPerMicron()
+    macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+                     for inst in block.getInsts() if inst.getMaster().isBlock()) / dbu / dbu
+    synth_area = cell_area + macro_area
+    width = core.dx() / dbu
+    height = core.dy() / dbu
+    if abs(width / height / ASPECT - 1) > 0.02:
+        fail(f"core is {width:.1f} x {height:.1f} um, not {ASPECT}:1")
+    utilization = synth_area / (width * height)
+    print(f"core {width:.2f} x {height:.2f} um, cells {cell_area:.0f} um2 and SRAMs {macro_area:.0f} um2"
+          f" at synthesis, utilization {utilization:.1%}")
+    if abs(utilization - UTILIZATION) > 0.01:
+        fail(f"utilization at the floorplan is {utilization:.1%}, not {UTILIZATION:.0%}")
+
+
+def check_macros(block, values):
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    names = sorted(inst.getMaster().getName() for inst in macros)
+    if names.count("fakeram_256x64") != 5 or names.count("fakeram_256x128") != 4 or len(names) != 9:
+        fail(f"macros are {names}")
+    tops = {}
+    for inst in macros:
+        box = inst.getBBox()
+        tops.setdefault(box.xMin(), []).append((box.yMin(), box.yMax(), inst))
+        if inst.getOrient() not in ("R0", "MY"):
+            fail(f"{inst.getName()} is oriented {inst.getOrient()}")
+    for column in tops.values():
+        column.sort(key=lambda entry: entry[0])
+        floor = core.yMin()
+        for bottom, top, inst in column:
+            if bottom != floor:
+                fail(f"{inst.getName()} is not in the south row (bottom at {bottom / dbu:.2f} um)")
+            floor = top
+        masters = {inst.getMaster().getName() for _, _, inst in column}
+        if len(column) > 1 and masters != {"fakeram_256x64"}:
+            fail(f"column at {column[0][2].getName()} stacks {sorted(masters)}")
+
+    halo_x = float(values.get("MACRO_ROWS_HALO_X", "0")) * dbu
+    halo_y = float(values.get("MACRO_ROWS_HALO_Y", "0")) * dbu
+    for row in block.getRows():
+        box = row.getBBox()
+        for inst in macros:
+            keep_out = inst.getBBox()
+            if (box.xMin() < keep_out.xMax() + halo_x and keep_out.xMin() - halo_x < box.xMax()
+                    and box.yMin() < keep_out.yMax() + halo_y and keep_out.yMin() - halo_y < box.yMax()):
+                fail(f"row {row.getName()} enters the keep-out of {inst.getName()}")
+
+
+def check_pins(block):
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    centre = (die.xMin() + die.xMax()) / 2
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            layers = {box.getTechLayer().getName() for pin in bterm.getBPins() for box in pin.getBoxes()}
+            if not layers or not layers <= set(SUPPLY_LAYERS):
+                fail(f"supply pin {name} on {sorted(layers)}")
+            continue
+        boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+        if not boxes or bterm.getFirstPinPlacementStatus() == "NONE":
+            fail(f"pin {name} is not placed")
+            continue
+        box = boxes[0]
+        if box.getTechLayer().getName() not in SIGNAL_LAYERS:
+            fail(f"pin {name} on {box.getTechLayer().getName()}")
+        sides = {
+            "west": box.xMin() <= die.xMin(),
+            "east": box.xMax() >= die.xMax(),
+            "north": box.yMax() >= die.yMax(),
+            "south": box.yMin() <= die.yMin(),
+        }
+        side = [key for key, value in sides.items() if value]
+        wanted = [key for key, prefixes in PIN_SIDES.items() if any(name.startswith(prefix) for prefix in prefixes)]
+        if side != wanted[:1]:
+            fail(f"pin {name} on the {side} edge, not {wanted[:1]}")
+        if name in CENTRE_PINS and abs((box.xMin() + box.xMax()) / 2 - centre) > CENTRE_WINDOW_UM * dbu:
+            fail(f"pin {name} is not at the north centre")
+
+
+def clock_source(net):
+    start = net.getName()
+    while not net.getBTerms():
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            fail(f"clock net {start} has no single driver")
+            return None
+        master = drivers[0].getMaster().getName()
+        if master.startswith("ICG"):
+            net = drivers[0].findITerm("CLK").getNet()
+        elif re.match(r"(BUF|INV|CKINV|CLKBUF)", master):
+            net = drivers[0].findITerm("A").getNet()
+        else:
+            fail(f"clock net {start} is driven by {drivers[0].getName()} ({master})")
+            return None
+    return net.getBTerms()[0].getName()
+
+
+def downstream(net):
+    """Scan inputs and output ports that a net reaches, through buffers."""
+    scan_inputs = []
+    ports = []
+    nets = [net]
+    while nets:
+        net = nets.pop()
+        ports += [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            if iterm.getMTerm().getName() == "SI":
+                scan_inputs.append(iterm)
+            elif re.match(r"(BUF|HB)", iterm.getInst().getMaster().getName()):
+                nets.append(iterm.getInst().findITerm("Y").getNet())
+    return scan_inputs, ports
+
+
+def check_chains(block):
+    flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
+    others = [inst.getName() for inst in block.getInsts() if re.match(r"(DFF|DHL|DLL|SDFL)", inst.getMaster().getName())]
+    if others:
+        fail(f"{len(others)} flops without scan, such as {others[0]}")
+    seen = set()
+    lengths = []
+    for index in range(CHAINS):
+        scan_in = block.findBTerm(f"scan_in[{index}]")
+        if scan_in is None or scan_in.getNet() is None:
+            fail(f"chain {index} has no scan input")
+            continue
+        net = scan_in.getNet()
+        domains = set()
+        length = 0
+        while True:
+            scan_inputs, ports = downstream(net)
+            if f"scan_out[{index}]" in ports and not scan_inputs:
+                break
+            if len(scan_inputs) != 1 or length > len(flops):
+                fail(f"chain {index} breaks after {length} flops at net {net.getName()}")
+                break
+            inst = scan_inputs[0].getInst()
+            if inst.getName() in seen:
+                fail(f"{inst.getName()} is in two chains")
+                break
+            seen.add(inst.getName())
+            domains.add(clock_source(inst.findITerm("CLK").getNet()))
+            length += 1
+            net = inst.findITerm("QN").getNet()
+            if net is None:
+                fail(f"chain {index} ends at {inst.getName()} without an output")
+                break
+        if len(domains) != 1:
+            fail(f"chain {index} spans clock domains {sorted(map(str, domains))}")
+        print(f"chain {index}: {length} flops on {sorted(map(str, domains))}")
+        lengths.append(length)
+    missing = flops - seen
+    if missing:
+        fail(f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[0]}")
+    if lengths and max(lengths) and 1 - min(lengths) / max(lengths) > CHAIN_SPREAD:
+        fail(f"chain lengths run from {min(lengths)} to {max(lengths)}, more than {CHAIN_SPREAD:.0%} apart", "scan_balance")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--database", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--synth-stat", required=True)
+    arguments = parser.parse_args()
+
+    values = settings(arguments.config)
+    check_settings(values)
+    database = odb.dbDatabase.create()
+    odb.read_db(database, arguments.database)
+    block = database.getChip().getBlock()
+    check_outline(block, standard_cell_area(arguments.synth_stat))
+    check_macros(block, values)
+    check_pins(block)
+    check_chains(block)
+
+    print(f"check_floorplan: {len(failures)} failures, {len(listed)} listed misses")
+    sys.exit(1 if failures else 0)
+
+
+main()

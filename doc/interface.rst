@@ -399,15 +399,19 @@ AXI4-Lite behaviour
 The slave has one write and one read outstanding at most, and its read and
 write channels are independent.
 
-* ``csr_awready`` and ``csr_wready`` are equal. They are high in a cycle when
-  ``csr_awvalid`` and ``csr_wvalid`` are both high, ``csr_bvalid`` is low and
-  ``rst_csr_n`` is high. A write is therefore taken at the first ``clk_csr``
-  edge that sees both valids with no response pending. AW and W may arrive in
-  either order.
+* ``csr_awready`` and ``csr_wready`` are equal and come from a flop. When a
+  ``clk_csr`` edge E sees ``csr_awvalid`` and ``csr_wvalid`` both high, with no
+  response pending and the ready low, both readies are high for the one cycle
+  after E, and the write is taken at the next edge T = E+1. AW and W may
+  arrive in either order, and each valid stays high until its handshake, as
+  AXI requires.
 * The register takes the written value at that acceptance edge T.
   ``csr_bvalid`` is high from the cycle after T until the B handshake.
-* ``csr_arready`` is high in a cycle when ``csr_rvalid`` is low and
-  ``rst_csr_n`` is high.
+* ``csr_arready`` comes from a flop in the same way. It is high for the one
+  cycle after a ``clk_csr`` edge that sees ``csr_arvalid`` high with no read
+  response pending, and the read is taken at the next edge T.
+* No handshake output depends combinationally on an input, because the
+  800 ps budgets on both sides of the port leave no time for a gate.
 * ``csr_rdata`` is sampled at the AR acceptance edge T from the values in the
   cycle before T, for fields of either domain. ``csr_rvalid`` is high from the
   cycle after T until the R handshake, with ``csr_rdata`` steady.
@@ -437,8 +441,9 @@ edge r.
   for any trigger.
 * Busy is set at a and cleared at r. At r, ``LAST`` takes ``res_data`` and the
   decision count adds one. Rejected triggers count too.
-* At the acceptance of a trigger that is not rejected, all four records are
-  cleared. Each ``SIG_c`` and ``INTF_c_k`` is written when its pass completes,
+* When a trigger accepted at a is not rejected, all four records are cleared
+  at edge a+3, once the registered rejection check is known. Busy is already 1
+  then, so the read protocol below still holds. Each ``SIG_c`` and ``INTF_c_k`` is written when its pass completes,
   and ``RESULT_c`` when power control for candidate c ends. Records of inactive
   candidates and sums of inactive neighbours stay 0. A rejected trigger leaves
   the records unchanged.
@@ -480,8 +485,8 @@ Loaded bits
 Stream errors
 -------------
 
-Each error bit is set at edge t+1, where t is the edge that took the offending
-beat, also when that beat is held behind a decision. The memory stays not
+Each error bit is set at edge t+2, where t is the edge that took the offending
+beat, or at r+2 for a beat held behind a decision until r. The memory stays not
 loaded in every case, and beats written before the error stay in the SRAM.
 
 .. list-table::
@@ -511,7 +516,8 @@ Register writes
 * A write-one-to-clear to ``ERRORS`` accepted at ``clk_csr`` edge T clears the
   selected bits at edge T+1, the next ``clk`` edge. A set at T+1 wins and the
   bit stays 1. A set at T or earlier is cleared, and a set at T+2 or later
-  stands.
+  stands. With the error timing above, an offending beat taken at T-1 sets its
+  bit at T+1, so it wins over that clear.
 
 Resets
 ======
@@ -550,12 +556,15 @@ clocks. A reset is sampled at the edges of its own clock.
        ``csr_rvalid``
      - unaffected. Reads return the reset values of ``clk``-domain fields once
        an edge has sampled ``rst_n`` low.
-     - 0 in every cycle in which ``rst_csr_n`` is low
+     - 0 from the first ``clk_csr`` edge that samples ``rst_csr_n`` low. The
+       AXI4-Lite master shares ``rst_csr_n``, so a transfer that would
+       complete on that edge is abandoned on both sides.
    * - First cycle after the reset ends
      - ``trig_ready`` is high. A trigger taken then is rejected, because no
        memory is loaded. A stream beat is taken within the bound above.
-     - The AXI4-Lite readies follow their rules, and a write taken at the first
-       edge that samples ``rst_csr_n`` high is kept. ``trig_ready`` is high
+     - The AXI4-Lite readies follow their rules. The first edge that samples
+       ``rst_csr_n`` high can raise a ready, so the first transfer is taken at
+       the ``clk_csr`` edge after it. ``trig_ready`` is high
        from that edge, so the first trigger can be taken one ``clk`` cycle
        later.
 

@@ -83,23 +83,26 @@ module srp_sequencer #(
 
   // Trigger port
   // The AXI4-Lite reset is seen through a clk_csr flop, because the port's input
-  // budget leaves no room to reach a clk flop directly.
+  // budget leaves no room to reach a clk flop directly. That flop gates trig_ready, so that no
+  // trigger is taken between the clk_csr edge that resets the configuration and the reset's end.
   logic csr_reset;
+  logic trigger_ready;
   logic trig_accept;
 
   always_ff @(posedge clk_csr) begin
     csr_reset <= ~rst_csr_n;
   end
 
+  assign trig_ready = trigger_ready & ~csr_reset;
   assign trig_accept = trig_valid & trig_ready;
   assign busy_next = (busy & ~result_handshake) | trig_accept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      trig_ready <= 1'b0;
+      trigger_ready <= 1'b0;
       busy <= 1'b0;
     end else begin
-      trig_ready <= ~busy_next & ~csr_reset;
+      trigger_ready <= ~busy_next;
       busy <= busy_next;
     end
   end

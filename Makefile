@@ -69,3 +69,40 @@ check-floorplan:
 clean:
 	rm -rf $(WORK_HOME)/results/asap7/cloister_srp/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/cloister_srp/$(FLOW_VARIANT) \
 		$(WORK_HOME)/reports/asap7/cloister_srp/$(FLOW_VARIANT) $(WORK_HOME)/objects/asap7/cloister_srp/$(FLOW_VARIANT)
+
+# Tests and sign-off
+SIGNOFF_CONFIG = signoff/cloister_srp.toml
+SIGNOFF_JOBS ?= 8
+UNIT_BENCHES = srp_lane srp_power srp_regfile
+srp_lane_FILES = rtl/srp_lane.sv
+srp_power_FILES = rtl/srp_power_table.sv rtl/srp_power.sv
+srp_regfile_FILES = rtl/srp_regfile.sv
+
+.PHONY: model-test unit-test signoff-function signoff-early ci
+
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+
+unit-test:
+	mkdir -p build/unit
+	$(foreach unit,$(UNIT_BENCHES),rm -rf build/unit/$(unit) && \
+		verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(unit)_tb \
+			--Mdir build/unit/$(unit) tests/unit/$(unit)_tb.sv $($(unit)_FILES) > build/unit/$(unit).log 2>&1 && \
+		build/unit/$(unit)/V$(unit)_tb > build/unit/$(unit).result && \
+		grep -H "BENCH PASS" build/unit/$(unit).result &&) true
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
+
+signoff-early: global-place
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
+
+# The README's test command. Every step runs, and the last line counts them.
+ci:
+	@passed=0; failed=0; \
+	for step in model-test unit-test signoff-function ci-flow signoff-early; do \
+		echo "ci: $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

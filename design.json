@@ -59,8 +59,9 @@
       "+test=collisions",
       "+test=review",
       "+test=registers",
-      "+test=random +seed=7",
-      "+test=resets +seed=3"
+      "+test=resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -454,7 +454,7 @@ Streams
 A packet's first beat is the first beat taken after ``rst_n``, or after a beat
 that ended a packet. A beat with ``tlast`` ends a packet.
 
-* ``tready`` is low in every cycle in which ``rst_n`` is low, and from the cycle
+* ``tready`` is low from the first edge that samples ``rst_n`` low, and from the cycle
   after a trigger acceptance edge a through the cycle that ends at r.
 * Outside those cycles ``tready`` may be low while the ingress is idle. If
   ``tvalid`` is high in the cycle before edge n, the beat is taken no later than
@@ -547,7 +547,12 @@ clocks. A reset is sampled at the edges of its own clock.
        ``rst_csr_n`` low through the cycle that ends at the first one that
        samples it high
    * - ``snap_tready``, ``cand_tready``, ``res_valid``
-     - 0 in every cycle in which ``rst_n`` is low
+     - 0 from the first edge that samples ``rst_n`` low. A beat taken on that
+       edge is dropped with the packet it belongs to (the port budgets leave
+       97 ps for a path from ``rst_n`` to ``tready``, too little for a gate).
+       If it was a first beat, the rest of the packet arrives as a packet of
+       255 beats, which raises the early ``tlast`` error and leaves the memory
+       not loaded. A result taken on that edge is delivered.
      - unaffected
    * - ``res_data``
      - 0 from the first edge that samples ``rst_n`` low until the next result

@@ -62,17 +62,12 @@ module cloister_srp #(
 
   // Register file
   // Port handshakes
-  // The registered readies and res_valid are masked by rst_n itself, so that no transfer
-  // completes on the edge that first samples the reset.
-  logic         snap_ready;
-  logic         cand_ready;
+  // trig_ready is masked by rst_n itself, so that no trigger is taken on the edge that first
+  // samples the reset. The stream readies can't be: 320 ps in and 445 ps out leave 97 ps,
+  // less than a port buffer, a gate and an output buffer take at SS.
   logic         trigger_ready;
-  logic         result_valid;
 
-  assign snap_tready = snap_ready & rst_n;
-  assign cand_tready = cand_ready & rst_n;
   assign trig_ready = trigger_ready & rst_n;
-  assign res_valid = result_valid & rst_n;
 
   logic [31:0]  limit [4];
   logic [31:0]  threshold;
@@ -202,7 +197,7 @@ module cloister_srp #(
     .rst_n(rst_n),
     .tdata(snap_tdata),
     .tvalid(snap_tvalid),
-    .tready(snap_ready),
+    .tready(snap_tready),
     .tlast(snap_tlast),
     .tdest(snap_tdest),
     .hold(busy),
@@ -228,7 +223,7 @@ module cloister_srp #(
     .rst_n(rst_n),
     .tdata(cand_tdata),
     .tvalid(cand_tvalid),
-    .tready(cand_ready),
+    .tready(cand_tready),
     .tlast(cand_tlast),
     .tdest(cand_tdest),
     .hold(busy),
@@ -467,7 +462,7 @@ module cloister_srp #(
     .rst_n(rst_n),
     .send(result_send),
     .word(result_word),
-    .res_valid(result_valid),
+    .res_valid(res_valid),
     .res_ready(res_ready),
     .res_data(res_data),
     .handshake(result_handshake),

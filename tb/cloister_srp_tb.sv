@@ -2238,6 +2238,26 @@ module cloister_srp_tb;
       if (last_result_rejected) fail("decision after reload was rejected");
     end
 
+    // rst_n while power control works on the last candidate group. The next
+    // decision must not see anything of the abandoned search.
+    for (int round = 0; round < 3; round++) begin
+      write_settings(varied_config(narrow_config(16), 32'h0000_FF00, 30));
+      fork
+        send_trigger(trigger_word(4'hF, 4'hF));
+        begin
+          while (!busy_model) @(monitor_done);
+          wait_cycles(175 + 25 * round);
+          clk_reset_pulse(16);
+        end
+      join
+      after_clk_reset_checks();
+      stage_random_all();
+      load_all(0);
+      write_settings(varied_config(narrow_config(16), 32'h0000_FF00, 30));
+      run_trigger(trigger_word(4'hF, 4'hF));
+      if (last_result_rejected) fail("decision after a reset in power control was rejected");
+    end
+
     // rst_csr_n alone during a decision: it completes on its shadows
     for (int round = 0; round < 4; round++) begin
       write_settings(varied_config(narrow_config(64), 32'h0000_FF00, 30));

@@ -5,11 +5,16 @@
 # generated from clk, so that the 50 ps window between the two ports stays in the hold checks.
 create_clock -name clk -period 4000 [get_ports clk]
 create_generated_clock -name clk_csr -source [get_ports clk] -divide_by 1 [get_ports clk_csr]
-set_clock_latency -source -early -50 [get_clocks clk_csr]
-set_clock_latency -source -late 50 [get_clocks clk_csr]
 
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# The window widens the uncertainty of paths between the two clocks by 50 ps each way. A source
+# latency on clk_csr would stand in for the latency that its tree gives it, so it is not used.
+set_clock_uncertainty -setup 77 -from [get_clocks clk] -to [get_clocks clk_csr]
+set_clock_uncertainty -setup 77 -from [get_clocks clk_csr] -to [get_clocks clk]
+set_clock_uncertainty -hold 58 -from [get_clocks clk] -to [get_clocks clk_csr]
+set_clock_uncertainty -hold 58 -from [get_clocks clk_csr] -to [get_clocks clk]
 
 # On-chip variation
 set_timing_derate -early 0.95

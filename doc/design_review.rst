@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it.
 They worked concrete cases through ordinary operation, limits with errors and
 mode changes, and the budgets, and reported only faults that they could show.
-A second reading of the revised plan found three more cases (R8 to R10). The
+A second reading of the revised plan found three more cases (R8 to R10), and
+the first placements showed two more (R11 and R12). The
 table keeps each failing case, its severity, the fix now in the
 specification, and the bench run or flow run that covers it. Results are kept
 in ``runs/``.
@@ -89,8 +90,8 @@ in ``runs/``.
        hides those paths from chip timing.
      - high
      - The chip delivers ``clk_csr`` within 50 ps of ``clk`` at the ports,
-       either way. The SDC models the window as source latency on ``clk_csr``,
-       and the integration notes state it.
+       either way. The SDC adds the window to the uncertainty of every path
+       between the two clocks, and the integration notes state it.
      - sign-off timing, setup at SS and hold at FF on all crossings in both
        directions with the window applied
    * - R8
@@ -118,6 +119,30 @@ in ``runs/``.
        a busy bit and a decision count, and software reads it before and after
        the records and discards a set that overlapped a decision.
      - ``test=collisions``, record reads during a decision
+   * - R11
+     - A reset asserted while a stream master offers a beat. The plan asks
+       that no port accepts a transfer while its logic is in reset, but
+       ``rst_n`` (320 ps in) gated onto ``snap_tready`` (445 ps out) leaves
+       97 ps, and placement measured 155 ps for the port buffer, the gate and
+       the output buffer.
+     - medium
+     - The stream readies and ``res_valid`` come from flops and fall at the
+       first edge that samples ``rst_n`` low. A beat taken on that edge is
+       dropped with its packet, and a packet cut that way ends in an early
+       ``tlast`` error with its memory not loaded. ``trig_ready`` keeps its
+       gate from ``rst_n`` (222 ps). The AXI4-Lite handshakes come from flops
+       too (51 ps against the ``clk_csr`` window), and the master shares
+       ``rst_csr_n``.
+     - ``test=resets``; placed timing at SS (``runs/``)
+   * - R12
+     - Sixteen chains, one clock domain each, within 10% of each other. The
+       ``clk_csr`` domain has 283 flops and ``clk`` about 5,830, so 15 ``clk``
+       chains hold about 389 and the spread is 27%.
+     - low
+     - None that keeps both rules. Within 10%, 15 chains could hold at most
+       4,717 ``clk`` flops. We keep one domain a chain, so that no chain needs
+       a lockup latch, and list the balance as an open target.
+     - ``scripts/check_floorplan.py`` (listed miss ``scan_balance``)
    * - 
      - Examined and not taken. The stream readies were said to miss their
        445 ps output budget if their flops sit at the 350 ps insertion cap.

@@ -539,9 +539,11 @@ on its own port, so the block receives both the clock and its phase at the
 boundary. The SDC declares it as a generated clock of ``clk`` (divide by 2,
 source ``clk``), and the two domains form one synchronous family with no
 synchronizer. The chip must deliver each ``clk_csr`` edge within 50 ps of its
-``clk`` edge at our ports, either way. The SDC models that window as a source
-latency of -50 ps (early) to +50 ps (late) on ``clk_csr``, so setup at SS and
-hold at FF are closed against both ends of the window. The ``clk_csr`` tree is
+``clk`` edge at our ports, either way. The SDC adds that window to the clock
+uncertainty of every path between the two clocks (77 ps for setup, 58 ps for
+hold), so setup at SS and hold at FF are closed against both ends of the
+window. A source latency on ``clk_csr`` would model the same offset, but it
+would also replace the latency that the tree gives ``clk_csr``. The ``clk_csr`` tree is
 balanced to the ``clk`` leaves, so the roughly 700 register-file bits that
 cross in either direction need few hold buffers.
 

@@ -1,0 +1,57 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Timing is at SS
+(0.63 V, 100 C) in ``func`` with 5% derates and 27 ps of setup uncertainty;
+placed figures use estimated wires and ideal clocks. Hold is judged only once
+the clock tree exists. Records of the runs that decided something are beside
+this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS clk / clk_csr (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - std-cell area (um2)
+   * - synthesis, LANES=2 (`lanes <2026-12-22-lanes.rst>`_)
+     - RTL of 19:51, before f24448b
+     - placement
+     - +61.2 / -26.9
+     - 0 / -114
+     - not run
+     - 0 (estimate)
+     - not run
+     - 4,784
+   * - ``lanes4`` (`record <2026-12-22-place-lanes4.rst>`_)
+     - RTL of 19:51, before f24448b
+     - placement
+     - +29.9 / -30.4
+     - 0 / -124
+     - not run
+     - 0 (estimate)
+     - not run
+     - 7,014
+   * - ``base``, placement 2
+     - 17eb2b1
+     - placement
+     - -58.5 / +124.5
+     - -173.9 / 0
+     - not run
+     - not run
+     - not run
+     - 6,982
+   * - ``base``, placement 3
+     - 9f790ac
+     - placement
+     - +22.6 / +172.4
+     - 0 / 0
+     - not run
+     - not run
+     - not run
+     - 7,027

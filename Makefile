@@ -21,9 +21,11 @@ LOGS = $(WORK_HOME)/logs/asap7/cloister_srp/$(FLOW_VARIANT)
 OPENROAD = openroad -no_splash -no_init -threads $(NUM_CORES)
 
 # Stages are redone when their inputs' content changes, not their dates.
-FRESHEN = $(PYTHON) flow/freshen.py --results $(RESULTS) --logs $(LOGS) --var NUM_CORES=$(NUM_CORES)
+FRESHEN = $(PYTHON) flow/freshen.py --results $(RESULTS) --logs $(LOGS) --var NUM_CORES=$(NUM_CORES) \
+	--var 'DONT_USE=$(PLATFORM_DONT_USE)' --var 'SYNTH_DONT_USE=$(SYNTH_DONT_USE)'
 
-.PHONY: freshen synth floorplan place global-place ci-flow check-floorplan report-place clean
+.PHONY: freshen synth floorplan place global-place cts global-route route final ci-flow check-floorplan report-place \
+	report-clock clean
 
 freshen:
 	mkdir -p $(RESULTS) $(LOGS)
@@ -45,6 +47,32 @@ global-place: floorplan
 place: global-place
 	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' place
 	$(FRESHEN) record
+
+cts: place
+	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' cts
+	$(FRESHEN) record
+
+global-route: cts
+	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' $(RESULTS)/5_1_grt.odb
+	$(FRESHEN) record
+
+route: global-route
+	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' route
+	$(FRESHEN) record
+
+final: route
+	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' finish
+	$(FRESHEN) record
+
+# Timing and clock figures of a database, one corner a session
+PARASITICS ?= placement
+report-clock:
+	for corner in slow fast; do \
+		REPORT_DATABASE=$(DATABASE) REPORT_CORNER=$$corner REPORT_PARASITICS=$(PARASITICS) REPORT_SDC=constraints/func.sdc \
+		PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+		$(OPENROAD) -exit -log $(LOGS)/report_clock_$$corner.log flow/report_clock.tcl > /dev/null || exit 1; \
+		grep -E "^REPORT|utilization" $(LOGS)/report_clock_$$corner.log; \
+	done
 
 # Fails on an unconstrained endpoint, an SDC line that matches nothing, an illegal macro or an open supply.
 ci-flow: global-place
@@ -103,6 +131,59 @@ ci:
 	for step in model-test unit-test signoff-function ci-flow signoff-early; do \
 		echo "ci: $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Project checks on the final database
+# Each prints its figure and fails when its target is missed or it cannot run.
+CHECKS = build/checks
+CHECK_DATABASE ?= $(RESULTS)/6_final.odb
+CHECK_THREADS = 4
+CHECK_OPENROAD = openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit
+CHECK_ENVIRONMENT = CHECK_DATABASE=$(CHECK_DATABASE) FLOW_HOME=$(FLOW_HOME)
+
+.PHONY: scan-shift four-state clock-report vt-mix idle-power leakage project-checks
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py $(CHECK_DATABASE)
+
+four-state:
+	$(PYTHON) scripts/four_state.py $(CHECK_DATABASE)
+
+# One session a corner, and the floorplan's utilization as check-floorplan measures it
+clock-report:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for corner in SS TT FF; do \
+		$(CHECK_ENVIRONMENT) CHECK_CORNER=$$corner $(CHECK_OPENROAD) -log $(CHECKS)/clock_report_$$corner.log \
+			scripts/clock_report.tcl > /dev/null || status=1; \
+		grep "^clock_report:" $(CHECKS)/clock_report_$$corner.log || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-floorplan DATABASE=$(CHECK_DATABASE) NUM_CORES=$(CHECK_THREADS) \
+		> $(CHECKS)/floorplan.log 2>&1; \
+	grep "utilization" $(CHECKS)/floorplan.log || status=1; \
+	if grep -q "FAIL utilization" $(CHECKS)/floorplan.log; then status=1; fi; \
+	exit $$status
+
+vt-mix:
+	$(PYTHON) scripts/vt_mix.py $(CHECK_DATABASE)
+
+idle-power:
+	$(PYTHON) scripts/idle_power.py $(CHECK_DATABASE)
+
+leakage:
+	@mkdir -p $(CHECKS)
+	@$(CHECK_ENVIRONMENT) $(CHECK_OPENROAD) -log $(CHECKS)/leakage.log scripts/leakage.tcl > /dev/null; \
+	status=$$?; \
+	grep -E "^(database|leakage)" $(CHECKS)/leakage.log; \
+	exit $$status
+
+project-checks:
+	@passed=0; failed=0; \
+	for check in scan-shift four-state clock-report vt-mix idle-power leakage; do \
+		echo "project-checks: $$check"; \
+		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "project-checks: $$check FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

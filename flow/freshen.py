@@ -18,13 +18,13 @@ ROOT = Path(__file__).resolve().parent.parent
 
 # stage, prefix of its results, its own inputs (each stage also depends on the ones before)
 STAGES = [
-    ("synth", "1_", ["rtl/*.sv", "flow/synth.tcl", "flow/config.mk", "constraints/func.sdc", "Makefile"]),
+    ("synth", "1_", ["rtl/*.sv", "flow/synth.tcl", "flow/config.mk", "constraints/func.sdc"]),
     ("floorplan", "2_", ["flow/floorplan.tcl", "flow/pins.tcl", "flow/pdn.tcl", "flow/scan_swap.tcl",
                          "flow/supplies.tcl"]),
     ("place", "3_", ["flow/scan_stitch.tcl", "flow/repair_placed.tcl"]),
-    ("cts", "4_", ["flow/post_cts.tcl", "flow/cts*.tcl"]),
-    ("route", "5_", ["flow/route*.tcl", "flow/antenna*.tcl"]),
-    ("final", "6_", ["flow/layer_rc.tcl", "flow/final*.tcl"]),
+    ("cts", "4_", ["flow/post_cts.tcl", "flow/cts*.tcl", "flow/cts*.mk"]),
+    ("route", "5_", ["flow/route*.tcl", "flow/antenna*.tcl", "flow/route*.mk"]),
+    ("final", "6_", ["flow/layer_rc.tcl", "flow/final*.tcl", "flow/final*.mk"]),
 ]
 LAST_RESULT = {"synth": "1_synth.odb", "floorplan": "2_floorplan.odb", "place": "3_place.odb",
                "cts": "4_cts.odb", "route": "5_route.odb", "final": "6_final.odb"}

@@ -26,8 +26,6 @@ STAGES = [
     ("route", "5_", ["flow/route*.tcl", "flow/antenna*.tcl", "flow/route*.mk"]),
     ("final", "6_", ["flow/layer_rc.tcl", "flow/final*.tcl", "flow/final*.mk"]),
 ]
-LAST_RESULT = {"synth": "1_synth.odb", "floorplan": "2_floorplan.odb", "place": "3_place.odb",
-               "cts": "4_cts.odb", "route": "5_route.odb", "final": "6_final.odb"}
 
 
 def stage_hashes(variables):
@@ -59,7 +57,7 @@ def main():
     recorded = json.loads(record_path.read_text()) if record_path.exists() else {}
 
     if arguments.action == "record":
-        kept = {name: hashes[name] for name, _, _ in STAGES if (arguments.results / LAST_RESULT[name]).exists()}
+        kept = {name: hashes[name] for name, prefix, _ in STAGES if stage_files(arguments.results, prefix)}
         record_path.write_text(json.dumps(kept, indent=1) + "\n")
         print(f"freshen: recorded {', '.join(kept) or 'no stage'}")
         return 0

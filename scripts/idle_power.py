@@ -1,0 +1,95 @@
+"""Standard-cell power in the idle window of the workload run against the full-load window, on the final
+netlist with parasitics and the activity of a Verilator run of the testbench on that netlist."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+import gate_level
+
+CHECK = "idle_power"
+LIMIT = 0.15
+ANNOTATED_MIN = 95.0
+WINDOWS = {"load": ("load_start_ns", "load_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
+BENCH = [gate_level.ROOT / "tb" / "srp_tb_pkg.sv", gate_level.ROOT / "tb" / "cloister_srp_tb.sv"]
+DUMPER = gate_level.ROOT / "scripts" / "power_dump.sv"
+PLUSARGS = ["+test=workload", "+period_ns=0.889"]
+
+
+def build(netlist, models, folder):
+    """Verilator binary of the testbench on the netlist, with the dumping module as a second top."""
+    objects = folder / f"obj_{netlist.stem}"
+    binary = objects / "simulation"
+    sources = [*BENCH, DUMPER, netlist, *models]
+    if binary.exists() and binary.stat().st_mtime > max(path.stat().st_mtime for path in sources):
+        return binary
+    # Yosys names most nets and cells with a leading underscore, which Verilator leaves out of a VCD by default.
+    gate_level.run(CHECK, ["verilator", "--binary", "--timing", "--trace", "--trace-underscore", "-Wno-fatal",
+                           "-Wno-lint", "-Wno-style", "-Wno-MULTITOP", "-j", str(gate_level.THREADS),
+                           "--Mdir", str(objects), "-o", "simulation", *map(str, sources)], folder / "build.log", 3600)
+    return binary
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("database", nargs="?", default=str(gate_level.FINAL_DATABASE), help="final database (.odb)")
+    parser.add_argument("--folder", default=str(gate_level.CHECKS / CHECK))
+    arguments = parser.parse_args()
+
+    folder = Path(arguments.folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    database = Path(arguments.database).resolve()
+    if database.suffix != ".odb":
+        gate_level.fail(CHECK, f"{database} is not a database, and power needs the layout's parasitics")
+    netlist = gate_level.netlist(CHECK, database, folder)
+    binary = build(netlist, gate_level.cell_models(CHECK, netlist, folder), folder)
+
+    # Windows from the workload run
+    text = gate_level.run(CHECK, [str(binary), *PLUSARGS], folder / "workload.log", 1800)
+    if not re.search(r"^BENCH PASS$", text, re.M) or "BENCH FAIL" in text:
+        gate_level.fail(CHECK, f"the workload run does not pass on the netlist, see {folder / 'workload.log'}")
+    figures = dict(re.findall(r"^FIGURE (\w+) ([0-9.]+)$", text, re.M))
+    missing = [name for pair in WINDOWS.values() for name in pair if name not in figures]
+    if missing:
+        gate_level.fail(CHECK, f"the workload run printed no {' '.join(missing)}")
+
+    power = {}
+    for window, (start, end) in WINDOWS.items():
+        vcd = folder / f"{window}.vcd"
+        text = gate_level.run(CHECK, [str(binary), *PLUSARGS, f"+dump_file={vcd}", f"+dump_from_ns={figures[start]}",
+                                      f"+dump_to_ns={figures[end]}"], folder / f"dump_{window}.log", 1800)
+        if "DUMP window" not in text:
+            gate_level.fail(CHECK, f"the {window} window was not dumped, see {folder / f'dump_{window}.log'}")
+
+        text = gate_level.run(CHECK, ["openroad", "-no_splash", "-no_init", "-threads", str(gate_level.THREADS),
+                                      "-exit", str(gate_level.ROOT / "scripts" / "idle_power.tcl")],
+                              folder / f"power_{window}.log", 1800,
+                              {"CHECK_DATABASE": str(database), "CHECK_VCD": str(vcd),
+                               "FLOW_HOME": str(gate_level.FLOW_HOME)})
+        found = re.search(r"^idle_power: standard cells ([0-9.]+) mW \(sequential ([0-9.]+), combinational "
+                          r"([0-9.]+), clock ([0-9.]+)\), SRAMs ([0-9.]+) mW, ([0-9.]+)% of pins from the VCD, "
+                          r"(.*)$", text, re.M)
+        if not found:
+            gate_level.fail(CHECK, f"no power figures in {folder / f'power_{window}.log'}")
+        vcd.unlink()
+        if float(found.group(6)) < ANNOTATED_MIN:
+            gate_level.fail(CHECK, f"the {window} VCD gives only {found.group(6)}% of the pins their activity")
+        power[window] = float(found.group(1))
+        duration = float(figures[end]) - float(figures[start])
+        print(f"{window:4s} window {figures[start]} to {figures[end]} ns ({duration / 0.889:.0f} cycles): "
+              f"standard cells {found.group(1)} mW (sequential {found.group(2)}, combinational {found.group(3)}, "
+              f"clock {found.group(4)}), SRAMs {found.group(5)} mW, {found.group(6)}% of pins annotated")
+    print(f"at TT, {found.group(7)}")
+
+    if power["load"] <= 0:
+        gate_level.fail(CHECK, "no standard-cell power in the full-load window")
+    ratio = power["idle"] / power["load"]
+    print(f"{CHECK}: idle standard-cell power is {ratio:.1%} of full load, against at most {LIMIT:.0%}")
+    if ratio > LIMIT:
+        gate_level.fail(CHECK, f"idle {power['idle']:.3f} mW is {ratio:.1%} of full-load {power['load']:.3f} mW")
+    print(f"{CHECK}: PASS")
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -894,7 +894,17 @@ records that the previous decision left, or zero. The cases are ``all_min``,
 ``range_edges``, ``random_a``, ``random_b`` and ``rejected``.
 
 Coverage excludes only the saturation arms of the accumulator and of the
-stream combine, with the bounds given under Arithmetic as the reason. Mutants
+stream combine, with the bounds given under Arithmetic as the reason. They are
+the only lines and branches that the bench leaves unreached. Mutants
 that survive are answered with better tests. Beyond the bench, project scripts
 simulate a shift through each scan chain and run a short four-state
 simulation in which no control output is unknown after reset.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 9f790ac. The outline is fixed with it: a core of
+215.24 x 134.19 um (28,883 um2, 1.6:1) inside a die of 219.33 x 138.58 um
+(30,395 um2), sized from the first synthesis at four lanes so that cells and
+SRAMs fill 54.2% of the core. From here on an RTL change needs a reason from a report, a
+review finding or a failing test, and it is given in the commit message.

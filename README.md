@@ -17,22 +17,27 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench and flow through detailed placement are in
-place; the clock tree, routing and the full sign-off run are the open work. RTL freeze has not
-been declared.
+The design is **not signed off**. The RTL is frozen at commit 9f790ac (see
+[doc/spec.rst](doc/spec.rst), RTL freeze), together with the outline: a core of
+215.24 x 134.19 um in a die of 219.33 x 138.58 um. Placement, the clock tree and global routing
+are built; detailed routing, the GDS and the whole sign-off run are the open work. Figures below
+name the commit of the design they were measured on and the run that measured them.
 
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
 | decision time at 4 lanes | 2,860 cycles (10,240/4 + 300) | 2,655 cycles | 9f790ac, `signoff --only bench` (workload) | closed |
-| lanes | 1, 2 or 4, nearest 50,000 placed cells | 4 (49,617 placed cells) | 9f790ac, base placement 3 | closed |
-| setup at SS, `func`, placed (ideal clocks) | 0 ps | clk +22.6 ps, clk_csr +172.4 ps | 9f790ac, base placement 3 | met at placement; open until routed |
-| RTL line and branch coverage | 90% | 100% lines, 99.3% branches | 9f790ac, `signoff --only coverage,mutants` | closed |
+| lanes | 1, 2 or 4, nearest 50,000 placed cells | 4 (49,662 placed cells) | 9f790ac, base placement 4 | closed |
+| setup at SS, `func`, placed (ideal clocks) | 0 ps | clk +27.6 ps, clk_csr +210.8 ps | 9f790ac, base placement 4 | met at placement; open until routed |
+| RTL coverage | 90% lines and branches | 100% and 99.3% (the two unreachable saturation arms excluded) | 9f790ac, `signoff --only coverage,mutants` | closed |
 | mutants caught | 85% of 30, 70% of 20 in control | 93%, 80% | 9f790ac, same run | closed |
-| utilization at the floorplan | 54% | 54.1% (56% placed with taps) | 9f790ac, `make check-floorplan` | closed |
-| outline | 1.6:1 | 215.2 x 134.2 um core | 9f790ac, base placement 3 | closed |
-| scan chains | 16, one domain each, within 10% | 16, one domain each, 283 to 389 flops | 9f790ac, `make check-floorplan` | open (`scan_balance`) |
-| clock insertion at SS | 350 ps | not yet built | | open |
-| hold at FF, IR drop, DRC, LVS, power, Vt mix, idle power | specification's limits | not yet run | | open |
+| logic: size, structure, equivalence, RTL match, crossings, gate simulation | pass | pass on the clock-tree database | 9f790ac, `signoff -D stage=4_cts --only size,structure,crossings,gatesim,equiv,rtl` | passed early; open until run on the final database |
+| utilization at the floorplan | 54% | 54.2% | 9f790ac, `make check-floorplan` | closed |
+| outline | 1.6:1 | 1.604:1 core | 9f790ac, base placement 4 | closed |
+| scan chains | 16, one domain each, within 10% | 16, one domain each, 283 to 389 flops; all shift end to end | 9f790ac, `make check-floorplan`, `make scan-shift` on the placed database | open (`scan_balance`, see review R12) |
+| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 6.5%, RVT 73.2% at placement | 9f790ac, `make vt-mix` on 3_place.odb | met at placement; open until final |
+| idle power | at most 15% of full load | 5.9% at placement (no tree) | 9f790ac, `make idle-power` on 3_place.odb | open until final |
+| clock insertion at SS | 350 ps | not measured on the final tree yet | | open |
+| hold at FF, IR drop, DRC, LVS, power | specification's limits | not yet run | | open |
 
 ## Use
 
@@ -46,6 +51,7 @@ sign-off and is needed to judge any result.
 | `make place` | synthesis, floorplan, grid, scan swap, global placement, chain stitching and detailed placement |
 | `make report-place` | placed timing at SS by clock |
 | `make check-floorplan` | floorplan and scan targets on a placed database |
+| `make project-checks` | scan shift, four-state simulation, clock insertion and skew, Vt mix, idle power and leakage on the final database |
 
 `build/` holds every result. A stage is redone when the content of its inputs changes
 (`flow/freshen.py`), so a kept build folder stays in step with the checkout.

@@ -98,6 +98,21 @@ clean:
 	rm -rf $(WORK_HOME)/results/asap7/cloister_srp/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/cloister_srp/$(FLOW_VARIANT) \
 		$(WORK_HOME)/reports/asap7/cloister_srp/$(FLOW_VARIANT) $(WORK_HOME)/objects/asap7/cloister_srp/$(FLOW_VARIANT)
 
+# Hand-off views, one session a corner: with several corners loaded the fast view takes the slow
+# clock-to-output.
+HANDOFF_DIR = build/handoff
+.PHONY: handoff
+handoff:
+	mkdir -p $(HANDOFF_DIR)
+	for corner in SS TT FF; do \
+		HANDOFF_CORNER=$$corner HANDOFF_DATABASE=$(RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) FLOW_HOME=$(FLOW_HOME) \
+		$(OPENROAD) -exit -log $(HANDOFF_DIR)/handoff_$$corner.log flow/handoff.tcl > /dev/null \
+		|| { tail -5 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/cloister_srp.gds
+	cp constraints/shift.sdc $(HANDOFF_DIR)/cloister_srp_shift.sdc
+	ls $(HANDOFF_DIR)
+
 # Tests and sign-off
 SIGNOFF_CONFIG = signoff/cloister_srp.toml
 SIGNOFF_JOBS ?= 8
@@ -187,3 +202,13 @@ project-checks:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The whole sign-off: every stage to GDS, the hand-off views, the sign-off command and the project's
+# own checks. It ends on both verdicts.
+.PHONY: signoff
+signoff: final
+	$(MAKE) --no-print-directory handoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	exit $$status

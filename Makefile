@@ -25,7 +25,7 @@ FRESHEN = $(PYTHON) flow/freshen.py --results $(RESULTS) --logs $(LOGS) --var NU
 	--var 'DONT_USE=$(PLATFORM_DONT_USE)' --var 'SYNTH_DONT_USE=$(SYNTH_DONT_USE)'
 
 .PHONY: freshen synth floorplan place global-place cts global-route route final ci-flow check-floorplan report-place \
-	report-clock clean
+	report-clock layout-image clean
 
 freshen:
 	mkdir -p $(RESULTS) $(LOGS)
@@ -73,6 +73,11 @@ report-clock:
 		$(OPENROAD) -exit -log $(LOGS)/report_clock_$$corner.log flow/report_clock.tcl > /dev/null || exit 1; \
 		grep -E "^REPORT|utilization" $(LOGS)/report_clock_$$corner.log; \
 	done
+
+# Layout picture for the README
+layout-image:
+	klayout -zz -rd gds=$(RESULTS)/6_final.gds -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		-rd image=runs/layout.png -r flow/layout_image.py
 
 # Fails on an unconstrained endpoint, an SDC line that matches nothing, an illegal macro or an open supply.
 ci-flow: global-place

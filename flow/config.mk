@@ -60,9 +60,8 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/repair_placed.tcl
 
-# Clock tree
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
-
-# Final report
-export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/layer_rc.tcl
+# Clock tree, routing and final stages
+# Their settings are hashed with their own stage, so a change there keeps the placed database.
+include $(PROJECT_DIR)/flow/cts.mk
+include $(PROJECT_DIR)/flow/route.mk
+include $(PROJECT_DIR)/flow/final.mk

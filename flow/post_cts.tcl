@@ -1,7 +1,256 @@
+# Nets of the tree below a net, through the tree's buffers, each with its driver's location
+proc clock_tree_nets {net} {
+    set nets {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            lassign [$inst getLocation] x y
+            lappend nets [list $net $x $y]
+        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+            # The tree builder's dummy loads drive nothing.
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend nets {*}[clock_tree_nets $output]
+            }
+        }
+    }
+    return $nets
+}
+
+# Clock arrival of a pin at the slow corner, in ps
+proc slow_arrival {pin} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [$pin vertices] 0]
+    set arrivals [::clock_arrival::at_vertex $vertex rise]
+    return [sta::time_sta_ui [dict get $arrivals clk slow]]
+}
+
+set block [ord::get_db_block]
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+
+# Leaf buffers beside their registers
+# The tree builder left some leaf buffers 30 to 40 um from their registers. Those leaf wires cost up to
+# 90 ps at global route, where estimated wires had shown little, so we move each such buffer to the
+# centre of its loads and leave legalization to the detailed placer below.
+proc clock_nets_below {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            set output [[$inst findITerm Y] getNet]
+        } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set output [[$inst findITerm GCLK] getNet]
+        } else {
+            continue
+        }
+        if {$output ne "NULL"} {
+            lappend nets {*}[clock_nets_below $output]
+        }
+    }
+    return $nets
+}
+
+set moved 0
+foreach port {clk clk_csr} {
+    foreach net [clock_nets_below [[$block findBTerm $port] getNet]] {
+        set driver NULL
+        set sum_x 0
+        set sum_y 0
+        set loads 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+            } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
+                lassign [$inst getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr loads
+            }
+        }
+        if {$driver eq "NULL" || $loads == 0 || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set centre_x [expr {$sum_x / $loads}]
+        set centre_y [expr {$sum_y / $loads}]
+        lassign [$driver getLocation] x y
+        if {abs($x - $centre_x) + abs($y - $centre_y) > 12000} {
+            $driver setLocation $centre_x $centre_y
+            incr moved
+        }
+    }
+}
+detailed_placement
+utl::info FLW 947 "moved $moved leaf buffers to their registers"
+
+# Reset near the root
+# rst_n reaches the root gates' enable NANDs and the trig_ready AND from a port buffer that the placer put
+# by the sequencer, 80 um west of the pin, and those paths missed. We feed their reset pins from the
+# port through buffers of their own, placed at the pin. Parasitics are estimated again between the
+# reconnection and the buffers, or the buffering stops at EST-0104.
+proc buffered_source {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+proc buffered_driver {net} {
+    set driver [driver_of $net]
+    while {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+        set driver [driver_of [[$driver findITerm A] getNet]]
+    }
+    return $driver
+}
+
+set reset_net [[$block findBTerm rst_n] getNet]
+set reset_x [expr {[[[$block findBTerm rst_n] getBBox] xMin] / 1000.0}]
+set reset_y [expr {[[$block getCoreArea] yMax] / 1000.0 - 1.0}]
+set ready_gate [buffered_driver [[$block findBTerm trig_ready] getNet]]
+set enable_gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+        lappend enable_gates [driver_of [[$inst findITerm ENA] getNet]]
+    }
+}
+set reset_pins {}
+foreach {name gates} [list trig_ready [list $ready_gate] root_enable $enable_gates] {
+    set pins {}
+    foreach gate $gates {
+        if {$gate eq "NULL"} continue
+        foreach input [$gate getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            if {[$input getNet] ne $reset_net && [buffered_source [$input getNet]] eq $reset_net} {
+                $input disconnect
+                $input connect $reset_net
+                lappend pins [$input getName]
+            }
+        }
+    }
+    dict set reset_pins $name $pins
+}
+estimate_parasitics -placement
+dict for {name pins} $reset_pins {
+    if {![llength $pins]} continue
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [lmap pin $pins {sta::find_pin $pin}] \
+        -location [list $reset_x $reset_y] -buffer_name reset_$name
+    utl::info FLW 945 "[llength $pins] reset pins of $name take rst_n from the port"
+}
+
+# SRAM clock pins onto the register tree
+# Every net of the tree below an SRAM's own gate carries its clock. Each SRAM joins the one whose driver
+# stands nearest its clock pin. Buffers beside the pin then bring it to the registers' mean arrival, so
+# that the SRAM is clocked with its port registers.
+global sram_clock_nets
+set sram_pins {}
+dict for {name net_name} $sram_clock_nets {
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm clk]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    foreach candidate [clock_tree_nets [$block findNet $net_name]] {
+        lassign $candidate net x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set nearest $net
+        }
+    }
+    $iterm connect $nearest
+    set box [$inst getBBox]
+    set side [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? -2.0 : 1.0}]
+    lappend sram_pins [list $name [expr {$pin_x / 1000.0 + $side}] [expr {$pin_y / 1000.0}]]
+    utl::info FLW 941 "$name clocked from [$nearest getName], [format %.1f [expr {$best / 1000.0}]] um away"
+}
+
+estimate_parasitics -placement
+set mean [mean_clock_arrival clk slow]
+foreach sram $sram_pins {
+    lassign $sram name x y
+    set pin [sta::find_pin "$name/clk"]
+    for {set stage 0} {$stage < 8} {incr stage} {
+        set arrival [slow_arrival $pin]
+        if {$arrival > $mean - 12} break
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $pin] -location [list $x $y] \
+            -buffer_name sram_clock_delay -net_name sram_clock_delayed
+        estimate_parasitics -placement
+    }
+    utl::info FLW 944 [format "%s clock arrives %.1f ps from the mean after %d buffers" $name [expr {$arrival - $mean}] $stage]
+}
+
+# clk_csr delay
+# The clk_csr tree is far smaller than the clk tree. We add buffers at its root until its mean arrival
+# at the slow corner is within half a buffer of clk's, so the register-file crossings need little hold
+# repair.
+set clock_port [$block findBTerm clk_csr]
+set delay_x [expr {[[$clock_port getBBox] xMin] / 1000.0}]
+set delay_y [expr {[[$block getCoreArea] yMax] / 1000.0 - 2.0}]
+set delay_net [$clock_port getNet]
+for {set stage 0} {$stage < 24} {incr stage} {
+    set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival clk_csr slow]}]
+    if {$gap < 8} break
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$delay_net getName] \
+        -location [list $delay_x $delay_y] -buffer_name clk_csr_delay -net_name clk_csr_delayed]
+    set delay_net [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
+    set delay_y [expr {$delay_y - 0.27}]
+    estimate_parasitics -placement
+}
+utl::info FLW 943 [format "clk_csr arrives %.1f ps before clk after %d buffers" $gap $stage]
+
+# Trunk rule
+# Nets of the tree that drive other tree cells get double width and spacing on M4 to M7, where the
+# trunks run. Leaf nets keep the default rule, so that pin access at the registers stays easy.
+proc clock_trunk_nets {net} {
+    set trunks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            set output [$inst findITerm Y]
+        } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set output [$inst findITerm GCLK]
+        } else {
+            continue
+        }
+        if {[lsearch -exact $trunks $net] < 0} {
+            lappend trunks $net
+        }
+        # The tree builder's dummy loads drive nothing.
+        if {[$output getNet] ne "NULL"} {
+            lappend trunks {*}[clock_trunk_nets [$output getNet]]
+        }
+    }
+    return $trunks
+}
+
+create_ndr -name clock_trunk -spacing {M1:M3 *1 M4:M7 *2 M8:Pad *1} -width {M1:M3 *1 M4:M7 *2 M8:Pad *1}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunks [concat [clock_trunk_nets [[$block findBTerm clk] getNet]] [clock_trunk_nets [[$block findBTerm clk_csr] getNet]]]
+foreach net $trunks {
+    $net setNonDefaultRule $trunk_rule
+}
+utl::info FLW 942 "[llength $trunks] clock trunk nets on the double rule"
+
 # Port budgets from the built tree
 # Port delays count from the registers' mean clock arrival, which exists only now, so the SDC is read
 # again before any timing repair. The flow keeps its own SDC_FILE only up to synthesis.
-set ::clock_tree_built 1
 read_sdc $::env(CLOISTER_SDC)
 estimate_parasitics -placement
 

@@ -55,3 +55,39 @@ this file.
      - not run
      - not run
      - 7,027
+   * - ``base``, placement 4 (`record <2026-12-22-early-sdc.rst>`_)
+     - 9f790ac, constraints 754e452
+     - placement
+     - +27.6 / +210.8
+     - 0 / 0
+     - not run
+     - not run
+     - not run
+     - 7,031
+   * - ``base``, tree 2 (`record <2026-12-22-cts-1.rst>`_)
+     - 9f790ac, flow a4ceabe
+     - clock tree
+     - +8.7 (both clocks)
+     - 0
+     - +4.6 at FF
+     - not run
+     - not run
+     - 8,030
+   * - ``base``, global route 2
+     - 9f790ac, flow a4ceabe
+     - global route
+     - -2.8 (both clocks)
+     - -13.8 (9 endpoints)
+     - +13.0 at FF
+     - 0
+     - not run
+     - 8,119
+   * - ``base``, detailed route
+     - 9f790ac, flow a4ceabe
+     - detailed route, unfinished
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 338 markers at iteration 14, still running
+     - 8,119

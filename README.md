@@ -17,27 +17,35 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 9f790ac (see
-[doc/spec.rst](doc/spec.rst), RTL freeze), together with the outline: a core of
-215.24 x 134.19 um in a die of 219.33 x 138.58 um. Placement, the clock tree and global routing
-are built; detailed routing, the GDS and the whole sign-off run are the open work. Figures below
-name the commit of the design they were measured on and the run that measured them.
+The design is **not signed off**, and the whole sign-off run has not been made yet. The RTL is
+frozen at commit 9f790ac (see [doc/spec.rst](doc/spec.rst), RTL freeze), together with the
+outline: a core of 215.24 x 134.19 um (28,883 um2) in a die of 219.33 x 138.58 um (30,395 um2).
+Placement, the clock tree and global routing are built. Detailed routing was still converging
+(338 markers at its 14th iteration, mostly on the double-spaced clock trunks) when this state was
+committed, so there is no GDS, no final database and no hand-off view yet. The picture above is the
+globally routed database. Figures name the commit they were measured on and the run that measured
+them; the runs are in [runs/](runs/index.rst), and the open items in `signoff/pending`.
 
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
 | decision time at 4 lanes | 2,860 cycles (10,240/4 + 300) | 2,655 cycles | 9f790ac, `signoff --only bench` (workload) | closed |
-| lanes | 1, 2 or 4, nearest 50,000 placed cells | 4 (49,662 placed cells) | 9f790ac, base placement 4 | closed |
-| setup at SS, `func`, placed (ideal clocks) | 0 ps | clk +27.6 ps, clk_csr +210.8 ps | 9f790ac, base placement 4 | met at placement; open until routed |
+| lanes | 1, 2 or 4, nearest 50,000 placed cells | 4 (49,662 placed cells; 60,230 with tree and hold buffers) | 9f790ac, base placement 4, global route 2 | closed |
+| setup at SS, `func` | 0 ps | -2.8 ps (9 endpoints) at global route; +27.6 ps placed | 9f790ac, flow a4ceabe, base global route 2 | open |
+| hold at FF, `func` | 0 ps | +13.0 ps at global route | same run | open until routed |
+| clock insertion at SS | 350 ps | 328 ps mean, 371 ps max | same run | open (`clock_report`) |
+| clock skew, port registers | sign-off's limits | 92 ps skew; port registers within 33.6 ps of the mean | same run | open until routed |
+| global-route overflow | 0 | 0 | same run | closed |
 | RTL coverage | 90% lines and branches | 100% and 99.3% (the two unreachable saturation arms excluded) | 9f790ac, `signoff --only coverage,mutants` | closed |
 | mutants caught | 85% of 30, 70% of 20 in control | 93%, 80% | 9f790ac, same run | closed |
 | logic: size, structure, equivalence, RTL match, crossings, gate simulation | pass | pass on the clock-tree database | 9f790ac, `signoff -D stage=4_cts --only size,structure,crossings,gatesim,equiv,rtl` | passed early; open until run on the final database |
+| constraints before routing | pass | lock, taps, exceptions, constrained and sdc pass | 9f790ac, `signoff --early` on global placement | closed |
 | utilization at the floorplan | 54% | 54.2% | 9f790ac, `make check-floorplan` | closed |
 | outline | 1.6:1 | 1.604:1 core | 9f790ac, base placement 4 | closed |
-| scan chains | 16, one domain each, within 10% | 16, one domain each, 283 to 389 flops; all shift end to end | 9f790ac, `make check-floorplan`, `make scan-shift` on the placed database | open (`scan_balance`, see review R12) |
-| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 6.5%, RVT 73.2% at placement | 9f790ac, `make vt-mix` on 3_place.odb | met at placement; open until final |
-| idle power | at most 15% of full load | 5.9% at placement (no tree) | 9f790ac, `make idle-power` on 3_place.odb | open until final |
-| clock insertion at SS | 350 ps | not measured on the final tree yet | | open |
-| hold at FF, IR drop, DRC, LVS, power | specification's limits | not yet run | | open |
+| scan chains | 16, one domain each, within 10% | 16, one domain each, 283 to 389 flops; all shift end to end | 9f790ac, `make check-floorplan`, `make scan-shift` on the placed database | open (`scan_balance`, review R12) |
+| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 6.5%, RVT 73.2% at placement | 9f790ac, `make vt-mix` on the placed database | open until final |
+| idle power | at most 15% of full load | 5.9% at placement, no tree | 9f790ac, `make idle-power` on the placed database | open until final |
+| leakage at TT | reported before and after recovery | 57.2 uW standard cells at placement | 9f790ac, `make leakage` | open until final |
+| routing DRC, antennas, IR drop, DRC and LVS of the GDS, power | specification's limits | not run | | open |
 
 ## Use
 

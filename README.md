@@ -47,6 +47,16 @@ them; the runs are in [runs/](runs/index.rst), and the open items in `signoff/pe
 | leakage at TT | reported before and after recovery | 57.2 uW standard cells at placement | 9f790ac, `make leakage` | open until final |
 | routing DRC, antennas, IR drop, DRC and LVS of the GDS, power | specification's limits | not run | | open |
 
+Known faults for the next floorplan run, both in `flow/floorplan.tcl`:
+
+- The candidate columns stand C0, C1 west and C2, C3 east. The specification's floorplan has C0 and
+  C2 west and C1 and C3 east, under the lane pairs that read them (lane pair j takes candidate j of
+  each group). Timing met at placement either way, but the wires from the candidate SRAMs to the
+  lanes are longer than planned.
+- The stacked station SRAMs abut, and the router leaves two M4 spacing markers at each seam
+  (read_data[0] of the upper macro against the lower one). A gap between the two macros of a stack
+  is needed.
+
 ## Use
 
 Tools: the machine's OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, OpenROAD,

@@ -20,9 +20,11 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 The design is **not signed off**, and the whole sign-off run has not been made yet. The RTL is
 frozen at commit 9f790ac (see [doc/spec.rst](doc/spec.rst), RTL freeze), together with the
 outline: a core of 215.24 x 134.19 um (28,883 um2) in a die of 219.33 x 138.58 um (30,395 um2).
-Placement, the clock tree and global routing are built. Detailed routing was still converging
-(338 markers at its 14th iteration, mostly on the double-spaced clock trunks) when this state was
-committed, so there is no GDS, no final database and no hand-off view yet. The picture above is the
+Placement, the clock tree and global routing are built. Detailed routing of `base` with double-width trunks was stopped at 390 markers (iteration 10,
+all on the trunks). With the trunks at default width and double spacing (`flow/route_trunks.tcl`), a
+trial copy of the same global route fell to 2 markers (M4 spacing at the stacked SRAMs' seams,
+see below) and was still running its last iterations when this state was committed, so there is no
+GDS, no final database and no hand-off view yet. The picture above is the
 globally routed database. Figures name the commit they were measured on and the run that measured
 them; the runs are in [runs/](runs/index.rst), and the open items in `signoff/pending`.
 
@@ -74,4 +76,6 @@ sign-off and is needed to judge any result.
 `build/` holds every result. A stage is redone when the content of its inputs changes
 (`flow/freshen.py`), so a kept build folder stays in step with the checkout.
 
-CI runs `.ci/run`, which installs what the checks use and calls `make ci`.
+CI runs `.ci/run`, which installs what the checks use and calls `make ci`. A trial of `.ci/run` in a
+fresh clone with an empty HOME (commit 1477be4 and later flow files, machine shared with routing runs)
+took 22.5 minutes and ended `5 passed, 0 failed`.

@@ -84,10 +84,19 @@ this file.
      - 8,119
    * - ``base``, detailed route
      - 9f790ac, flow a4ceabe
-     - detailed route, unfinished
+     - detailed route, double-width trunks
      - not measured
      - not measured
      - not measured
      - 0
-     - 338 markers at iteration 14, still running
+     - 317 markers after iteration 16, stopped
+     - 8,119
+   * - ``ndr1`` (`record <2026-12-22-route-1.rst>`_), trunks at default width
+     - 9f790ac, flow a4ceabe with ``flow/route_trunks.tcl``
+     - detailed route, last iterations running at the stop
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 2 (M4 spacing at the stacked SRAMs' seams)
      - 8,119

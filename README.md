@@ -20,7 +20,7 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 The design is **not signed off**, and the whole sign-off run has not been made yet. The RTL is
 frozen at commit 9f790ac (see [doc/spec.rst](doc/spec.rst), RTL freeze), together with the
 outline: a core of 215.24 x 134.19 um (28,883 um2) in a die of 219.33 x 138.58 um (30,395 um2).
-Placement, the clock tree and global routing are built. Detailed routing of `base` with double-width trunks was stopped at 390 markers (iteration 10,
+Placement, the clock tree and global routing are built. Detailed routing of `base` with double-width trunks was stopped at 317 markers (iteration 16,
 all on the trunks). With the trunks at default width and double spacing (`flow/route_trunks.tcl`), a
 trial copy of the same global route fell to 2 markers (M4 spacing at the stacked SRAMs' seams,
 see below) and was still running its last iterations when this state was committed, so there is no

@@ -9,6 +9,8 @@ import odb
 
 UTILIZATION = 0.54
 ASPECT = 1.6
+SEAM_MIN = 0.5
+SEAM_MAX = 2.0
 CHAINS = 16
 CHAIN_SPREAD = 0.10
 SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
@@ -117,12 +119,22 @@ def check_macros(block, values):
         column.sort(key=lambda entry: entry[0])
         floor = core.yMin()
         for bottom, top, inst in column:
-            if bottom != floor:
+            gap = (bottom - floor) / dbu
+            if floor == core.yMin() and gap != 0:
                 fail(f"{inst.getName()} is not in the south row (bottom at {bottom / dbu:.2f} um)")
+            if floor != core.yMin() and not SEAM_MIN <= gap <= SEAM_MAX:
+                fail(f"{inst.getName()} stands {gap:.2f} um above the SRAM below it")
             floor = top
         masters = {inst.getMaster().getName() for _, _, inst in column}
         if len(column) > 1 and masters != {"fakeram_256x64"}:
             fail(f"column at {column[0][2].getName()} stacks {sorted(masters)}")
+
+    candidates = sorted((inst for inst in macros if inst.getMaster().getName() == "fakeram_256x128"),
+                        key=lambda inst: inst.getName())
+    order = [inst.getName() for inst in sorted(candidates, key=lambda inst: inst.getBBox().xMin())]
+    planned = [candidates[index].getName() for index in (0, 2, 1, 3)]
+    if order != planned:
+        fail(f"candidate SRAMs stand {order} from west to east, not {planned}")
 
     halo_x = float(values.get("MACRO_ROWS_HALO_X", "0")) * dbu
     halo_y = float(values.get("MACRO_ROWS_HALO_Y", "0")) * dbu

@@ -192,11 +192,15 @@ vt-mix:
 idle-power:
 	$(PYTHON) scripts/idle_power.py $(CHECK_DATABASE)
 
+# Before recovery is the filled database, which the final stage starts from.
 leakage:
 	@mkdir -p $(CHECKS)
-	@$(CHECK_ENVIRONMENT) $(CHECK_OPENROAD) -log $(CHECKS)/leakage.log scripts/leakage.tcl > /dev/null; \
-	status=$$?; \
-	grep -E "^(database|leakage)" $(CHECKS)/leakage.log; \
+	@status=0; \
+	CHECK_DATABASE=$(RESULTS)/6_1_fill.odb FLOW_HOME=$(FLOW_HOME) $(CHECK_OPENROAD) -log $(CHECKS)/leakage_before.log \
+		scripts/leakage.tcl > /dev/null || status=1; \
+	grep -E "^(database|leakage)" $(CHECKS)/leakage_before.log || status=1; \
+	$(CHECK_ENVIRONMENT) $(CHECK_OPENROAD) -log $(CHECKS)/leakage.log scripts/leakage.tcl > /dev/null || status=1; \
+	grep -E "^(database|leakage)" $(CHECKS)/leakage.log || status=1; \
 	exit $$status
 
 project-checks:
@@ -212,8 +216,8 @@ project-checks:
 # own checks. It ends on both verdicts.
 .PHONY: signoff
 signoff: final
-	$(MAKE) --no-print-directory handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status

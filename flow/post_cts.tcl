@@ -123,8 +123,10 @@ set reset_net [[$block findBTerm rst_n] getNet]
 set reset_x [expr {[[[$block findBTerm rst_n] getBBox] xMin] / 1000.0}]
 set reset_y [expr {[[$block getCoreArea] yMax] / 1000.0 - 1.0}]
 set ready_gate [buffered_driver [[$block findBTerm trig_ready] getNet]]
+global nested_gates
 set enable_gates {}
 foreach inst [$block getInsts] {
+    if {[$inst getName] in $nested_gates} continue
     if {[string match ICG* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "FIRM"} {
         lappend enable_gates [driver_of [[$inst findITerm ENA] getNet]]
     }
@@ -214,8 +216,9 @@ for {set stage 0} {$stage < 24} {incr stage} {
 utl::info FLW 943 [format "clk_csr arrives %.1f ps before clk after %d buffers" $gap $stage]
 
 # Trunk rule
-# Nets of the tree that drive other tree cells get double width and spacing on M4 to M7, where the
-# trunks run. Leaf nets keep the default rule, so that pin access at the registers stays easy.
+# Nets of the tree that drive other tree cells get double spacing on M4 to M7, where the trunks run.
+# Leaf nets keep the default rule, so that pin access at the registers stays easy. A double width left
+# Rect Only markers where the trunks meet vias, which the detailed router could not clear.
 proc clock_trunk_nets {net} {
     set trunks {}
     foreach iterm [$net getITerms] {
@@ -240,7 +243,7 @@ proc clock_trunk_nets {net} {
     return $trunks
 }
 
-create_ndr -name clock_trunk -spacing {M1:M3 *1 M4:M7 *2 M8:Pad *1} -width {M1:M3 *1 M4:M7 *2 M8:Pad *1}
+create_ndr -name clock_trunk -spacing {M1:M3 *1 M4:M7 *2 M8:Pad *1} -width {M1:Pad *1}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunks [concat [clock_trunk_nets [[$block findBTerm clk] getNet]] [clock_trunk_nets [[$block findBTerm clk_csr] getNet]]]
 foreach net $trunks {

@@ -1,0 +1,141 @@
+# Grid layer resistance
+source [file join [file dirname [info script]] layer_rc.tcl]
+
+# Leakage recovery
+# Timing is closed by now, with LVT and SLVT cells wherever synthesis and repair put them. We move
+# every data cell with slack to spare to RVT, in batches from the most slack down, and put back each
+# cell whose own slack then falls under the margin. The flavours share one footprint and pin layout,
+# so no wire changes. Clock tree cells and registers keep their flavour, since the registers load the
+# tree and one of them is each port budget's reference pin. The margins cover the step from this
+# session's extraction to sign-off's.
+set setup_margin 10.0
+set hold_margin 5.0
+set thresholds {250 120 60 30}
+
+# A swapped cell's nets lose their parasitics, so each batch is extracted again.
+proc extract {} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+extract
+
+proc pin_slacks {inst} {
+    set setup 1e30
+    set hold 1e30
+    foreach pin [get_pins -quiet -of_objects $inst] {
+        if {[get_property $pin direction] ni {input output}} continue
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $setup} { set setup $slack }
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $hold} { set hold $slack }
+    }
+    return [list $setup $hold]
+}
+
+proc timing_summary {} {
+    return [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, slew %d, capacitance %d" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count]]
+}
+
+# Candidates
+set block [ord::get_db_block]
+set candidates {}
+set flavours {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> base flavour]} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP|SDFH|DFF|ICG)} $master]} continue
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set on_clock 1 }
+    }
+    if {$on_clock} continue
+    set target [get_lib_cells -quiet */${base}R]
+    if {$target eq ""} continue
+    lappend candidates [list [$inst getName] $master ${base}R]
+    dict incr flavours $flavour
+}
+utl::info FLW 960 "leakage recovery: [llength $candidates] candidates ([dict get $flavours L] LVT, [dict get $flavours SL] SLVT)"
+set before [timing_summary]
+set slew_before [sta::max_slew_violation_count]
+set capacitance_before [sta::max_capacitance_violation_count]
+utl::info FLW 961 "before recovery: $before"
+
+# Batches by slack
+set swapped {}
+set kept {}
+foreach threshold $thresholds {
+    set batch {}
+    foreach candidate $candidates {
+        lassign $candidate name master target
+        if {[dict exists $swapped $name] || [dict exists $kept $name]} continue
+        lassign [pin_slacks [get_cells $name]] setup hold
+        if {$setup >= $threshold} {
+            lappend batch $candidate
+        }
+    }
+    foreach candidate $batch {
+        lassign $candidate name master target
+        replace_cell [get_cells $name] [get_lib_cells */$target]
+        dict set swapped $name $master
+    }
+    extract
+
+    set restored 0
+    for {set round 0} {$round < 6} {incr round} {
+        set back {}
+        foreach candidate $batch {
+            set name [lindex $candidate 0]
+            if {![dict exists $swapped $name]} continue
+            lassign [pin_slacks [get_cells $name]] setup hold
+            if {$setup < $setup_margin || $hold < $hold_margin} {
+                lappend back $name
+            }
+        }
+        if {![llength $back]} break
+        foreach name $back {
+            replace_cell [get_cells $name] [get_lib_cells */[dict get $swapped $name]]
+            dict unset swapped $name
+            dict set kept $name 1
+        }
+        extract
+        incr restored [llength $back]
+    }
+    utl::info FLW 962 [format "threshold %d ps: %d cells to RVT, %d put back; %s" $threshold \
+        [llength $batch] $restored [timing_summary]]
+}
+
+# Slew and capacitance
+# A weaker driver can break a limit that the faster flavour met. The drivers of the nets that break one
+# go back, until there are no more breaks than before.
+for {set round 0} {$round < 4} {incr round} {
+    if {[sta::max_slew_violation_count] <= $slew_before
+        && [sta::max_capacitance_violation_count] <= $capacitance_before} break
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    set back 0
+    foreach line [split $report "\n"] {
+        if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+        set pin [sta::find_pin $pin_name]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+            set name [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
+            if {[dict exists $swapped $name]} {
+                replace_cell [get_cells -of_objects $driver] [get_lib_cells */[dict get $swapped $name]]
+                dict unset swapped $name
+                incr back
+            }
+        }
+    }
+    if {!$back} break
+    extract
+    utl::info FLW 963 "$back drivers put back for slew or capacitance"
+}
+
+set after [timing_summary]
+utl::info FLW 964 "leakage recovery moved [dict size $swapped] cells to RVT"
+utl::info FLW 965 "after recovery: $after"

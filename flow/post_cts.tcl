@@ -123,10 +123,8 @@ set reset_net [[$block findBTerm rst_n] getNet]
 set reset_x [expr {[[[$block findBTerm rst_n] getBBox] xMin] / 1000.0}]
 set reset_y [expr {[[$block getCoreArea] yMax] / 1000.0 - 1.0}]
 set ready_gate [buffered_driver [[$block findBTerm trig_ready] getNet]]
-global nested_gates
 set enable_gates {}
 foreach inst [$block getInsts] {
-    if {[$inst getName] in $nested_gates} continue
     if {[string match ICG* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "FIRM"} {
         lappend enable_gates [driver_of [[$inst findITerm ENA] getNet]]
     }

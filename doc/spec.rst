@@ -734,7 +734,10 @@ read-capture registers of the macros on both of its sides.
      - R0
      - channel D
 
-The row is 7 x 16.72 + 4 x 10 = 157 um wide and 84 um tall. The station
+The row is 7 x 16.72 + 4 x 10 = 157 um wide and 85 um tall. The two SRAMs of
+a station stack stand four rows (1.08 um) apart. Abutted, the upper macro's
+lowest read pin lies 48 nm above the seam, and its M4 stub cannot keep its
+spacing to the lower macro. The station
 channels B and C meet near the core centre, which is where the station row is
 selected and broadcast. Candidates 0 and 2 sit at the west and 1 and 3 at the
 east, so that with four lanes each lane pair sits over the two candidates that
@@ -830,6 +833,17 @@ constraint and keep the contest's violation classes from section "Evaluation
 Metrics: Violations" (slack, slew and maximum capacitance) as hard limits, with
 hold added. A swap that would create any setup, hold, slew or capacitance
 violation is refused. Leakage is reported at TT before and after recovery.
+
+The flow implements the threshold-voltage half of that formulation, with sizes
+left as timing repair chose them. ``flow/final_leakage.tcl`` runs on the routed
+and filled database, before the final report and the GDS. It takes every data
+cell in LVT or SLVT, leaves registers and clock-tree cells alone, and moves the
+cells to RVT in batches by slack (250, 120, 60 and 30 ps at SS). After each
+batch the design is extracted again, and every moved cell whose own setup slack
+falls under 10 ps, or whose hold slack falls under 5 ps, goes back. Drivers that
+break a slew or capacitance limit go back at the end. The flavours share one
+footprint and pin layout, so no wire changes. Registers stay out because they
+load the tree and one of them is each port budget's reference pin.
 
 Verification plan
 =================

@@ -609,36 +609,48 @@ insertion delay, which is why the insertion cap sets the enable budget:
 We plan the enable logic for 360 ps. The enable register drives its gate
 locally, and that second path has most of a cycle.
 
+Clock tree
+----------
+
+The tree is built by the flow's tree builder between two hook scripts.
+``flow/cts.tcl`` sizes the five root gates to ICGx5 and every other gate to
+ICGx3, places the root gates and the four bank gates that sit on the
+free-running clock in one row under the clock pin, and takes the SRAM clock
+pins off the net. The builder then works with SLVT buffers (BUFx12, BUFx16f,
+BUFx24 at the root) and M5's resistance. ``flow/post_cts.tcl`` moves leaf
+buffers to their registers, feeds the root-gate enables from ``rst_n`` through a
+buffer of their own at the pin, hangs each SRAM clock pin on the nearest net of
+its gate's tree with buffers until it is within 12 ps of the register mean,
+delays ``clk_csr`` at its root until its mean is within 8 ps of ``clk``, and
+gives the nets that drive other tree cells double spacing on M4 to M7. The SDC
+is then read again, so that the port budgets count from the built tree, and
+timing is repaired at both corners.
+
+The deepest branch is the SRAM root gate's. Its tree crosses the macro row to
+the write-data bank gates that synthesis puts in the channels, and each of
+those drives 128 registers along a column. The builder pads the other branches
+to that depth. With this structure the insertion delay at SS is about 350 ps on
+average and about 400 ps at the latest register, over the 350 ps cap. The
+trials and the structural change that this calls for are in ``runs/``.
+
 Port paths
 ----------
 
-Most port paths start or end at a register near the pins. The reset gating of
-the handshake outputs and the AXI4-Lite write handshake add paths from an input
-to an output, which get the period less both budgets and the uncertainty:
+Most port paths start or end at a register near the pins. The stream readies,
+``res_valid`` and the AXI4-Lite handshakes come from flops (design review R11),
+so one path runs from an input port to an output port:
 
-.. list-table:: Paths from an input port to an output port
+.. list-table:: Path from an input port to an output port
    :header-rows: 1
 
    * - From
      - To
      - Available
    * - ``rst_n``
-     - ``trig_ready``, ``res_valid``
+     - ``trig_ready``
      - 889 - 320 - 320 - 27 = 222 ps
-   * - ``rst_n``
-     - ``snap_tready``, ``cand_tready``
-     - 889 - 320 - 445 - 27 = 97 ps
-   * - ``rst_csr_n``
-     - AXI4-Lite ready and valid outputs
-     - 1,778 - 800 - 800 - 27 = 151 ps
-   * - ``csr_awvalid``, ``csr_wvalid``
-     - ``csr_awready``, ``csr_wready``
-     - 151 ps
 
-The path to the stream readies is the tightest in the block. Their gates sit
-beside the pins, and the stream handshake pins are placed at the north end of
-the west edge, nearest the reset pin. Placed timing decides whether that is
-enough.
+Its AND gate takes ``rst_n`` through a buffer of its own at the pin.
 
 Area and outline
 ================

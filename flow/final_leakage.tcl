@@ -17,7 +17,14 @@ proc extract {} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
 }
+# The final report propagates the clocks only after this hook.
+set_propagated_clock [all_clocks]
 extract
+
+# Each cell stands in the slow and the fast library, and a swap takes one of them.
+proc lib_cell {name} {
+    return [lindex [get_lib_cells */$name] 0]
+}
 
 proc pin_slacks {inst} {
     set setup 1e30
@@ -79,7 +86,7 @@ foreach threshold $thresholds {
     }
     foreach candidate $batch {
         lassign $candidate name master target
-        replace_cell [get_cells $name] [get_lib_cells */$target]
+        replace_cell [get_cells $name] [lib_cell $target]
         dict set swapped $name $master
     }
     extract
@@ -97,7 +104,7 @@ foreach threshold $thresholds {
         }
         if {![llength $back]} break
         foreach name $back {
-            replace_cell [get_cells $name] [get_lib_cells */[dict get $swapped $name]]
+            replace_cell [get_cells $name] [lib_cell [dict get $swapped $name]]
             dict unset swapped $name
             dict set kept $name 1
         }
@@ -125,7 +132,7 @@ for {set round 0} {$round < 4} {incr round} {
         foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
             set name [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
             if {[dict exists $swapped $name]} {
-                replace_cell [get_cells -of_objects $driver] [get_lib_cells */[dict get $swapped $name]]
+                replace_cell [get_cells -of_objects $driver] [lib_cell [dict get $swapped $name]]
                 dict unset swapped $name
                 incr back
             }

@@ -12,10 +12,17 @@ set setup_margin 10.0
 set hold_margin 5.0
 set thresholds {250 120 60 30}
 
-# A swapped cell's nets lose their parasitics, so each batch is extracted again.
+# Parasitics
+# Extraction alone annotates no timing corner, so the result is written out and read back for each
+# corner. A swapped cell's nets lose their parasitics, so each batch is extracted again.
 proc extract {} {
+    set spef [file join $::env(RESULTS_DIR) 6_recovery.spef]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
 }
 # The final report propagates the clocks only after this hook.
 set_propagated_clock [all_clocks]
@@ -146,3 +153,4 @@ for {set round 0} {$round < 4} {incr round} {
 set after [timing_summary]
 utl::info FLW 964 "leakage recovery moved [dict size $swapped] cells to RVT"
 utl::info FLW 965 "after recovery: $after"
+file delete [file join $::env(RESULTS_DIR) 6_recovery.spef]

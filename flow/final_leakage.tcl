@@ -12,14 +12,20 @@ set setup_margin 10.0
 set hold_margin 5.0
 set thresholds {250 120 60 30}
 
+set ::recovery_dir [file dirname [file normalize [info script]]]
+
 # Parasitics
-# Extraction alone annotates no timing corner, so the result is written out and read back for each
-# corner. A swapped cell's nets lose their parasitics, so each batch is extracted again.
+# Extraction drops the router's patches from the wires, and this session writes the final database,
+# so a session of its own extracts a copy and the result is read back for each corner. A swapped
+# cell's nets lose their parasitics, so each batch is extracted again.
 proc extract {} {
+    set copy [file join $::env(RESULTS_DIR) 6_recovery.odb]
     set spef [file join $::env(RESULTS_DIR) 6_recovery.spef]
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+    write_db $copy
+    set ::env(EXTRACT_DATABASE) $copy
+    set ::env(EXTRACT_SPEF) $spef
+    exec openroad -no_splash -no_init -exit -threads $::env(NUM_CORES) \
+        [file join $::recovery_dir final_extract.tcl] >@ stdout 2>@ stderr
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
@@ -153,4 +159,4 @@ for {set round 0} {$round < 4} {incr round} {
 set after [timing_summary]
 utl::info FLW 964 "leakage recovery moved [dict size $swapped] cells to RVT"
 utl::info FLW 965 "after recovery: $after"
-file delete [file join $::env(RESULTS_DIR) 6_recovery.spef]
+file delete [file join $::env(RESULTS_DIR) 6_recovery.spef] [file join $::env(RESULTS_DIR) 6_recovery.odb]

@@ -1,0 +1,5 @@
+# Extraction of a database copy for leakage recovery, in a session of its own
+read_db $::env(EXTRACT_DATABASE)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(EXTRACT_SPEF)

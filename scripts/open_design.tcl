@@ -27,13 +27,14 @@ proc open_design {check database corner} {
         read_liberty $file
     }
 
-    # Every cell but taps and fill needs a timing and power model.
+    # Every cell but taps, fill and decoupling cells needs a timing and power model. The kit's decaps
+    # have no Liberty.
     set masters {}
     foreach inst [[ord::get_db_block] getInsts] {
         dict incr masters [[$inst getMaster] getName]
     }
     dict for {master count} $masters {
-        if {[regexp {^(TAPCELL|FILLER)} $master]} continue
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
         if {[get_lib_cells -quiet */$master] eq ""} {
             check_fail $check "no Liberty for $count instances of $master"
         }

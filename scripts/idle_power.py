@@ -14,6 +14,7 @@ ANNOTATED_MIN = 95.0
 WINDOWS = {"load": ("load_start_ns", "load_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
 BENCH = [gate_level.ROOT / "tb" / "srp_tb_pkg.sv", gate_level.ROOT / "tb" / "cloister_srp_tb.sv"]
 DUMPER = gate_level.ROOT / "scripts" / "power_dump.sv"
+TRACE_CONFIG = gate_level.ROOT / "scripts" / "power_trace.vlt"
 PLUSARGS = ["+test=workload", "+period_ns=0.889"]
 
 
@@ -21,7 +22,7 @@ def build(netlist, models, folder):
     """Verilator binary of the testbench on the netlist, with the dumping module as a second top."""
     objects = folder / f"obj_{netlist.stem}"
     binary = objects / "simulation"
-    sources = [*BENCH, DUMPER, netlist, *models]
+    sources = [TRACE_CONFIG, *BENCH, DUMPER, netlist, *models]
     if binary.exists() and binary.stat().st_mtime > max(path.stat().st_mtime for path in sources):
         return binary
     # Yosys names most nets and cells with a leading underscore, which Verilator leaves out of a VCD by default.

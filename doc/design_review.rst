@@ -82,7 +82,9 @@ in ``runs/``.
      - Stages 5 to 8 are rebalanced so that no stage holds both a
        carry-propagate add and a multiplier array. The tenth cycle stays in
        reserve.
-     - placed timing at SS with scan flops, clock gates, OCV and uncertainty
+     - placed timing at SS with scan flops, clock gates, OCV and uncertainty;
+       the full sign-off run (``runs/2026-12-23-route-2.rst``), where one lane
+       path (stage 4 to 5) misses setup at SS by 2.2 ps
    * - R7
      - At chip level ``clk_csr`` can lag ``clk`` by its divider's clock to
        output, about 37 ps at FF. Hold on the roughly 700 register-file
@@ -93,7 +95,10 @@ in ``runs/``.
        either way. The SDC adds the window to the uncertainty of every path
        between the two clocks, and the integration notes state it.
      - sign-off timing, setup at SS and hold at FF on all crossings in both
-       directions with the window applied
+       directions with the window applied (full sign-off run,
+       ``runs/2026-12-23-route-2.rst``: in ``func`` only ``scan_in[7]``, timed
+       against ``clk``, misses hold into a ``clk_csr`` register, by 9.9 ps at
+       FF; in ``shift`` the AXI4-Lite inputs miss by up to 23 ps; both listed)
    * - R8
      - Beat 256 of a packet to memory m is taken at t and the next packet's
        first beat to m at t+1. The set due at t+2 marks m loaded while the

@@ -100,3 +100,39 @@ this file.
      - 0
      - 2 (M4 spacing at the stacked SRAMs' seams)
      - 8,119
+   * - ``t1``, ``t2``, ``t3`` (`record <2026-12-23-cts-2.rst>`_)
+     - b05b583 and trial settings
+     - clock tree
+     - +0.2 / +173.8 (``t1``)
+     - 0
+     - +4.5 at FF (``t1``)
+     - not run
+     - not run
+     - 8,089 (``t1``)
+   * - release clone, placement (`record <2026-12-23-route-2.rst>`_)
+     - 9f790ac, flow 9a02d9a
+     - placement
+     - +30.1 / +218.1
+     - 0 / 0
+     - not run
+     - not run
+     - not run
+     - 7,028
+   * - release clone, global route
+     - 9f790ac, flow 9a02d9a
+     - global route
+     - -0.5 / +125.6
+     - -0.5 (1 endpoint)
+     - +2.0 at FF
+     - 0
+     - not run
+     - 8,166
+   * - release clone, final and sign-off
+     - 9f790ac, flow 749cd10
+     - GDS, full ``signoff run``
+     - -4.9 (both clocks, SS)
+     - -20.9 (8 endpoints)
+     - -9.9 at FF in ``func``, -23.0 at FF in ``shift``
+     - 0
+     - 0
+     - 8,166

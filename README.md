@@ -17,47 +17,62 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**, and the whole sign-off run has not been made yet. The RTL is
-frozen at commit 9f790ac (see [doc/spec.rst](doc/spec.rst), RTL freeze), together with the
-outline: a core of 215.24 x 134.19 um (28,883 um2) in a die of 219.33 x 138.58 um (30,395 um2).
-Placement, the clock tree and global routing are built. Detailed routing of `base` with double-width trunks was stopped at 317 markers (iteration 16,
-all on the trunks). With the trunks at default width and double spacing (`flow/route_trunks.tcl`), a
-trial copy of the same global route fell to 2 markers (M4 spacing at the stacked SRAMs' seams,
-see below) and was still running its last iterations when this state was committed, so there is no
-GDS, no final database and no hand-off view yet. The picture above is the
-globally routed database. Figures name the commit they were measured on and the run that measured
-them; the runs are in [runs/](runs/index.rst), and the open items in `signoff/pending`.
+The design is **not signed off**. The first full pass is built: in a fresh clone with an empty
+build folder, `make signoff` built every stage to GDS and ran the whole `signoff run` (every group,
+`func` and `shift`, SS, TT and FF), the hand-off views and the project checks. It took several
+invocations, since the final stage and two project checks had faults that the run showed (see the
+run-time row). The verdict is SIGNOFF OPEN: every check that
+fails stands in `signoff/pending` with its figure and cause. The RTL is frozen at commit 9f790ac (see
+[doc/spec.rst](doc/spec.rst), RTL freeze), together with the outline. The figures below come from
+that run (flow commit 749cd10, `NUM_CORES=10`), recorded in [runs/signoff.csv](runs/signoff.csv)
+and [runs/2026-12-23-route-2.rst](runs/2026-12-23-route-2.rst), unless the row names another run.
 
-| target | limit | measured | commit, run | state |
-|---|---|---|---|---|
-| decision time at 4 lanes | 2,860 cycles (10,240/4 + 300) | 2,655 cycles | 9f790ac, `signoff --only bench` (workload) | closed |
-| lanes | 1, 2 or 4, nearest 50,000 placed cells | 4 (49,662 placed cells; 60,230 with tree and hold buffers) | 9f790ac, base placement 4, global route 2 | closed |
-| setup at SS, `func` | 0 ps | -2.8 ps (9 endpoints) at global route; +27.6 ps placed | 9f790ac, flow a4ceabe, base global route 2 | open |
-| hold at FF, `func` | 0 ps | +13.0 ps at global route | same run | open until routed |
-| clock insertion at SS | 350 ps | 328 ps mean, 371 ps max | same run | open (`clock_report`) |
-| clock skew, port registers | sign-off's limits | 92 ps skew; port registers within 33.6 ps of the mean | same run | open until routed |
-| global-route overflow | 0 | 0 | same run | closed |
-| RTL coverage | 90% lines and branches | 100% and 99.3% (the two unreachable saturation arms excluded) | 9f790ac, `signoff --only coverage,mutants` | closed |
-| mutants caught | 85% of 30, 70% of 20 in control | 93%, 80% | 9f790ac, same run | closed |
-| logic: size, structure, equivalence, RTL match, crossings, gate simulation | pass | pass on the clock-tree database | 9f790ac, `signoff -D stage=4_cts --only size,structure,crossings,gatesim,equiv,rtl` | passed early; open until run on the final database |
-| constraints before routing | pass | lock, taps, exceptions, constrained and sdc pass | 9f790ac, `signoff --early` on global placement | closed |
-| utilization at the floorplan | 54% | 54.2% | 9f790ac, `make check-floorplan` | closed |
-| outline | 1.6:1 | 1.604:1 core | 9f790ac, base placement 4 | closed |
-| scan chains | 16, one domain each, within 10% | 16, one domain each, 283 to 389 flops; all shift end to end | 9f790ac, `make check-floorplan`, `make scan-shift` on the placed database | open (`scan_balance`, review R12) |
-| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 6.5%, RVT 73.2% at placement | 9f790ac, `make vt-mix` on the placed database | open until final |
-| idle power | at most 15% of full load | 5.9% at placement, no tree | 9f790ac, `make idle-power` on the placed database | open until final |
-| leakage at TT | reported before and after recovery | 57.2 uW standard cells at placement | 9f790ac, `make leakage` | open until final |
-| routing DRC, antennas, IR drop, DRC and LVS of the GDS, power | specification's limits | not run | | open |
+| target | limit | measured | state |
+|---|---|---|---|
+| decision time at 4 lanes | 2,860 cycles (10,240/4 + 300) | 2,655 cycles | closed |
+| lanes | 1, 2 or 4, nearest 50,000 placed cells | 4; 49,611 placed cells, 61,190 at the end with tree and repair buffers | closed |
+| outline | 1.6:1, fixed at RTL freeze | core 215.24 x 134.19 um (28,884 um2), die 219.33 x 138.58 um (30,396 um2) | closed |
+| utilization at the floorplan | 54% | 54.2%; 60.3% at the end | closed |
+| setup, `func` | 0 ps at SS | SS -4.9 ps (8 endpoints, TNS -20.9 ps); TT +82.2 ps; FF +113.6 ps | open |
+| hold, `func` | 0 ps | SS +1.9 ps; TT -6.6 ps and FF -9.9 ps (one endpoint, `scan_in[7]` to an SI pin) | open |
+| setup and hold, `shift` | 0 ps | setup +574.9 ps or more; hold SS -16.7, TT -20.4, FF -23.0 ps (at most 10 endpoints, AXI4-Lite inputs into `clk_csr` registers), output hold FF -1.8 ps | open |
+| clock insertion, `clk` at SS | 350 ps | 347.6 ps mean, 383.0 ps max, skew 77.2 ps (`make clock-report`); TT 273.2 / 305.3 ps, FF 236.1 / 267.1 ps | open (`clock_report`) |
+| port registers against the mean | sign-off's limit | 42.0 ps (sign-off's port skew), passed | closed |
+| clock-pin slew at TT | 60 ps | 89.4 ps, 6 of 6,116 pins | open |
+| data slew at SS | 320 ps | 375.4 ps, 29 pins | open |
+| global-route overflow | 0 | 0 (20.1% of resources) | closed |
+| routing DRC, antennas | 0 | router 0 after 5 passes, antennas 0; sign-off's routing and DRC groups pass (the DRC deck ran on 62 of 308 windows) | closed |
+| LVS | pass | pass (metal traced to the cells' pins; the kit has no LVS deck, SRAMs as black boxes) | closed |
+| signal layers | M2 to M7, M8 and M9 for power | as required, sign-off's routing group | closed |
+| static IR drop | 3% a rail | VDD 8.83% (61.8 mV), VSS 10.41% (72.9 mV) at 98.4 mW full load | open |
+| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 6.9%, LVT 11.5%, RVT 81.6% of 61,190 cells | closed |
+| idle power | at most 15% of full load | 9.7% at TT: 3.38 mW idle against 34.84 mW at full load in standard cells (`make idle-power`, run after the last `make signoff` once its VCD fault was fixed) | closed |
+| leakage at TT | before and after recovery | standard cells 154.3 uW before, 141.5 uW after (3,697 cells to RVT); SRAMs 1,160.1 uW | reported |
+| RTL coverage | 90% lines and branches | 100% and 100% (the two unreachable saturation arms excluded) | closed |
+| mutants caught | 85% of 30, 70% of 20 in control | 93%, 80% | closed |
+| equivalence, crossings, gate-level simulation, structure | pass | pass | closed |
+| scan | 16 chains, one domain each, within 10%; every chain shifts | 16 chains of 283 to 389 flops, all 16 shift end to end on the final netlist | open (`scan_balance`, review R12) |
+| four-state outputs after reset | none unknown | 9 of 9 known | closed |
+| `make signoff` run time | | not measured in one piece. Synthesis through fill took 3,694 s; the final stage, which was redone for faults in its hook, then took about 15 minutes; the last invocation, with every stage current, took 1,385 s for the sign-off run, the hand-off views and the checks. A clean run should take about 100 minutes at 10 threads (estimate). | open |
 
-Known faults for the next floorplan run, both in `flow/floorplan.tcl`:
+What is open, and why:
 
-- The candidate columns stand C0, C1 west and C2, C3 east. The specification's floorplan has C0 and
-  C2 west and C1 and C3 east, under the lane pairs that read them (lane pair j takes candidate j of
-  each group). Timing met at placement either way, but the wires from the candidate SRAMs to the
-  lanes are longer than planned.
-- The stacked station SRAMs abut, and the router leaves two M4 spacing markers at each seam
-  (read_data[0] of the upper macro against the lower one). A gap between the two macros of a stack
-  is needed.
+- **IR drop.** The workload draws 98.4 mW at full load, 62.5 mW of it in the SRAM views by sign-off's count, against
+  the 55 mW that the grid was planned for, and each rail is fed at six single points under the
+  planned bumps. The worst drop lies between the bumps over the macro row. The grid's lower layers
+  and the feed points under each bump are the next work.
+- **Clock insertion and clock-pin slew.** The SRAM root gate's tree crosses the macro row before
+  the write-data bank gates that synthesis nests under it, and the tree builder pads every other
+  branch to that depth. Trials with smaller leaf clusters, gates moved to the root and delay-buffer
+  trimming did not lower the maximum ([runs/2026-12-23-cts-2.rst](runs/2026-12-23-cts-2.rst)). The
+  fix is structural: the write-data banks off the nested gates, or a gate of their own per channel.
+- **Setup, hold and data slew.** These are small and are what a closure ECO on the routed database
+  is for. A trial of that ECO (repair, incremental global and detailed route) rerouted much of the
+  design in its first pass, so it was not put into this run; it stands as the next step.
+- **Hold in `shift`.** The AXI4-Lite inputs count from `clk` in shift and reach `clk_csr`
+  registers, so the 58 ps window applies, and the flow repairs hold in `func` only.
+- **Scan balance.** One domain a chain and 16 chains within 10% cannot both hold at this size
+  (review R12).
 
 ## Use
 
@@ -71,7 +86,10 @@ sign-off and is needed to judge any result.
 | `make place` | synthesis, floorplan, grid, scan swap, global placement, chain stitching and detailed placement |
 | `make report-place` | placed timing at SS by clock |
 | `make check-floorplan` | floorplan and scan targets on a placed database |
+| `make final` | every stage to the final database and GDS: clock tree, routing, leakage recovery and the final report |
+| `make handoff` | GDS, LEF, netlist, SPEF, SDC and a Liberty model at SS, TT and FF in `build/handoff` |
 | `make project-checks` | scan shift, four-state simulation, clock insertion and skew, Vt mix, idle power and leakage on the final database |
+| `make signoff NUM_CORES=10` | `make final`, then `signoff run --record`, the hand-off views and the project checks; it ends on their verdicts |
 
 `build/` holds every result. A stage is redone when the content of its inputs changes
 (`flow/freshen.py`), so a kept build folder stays in step with the checkout.

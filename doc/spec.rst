@@ -629,8 +629,9 @@ timing is repaired at both corners.
 The deepest branch is the SRAM root gate's. Its tree crosses the macro row to
 the write-data bank gates that synthesis puts in the channels, and each of
 those drives 128 registers along a column. The builder pads the other branches
-to that depth. With this structure the insertion delay at SS is about 350 ps on
-average and about 400 ps at the latest register, over the 350 ps cap. The
+to that depth. With this structure the final database has an insertion delay at
+SS of 347.6 ps on average and 383.0 ps at the latest register, over the 350 ps
+cap. The
 trials and the structural change that this calls for are in ``runs/``.
 
 Port paths

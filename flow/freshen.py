@@ -12,6 +12,7 @@ import hashlib
 import json
 import os
 import sys
+import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -64,7 +65,11 @@ def main():
 
     stale = False
     inputs = [path for _, _, patterns in STAGES for pattern in patterns for path in ROOT.glob(pattern)]
-    stamp = max(path.stat().st_mtime for path in inputs)
+    # The dates end just before now, so that kept results are newer than the files that the flow
+    # writes beside them at synthesis (clock_period.txt, library copies) and also takes as its inputs.
+    folders = [arguments.results] + ([arguments.logs] if arguments.logs else [])
+    kept = sum(len(stage_files(folder, prefix)) for _, prefix, _ in STAGES for folder in folders)
+    stamp = max(max(path.stat().st_mtime for path in inputs), time.time() - kept - 10)
     for name, prefix, _ in STAGES:
         stale = stale or recorded.get(name) != hashes[name]
         files = stage_files(arguments.results, prefix)

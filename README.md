@@ -95,5 +95,7 @@ sign-off and is needed to judge any result.
 (`flow/freshen.py`), so a kept build folder stays in step with the checkout.
 
 CI runs `.ci/run`, which installs what the checks use and calls `make ci`. A trial of `.ci/run` in a
-fresh clone with an empty HOME (commit 1477be4 and later flow files, machine shared with routing runs)
-took 22.5 minutes and ended `5 passed, 0 failed`.
+fresh clone with an empty HOME (commit f761308) took 2,335 s and ended `5 passed, 0 failed`. It ran
+synthesis and global placement twice, because kept results looked older than a file that synthesis
+writes. `flow/freshen.py` now dates them just before the run, and the early sign-off step then ran
+in that clone in 48 s with no stage redone.

@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned 50,000 placed cells; the ceiling is twice that estimate
+# planned 50,000 placed cells, entered at twice that, since synthesis settings
+# alone move the count by half; LANES holds the design to its size
 cells = 100000
 
 [limits]
@@ -13,10 +14,16 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# SRAM power assumed for IR drop
+# Power and IR drop at SS, like every requirement.
+# SRAM power assumed for IR drop: 3 mW for each 256x64 and 5 mW for each 256x128.
+# Sign-off adds these to each macro's own Liberty power, 0.129 + 3.026a mW, where a
+# is the share of the window in which its clock runs (1.345 pJ on each edge at
+# 889 ps, and 129 uW of leakage). With a of 0.85 or more each macro counts at
+# least its 3 mW or 5 mW.
 [power]
-macro_mw.fakeram_256x64 = 3.0
-macro_mw.fakeram_256x128 = 5.0
+corner = "SS"
+macro_mw.fakeram_256x64 = 0.3
+macro_mw.fakeram_256x128 = 2.3
 
 # functional clocks
 [[timing.clock]]
@@ -93,3 +100,9 @@ max = 300
 [[goal]]
 figure = "bench_max_decision_cycles"
 max = 11248
+
+# outline fixed at RTL freeze: die 219.33 x 138.58 um, core 215.24 x 134.19 um (1.6:1)
+[[goal]]
+figure = "die_area_um2"
+min = 30395
+max = 30397

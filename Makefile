@@ -163,7 +163,7 @@ CHECK_THREADS = 4
 CHECK_OPENROAD = openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit
 CHECK_ENVIRONMENT = CHECK_DATABASE=$(CHECK_DATABASE) FLOW_HOME=$(FLOW_HOME)
 
-.PHONY: scan-shift four-state clock-report vt-mix idle-power leakage project-checks
+.PHONY: scan-shift four-state clock-report vt-mix idle-power leakage sram-power project-checks
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(CHECK_DATABASE)
@@ -203,9 +203,13 @@ leakage:
 	grep -E "^(database|leakage)" $(CHECKS)/leakage.log || status=1; \
 	exit $$status
 
+# Reads the sign-off run's instance power, so it follows that run.
+sram-power:
+	$(PYTHON) scripts/sram_power.py
+
 project-checks:
 	@passed=0; failed=0; \
-	for check in scan-shift four-state clock-report vt-mix idle-power leakage; do \
+	for check in scan-shift four-state clock-report vt-mix idle-power leakage sram-power; do \
 		echo "project-checks: $$check"; \
 		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "project-checks: $$check FAILED"; fi; \
 	done; \

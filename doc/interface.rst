@@ -426,8 +426,8 @@ Trigger and result
 A decision lasts from its trigger acceptance edge a to its result handshake
 edge r.
 
-* ``trig_ready`` is high in every cycle outside a decision in which neither
-  reset is in force (see Resets). It is low from the cycle after a through the
+* ``trig_ready`` is high in every cycle outside a decision, except in the
+  cycles that Resets names for each reset. It is low from the cycle after a through the
   cycle that ends at r, and high again in the cycle after r. Stream traffic
   never affects it.
 * ``trig_data`` is sampled at a. The shadows of ``LIMIT1`` to ``LIMIT4``,
@@ -451,11 +451,12 @@ edge r.
 Streams
 -------
 
-A packet's first beat is the first beat taken after ``rst_n``, or after a beat
-that ended a packet. A beat with ``tlast`` ends a packet.
+A packet's first beat is the first beat taken after a ``rst_n`` reset, or
+after a beat that ended a packet. A beat with ``tlast`` ends a packet.
 
-* ``tready`` is low from the first edge that samples ``rst_n`` low, and from the cycle
-  after a trigger acceptance edge a through the cycle that ends at r.
+* ``tready`` is low from the cycle after k through the cycle that ends at m
+  for a ``rst_n`` sampled low at edges k to m-1 (see Resets), and from the
+  cycle after a trigger acceptance edge a through the cycle that ends at r.
 * Outside those cycles ``tready`` may be low while the ingress is idle. If
   ``tvalid`` is high in the cycle before edge n, the beat is taken no later than
   edge n+2. After a decision, a waiting beat is taken no later than edge r+2,
@@ -523,7 +524,14 @@ Resets
 ======
 
 Both resets are synchronous, active low, and delivered aligned to their
-clocks. A reset is sampled at the edges of its own clock.
+clocks. A reset is sampled at the edges of its own clock. Below, k is the first
+edge that samples ``rst_n`` low and m the first that samples it high again.
+K and M are the same for ``rst_csr_n``, counted as ``clk`` edges on which
+``clk_csr`` edges fall, so M - K is even. Each reset is registered at its
+port, so the logic behind it is reset at edges k+1 to m (``rst_n``) or at the
+``clk_csr`` edges K+2 to M (``rst_csr_n``). The readies are registered from the
+ports and fall one edge earlier, so no transfer completes on an edge at which
+the logic that takes it is reset.
 
 .. list-table:: Each reset alone
    :header-rows: 1
@@ -532,54 +540,64 @@ clocks. A reset is sampled at the edges of its own clock.
      - ``rst_n``
      - ``rst_csr_n``
    * - Minimum length
-     - 16 ``clk`` edges sampled low
-     - 4 ``clk_csr`` edges sampled low
+     - 16 ``clk`` edges sampled low (m - k >= 16)
+     - 4 ``clk_csr`` edges sampled low (M - K >= 8)
    * - Cleared
      - sequencer, ingress, pipeline, power control, result port, loaded bits,
-       ``ERRORS``, records, ``LAST``, busy, decision count
-     - ``LIMITk``, ``THRESH``, ``RANGEk``, AXI4-Lite handshakes
+       ``ERRORS``, records, ``LAST``, busy, decision count, at edges k+1 to m
+     - ``LIMITk``, ``THRESH``, ``RANGEk`` at ``clk_csr`` edges K+2 to M, and
+       the AXI4-Lite handshakes at K to M-2
    * - Kept
      - SRAM contents, RW configuration
      - everything in the ``clk`` domain, including a decision in progress
    * - ``trig_ready``
-     - 0 in every cycle in which ``rst_n`` is low
-     - 0 from the cycle after the first ``clk_csr`` edge that samples
-       ``rst_csr_n`` low through the cycle that ends at the first one that
-       samples it high
+     - 0 from the cycle after k through the cycle that ends at m. A trigger
+       taken at k is abandoned at k+1 with no result.
+     - 0 from the cycle after K+1 through the cycle that ends at M+1. A
+       trigger taken at K+1 uses the configuration as it stood before K+1.
    * - ``snap_tready``, ``cand_tready``, ``res_valid``
-     - 0 from the first edge that samples ``rst_n`` low. A beat taken on that
-       edge is dropped with the packet it belongs to (the port budgets leave
-       97 ps for a path from ``rst_n`` to ``tready``, too little for a gate).
-       If it was a first beat, the rest of the packet arrives as a packet of
-       255 beats, which raises the early ``tlast`` error and leaves the memory
-       not loaded. A result taken on that edge is delivered.
+     - 0 from the cycle after k through the cycle that ends at m. A beat taken
+       at k is dropped with the packet it belongs to. If it was a first beat,
+       the rest of the packet arrives as a packet of 255 beats, which raises
+       the early ``tlast`` error and leaves the memory not loaded. A result
+       taken at k is delivered, and ``LAST`` and the count take it at k
+       before they are cleared at k+1.
      - unaffected
    * - ``res_data``
-     - 0 from the first edge that samples ``rst_n`` low until the next result
+     - 0 from edge k+1 until the next result
      - unaffected
    * - ``csr_awready``, ``csr_wready``, ``csr_arready``, ``csr_bvalid``,
        ``csr_rvalid``
-     - unaffected. Reads return the reset values of ``clk``-domain fields once
-       an edge has sampled ``rst_n`` low.
-     - 0 from the first ``clk_csr`` edge that samples ``rst_csr_n`` low. The
-       AXI4-Lite master shares ``rst_csr_n``, so a transfer that would
-       complete on that edge is abandoned on both sides.
-   * - First cycle after the reset ends
-     - ``trig_ready`` is high. A trigger taken then is rejected, because no
-       memory is loaded. A stream beat is taken within the bound above.
-     - The AXI4-Lite readies follow their rules. The first edge that samples
-       ``rst_csr_n`` high can raise a ready, so the first transfer is taken at
-       the ``clk_csr`` edge after it. ``trig_ready`` is high
-       from that edge, so the first trigger can be taken one ``clk`` cycle
-       later.
+     - unaffected. A read taken at a ``clk_csr`` edge from k+1 to m returns
+       0, the reset value, in every ``clk``-domain field.
+     - 0 from the cycle after K through the cycle that ends at M. A transfer
+       that completes at K is taken: a write changes its register at K (a RW
+       register is then reset at K+2, while a write-one-to-clear of
+       ``ERRORS`` acts at K+1), and its B or R response is dropped. The
+       master shares ``rst_csr_n`` and abandons the transfer too.
+   * - First transfers after the reset
+     - ``trig_ready`` is high in the cycle after m, so the first trigger can
+       be taken at m+1. It is rejected, because no memory is loaded. A beat
+       offered from the cycle before m on is taken within the bound under
+       Streams, the first at m+1.
+     - The readies can rise in the cycle after M, so the first AXI4-Lite
+       transfer is taken at the ``clk_csr`` edge M+2. ``trig_ready`` is high
+       from the cycle after M+1, so the first trigger can be taken at M+2.
 
-A trigger accepted at the ``clk_csr`` edge that first samples ``rst_csr_n``
-low uses the configuration from before the reset. A decision in progress when
-``rst_n`` is asserted is abandoned with no result, and the MAC must send the
+For example, with ``rst_n`` sampled low at edges 10 to 25, a beat or trigger
+offered with its ready high in the cycle before edge 10 is taken at 10 and then
+lost, no transfer on the ``clk`` ports completes at 11 to 26, reads taken at
+``clk_csr`` edges from 11 to 26 return 0 for ``clk`` fields, and the first trigger
+or beat can be taken at 27. With ``rst_csr_n`` sampled low at the ``clk_csr``
+edges 40 to 46, a trigger can still be taken at 41, none at 42 to 49, and the
+first AXI4-Lite transfer and the first trigger can be taken at 50.
+
+A trigger taken at a ``clk`` edge up to K+1 uses the configuration from before
+the reset, unless a write taken at K changed it. A decision in progress when
+``rst_n`` is in force is abandoned with no result, and the MAC must send the
 trigger again. A packet in progress is abandoned too, so the sounding and
 beamforming units must restart their packets. A packet that simply continues is
-taken as a new packet and ends with an early ``tlast`` error. A B or R response
-pending when ``rst_csr_n`` is asserted is dropped.
+taken as a new packet and ends with an early ``tlast`` error.
 
 The resets may overlap in any way and be released in either order. While both
 are in force, each port shows the stricter of the two columns. At power-up,
@@ -645,5 +663,9 @@ Where requests meet
      - They cannot meet. ``trig_ready`` rises in the cycle after r, so the next
        acceptance is at r+1 or later.
    * - A trigger against the start of ``rst_n``
-     - No trigger is taken at an edge that samples ``rst_n`` low, because
-       ``trig_ready`` is low in that cycle.
+     - A trigger offered in the cycle before k, with ``trig_ready`` high, is
+       taken at k and abandoned at k+1 with no result, so the MAC sends it
+       again. No trigger is taken at k+1 to m.
+   * - A register access against the start of ``rst_csr_n``
+     - A write or read that completes at K is taken and its response is
+       dropped. A RW register written at K is reset at K+2.

@@ -384,6 +384,13 @@ The SRAM figures rest on the typical-only macro model and are estimates.
 All figures in the table are estimates until placed timing exists, and the
 placed results are kept in ``runs/``.
 
+The station row copies of cycle 4 are identical in every lane, and synthesis
+merges identical registers unless told otherwise. Merged, one register drives
+the partial products of all lanes, about 128 gates spread over the lane
+field, which is the start of the one lane path that missed setup in the first
+full sign-off run (stage 4 to 5, -2.2 ps at SS). The lane RTL therefore marks
+the row copy ``keep``, so each lane has its own.
+
 Decision time
 =============
 
@@ -487,9 +494,7 @@ Resets
 
 Each domain has a synchronous, active-low reset, aligned to its clock at
 the ports: ``rst_n`` for ``clk`` and ``rst_csr_n`` for ``clk_csr``. No flop has
-an asynchronous reset, because no ASAP7 scan flop has one. Each clock gate is
-forced open while its domain's reset is asserted, because a synchronous reset
-needs the clock.
+an asynchronous reset, because no ASAP7 scan flop has one.
 
 ``rst_n`` clears the sequencer, ingress, pipeline valid bits, power control,
 result port, loaded bits, error bits, records, ``LAST``, busy and the decision
@@ -497,23 +502,156 @@ count. SRAM contents and the writable configuration stay. ``rst_csr_n`` returns
 only the writable configuration and the AXI4-Lite handshakes to reset, and the
 ``clk`` domain runs on.
 
-No transfer may complete on an edge at which the logic that takes it is reset.
-The ready and valid outputs behind ``rst_n`` (``trig_ready``, ``snap_tready``,
-``cand_tready`` and ``res_valid``) are therefore gated with the ``rst_n`` input
-itself, and the AXI4-Lite handshake outputs with ``rst_csr_n``. A trigger is
-different. It is taken by the ``clk`` domain and only reads the configuration
-at its acceptance edge, so ``trig_ready`` follows the ``clk_csr`` reset as
-registered at the ``clk_csr`` edge. A combinational path from ``rst_csr_n``
-could not meet its 800 ps input budget into a ``clk`` output.
+Each reset is registered once at its port, and the logic takes that
+registered copy (``core_rst_n`` on ``clk``, ``csr_rst_n`` on ``clk_csr``)
+through a buffered tree. ``rst_n`` arrives 320 ps into the cycle, which leaves
+too little time for a net of several thousand loads, while the copy starts at
+a flop and has the whole cycle. The logic therefore enters and leaves reset
+one edge after the port. We say that a reset is in force at the edges at
+which its copy is low. When ``rst_n`` is sampled low at edges k to m-1, it is
+in force at edges k+1 to m, and 16 cycles at the port still give 16 reset
+edges.
+
+A few registers sample the port itself, one edge ahead of the logic that they
+guard:
+
+* the ready and valid outputs ``trig_ready``, ``snap_tready``, ``cand_tready``
+  and ``res_valid`` on ``rst_n``,
+* the AXI4-Lite handshake outputs ``csr_awready``, ``csr_wready``,
+  ``csr_bvalid``, ``csr_arready`` and ``csr_rvalid`` on ``rst_csr_n``,
+* the enable registers of the five root clock gates of the groups, which are
+  forced to 1 on ``rst_n``. Each gate then passes edges k+1 to m, which are
+  exactly the edges at which the flops behind it are reset. Registers that
+  take ``core_rst_n`` are never behind a local gate from synthesis, because
+  synthesis gates no bank that has a reset, so each of them sees every edge
+  that its root gate passes. The two ingress data gates are not forced,
+  since their banks have no reset.
+
+A ready that sampled the copy would still be high in the cycle that ends at
+k+1, and could accept a transfer on the first edge at which its logic is
+cleared. Sampled from the port, it is low in every cycle that ends at an edge
+where its logic is in reset. A transfer can still complete at edge k, because
+its ready was set one edge earlier. The logic runs normally at k and takes
+it, and at k+1 the transfer is cleared with the rest of the state. A trigger
+taken at k is therefore abandoned with no result, like a decision in
+progress, and a beat taken at k is dropped with its packet.
+
+``trig_ready`` also falls with ``rst_csr_n``, because a trigger copies the
+configuration. Its flop is on ``clk`` and cannot sample the ``rst_csr_n`` port
+(800 ps into a cycle of 889 ps), so it samples ``csr_rst_n``. That copy falls
+at the first ``clk_csr`` edge K that samples the port low, and the
+configuration is first reset at the next ``clk_csr`` edge K+2. The
+``trig_ready`` flop sees the copy at K+1, so no trigger is taken at K+2 to
+M+1, where M is the first ``clk_csr`` edge that samples the port high. A
+trigger taken at K+1 copies the configuration as it stood before the reset.
+
+The read multiplexer returns 0, the reset value, for every ``clk``-domain
+field while ``core_rst_n`` is low. Without that, a read taken at edge k+1 would
+return the values from before the reset.
+
+In the following example ``rst_n`` is low for its minimum of 16 cycles and is
+sampled low at edges 10 to 25. The readies are shown in the cycle after the
+edge.
+
+.. list-table:: ``rst_n`` sampled low at edges 10 to 25
+   :header-rows: 1
+
+   * - Edge
+     - ``rst_n`` sampled
+     - ``trig_ready``, stream ``tready``, ``res_valid``
+     - Root gate enables
+     - Logic at the edge
+   * - 9
+     - 1
+     - as in operation
+     - as in operation
+     - runs
+   * - 10
+     - 0
+     - 0
+     - 1
+     - runs, and takes a transfer whose ready was high in the cycle before
+   * - 11
+     - 0
+     - 0
+     - 1
+     - cleared, and no transfer completes
+   * - 12 to 25
+     - 0
+     - 0
+     - 1
+     - held in reset
+   * - 26
+     - 1
+     - ``trig_ready`` 1, ``tready`` 1 if ``tvalid`` was high, ``res_valid`` 0
+     - as in operation
+     - cleared for the last time
+   * - 27
+     - 1
+     - as in operation
+     - as in operation
+     - runs, and takes the first trigger or beat
+
+Reads of ``clk`` fields taken at ``clk_csr`` edges from 11 to 26 return 0.
+
+For ``rst_csr_n``, take the ``clk_csr`` edges on the even ``clk`` edges and
+``rst_csr_n`` low for its minimum of 4 ``clk_csr`` cycles, sampled low at
+edges 40, 42, 44 and 46.
+
+.. list-table:: ``rst_csr_n`` sampled low at ``clk_csr`` edges 40 to 46
+   :header-rows: 1
+
+   * - ``clk`` edge
+     - ``rst_csr_n`` sampled
+     - AXI4-Lite handshakes
+     - ``trig_ready``
+     - Configuration at the edge
+   * - 40
+     - 0
+     - a transfer whose ready was high completes, then all 0
+     - unchanged
+     - runs, and takes a write completing here
+   * - 41
+     -
+     - 0
+     - a trigger can be taken here, then 0
+     - holds
+   * - 42 to 46
+     - 0
+     - 0
+     - 0
+     - reset
+   * - 48
+     - 1
+     - readies may rise
+     - 0
+     - reset for the last time
+   * - 49
+     -
+     - as in operation
+     - 1 unless ``rst_n`` is sampled low at 49 or a decision runs
+     - holds
+   * - 50
+     - 1
+     - the first transfer can complete
+     - the first trigger can be taken
+     - runs
+
+A write taken at edge 40 changes its register at 40, and a trigger taken at 41
+sees it. The configuration is then reset at 42, and the write's B response is
+dropped because ``csr_bvalid`` is cleared from the port. A write-one-to-clear
+of ``ERRORS`` taken at 40 still clears its bits at 41, since the ``clk``
+domain is not reset.
 
 The minimum lengths in :doc:`interface` (16 ``clk`` cycles and 4 ``clk_csr``
 cycles) come from the longest chain that each reset must clear. Under
-``rst_n`` the root gate enables are forced open at the first edge, the gated
-flops are cleared from the second edge, and a registered copy of the reset for
-fan-out adds one more edge, so three edges suffice. Under ``rst_csr_n`` the
-configuration, the handshake flops and the registered copy for ``trig_ready``
-all take the reset at the first ``clk_csr`` edge. Both minimums leave at least
-four times what is needed.
+``rst_n`` the copy and the root gate enables change at edge k, the flops are
+cleared at k+1, the SRAM port enables follow their cleared sources at k+2,
+the read capture enables at k+3 and the captured data at k+4. Four edges at
+the port therefore suffice. Under ``rst_csr_n`` the handshake flops and the copy change at K, the
+configuration at K+2 and ``trig_ready`` at K+1, so two ``clk_csr`` cycles
+suffice. Both minimums leave at least twice what is needed, from any start
+state.
 
 Clocking
 ========
@@ -577,14 +715,34 @@ it.
      - a beat is taken or waits to be written, or a read stage is valid
    * - Power control and selection
      - from a candidate's final sums to the result handshake
-   * - Ingress data registers
+   * - Ingress packet state
      - a beat can be taken on the next edge, or one waits
+   * - Ingress data bank, one gate a stream
+     - ``tready`` is high, so a beat can be taken on the next edge
 
 The sequencer, the trigger and result ports, the stream handshake front, the
 gate enables and the status registers stay on the free-running clock. Register
-banks with an enable also get local gates from synthesis. All gates are
-ASAP7 ICG behind ``srp_clock_gate``, with its test pin on ``scan_en``. The SRAM
-clock pins hang on the register tree, not on a separate macro tree.
+banks with an enable also get local gates from synthesis, except under the SRAM
+root gate and in the ingress data banks. Each ingress data bank loads exactly
+when ``tready`` is high, and ``tready`` is a register, so it serves as the enable
+of a root gate of its own, and the bank needs no enable below it. Only the
+small packet counters of each stream (14 and 13 flops) keep a local gate under
+the ingress gate. That branch reaches farthest, across the macro row, and a second
+gate at its end sets the depth of the whole tree. The SRAM port registers
+therefore load on every edge of the gated clock, and the read capture registers
+take the read data masked to 0 outside the cycle after a read, so no register
+of that group sits behind two gates. The macro ignores its address and data
+while its enable is low, and the mask also keeps the kit model's unknown read
+data out of the lane field. All gates are ASAP7 ICG behind ``srp_clock_gate``,
+with its test pin on ``scan_en``. The SRAM clock pins hang on the register
+tree, not on a separate macro tree.
+
+Without enables, the write-data registers of the memories of one stream load
+the same data on the same clock, and synthesis merges them into one bank per
+stream (64 and 128 flops), which drives the data pins of all the memories of
+that stream. The cost is clock power in the SRAM channels while the group is
+open, since every port and capture register of the nine memories is then
+clocked. In idle the root gate is closed and nothing in the group toggles.
 
 A registered enable opens its gate one edge after the condition is seen. Each
 condition is therefore computed one cycle ahead from the valid bits upstream of
@@ -613,45 +771,35 @@ Clock tree
 ----------
 
 The tree is built by the flow's tree builder between two hook scripts.
-``flow/cts.tcl`` sizes the five root gates to ICGx5 and every other gate to
+``flow/cts.tcl`` sizes the seven root gates to ICGx5 and every other gate to
 ICGx3, places the root gates and the four bank gates that sit on the
 free-running clock in one row under the clock pin, and takes the SRAM clock
 pins off the net. The builder then works with SLVT buffers (BUFx12, BUFx16f,
 BUFx24 at the root) and M5's resistance. ``flow/post_cts.tcl`` moves leaf
-buffers to their registers, feeds the root-gate enables from ``rst_n`` through a
-buffer of their own at the pin, hangs each SRAM clock pin on the nearest net of
+buffers to their registers, hangs each SRAM clock pin on the nearest net of
 its gate's tree with buffers until it is within 12 ps of the register mean,
 delays ``clk_csr`` at its root until its mean is within 8 ps of ``clk``, and
 gives the nets that drive other tree cells double spacing on M4 to M7. The SDC
 is then read again, so that the port budgets count from the built tree, and
 timing is repaired at both corners.
 
-The deepest branch is the SRAM root gate's. Its tree crosses the macro row to
-the write-data bank gates that synthesis puts in the channels, and each of
-those drives 128 registers along a column. The builder pads the other branches
-to that depth. With this structure the final database has an insertion delay at
-SS of 347.6 ps on average and 383.0 ps at the latest register, over the 350 ps
-cap. The
-trials and the structural change that this calls for are in ``runs/``.
+The deepest branch is the SRAM root gate's. In the first full sign-off run its
+tree crossed the macro row to the write-data bank gates that synthesis had put
+in the channels, each driving 128 registers along a column, and the builder
+padded the other branches to that depth. That database had an insertion delay
+at SS of 347.6 ps on average and 383.0 ps at the latest register, over the
+350 ps cap. Those nested gates are now gone (see Clock gating), and the trials
+and the tree built since are in ``runs/``.
 
 Port paths
 ----------
 
-Most port paths start or end at a register near the pins. The stream readies,
-``res_valid`` and the AXI4-Lite handshakes come from flops (design review R11),
-so one path runs from an input port to an output port:
-
-.. list-table:: Path from an input port to an output port
-   :header-rows: 1
-
-   * - From
-     - To
-     - Available
-   * - ``rst_n``
-     - ``trig_ready``
-     - 889 - 320 - 320 - 27 = 222 ps
-
-Its AND gate takes ``rst_n`` through a buffer of its own at the pin.
+Every port path starts or ends at a register near the pins. The readies and
+valids of all ports come from flops (design review R11), so no path runs from an
+input port to an output port. Each reset port reaches only a few flops: its
+copy, and the port registers listed under Resets. ``rst_n`` then has
+889 - 320 - 27 = 542 ps to about ten flops, and ``rst_csr_n`` has
+1,778 - 800 - 27 = 951 ps to five.
 
 Area and outline
 ================
@@ -888,9 +1036,10 @@ result word and register against the reference model's values and prints
    * - ``test=review``
      - the failing cases of the rows in :doc:`design_review`
    * - ``test=resets``
-     - each reset alone and both together, at the minimum length, in
-       mid-traffic, in each cycle of a register transfer, and an access in the
-       first cycle after each reset
+     - each reset alone and both together, at the minimum length, from a
+       random start state, in mid-traffic, in each cycle of a register
+       transfer, with a trigger, a beat and a register access offered at the
+       first edge of each reset, and an access in the first cycle after it
    * - ``test=random``
      - random traffic, masks, ranges and register accesses against the model
 

@@ -321,3 +321,61 @@ class Block:
 
     def record_words(self):
         return [word for record in self.records for word in record.words()]
+
+    def reset_core(self):
+        """rst_n: SRAM contents stay, and no memory is loaded."""
+        self.loaded = 0
+        self.records = [Record() for _ in range(CANDIDATES)]
+        self.last_result = 0
+        self.decision_count = 0
+
+
+# Resets
+
+CORE_RESET_CYCLES = 16
+CSR_RESET_CYCLES = 4
+
+
+def core_reset(low_from, high_from, edges):
+    """Edge by edge view of rst_n sampled low at edges low_from to high_from - 1.
+
+    Returns, for each edge, whether a trigger, beat or result can complete there
+    and whether the clk logic takes its reset there. The ready registers sample the
+    port, and the logic takes a copy registered at the port.
+    """
+    copy = 1
+    ready = 1
+    timeline = []
+    for edge in range(edges):
+        port = 0 if low_from <= edge < high_from else 1
+        timeline.append({"edge": edge, "transfer": bool(ready), "reset": not copy})
+        copy = port
+        ready = port
+    return timeline
+
+
+def csr_reset(low_from, high_from, edges):
+    """Edge by edge view of rst_csr_n sampled low at the clk_csr edges low_from to
+    high_from - 2, counted in clk edges with clk_csr edges on the even ones.
+
+    Returns, for each clk edge, whether an AXI4-Lite transfer or a trigger can
+    complete there and whether the configuration takes its reset there.
+    """
+    copy = 1
+    handshake_ready = 1
+    trigger_ready = 1
+    timeline = []
+    for edge in range(edges):
+        csr_edge = edge % 2 == 0
+        port = 0 if low_from <= edge < high_from else 1
+        timeline.append({"edge": edge, "register_transfer": csr_edge and bool(handshake_ready),
+                         "trigger": bool(trigger_ready), "reset": csr_edge and not copy})
+        trigger_ready = copy
+        if csr_edge:
+            copy = port
+            handshake_ready = port
+    return timeline
+
+
+def edges_where(timeline, key):
+    return [step["edge"] for step in timeline if step[key]]

@@ -60,15 +60,22 @@ module cloister_srp #(
   // Chains are stitched after placement.
   assign scan_out = '0;
 
+  // Reset registers
+  // Each reset is registered once at its port, and the logic takes the copy through a
+  // buffered tree, one edge after the port. The readies and the root gate enables sample
+  // the ports themselves, so that they change one edge ahead of the logic they guard.
+  logic         core_rst_n;
+  logic         csr_rst_n;
+
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_n;
+  end
+
+  always_ff @(posedge clk_csr) begin
+    csr_rst_n <= rst_csr_n;
+  end
+
   // Register file
-  // Port handshakes
-  // trig_ready is masked by rst_n itself, so that no trigger is taken on the edge that first
-  // samples the reset. The stream readies can't be: 320 ps in and 445 ps out leave 97 ps,
-  // less than a port buffer, a gate and an output buffer take at SS.
-  logic         trigger_ready;
-
-  assign trig_ready = trigger_ready & rst_n;
-
   logic [31:0]  limit [4];
   logic [31:0]  threshold;
   logic [7:0]   first [5];
@@ -93,9 +100,10 @@ module cloister_srp #(
     .LANES(LANES)
   ) u_regfile (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .clk_csr(clk_csr),
-    .rst_csr_n(rst_csr_n),
+    .rst_csr_n(csr_rst_n),
+    .port_rst_csr_n(rst_csr_n),
     .csr_awvalid(csr_awvalid),
     .csr_awready(csr_awready),
     .csr_awaddr(csr_awaddr),
@@ -155,6 +163,24 @@ module cloister_srp #(
     .gated_clk(cand_clk)
   );
 
+  // The ingress data banks load on every edge at which tready is high.
+  logic         snap_data_clk;
+  logic         cand_data_clk;
+
+  srp_clock_gate u_snap_data_gate (
+    .clk(clk),
+    .enable(snap_tready),
+    .test_enable(scan_en),
+    .gated_clk(snap_data_clk)
+  );
+
+  srp_clock_gate u_cand_data_gate (
+    .clk(clk),
+    .enable(cand_tready),
+    .test_enable(scan_en),
+    .gated_clk(cand_data_clk)
+  );
+
   srp_clock_gate u_sram_gate (
     .clk(clk),
     .enable(sram_clock_enable),
@@ -194,7 +220,9 @@ module cloister_srp #(
   ) u_snap_ingress (
     .clk(clk),
     .gated_clk(snap_clk),
-    .rst_n(rst_n),
+    .data_clk(snap_data_clk),
+    .rst_n(core_rst_n),
+    .port_rst_n(rst_n),
     .tdata(snap_tdata),
     .tvalid(snap_tvalid),
     .tready(snap_tready),
@@ -220,7 +248,9 @@ module cloister_srp #(
   ) u_cand_ingress (
     .clk(clk),
     .gated_clk(cand_clk),
-    .rst_n(rst_n),
+    .data_clk(cand_data_clk),
+    .rst_n(core_rst_n),
+    .port_rst_n(rst_n),
     .tdata(cand_tdata),
     .tvalid(cand_tvalid),
     .tready(cand_tready),
@@ -274,11 +304,11 @@ module cloister_srp #(
     .LANES(LANES)
   ) u_sequencer (
     .clk(clk),
-    .clk_csr(clk_csr),
-    .rst_n(rst_n),
-    .rst_csr_n(rst_csr_n),
+    .rst_n(core_rst_n),
+    .port_rst_n(rst_n),
+    .csr_rst_n(csr_rst_n),
     .trig_valid(trig_valid),
-    .trig_ready(trigger_ready),
+    .trig_ready(trig_ready),
     .trig_data(trig_data),
     .limit(limit),
     .threshold(threshold),
@@ -368,7 +398,7 @@ module cloister_srp #(
     .LANES(LANES)
   ) u_operand (
     .clk(lane_clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .issue_valid(issue_valid),
     .issue_first(issue_first),
     .issue_last(issue_last),
@@ -392,7 +422,7 @@ module cloister_srp #(
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     srp_lane u_lane (
       .clk(lane_clk),
-      .rst_n(rst_n),
+      .rst_n(core_rst_n),
       .in_valid(entry_valid),
       .in_first(entry_first),
       .in_last(entry_last),
@@ -412,7 +442,7 @@ module cloister_srp #(
   ) u_collect (
     .clk(clk),
     .lane_clk(lane_clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .clear(decision_start),
     .candidates(candidates),
     .entry_group_end(entry_group_end),
@@ -437,7 +467,7 @@ module cloister_srp #(
 
   srp_power u_power (
     .clk(power_clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .clear(decision_start),
     .start(power_start),
     .candidate(power_candidate),
@@ -459,7 +489,8 @@ module cloister_srp #(
   // Result port
   srp_result u_result (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
+    .port_rst_n(rst_n),
     .send(result_send),
     .word(result_word),
     .res_valid(res_valid),

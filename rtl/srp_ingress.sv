@@ -10,7 +10,9 @@ module srp_ingress #(
 ) (
   input  logic                 clk,
   input  logic                 gated_clk,
+  input  logic                 data_clk,
   input  logic                 rst_n,
+  input  logic                 port_rst_n,
 
   input  logic [WIDTH-1:0]     tdata,
   input  logic                 tvalid,
@@ -61,33 +63,38 @@ module srp_ingress #(
   logic                 issue;
 
   // The gate passes the edge after tready rises, and stays open while a beat
-  // waits to leave, so the beat taken on that edge is never lost.
+  // waits to leave, so the beat taken on that edge is never lost. The ready and
+  // the gate sample the port's reset, one edge ahead of the packet state.
   assign gate_next = (tvalid & ~hold_next) | ready | (beat_valid & ~hold_next);
-  assign gate_enable = gate_open | ~rst_n;
+  assign gate_enable = gate_open;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       ready <= 1'b0;
-      gate_open <= 1'b0;
-      in_packet <= 1'b0;
+      gate_open <= 1'b1;
     end else begin
       ready <= tvalid & ~hold_next;
       gate_open <= gate_next;
-      if (take) begin
-        in_packet <= ~tlast;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_packet <= 1'b0;
+    end else if (take) begin
+      in_packet <= ~tlast;
     end
   end
 
   // With tready high the register is empty or its beat leaves on this edge, so
-  // we load it without looking at tvalid.
-  always_ff @(posedge gated_clk) begin
-    if (ready) begin
-      beat_data <= tdata;
-      beat_last <= tlast;
-      beat_first <= ~in_packet;
-      beat_dest <= dest_select;
-    end
+  // we load it without looking at tvalid. Its own root gate takes tready as the
+  // enable and passes exactly the edges that load it, so the bank has no enable
+  // and no gate of its own below the root.
+  always_ff @(posedge data_clk) begin
+    beat_data <= tdata;
+    beat_last <= tlast;
+    beat_first <= ~in_packet;
+    beat_dest <= dest_select;
   end
 
   assign issue = beat_valid & ~hold & gate_open;

@@ -148,9 +148,16 @@ module srp_lane (
   logic        stage4_first;
   logic        stage4_last;
 
-  always_ff @(posedge clk) begin
+  // Every lane loads the same station row, and synthesis would merge the lanes' copies
+  // into one register driving the products of all lanes. keep holds one copy per lane.
+  (* keep *) always_ff @(posedge clk) begin
     if (in_valid) begin
       stage4_row <= in_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
       stage4_stream <= in_stream;
       stage4_first <= in_first;
       stage4_last <= in_last;

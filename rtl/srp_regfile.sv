@@ -11,6 +11,7 @@ module srp_regfile #(
   input  logic        rst_n,
   input  logic        clk_csr,
   input  logic        rst_csr_n,
+  input  logic        port_rst_csr_n,
   input  logic        csr_awvalid,
   output logic        csr_awready,
   input  logic [7:0]  csr_awaddr,
@@ -76,7 +77,7 @@ module srp_regfile #(
   assign write_word = csr_awaddr[7:2];
 
   always_ff @(posedge clk_csr) begin
-    if (!rst_csr_n) begin
+    if (!port_rst_csr_n) begin
       write_ready <= 1'b0;
       write_response <= 1'b0;
     end else begin
@@ -89,8 +90,8 @@ module srp_regfile #(
     end
   end
 
-  // Handshake outputs come straight from flops. The port budgets leave no time for a gate from
-  // rst_csr_n, and an AXI master holds its valids low while the shared reset is asserted.
+  // Handshake outputs come straight from flops, which sample the rst_csr_n port one edge
+  // ahead of the configuration, so no transfer completes at an edge that resets it.
   assign csr_awready = write_ready;
   assign csr_wready = write_ready;
   assign csr_bvalid = write_response;
@@ -174,7 +175,7 @@ module srp_regfile #(
   assign read_accept = read_ready && csr_arvalid;
 
   always_ff @(posedge clk_csr) begin
-    if (!rst_csr_n) begin
+    if (!port_rst_csr_n) begin
       read_ready <= 1'b0;
       read_response <= 1'b0;
     end else begin
@@ -226,10 +227,26 @@ module srp_regfile #(
     end
   end
 
+  // Reset values during rst_n
+  // A read at the first edge with rst_n in force would still see the clk fields from before
+  // the reset, since they are cleared at that edge. We mask them at the output rather than
+  // lengthen the address-to-data path, which has the least slack of the port.
+  logic        clk_field;
+  logic        read_masked;
+  logic [31:0] read_data;
+
+  assign clk_field = csr_araddr[7:2] == AddressStatus
+                   | csr_araddr[7:2] == AddressErrors
+                   | csr_araddr[7:2] == AddressLast
+                   | csr_araddr[7:2] >= AddressResult;
+
   always_ff @(posedge clk_csr) begin
     if (read_accept) begin
-      csr_rdata <= read_word;
+      read_data <= read_word;
+      read_masked <= clk_field & ~rst_n;
     end
   end
+
+  assign csr_rdata = read_masked ? 32'd0 : read_data;
 
 endmodule

@@ -8,9 +8,9 @@ module srp_sequencer #(
   parameter int LANES = 2
 ) (
   input  logic        clk,
-  input  logic        clk_csr,
   input  logic        rst_n,
-  input  logic        rst_csr_n,
+  input  logic        port_rst_n,
+  input  logic        csr_rst_n,
 
   input  logic        trig_valid,
   output logic        trig_ready,
@@ -82,27 +82,25 @@ module srp_sequencer #(
   state_t state_next;
 
   // Trigger port
-  // The AXI4-Lite reset is seen through a clk_csr flop, because the port's input
-  // budget leaves no room to reach a clk flop directly. That flop gates trig_ready, so that no
-  // trigger is taken between the clk_csr edge that resets the configuration and the reset's end.
-  logic csr_reset;
-  logic trigger_ready;
+  // trig_ready samples the rst_n port, and the clk_csr copy of rst_csr_n, which falls one
+  // clk_csr edge before the configuration is reset.
   logic trig_accept;
 
-  always_ff @(posedge clk_csr) begin
-    csr_reset <= ~rst_csr_n;
-  end
-
-  assign trig_ready = trigger_ready & ~csr_reset;
   assign trig_accept = trig_valid & trig_ready;
   assign busy_next = (busy & ~result_handshake) | trig_accept;
 
   always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      trig_ready <= 1'b0;
+    end else begin
+      trig_ready <= csr_rst_n & ~busy_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      trigger_ready <= 1'b0;
       busy <= 1'b0;
     end else begin
-      trigger_ready <= ~busy_next;
       busy <= busy_next;
     end
   end
@@ -426,9 +424,6 @@ module srp_sequencer #(
     if (!rst_n) begin
       sram_active_last <= 1'b0;
       drain <= '0;
-      sram_open <= 1'b0;
-      lane_open <= 1'b0;
-      power_open <= 1'b0;
     end else begin
       sram_active_last <= sram_active;
       if (issuing) begin
@@ -436,14 +431,25 @@ module srp_sequencer #(
       end else if (drain != 4'd0) begin
         drain <= drain - 4'd1;
       end
+    end
+  end
+
+  // The gates are held open from the port's reset, so that they pass every edge at which
+  // the logic behind them takes its reset.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      sram_open <= 1'b1;
+      lane_open <= 1'b1;
+      power_open <= 1'b1;
+    end else begin
       sram_open <= snap_gate_next | cand_gate_next | issuing_next | sram_active | sram_active_last;
       lane_open <= issuing_next | issuing | drain != 4'd0;
       power_open <= decision_start_next | decision_start | start_next | power_start | power_running | power_busy;
     end
   end
 
-  assign sram_clock_enable = sram_open | ~rst_n;
-  assign lane_clock_enable = lane_open | ~rst_n;
-  assign power_clock_enable = power_open | ~rst_n;
+  assign sram_clock_enable = sram_open;
+  assign lane_clock_enable = lane_open;
+  assign power_clock_enable = power_open;
 
 endmodule

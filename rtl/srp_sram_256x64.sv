@@ -14,15 +14,14 @@ module srp_sram_256x64 (
   logic [7:0]   address;
   logic [63:0]  write_data;
 
+  // The port registers load on every edge of the gated clock. An enable here would become a
+  // second clock gate under the SRAM root gate, at the far end of the deepest branch of the
+  // tree. The macro ignores the address and data while enable is low.
   always_ff @(posedge clk) begin
     enable <= ce_in;
-    if (ce_in) begin
-      write <= we_in;
-      address <= addr_in;
-    end
-    if (ce_in & we_in) begin
-      write_data <= wd_in;
-    end
+    write <= we_in;
+    address <= addr_in;
+    write_data <= wd_in;
   end
 
   // Cycle 1: macro access
@@ -38,15 +37,14 @@ module srp_sram_256x64 (
   );
 
   // Cycle 2: read capture
-  // The kit model drives rd_out unknown while ce_in is low, so we capture only
-  // in the cycle after a read.
+  // The kit model drives rd_out unknown while ce_in is low, so the capture is masked to 0
+  // outside the cycle after a read. A mask rather than an enable keeps this bank off a
+  // second clock gate.
   logic         read_pending;
 
   always_ff @(posedge clk) begin
     read_pending <= enable & ~write;
-    if (read_pending) begin
-      rd_out <= read_data;
-    end
+    rd_out <= read_data & {64{read_pending}};
   end
 
 endmodule

@@ -13,8 +13,9 @@ import make_power_table  # noqa: E402
 from power_table import LIN  # noqa: E402
 from srp_model import (  # noqa: E402
     ALL_LOADED, CANDIDATES, NEIGHBOURS, STATIONS, STATUS_CHOSEN, STATUS_NONE_FEASIBLE,
-    STATUS_REJECTED, STREAMS, SUM_MAX, TONE_GROUPS, Block, Config, Memories, Trigger,
-    accumulate, add_sat32, decide, decision_cycle_bound, energy, final_check, pack_antennas,
+    STATUS_REJECTED, STREAMS, SUM_MAX, TONE_GROUPS, CORE_RESET_CYCLES, CSR_RESET_CYCLES, Block,
+    Config, Memories, Trigger, accumulate, add_sat32, core_reset, csr_reset, decide,
+    decision_cycle_bound, edges_where, energy, final_check, pack_antennas,
     power_search, project_row, project_sample, reduce_sample, result_word,
     round_shift, select, stream_sum, stream_word, trial_passes,
 )
@@ -296,6 +297,62 @@ def test_rejection_keeps_records(memories):
     words = block.record_words()
     assert words[0:6] == [0] * 6 and words[12:24] == [0] * 12
     assert words[7] and words[8:12] == [0] * 4
+
+
+# Resets
+
+def test_core_reset_example():
+    timeline = core_reset(10, 10 + CORE_RESET_CYCLES, 40)
+    assert edges_where(timeline, "reset") == list(range(11, 27))
+    blocked = [step["edge"] for step in timeline if not step["transfer"]]
+    assert blocked == list(range(11, 27))
+
+
+def test_core_reset_has_no_transfer_into_reset():
+    for low_from in range(1, 6):
+        for length in range(1, 20):
+            timeline = core_reset(low_from, low_from + length, 40)
+            assert not any(step["transfer"] and step["reset"] for step in timeline)
+            assert timeline[low_from]["transfer"] and not timeline[low_from]["reset"]
+            assert timeline[low_from + length + 1]["transfer"]
+            assert len(edges_where(timeline, "reset")) == length
+
+
+def test_csr_reset_example():
+    timeline = csr_reset(40, 40 + 2 * CSR_RESET_CYCLES, 60)
+    assert edges_where(timeline, "reset") == [42, 44, 46, 48]
+    register_edges = [step["edge"] for step in timeline if step["edge"] % 2 == 0]
+    blocked = [edge for edge in register_edges if not timeline[edge]["register_transfer"]]
+    assert blocked == [42, 44, 46, 48]
+    assert [step["edge"] for step in timeline if not step["trigger"]] == list(range(42, 50))
+    assert timeline[40]["register_transfer"] and timeline[41]["trigger"]
+
+
+def test_csr_reset_keeps_triggers_off_the_reset_configuration():
+    for low_from in range(2, 10, 2):
+        for length in range(1, 6):
+            timeline = csr_reset(low_from, low_from + 2 * length, 40)
+            reset_edges = edges_where(timeline, "reset")
+            assert len(reset_edges) == length
+            for step in timeline:
+                if step["reset"]:
+                    assert not step["register_transfer"] and not step["trigger"]
+            # A trigger at the edge after the last reset edge would be safe, but the
+            # registered ready costs that edge.
+            assert not timeline[reset_edges[-1] + 1]["trigger"]
+            assert timeline[reset_edges[-1] + 2]["trigger"]
+
+
+def test_core_reset_clears_decision_state(memories):
+    block = Block(memories)
+    block.decide(Trigger(1, 0x3, 0xF).word(), Config())
+    assert any(block.record_words()) and block.decision_count == 1
+    block.reset_core()
+    assert block.record_words() == [0] * 24
+    assert (block.last_result, block.decision_count, block.loaded) == (0, 0, 0)
+    assert block.memories is memories
+    decision = block.decide(Trigger(2, 0x0, 0x1).word(), Config())
+    assert decision.status == STATUS_REJECTED
 
 
 # Committed test cases

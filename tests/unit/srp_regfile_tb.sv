@@ -13,7 +13,12 @@ module srp_regfile_tb;
   logic [31:0] last_result = 0; logic [5:0] result_code [4]; logic result_feasible [4];
   logic [31:0] result_signal [4]; logic [31:0] result_interference [4][4]; logic [4:0] error_set = 0;
 
-  srp_regfile #(.LANES(2)) dut (.*);
+  // Reset copies as the top registers them
+  logic core_rst_n, csr_rst_n;
+  always @(posedge clk) core_rst_n <= rst_n;
+  always @(posedge clk_csr) csr_rst_n <= rst_csr_n;
+
+  srp_regfile #(.LANES(2)) dut (.*, .rst_n(core_rst_n), .rst_csr_n(csr_rst_n), .port_rst_csr_n(rst_csr_n));
 
   // clk_csr rises with every other clk edge
   always begin #0.4445 clk = 1; clk_csr = ~clk_csr; #0.4445 clk = 0; end
@@ -175,11 +180,40 @@ module srp_regfile_tb;
     expect_read(8'h08, 32'h08, "errors kept over rst_csr_n");
     // three clears plus the strobe that rst_csr_n makes with an empty mask
     if (strobes != 4) begin $display("ERROR strobe count %0d", strobes); errors++; end
-    // rst_n alone
+    // rst_n alone, with reads of both domains while it is in force
     write(8'h1C, 32'h5555_0000);
-    @(negedge clk); rst_n = 0; repeat (16) @(negedge clk); rst_n = 1;
+    randomize_inputs(); snap_loaded = 5'h1F; last_result = 32'hDEAD_BEEF; result_signal[2] = 32'h1234_5678;
+    @(negedge clk); rst_n = 0;
+    expect_read(8'h04, 32'h0, "STATUS during rst_n");
+    expect_read(8'h0C, 32'h0, "LAST during rst_n");
+    expect_read(8'h84, 32'h0, "SIG_2 during rst_n");
+    expect_read(8'h00, 32'h5352_0102, "ID during rst_n");
+    expect_read(8'h1C, 32'h5555_0000, "config during rst_n");
+    rst_n = 1;
+    @(posedge clk); @(posedge clk);
     expect_read(8'h08, 32'h0, "errors cleared by rst_n");
     expect_read(8'h1C, 32'h5555_0000, "config kept over rst_n");
+    expect_read(8'h0C, 32'hDEAD_BEEF, "LAST read after rst_n");
+    // W1C and a config write taken at the first edge of rst_csr_n: the clear acts, the
+    // register is reset at the next clk_csr edge and the response is dropped
+    pulse_error(5'b00110);
+    write(8'h20, 32'h0000_0033);
+    @(negedge clk_csr);
+    csr_awvalid = 1; csr_wvalid = 1; csr_awaddr = 8'h08; csr_wdata = 32'h04; csr_wstrb = 4'h1;
+    do @(negedge clk_csr); while (!csr_awready);
+    rst_csr_n = 0;
+    @(posedge clk_csr); #0.05;
+    csr_awvalid = 0; csr_wvalid = 0;
+    if (csr_bvalid || csr_awready) begin $display("ERROR handshake after the first edge of rst_csr_n"); errors++; end
+    if (threshold !== 32'h33) begin $display("ERROR THRESH reset at the first edge of rst_csr_n"); errors++; end
+    @(posedge clk); #0.05;
+    if (dut.errors !== 5'b00010) begin $display("ERROR W1C at the first edge of rst_csr_n: %05b", dut.errors); errors++; end
+    @(posedge clk_csr); #0.05;
+    if (threshold !== 32'h0) begin $display("ERROR THRESH not reset at the second edge of rst_csr_n"); errors++; end
+    repeat (3) @(negedge clk_csr); rst_csr_n = 1;
+    @(posedge clk_csr); #0.05;
+    if (csr_bvalid) begin $display("ERROR B response after rst_csr_n"); errors++; end
+    write(8'h08, 32'h02);
     // read accepted on the edge of a write to the same register
     write(8'h20, 32'h0000_0011);
     @(negedge clk_csr);

@@ -6,7 +6,9 @@ The plan was reviewed before design work by reviewers who had no part in it.
 They worked concrete cases through ordinary operation, limits with errors and
 mode changes, and the budgets, and reported only faults that they could show.
 A second reading of the revised plan found three more cases (R8 to R10), and
-the first placements showed two more (R11 and R12). The
+the first placements showed two more (R11 and R12). A review of the
+closure amendments found four (C1 to C4), and a review of the registered
+resets and the SRAM gating found three more (R13 to R15). The
 table keeps each failing case, its severity, the fix now in the
 specification, and the bench run or flow run that covers it. Results are kept
 in ``runs/``.
@@ -131,14 +133,15 @@ in ``runs/``.
        97 ps, and placement measured 155 ps for the port buffer, the gate and
        the output buffer.
      - medium
-     - The stream readies and ``res_valid`` come from flops and fall at the
-       first edge that samples ``rst_n`` low. A beat taken on that edge is
-       dropped with its packet, and a packet cut that way ends in an early
-       ``tlast`` error with its memory not loaded. ``trig_ready`` keeps its
-       gate from ``rst_n`` (222 ps). The AXI4-Lite handshakes come from flops
-       too (51 ps against the ``clk_csr`` window), and the master shares
-       ``rst_csr_n``.
-     - ``test=resets``; placed timing at SS (``runs/``)
+     - Each reset is registered once at its port and the logic takes the
+       copy, so the logic is reset at edges k+1 to m when the port is sampled
+       low at k to m-1. The readies and valids of every port and the root gate
+       enables sample the port, so no transfer completes at an edge at which
+       its logic is reset. A transfer at k is taken by running logic and lost
+       with the rest of the state at k+1. No path runs from an input port to an
+       output port any more.
+     - ``test=resets`` on RTL and netlist, with a trigger, a beat and a
+       register access offered at the first edge of each reset
    * - R12
      - Sixteen chains, one clock domain each, within 10% of each other. The
        ``clk_csr`` domain has 283 flops and ``clk`` about 5,830, so 15 ``clk``
@@ -148,6 +151,86 @@ in ``runs/``.
        4,717 ``clk`` flops. We keep one domain a chain, so that no chain needs
        a lockup latch, and list the balance as an open target.
      - ``scripts/check_floorplan.py`` (listed miss ``scan_balance``)
+   * - R13
+     - The first sign-off run had six clock pins over the 60 ps slew limit at
+       TT. Three are write-data registers below the SRAM root gate, which the
+       ungated SRAM channels remove. The other three are ingress data
+       registers, which sit behind the stream root gate and a bank gate that
+       synthesis adds for their ``tready`` enable, so each stream keeps a
+       branch of two gates in series (71 and 134 registers).
+     - medium
+     - Each stream's data bank has a root gate of its own, enabled by the
+       ingress ``tready`` register. That register is computed a cycle ahead and
+       is exactly the bank's load condition, so the bank loads on every edge
+       that its gate passes. The bank has no reset, so its gate needs no
+       forcing. Only the packet counters (14 and 13 flops) keep a local gate.
+     - sign-off's ``clocks:slew`` at TT, ``make clock-report``,
+       ``test=edges`` and ``test=collisions``
+   * - R14
+     - The specification said that local gates from synthesis take the reset
+       copy into their enables together with their banks. Synthesis never
+       gates a bank that has a reset (a flop with reset over enable), and in
+       the last netlist none of the 4,955 registers behind local gates takes
+       ``rst_n``.
+     - low
+     - The specification states the rule as it is: registers that take the
+       reset copy are never behind a local gate, so each sees every edge that
+       its root gate passes during reset.
+     - ``test=resets`` at the minimum length on the netlist
+   * - R15
+     - The edges of ``trig_ready`` around a reset were misstated. The
+       ``rst_csr_n`` example gave ``trig_ready`` as 1 "unless ``rst_n`` is in
+       force" at the edge after the configuration's last reset, but its flop
+       samples the ``rst_n`` port, so what counts is the port at that edge.
+       The integration notes said that every ready follows its reset port at
+       the next edge, while under ``rst_csr_n`` ``trig_ready`` falls and rises
+       one ``clk`` edge later than the AXI4-Lite readies.
+     - low
+     - The example reads "unless ``rst_n`` is sampled low", and the
+       integration notes state that a trigger can still be taken one ``clk``
+       edge after ``rst_csr_n`` is first sampled low, and the first trigger
+       after the reset two ``clk`` edges after it is sampled high.
+     - ``test=resets`` with both resets overlapping, released in either order
+       and on adjacent edges
+   * - C1
+     - The flow's shift constraints held ``scan_en`` at 1. OpenSTA then passes
+       no edge through any clock gate, so gated banks such as the ``csr_rdata``
+       registers got no hold repair in shift, while sign-off times them and
+       shows output hold misses there.
+     - high
+     - The flow leaves ``scan_en`` free in shift and holds it at 1 only when
+       sign-off sets its mode variable. The AXI4-Lite ports are counted from
+       the clock that the tester gives them in shift.
+     - sign-off's hold in ``shift`` at SS, TT and FF
+   * - C2
+     - The SRAM power added for the IR drop was 0 and 2.0 mW, so a macro
+       reached its 3 or 5 mW only while its clock ran 95% of the window or
+       more. Back-to-back decisions give about 94.5%, so the drop would be
+       judged on less current than the specification assumes.
+     - medium
+     - The additions are 0.3 and 2.3 mW, which hold from 85% of the window,
+       and ``scripts/sram_power.py`` fails when any SRAM counts less than its
+       3 or 5 mW in sign-off's instance power.
+     - sign-off's power group and ``make sram-power``
+   * - C3
+     - The IR drop was judged at TT (0.7 V), while every requirement holds at
+       SS. At 0.63 V the limit is 18.9 mV, and the fixed SRAM power weighs
+       (0.70/0.63)^2 more in percent, so 3.0% at TT reads about 3.35% at SS.
+     - medium
+     - Power and IR drop are judged at SS. Idle power is judged at SS too,
+       with TT reported beside it.
+     - sign-off's ir group at SS, ``make idle-power``
+   * - C4
+     - In ``func`` the lock-up latch between the ``clk_csr`` and ``clk``
+       parts of the crossing chain opens on a ``clk`` rising edge, so its
+       output reaches the next SI pin about 20 ps later and fails SI hold
+       against the 58 ps window by about 45 ps at FF. The half period of
+       margin exists only in ``shift``.
+     - medium
+     - The net from the latch to the next SI pin gets about 60 ps of hold
+       delay, which its 800 ps of setup room allows.
+     - sign-off's hold in ``func`` at FF, and the scan shift simulation
+       through that chain
    * - 
      - Examined and not taken. The stream readies were said to miss their
        445 ps output budget if their flops sit at the 350 ps insertion cap.
@@ -156,6 +239,12 @@ in ``runs/``.
        absolute insertion cancels and only each port register's offset from
        the mean counts. Port registers are kept near the mean.
      - sign-off's clock check on port registers
+
+A transfer that completes at the first edge that samples its reset low was
+examined and not taken as a fault. The logic still runs at that edge and takes
+the transfer, and the next edge clears it with the rest of the state, so the
+sender loses it just as it would lose one taken a cycle earlier. No transfer
+completes at any edge at which the logic is reset (``test=resets``).
 
 ``test=review`` repeats the failing cases of R1 to R5 and R8 to
 R10 in one run.

@@ -147,10 +147,13 @@ in ``runs/``.
        ``clk_csr`` domain has 283 flops and ``clk`` about 5,830, so 15 ``clk``
        chains hold about 389 and the spread is 27%.
      - low
-     - None that keeps both rules. Within 10%, 15 chains could hold at most
-       4,717 ``clk`` flops. We keep one domain a chain, so that no chain needs
-       a lockup latch, and list the balance as an open target.
-     - ``scripts/check_floorplan.py`` (listed miss ``scan_balance``)
+     - The ``clk_csr`` flops head one chain and hand over to ``clk`` flops
+       through one lock-up latch (DLLx1 on the ``clk_csr`` leaf clock), so all
+       16 chains hold 342 or 343 flops. In ``func`` the latch's output gets
+       three HB4xp67 cells of hold delay (C4).
+     - ``scripts/check_floorplan.py`` (16 chains within 10%, exactly one
+       crossing with its latch), ``scripts/scan_shift.py`` at ``clk_csr``
+       -50, 0 and +50 ps, ``runs/2026-12-23-scan-3.rst``
    * - R13
      - The first sign-off run had six clock pins over the 60 ps slew limit at
        TT. Three are write-data registers below the SRAM root gate, which the

@@ -969,14 +969,26 @@ estimates until sign-off measures the drop at the workload's power.
 Test
 ====
 
-Full scan uses 16 chains. Each chain stays within one clock domain, and the
-chain lengths are balanced so that the longest is at most 10% longer than the
-shortest. The scan ports stand in the RTL with ``scan_out`` tied low. A project
-script swaps the flops to SDFH and stitches them by location after global
-placement, because the flow's scan replacement fails on ASAP7. SDFH has only a
-QN output, so the chains invert, and a chain with an odd number of flops
-returns its input inverted. The clock gates have their test pins on
-``scan_en`` and are transparent during shift.
+Full scan uses 16 chains, balanced so that the longest is at most 10% longer
+than the shortest. The ``clk_csr`` flops (about 280) are too few for a chain of
+their own, so they head one chain and hand over to ``clk`` flops through one
+lock-up latch. Every other chain stays within ``clk``. The scan ports stand in
+the RTL with ``scan_out`` tied low. A project script swaps the flops to SDFH and
+stitches them by location after global placement, because the flow's scan
+replacement fails on ASAP7. SDFH has only a QN output, so the chains invert, and
+a chain with an odd number of flops returns its input inverted. The clock gates
+have their test pins on ``scan_en`` and are transparent during shift.
+
+The lock-up latch (``scan_lockup_latch``) is a DLLx1, transparent while its
+clock is low, on the clock net of the last ``clk_csr`` flop. In ``shift`` both
+clock ports carry the test clock within 50 ps of each other. The latch closes
+on the rising edge and passes the bit at the falling edge, so the first ``clk``
+flop takes it half a period later whichever port is ahead. In ``func`` the
+latch opens on the ``clk_csr`` falling edge, which is a ``clk`` rising edge, so
+its output is checked for hold against that same edge with the 58 ps window.
+Three HB4xp67 cells behind it add about 110 ps at FF, and the path keeps about
+300 ps of setup slack at SS. The scan shift simulation runs every chain with
+``clk_csr`` 50 ps ahead, level and 50 ps behind.
 
 Vt plan and leakage recovery
 ============================

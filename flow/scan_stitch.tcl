@@ -1,4 +1,5 @@
 # Scan chains by location
+set db [ord::get_db]
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 
@@ -25,52 +26,68 @@ proc clock_source {net} {
     return [[lindex [$net getBTerms] 0] getName]
 }
 
+# Serpentine through a group of flops
+# The chain runs west along the upper half of the group and back east along the lower half, so both
+# its ends lie near the scan pins on the east edge.
+proc serpentine {members} {
+    set sorted [lsort -integer -index 1 -decreasing $members]
+    set half [expr {[llength $sorted] / 2}]
+    set upper [lsort -integer -index 0 -decreasing [lrange $sorted 0 [expr {$half - 1}]]]
+    set lower [lsort -integer -index 0 -increasing [lrange $sorted $half end]]
+    return [concat $upper $lower]
+}
+
 # Scan flops by clock domain
-set flops [dict create]
+set flops [dict create clk {} clk_csr {}]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set domain [clock_source [[$inst findITerm CLK] getNet]]
+    if {![dict exists $flops $domain]} {
+        utl::error FLW 923 "scan flop [$inst getName] is clocked from $domain"
+    }
     lassign [$inst getLocation] x y
     dict lappend flops $domain [list $x $y $inst]
 }
+set register_flops [dict get $flops clk_csr]
+set core_flops [dict get $flops clk]
+set total [expr {[llength $register_flops] + [llength $core_flops]}]
 
-# Chains per domain
-# Each domain gets its share of the chains, so that every chain is one domain and the lengths stay as
-# even as the domains' sizes allow.
-set domains [dict keys $flops]
-if {[llength $domains] == 1} {
-    set shares [list $chain_count]
-} elseif {[llength $domains] == 2} {
-    set first [llength [dict get $flops [lindex $domains 0]]]
-    set second [llength [dict get $flops [lindex $domains 1]]]
-    set best ""
-    for {set k 1} {$k < $chain_count} {incr k} {
-        set lengths [list [expr {double($first) / $k}] [expr {double($second) / ($chain_count - $k)}]]
-        set spread [expr {1.0 - [tcl::mathfunc::min {*}$lengths] / [tcl::mathfunc::max {*}$lengths]}]
-        if {$best eq "" || $spread < $best} {
-            set best $spread
-            set shares [list $k [expr {$chain_count - $k}]]
-        }
+# Crossing chain
+# The clk_csr flops are too few for a chain of their own. They head one chain of the common length,
+# and the clk flops nearest the end of their serpentine fill it up behind a lock-up latch.
+set chains {}
+if {[llength $register_flops] > 0} {
+    set length [expr {($total + $chain_count - 1) / $chain_count}]
+    set filling [expr {$length - [llength $register_flops]}]
+    if {$filling < 1} {
+        utl::error FLW 926 "[llength $register_flops] clk_csr flops do not fit one chain of $length"
     }
-} else {
-    utl::error FLW 923 "scan flops in [llength $domains] clock domains: $domains"
+    set register_part [serpentine $register_flops]
+    lassign [lindex $register_part end] end_x end_y
+    set by_distance {}
+    foreach member $core_flops {
+        lassign $member x y
+        lappend by_distance [list [expr {abs($x - $end_x) + abs($y - $end_y)}] $member]
+    }
+    set by_distance [lsort -integer -index 0 $by_distance]
+    set core_part {}
+    foreach entry [lrange $by_distance 0 [expr {$filling - 1}]] { lappend core_part [lindex $entry 1] }
+    set core_flops {}
+    foreach entry [lrange $by_distance $filling end] { lappend core_flops [lindex $entry 1] }
+    lappend chains [list $end_y clk_csr,clk [concat $register_part [serpentine $core_part]] \
+        [llength $register_part]]
+    incr chain_count -1
 }
 
-# Bands and serpentines
-# A domain's flops are cut into one horizontal band per chain. A chain runs west along the upper half
-# of its band and back east along the lower half, so both its ends lie near the scan pins on the east edge.
-set chains {}
-foreach domain $domains share $shares {
-    set sorted [lsort -integer -index 1 -decreasing [dict get $flops $domain]]
-    set total [llength $sorted]
-    for {set band 0} {$band < $share} {incr band} {
-        set members [lrange $sorted [expr {$band * $total / $share}] [expr {($band + 1) * $total / $share - 1}]]
-        set half [expr {[llength $members] / 2}]
-        set upper [lsort -integer -index 0 -decreasing [lrange $members 0 [expr {$half - 1}]]]
-        set lower [lsort -integer -index 0 -increasing [lrange $members $half end]]
-        set height [lindex $members $half 1]
-        lappend chains [list $height $domain [concat $upper $lower]]
-    }
+# Bands of clk flops
+# The other clk flops are cut into one horizontal band per chain.
+set sorted [lsort -integer -index 1 -decreasing $core_flops]
+set count [llength $sorted]
+for {set band 0} {$band < $chain_count} {incr band} {
+    set members [lrange $sorted [expr {$band * $count / $chain_count}] \
+        [expr {($band + 1) * $count / $chain_count - 1}]]
+    set height [lindex $members [expr {[llength $members] / 2}] 1]
+    lappend chains [list $height clk [serpentine $members] 0]
 }
 set chains [lsort -integer -index 0 -decreasing $chains]
 
@@ -91,7 +108,7 @@ proc output_net {block inst} {
 set report [open $::env(SCAN_CHAIN_FILE) w]
 set index 0
 foreach chain $chains {
-    lassign $chain height domain members
+    lassign $chain height domain members head
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
@@ -103,13 +120,54 @@ foreach chain $chains {
         $scan_in connect $net
     }
     puts $report "chain $index $domain [llength $members] scan_in\[$index\] scan_out\[$index\] inverting"
+    set position 0
     foreach member $members {
         set inst [lindex $member 2]
+
+        # Lock-up latch
+        # DLLx1 is transparent while CLK is low. It sits on the clock net of the last clk_csr flop, so in
+        # shift it holds that flop's bit for half a period past the edge and the 50 ps window between the
+        # clock ports cannot race it into the first clk flop.
+        if {$head > 0 && $position == $head} {
+            set previous [lindex $members [expr {$position - 1}] 2]
+            lassign [$previous getLocation] x y
+            set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_R] scan_lockup_latch]
+            $latch setLocation $x $y
+            $latch setPlacementStatus PLACED
+            [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+            [$latch findITerm D] connect $net
+            set net [odb::dbNet_create $block scan_lockup]
+            [$latch findITerm Q] connect $net
+            puts $report "  scan_lockup_latch"
+
+            # Hold delay behind the latch
+            # In func the latch opens on the clk_csr falling edge, which is a clk rising edge, so the next
+            # SI pin is checked for hold against that same edge with the 58 ps window. At FF it misses by
+            # about 35 ps with ideal clocks, and the built tree can put the next flop's clock 50 ps after
+            # the latch's. Three RVT HB4xp67 add about 110 ps at FF, and the path keeps about 300 ps of
+            # setup slack at SS. The nets into the cells are dont_touch, which keeps the cells through
+            # the buffer removal of global placement. The cells and the last net stay free, because hold
+            # repair stops with RSZ-3009 on a net whose only load is dont_touch, and so that it can add
+            # delay there if a tree asks for more.
+            set fixed {}
+            foreach stage {0 1 2} {
+                set delay [odb::dbInst_create $block [$db findMaster HB4xp67_ASAP7_75t_R] scan_lockup_delay_$stage]
+                $delay setLocation $x $y
+                $delay setPlacementStatus PLACED
+                [$delay findITerm A] connect $net
+                lappend fixed $net
+                set net [odb::dbNet_create $block scan_lockup_$stage]
+                [$delay findITerm Y] connect $net
+            }
+            foreach held $fixed { $held setDoNotTouch 1 }
+        }
+
         set scan_input [$inst findITerm SI]
         $scan_input disconnect
         $scan_input connect $net
         set net [output_net $block $inst]
         puts $report "  [$inst getName]"
+        incr position
     }
 
     set tie_net [$scan_out getNet]

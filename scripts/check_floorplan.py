@@ -13,6 +13,9 @@ SEAM_MIN = 0.5
 SEAM_MAX = 2.0
 CHAINS = 16
 CHAIN_SPREAD = 0.10
+# Any latch, and the kind that serves as the lock-up latch (DLL is transparent while CLK is low)
+LATCH = re.compile(r"(DLL|DHL)x\d+_ASAP7_75t_")
+LOCKUP = re.compile(r"DLLx\d+_ASAP7_75t_")
 SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS = ["M8", "M9"]
 PIN_SIDES = {
@@ -198,9 +201,10 @@ def clock_source(net):
 
 
 def downstream(net):
-    """Scan inputs and output ports that a net reaches, through buffers."""
-    scan_inputs = []
+    """Scan inputs, latch inputs and output ports that a net reaches through buffers, and the buffers."""
+    inputs = []
     ports = []
+    buffers = 0
     nets = [net]
     while nets:
         net = nets.pop()
@@ -208,55 +212,97 @@ def downstream(net):
         for iterm in net.getITerms():
             if not iterm.isInputSignal():
                 continue
-            if iterm.getMTerm().getName() == "SI":
-                scan_inputs.append(iterm)
-            elif re.match(r"(BUF|HB)", iterm.getInst().getMaster().getName()):
+            master = iterm.getInst().getMaster().getName()
+            pin = iterm.getMTerm().getName()
+            if pin == "SI" or (LATCH.match(master) and pin == "D"):
+                inputs.append(iterm)
+            elif re.match(r"(BUF|HB)", master):
                 nets.append(iterm.getInst().findITerm("Y").getNet())
-    return scan_inputs, ports
+                buffers += 1
+    return inputs, ports, buffers
 
 
 def check_chains(block):
     flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
-    others = [inst.getName() for inst in block.getInsts() if re.match(r"(DFF|DHL|DLL|SDFL)", inst.getMaster().getName())]
+    latches = {inst.getName() for inst in block.getInsts() if LATCH.match(inst.getMaster().getName())}
+    others = [inst.getName() for inst in block.getInsts() if re.match(r"(DFF|SDFL)", inst.getMaster().getName())]
     if others:
         fail(f"{len(others)} flops without scan, such as {others[0]}")
     seen = set()
     lengths = []
+    crossings = 0
     for index in range(CHAINS):
         scan_in = block.findBTerm(f"scan_in[{index}]")
         if scan_in is None or scan_in.getNet() is None:
             fail(f"chain {index} has no scan input")
             continue
+
+        # Walk from scan_in to scan_out
         net = scan_in.getNet()
-        domains = set()
-        length = 0
+        stages = []
         while True:
-            scan_inputs, ports = downstream(net)
-            if f"scan_out[{index}]" in ports and not scan_inputs:
+            inputs, ports, buffers = downstream(net)
+            if f"scan_out[{index}]" in ports and not inputs:
                 break
-            if len(scan_inputs) != 1 or length > len(flops):
-                fail(f"chain {index} breaks after {length} flops at net {net.getName()}")
+            if len(inputs) != 1 or len(stages) > len(flops) + len(latches):
+                fail(f"chain {index} breaks after {len(stages)} stages at net {net.getName()}")
                 break
-            inst = scan_inputs[0].getInst()
+            inst = inputs[0].getInst()
             if inst.getName() in seen:
                 fail(f"{inst.getName()} is in two chains")
                 break
             seen.add(inst.getName())
-            domains.add(clock_source(inst.findITerm("CLK").getNet()))
-            length += 1
-            net = inst.findITerm("QN").getNet()
+            latch = inst.getName() in latches
+            domain = clock_source(inst.findITerm("CLK").getNet())
+            if stages and stages[-1][0]:
+                stages[-1][3] = buffers
+            stages.append([latch, inst, domain, 0])
+            net = inst.findITerm("Q" if latch else "QN").getNet()
             if net is None:
                 fail(f"chain {index} ends at {inst.getName()} without an output")
                 break
-        if len(domains) != 1:
-            fail(f"chain {index} spans clock domains {sorted(map(str, domains))}")
-        print(f"chain {index}: {length} flops on {sorted(map(str, domains))}")
+
+        # Domain order and the lock-up latch
+        order = []
+        for latch, inst, domain, _ in stages:
+            if not latch and (not order or order[-1] != domain):
+                order.append(domain)
+        found = [position for position, stage in enumerate(stages) if stage[0]]
+        length = len(stages) - len(found)
+        description = f"{length} flops on {' then '.join(map(str, order))}"
+        if order == ["clk_csr", "clk"]:
+            crossings += 1
+            head = sum(1 for latch, _, domain, _ in stages if not latch and domain == "clk_csr")
+            if found != [head]:
+                fail(f"chain {index} crosses from clk_csr to clk without exactly one lock-up latch at the crossing")
+            else:
+                _, inst, domain, buffers = stages[head]
+                description += (f", {head} and {length - head} flops either side of lock-up latch {inst.getName()}"
+                                f" ({inst.getMaster().getName()} on {domain}, {buffers} buffers behind it)")
+                if domain != "clk_csr":
+                    fail(f"lock-up latch {inst.getName()} is clocked from {domain}, not clk_csr")
+                if not LOCKUP.match(inst.getMaster().getName()):
+                    fail(f"lock-up latch {inst.getName()} is a {inst.getMaster().getName()}, "
+                         "not transparent while its clock is low")
+        elif order != ["clk"]:
+            fail(f"chain {index} runs on {' then '.join(map(str, order))}, not clk or clk_csr then clk")
+        elif found:
+            fail(f"chain {index} holds latch {stages[found[0]][1].getName()} but stays on clk")
+        print(f"chain {index}: {description}")
         lengths.append(length)
+
     missing = flops - seen
     if missing:
         fail(f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[0]}")
+    stray = latches - seen
+    if stray:
+        fail(f"{len(stray)} latches are outside the chains, such as {sorted(stray)[0]}")
+    if crossings != 1:
+        fail(f"{crossings} chains cross from clk_csr to clk, not exactly one")
     if lengths and max(lengths) and 1 - min(lengths) / max(lengths) > CHAIN_SPREAD:
         fail(f"chain lengths run from {min(lengths)} to {max(lengths)}, more than {CHAIN_SPREAD:.0%} apart", "scan_balance")
+    elif lengths:
+        print(f"chain lengths run from {min(lengths)} to {max(lengths)}, {1 - min(lengths) / max(lengths):.1%} apart")
 
 
 def main():

@@ -10,6 +10,9 @@ import gate_level
 CHECK = "scan_shift"
 CHAINS = 16
 
+# clk_csr reaches its port within 50 ps of clk either way, in shift as in func.
+SKEWS_PS = [-50, 0, 50]
+
 
 def read_chains(path):
     if not path.exists():
@@ -51,32 +54,37 @@ def main():
     sources = [gate_level.ROOT / "scripts" / "scan_shift_tb.sv", netlist, *models]
     gate_level.run(CHECK, ["iverilog", "-g2012", "-o", str(simulation), "-s", "scan_shift_tb", *map(str, sources)],
                    folder / "compile.log", 1800)
-    text = gate_level.run(CHECK, ["vvp", "-n", str(simulation), *plusargs], folder / "simulate.log", 1800)
-
-    results = {}
-    for line in text.splitlines():
-        found = re.fullmatch(r"SHIFT chain (\d+) length (\d+) inverted (\d) checked (\d+) errors (\d+) "
-                             r"first_error_edge (-?\d+)", line.strip())
-        if found:
-            results[int(found.group(1))] = [int(value) for value in found.groups()[1:]]
-        elif line.startswith("SHIFT") and line.strip() != "SHIFT done":
-            gate_level.fail(CHECK, f"unexpected line from the simulation: {line}")
-    if "SHIFT done" not in text or sorted(results) != list(range(CHAINS)):
-        gate_level.fail(CHECK, f"the simulation reported chains {sorted(results)}, see {folder / 'simulate.log'}")
 
     broken = 0
-    for index, (length, inverted, checked, errors, first_error) in sorted(results.items()):
-        domain = chains[index][0]
-        verdict = "ok" if errors == 0 and checked > length else f"{errors} wrong bits from edge {first_error}"
-        print(f"chain {index:2d} {domain:8s} {length:4d} flops, {checked} bits out, "
-              f"{'inverted' if inverted else 'upright'}: {verdict}")
-        broken += verdict != "ok"
+    for skew in SKEWS_PS:
+        log = folder / f"simulate_skew{skew}.log"
+        text = gate_level.run(CHECK, ["vvp", "-n", str(simulation), *plusargs, f"+skew_ps={skew}"], log, 1800)
+        results = {}
+        for line in text.splitlines():
+            found = re.fullmatch(r"SHIFT skew (-?\d+) chain (\d+) length (\d+) inverted (\d) checked (\d+) "
+                                 r"errors (\d+) first_error_edge (-?\d+)", line.strip())
+            if found and int(found.group(1)) == skew:
+                results[int(found.group(2))] = [int(value) for value in found.groups()[2:]]
+            elif line.startswith("SHIFT") and line.strip() != "SHIFT done":
+                gate_level.fail(CHECK, f"unexpected line from the simulation: {line}")
+        if "SHIFT done" not in text or sorted(results) != list(range(CHAINS)):
+            gate_level.fail(CHECK, f"the simulation reported chains {sorted(results)}, see {log}")
+
+        print(f"clk_csr {skew:+d} ps from clk:")
+        for index, (length, inverted, checked, errors, first_error) in sorted(results.items()):
+            domain = chains[index][0]
+            verdict = "ok" if errors == 0 and checked > length else f"{errors} wrong bits from edge {first_error}"
+            print(f"  chain {index:2d} {domain:11s} {length:4d} flops, {checked} bits out, "
+                  f"{'inverted' if inverted else 'upright'}: {verdict}")
+            broken += verdict != "ok"
 
     lengths = [length for _, length, _ in chains.values()]
-    print(f"{CHECK}: {CHAINS - broken} of {CHAINS} chains shift end to end, {sum(lengths)} flops, "
-          f"lengths {min(lengths)} to {max(lengths)}")
+    runs = CHAINS * len(SKEWS_PS)
+    skews = ", ".join(f"{skew:+d}" for skew in SKEWS_PS)
+    print(f"{CHECK}: {runs - broken} of {runs} chain shifts end to end ({CHAINS} chains at clk_csr {skews} ps), "
+          f"{sum(lengths)} flops, lengths {min(lengths)} to {max(lengths)}")
     if broken:
-        gate_level.fail(CHECK, f"{broken} chains do not shift the pattern end to end")
+        gate_level.fail(CHECK, f"{broken} chain shifts do not carry the pattern end to end")
     print(f"{CHECK}: PASS")
 
 

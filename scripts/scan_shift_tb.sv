@@ -6,7 +6,9 @@ module scan_shift_tb;
   localparam int CHAINS = 16;
   localparam int EXTRA_BITS = 64;
 
+  logic         test_clock = 0;
   logic         clk = 0;
+  logic         clk_csr = 0;
   logic         rst_n = 1;
   logic         rst_csr_n = 1;
   logic [63:0]  snap_tdata = '0;
@@ -47,9 +49,16 @@ module scan_shift_tb;
   logic [15:0]  scan_out;
 
   // One test clock on both clock ports
+  // The tester may deliver clk_csr up to 50 ps either side of clk, so +skew_ps delays one port against
+  // the other. Only the lock-up latch keeps the crossing chain shifting when clk_csr comes first.
+  int skew_ps = 0;
+  realtime core_delay = 0;
+  realtime register_delay = 0;
+
+  always @(test_clock) clk <= #(core_delay) test_clock;
+  always @(test_clock) clk_csr <= #(register_delay) test_clock;
+
   cloister_srp dut (
-    .clk(clk),
-    .clk_csr(clk),
     .*
   );
 
@@ -67,6 +76,9 @@ module scan_shift_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    void'($value$plusargs("skew_ps=%d", skew_ps));
+    if (skew_ps > 0) register_delay = skew_ps / 1000.0;
+    else core_delay = -skew_ps / 1000.0;
     longest = 0;
     for (int i = 0; i < CHAINS; i++) begin
       int value;
@@ -90,8 +102,8 @@ module scan_shift_tb;
         sent[i * edges + edge_index] = $urandom_range(1);
         scan_in[i] = sent[i * edges + edge_index];
       end
-      #1.5 clk = 1;
-      #2 clk = 0;
+      #1.5 test_clock = 1;
+      #2 test_clock = 0;
       #0.5;
 
       // After edge e, a chain of n flops shows the bit that went in at edge e - n + 1.
@@ -108,8 +120,8 @@ module scan_shift_tb;
     end
 
     for (int i = 0; i < CHAINS; i++)
-      $display("SHIFT chain %0d length %0d inverted %0d checked %0d errors %0d first_error_edge %0d",
-               i, length[i], invert[i], checked[i], errors[i], first_error[i]);
+      $display("SHIFT skew %0d chain %0d length %0d inverted %0d checked %0d errors %0d first_error_edge %0d",
+               skew_ps, i, length[i], invert[i], checked[i], errors[i], first_error[i]);
     $display("SHIFT done");
     $finish;
   end

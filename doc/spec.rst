@@ -953,18 +953,64 @@ macro grid over the SRAMs that reaches their M4 supply pins. Supplies enter
 from the chip's bumps above the block, which we take to lie on a 50 um pitch
 with VDD and VSS interleaved. Those points are sign-off's power sources.
 
-The static drop must stay within 3% of the supply on each rail, which is 21 mV
-at the typical 0.7 V. In a hierarchy this limit is shared between the levels,
+The static drop must stay within 3% of the supply on each rail at SS, which
+is 18.9 mV at 0.63 V. In a hierarchy this limit is shared between the levels,
 because their drops add. The block is hardened flat and takes the whole 3% at
 its own level, measured from the bump points. The chip's drop down to those
 points is the chip's to budget.
 
-The SRAMs are counted at 3 mW for each 256x64 and 5 mW for each 256x128 macro,
-35 mW for the nine. We budget about 20 mW for the standard cells until the
-workload's power is measured, so the block draws about 80 mA. Over the 220 x
-137 um core there are about seven VDD bumps, each feeding about 11 mA, and no
-point of the core lies more than about 50 um from one. These figures are
-estimates until sign-off measures the drop at the workload's power.
+The SRAMs are counted at least at 3 mW for each 256x64 and 5 mW for each
+256x128 macro. Sign-off adds 0.3 and 2.3 mW to each macro's own Liberty power
+(0.129 mW plus 3.026 mW times the share of the window in which its clock
+runs), so each counts its 3 or 5 mW while its clock runs 85% of the window or
+more, and ``scripts/sram_power.py`` checks that every SRAM does. The first full
+run at these figures drew 69.1 mW at SS, 38.2 mW of it in the SRAMs.
+
+The grid is designed from where that run's drop lay. The old mesh had 1.6 um
+straps on a 21.6 um pitch on M8 and M9, and each bump's current ran several
+microns of bare M9 to the nearest M8 crossing, which was 24 to 32 mV of the
+worst drop. M8 and M9 carry nothing else, so they now have 2 um straps on a
+6.25 um pitch, a third of each layer for each rail. The pitch divides the 50 um
+bump pitch, and the offsets put a VDD strap just below and a VSS strap just
+above every bump row, so each feed point lands on a via array of its own rail.
+M7 has a strap pair every 5.4 um, since signals use under 3% of that layer. The
+SRAM halo of the core grid is 1 um, so the core's M5 straps still reach the
+first row above each macro.
+
+.. list-table:: Worst static drop by part at SS (mV)
+   :header-rows: 1
+
+   * - Part
+     - VDD, old grid
+     - VSS, old grid
+     - VDD, new grid
+     - VSS, new grid
+   * - M9 from the feed point
+     - 23.8
+     - 31.5
+     - 1.1
+     - 1.3
+   * - M8, V7 and V8
+     - 8.3
+     - 2.6
+     - 2.5
+     - 1.1
+   * - M5 to M7
+     - 11.4
+     - 12.7
+     - 5.0
+     - 5.2
+   * - Stacks down to M2, M1 and M2 rails
+     - 5.5
+     - 7.2
+     - 3.9
+     - 4.5
+
+These figures come from ``scripts/ir_split.py`` on sign-off's power and ir
+groups, run on copies of the first full run's routed database with the grid
+rebuilt (``runs/2026-12-23-ir-grid.rst``). The split is within about 2 mV a
+part. Sign-off read 7.70% and 8.84% on the old grid and 2.16% and 2.21% on the
+new one.
 
 Test
 ====

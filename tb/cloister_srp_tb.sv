@@ -93,6 +93,7 @@ module cloister_srp_tb;
   longint watchdog_edges = 200000;
   int lanes = 0;
   longint trace_edges = 0;
+  bit traffic_stop = 0;
 
   // Each kind of mismatch is printed a few times only, and the run goes on,
   // so one broken rule does not hide the others.
@@ -152,7 +153,14 @@ module cloister_srp_tb;
   bit result_cleared;
   longint ready_due;
   bit csr_in_reset;
+  bit csr_in_reset_before;
   bit clk_reset_before;
+  longint clk_last_low_edge;
+  longint csr_first_high_edge;
+  int offers_in_reset [string];
+  int taken_at_reset_start [string];
+  longint csr_first_low_edge;
+  longint trigger_edges [$];
 
   bit aw_ready_due;
   bit ar_ready_due;
@@ -160,6 +168,7 @@ module cloister_srp_tb;
   bit bvalid_seen;
   bit read_pending;
   logic [7:0] read_address;
+  longint read_edge;
   logic [31:0] read_values [$];
   bit rvalid_seen;
   logic [31:0] rdata_shown;
@@ -177,6 +186,12 @@ module cloister_srp_tb;
   logic [31:0] last_result_word;
   bit last_result_rejected;
   longint last_write_edge;
+  longint last_read_edge;
+  longint beat_edge [2];
+  longint first_trigger_edge;
+  longint first_beat_edge [2];
+  longint first_write_edge;
+  longint first_read_edge;
   longint longest_decision = 0;
   realtime last_result_ns = 0;
 
@@ -208,7 +223,10 @@ module cloister_srp_tb;
     count_model = '0;
     last_model = '0;
     result_cleared = 1;
-    ready_due = e + 2;
+    ready_due = e + 1;
+    first_trigger_edge = 0;
+    first_beat_edge[0] = 0;
+    first_beat_edge[1] = 0;
   endtask
 
   task automatic reset_csr_models();
@@ -219,6 +237,9 @@ module cloister_srp_tb;
     read_pending = 0;
     bvalid_seen = 0;
     rvalid_seen = 0;
+    first_trigger_edge = 0;
+    first_write_edge = 0;
+    first_read_edge = 0;
   endtask
 
   // Stream beats
@@ -275,6 +296,8 @@ module cloister_srp_tb;
     expect_outcome = srp_reference::decide(word, settings, loaded, records);
     busy_model = 1;
     accept_edge = e;
+    if (first_trigger_edge == 0) first_trigger_edge = e;
+    trigger_edges.push_back(e);
     accept_word = word;
     result_raised = 0;
     records_moving = !expect_outcome.rejected;
@@ -362,7 +385,9 @@ module cloister_srp_tb;
     last_write_edge = e;
   endtask
 
-  task automatic expect_read(logic [7:0] byte_address, longint read_edge);
+  // The read multiplexer returns 0 for every clk-domain field while the
+  // registered copy of rst_n is low.
+  task automatic expect_read(logic [7:0] byte_address, longint read_edge, bit clk_fields_reset);
     logic [31:0] value;
     logic [7:0] address;
     int index;
@@ -378,18 +403,18 @@ module cloister_srp_tb;
         read_values.push_back(32'h5352_0104);
       end
     end else if (address == ADDR_STATUS) begin
-      value = {count_model, 7'b0, busy_model, 7'b0, loaded};
+      if (!clk_fields_reset) value = {count_model, 7'b0, busy_model, 7'b0, loaded};
     end else if (address == ADDR_ERRORS) begin
-      value = {27'b0, error_bits};
+      if (!clk_fields_reset) value = {27'b0, error_bits};
     end else if (address == ADDR_LAST) begin
-      value = last_model;
+      if (!clk_fields_reset) value = last_model;
     end else if (is_limit(address)) begin
       value = settings.limit[(int'(address) - int'(ADDR_LIMIT1)) / 4];
     end else if (address == ADDR_THRESH) begin
       value = settings.threshold;
     end else if (is_range(address)) begin
       value = {16'b0, settings.range[(int'(address) - int'(ADDR_RANGE0)) / 4]};
-    end else if (index >= 0) begin
+    end else if (index >= 0 && !clk_fields_reset) begin
       value = record_word(records, index);
       if (records_moving && read_edge > accept_edge + 3) begin
         value = '0;
@@ -400,11 +425,18 @@ module cloister_srp_tb;
   endtask
 
   // Monitor
+  // Each reset is registered once at its port, so the logic behind it is in
+  // reset at the edges one after those that sample the port low. The ready
+  // and valid outputs sample the port itself and must be low before every
+  // such edge, which the checks below hold on each handshake.
   task automatic monitor_step();
     longint e;
     bit csr_edge;
     bit clk_reset;
     bit csr_reset;
+    bit clk_logic_reset;
+    bit csr_logic_reset;
+    bit trigger_csr_reset;
     bit busy_before;
     bit trigger_taken;
     bit matched;
@@ -413,6 +445,9 @@ module cloister_srp_tb;
     csr_edge = (clk_csr == 1'b0);
     clk_reset = (rst_n !== 1'b1);
     csr_reset = (rst_csr_n !== 1'b1);
+    clk_logic_reset = clk_reset_before;
+    csr_logic_reset = csr_in_reset;
+    trigger_csr_reset = csr_in_reset_before;
 
     if (e > watchdog_edges) begin
       fail($sformatf("watchdog: run still going at edge %0d", e));
@@ -432,19 +467,56 @@ module cloister_srp_tb;
       csr_in_reset = 1;
       if (power_on_edges >= 3) judging = 1;
       clk_reset_before = clk_reset;
+      csr_in_reset_before = 1;
       return;
     end
 
-    // port rules in every cycle
-    // trig_ready falls with rst_n itself, the stream readies and res_valid at the first edge that
-    // samples it, so a beat taken on that edge is dropped with its packet
-    if (clk_reset && trig_ready) fail("rst_n low with trig_ready high");
-    if (clk_reset && clk_reset_before && (snap_tready || cand_tready || res_valid))
-      fail($sformatf("rst_n sampled low with snap_tready %b cand_tready %b res_valid %b",
-                     snap_tready, cand_tready, res_valid));
-    if (csr_in_reset && trig_ready) fail("trig_ready high while the clk_csr domain is in reset");
-    if (csr_in_reset && (csr_awready || csr_wready || csr_arready || csr_bvalid || csr_rvalid))
-      fail("AXI4-Lite ready or response valid high while the clk_csr domain is in reset");
+    // Handshakes at edges at which the logic behind the port is in reset.
+    // The trigger flop samples the registered copy of rst_csr_n, so it is
+    // held off from K+2 to M+1 rather than K+1 to M.
+    if (clk_logic_reset || trigger_csr_reset) begin
+      if (trig_valid) offers_in_reset["trig"]++;
+      if (trig_ready)
+        fail($sformatf("trig_ready high while the %s is in reset, before edge %0d (trig_valid %b)",
+                       clk_logic_reset ? string'("sequencer") : string'("configuration"), e, trig_valid));
+    end
+    if (clk_logic_reset) begin
+      if (snap_tvalid) offers_in_reset["snap"]++;
+      if (cand_tvalid) offers_in_reset["cand"]++;
+      if (res_ready) offers_in_reset["res"]++;
+      if (snap_tready || cand_tready || res_valid)
+        fail($sformatf("clk logic in reset before edge %0d: snap %b%b cand %b%b res %b%b (valid, ready)", e,
+                       snap_tvalid, snap_tready, cand_tvalid, cand_tready, res_valid, res_ready));
+    end
+    if (csr_logic_reset) begin
+      if (csr_edge) begin
+        if (csr_awvalid) offers_in_reset["aw"]++;
+        if (csr_wvalid) offers_in_reset["w"]++;
+        if (csr_arvalid) offers_in_reset["ar"]++;
+        if (csr_bready) offers_in_reset["b"]++;
+        if (csr_rready) offers_in_reset["r"]++;
+      end
+      if (csr_awready || csr_wready || csr_arready || csr_bvalid || csr_rvalid)
+        fail($sformatf("clk_csr logic in reset before edge %0d: aw %b%b w %b%b ar %b%b b %b%b r %b%b (valid, ready)", e,
+                       csr_awvalid, csr_awready, csr_wvalid, csr_wready, csr_arvalid, csr_arready, csr_bvalid, csr_bready,
+                       csr_rvalid, csr_rready));
+    end
+
+    // transfers at the first edge that samples a reset low, which the logic
+    // still takes before it is cleared
+    if (clk_reset && !clk_reset_before) begin
+      if (trig_valid && trig_ready) taken_at_reset_start["trig"]++;
+      if (snap_tvalid && snap_tready) taken_at_reset_start["snap"]++;
+      if (cand_tvalid && cand_tready) taken_at_reset_start["cand"]++;
+      if (res_valid && res_ready) taken_at_reset_start["res"]++;
+    end
+    if (csr_edge && csr_reset && !csr_in_reset) begin
+      csr_first_low_edge = e;
+      if (csr_awvalid && csr_awready && csr_wvalid && csr_wready) taken_at_reset_start["aw"]++;
+      if (csr_arvalid && csr_arready) taken_at_reset_start["ar"]++;
+    end
+
+    // other port rules in every cycle
     if (res_data[31:18] != 0) fail($sformatf("res_data unused bits set: %08h", res_data));
     if (result_cleared && !res_valid && res_data != 0) fail($sformatf("res_data %08h after rst_n", res_data));
     if (csr_bresp != 0 || csr_rresp != 0) fail("bresp or rresp not OKAY");
@@ -453,9 +525,9 @@ module cloister_srp_tb;
     if (busy_model && trig_ready) fail("trig_ready high during a decision");
     if (busy_model && snap_tvalid && snap_tready) fail("snapshot beat taken during a decision");
     if (busy_model && cand_tvalid && cand_tready) fail("candidate beat taken during a decision");
-    if (!busy_model && !clk_reset && res_valid) fail("res_valid high outside a decision");
-    if (!busy_model && !clk_reset && !csr_in_reset && e >= ready_due && !trig_ready)
-      fail("trig_ready low while the block is idle");
+    if (!busy_model && !clk_logic_reset && res_valid) fail("res_valid high outside a decision");
+    if (!busy_model && !clk_logic_reset && !trigger_csr_reset && e >= ready_due && !trig_ready)
+      fail($sformatf("trig_ready low while the block is idle and out of reset, before edge %0d", e));
 
     // stream readiness outside decisions
     for (int s = 0; s < 2; s++) begin
@@ -463,7 +535,7 @@ module cloister_srp_tb;
       bit ready;
       valid = (s == 0) ? snap_tvalid : cand_tvalid;
       ready = (s == 0) ? snap_tready : cand_tready;
-      if (busy_model || clk_reset || !valid) begin
+      if (busy_model || clk_reset || clk_logic_reset || !valid) begin
         stall_edges[s] = 0;
       end else if (!ready) begin
         if (beat_before[s]) fail($sformatf("stream %0d: tready fell with tvalid held", s));
@@ -472,16 +544,18 @@ module cloister_srp_tb;
       end else begin
         stall_edges[s] = 0;
       end
-      beat_before[s] = valid && ready && !clk_reset && !busy_model;
+      beat_before[s] = valid && ready && !clk_reset && !clk_logic_reset && !busy_model;
     end
 
-    // AXI4-Lite, judged at clk_csr edges
-    if (csr_edge && !csr_reset) begin
+    // AXI4-Lite, judged at clk_csr edges. The ready and response flops sample
+    // rst_csr_n itself, so nothing is raised at the first edge that samples it
+    // low, and a transfer taken at that edge gets no response.
+    if (csr_edge && !csr_logic_reset) begin
       if (csr_awready !== csr_wready) fail("awready differs from wready");
       if (csr_awready !== aw_ready_due) fail($sformatf("awready %b, expected %b", csr_awready, aw_ready_due));
       if (csr_arready !== ar_ready_due) fail($sformatf("arready %b, expected %b", csr_arready, ar_ready_due));
-      aw_ready_due = csr_awvalid && csr_wvalid && !csr_bvalid && !csr_awready;
-      ar_ready_due = csr_arvalid && !csr_rvalid && !csr_arready;
+      aw_ready_due = !csr_reset && csr_awvalid && csr_wvalid && !csr_bvalid && !csr_awready;
+      ar_ready_due = !csr_reset && csr_arvalid && !csr_rvalid && !csr_arready;
 
       if (csr_bvalid) begin
         if (!write_pending) fail("bvalid without a write");
@@ -501,8 +575,9 @@ module cloister_srp_tb;
             matched = 0;
             foreach (read_values[i]) if (csr_rdata == read_values[i]) matched = 1;
             if (!matched)
-              fail($sformatf("read of 0x%02h returned %08h, expected %08h%s", read_address, csr_rdata, read_values[0],
-                             read_values.size() > 1 ? $sformatf(" or %08h", read_values[1]) : ""));
+              fail($sformatf("read of 0x%02h returned %08h, expected %08h%s (taken at edge %0d)", read_address,
+                             csr_rdata, read_values[0],
+                             read_values.size() > 1 ? $sformatf(" or %08h", read_values[1]) : "", read_edge));
           end
           rvalid_seen = 1;
           rdata_shown = csr_rdata;
@@ -514,9 +589,12 @@ module cloister_srp_tb;
       end
 
       if (csr_arvalid && csr_arready) begin
-        expect_read(csr_araddr, e);
-        read_pending = 1;
+        expect_read(csr_araddr, e, clk_logic_reset);
+        read_pending = !csr_reset;
         read_address = csr_araddr;
+        read_edge = e;
+        last_read_edge = e;
+        if (first_read_edge == 0) first_read_edge = e;
         rvalid_seen = 0;
       end
     end
@@ -532,7 +610,7 @@ module cloister_srp_tb;
     end
 
     // result port
-    if (busy_model && !clk_reset) begin
+    if (busy_model && !clk_logic_reset) begin
       if (res_valid) begin
         if (!result_raised) show_result(e);
         else if (res_data !== result_shown) fail("res_data changed while res_valid held");
@@ -543,20 +621,27 @@ module cloister_srp_tb;
     end
 
     // trigger port
-    trigger_taken = trig_valid && trig_ready && !clk_reset && !busy_before;
+    trigger_taken = trig_valid && trig_ready && !clk_logic_reset && !trigger_csr_reset && !busy_before;
     if (trigger_taken) accept_trigger(trig_data, e);
 
     // streams
-    if (snap_tvalid && snap_tready && !clk_reset)
+    if (snap_tvalid && snap_tready && !clk_logic_reset) begin
+      beat_edge[0] = e;
+      if (first_beat_edge[0] == 0) first_beat_edge[0] = e;
       take_beat(0, int'(snap_tdest), {64'b0, snap_tdata}, snap_tlast, e, trigger_taken);
-    if (cand_tvalid && cand_tready && !clk_reset)
+    end
+    if (cand_tvalid && cand_tready && !clk_logic_reset) begin
+      beat_edge[1] = e;
+      if (first_beat_edge[1] == 0) first_beat_edge[1] = e;
       take_beat(1, int'(cand_tdest), cand_tdata, cand_tlast, e, trigger_taken);
+    end
 
     // register writes
-    if (csr_edge && !csr_reset && csr_awvalid && csr_awready && csr_wvalid && csr_wready) begin
+    if (csr_edge && !csr_logic_reset && csr_awvalid && csr_awready && csr_wvalid && csr_wready) begin
       if (trigger_taken) write_collisions_seen++;
       apply_write(csr_awaddr, csr_wdata, csr_wstrb, e);
-      write_pending = 1;
+      if (first_write_edge == 0) first_write_edge = e;
+      write_pending = !csr_reset;
       bvalid_seen = 0;
     end
 
@@ -571,18 +656,25 @@ module cloister_srp_tb;
     // resets act at this edge
     if (clk_reset) begin
       if (!clk_reset_before) clk_resets_seen++;
-      reset_clk_models(e);
+      clk_last_low_edge = e;
     end
+    if (clk_logic_reset) reset_clk_models(e);
     if (csr_edge) begin
-      if (csr_reset) begin
-        if (!csr_in_reset) csr_resets_seen++;
+      if (csr_logic_reset) begin
         reset_csr_models();
-      end else if (csr_in_reset) begin
-        ready_due = e + 1;
+        if (!csr_reset) begin
+          // the first edge that samples rst_csr_n high may raise the readies
+          csr_first_high_edge = e;
+          ready_due = e + 2;
+          aw_ready_due = csr_awvalid && csr_wvalid;
+          ar_ready_due = csr_arvalid;
+        end
       end
+      if (csr_reset && !csr_in_reset) csr_resets_seen++;
       csr_in_reset = csr_reset;
     end
     clk_reset_before = clk_reset;
+    csr_in_reset_before = csr_logic_reset;
   endtask
 
   initial begin
@@ -664,7 +756,9 @@ module cloister_srp_tb;
     waited = 0;
     while (!taken) begin
       @(sample_point);
-      taken = trig_ready && rst_n;
+      // the MAC withdraws a trigger that meets rst_n and sends it again later
+      if (rst_n !== 1'b1) break;
+      taken = trig_ready;
       if (!taken) begin
         waited++;
         if (waited > 4 * decision_limit() + 2000) begin
@@ -907,7 +1001,9 @@ module cloister_srp_tb;
     waited = 0;
     while (!taken) begin
       csr_sample();
-      taken = csr_awready && csr_wready && rst_csr_n;
+      // the master shares rst_csr_n and abandons the transfer
+      if (rst_csr_n !== 1'b1) break;
+      taken = csr_awready && csr_wready;
       if (!taken) begin
         waited++;
         if (waited > 3000) begin
@@ -916,6 +1012,11 @@ module cloister_srp_tb;
         end
         next_csr_drive();
       end
+    end
+    if (!taken) begin
+      @(negedge clk);
+      drive_aw_idle();
+      return;
     end
     next_csr_drive();
     drive_aw_idle();
@@ -945,7 +1046,8 @@ module cloister_srp_tb;
     waited = 0;
     while (!taken) begin
       csr_sample();
-      taken = csr_arready && rst_csr_n;
+      if (rst_csr_n !== 1'b1) break;
+      taken = csr_arready;
       if (!taken) begin
         waited++;
         if (waited > 3000) begin
@@ -955,11 +1057,16 @@ module cloister_srp_tb;
         next_csr_drive();
       end
     end
+    data = 'x;
+    if (!taken) begin
+      @(negedge clk);
+      drive_ar_idle();
+      return;
+    end
     next_csr_drive();
     drive_ar_idle();
     taken = 0;
     waited = 0;
-    data = 'x;
     while (!taken) begin
       csr_sample();
       if (rst_csr_n !== 1'b1) break;
@@ -1128,13 +1235,17 @@ module cloister_srp_tb;
     for (int a = int'(ADDR_LIMIT1); a <= 8'h34; a += 4) csr_read(8'(a), data);
   endtask
 
+  // Random traffic stops issuing writes once it is told to stop, so that a
+  // reset that cuts it off leaves the configuration at its defaults.
   task automatic write_settings(config_t wanted);
     for (int k = 0; k < 4; k++) begin
-      if (wanted.limit[k] != settings.limit[k]) csr_write(8'(int'(ADDR_LIMIT1) + 4 * k), wanted.limit[k]);
+      if (wanted.limit[k] != settings.limit[k] && !traffic_stop)
+        csr_write(8'(int'(ADDR_LIMIT1) + 4 * k), wanted.limit[k]);
     end
-    if (wanted.threshold != settings.threshold) csr_write(ADDR_THRESH, wanted.threshold);
+    if (wanted.threshold != settings.threshold && !traffic_stop) csr_write(ADDR_THRESH, wanted.threshold);
     for (int k = 0; k < STATIONS; k++) begin
-      if (wanted.range[k] != settings.range[k]) csr_write(8'(int'(ADDR_RANGE0) + 4 * k), {16'b0, wanted.range[k]});
+      if (wanted.range[k] != settings.range[k] && !traffic_stop)
+        csr_write(8'(int'(ADDR_RANGE0) + 4 * k), {16'b0, wanted.range[k]});
     end
   endtask
 
@@ -2034,7 +2145,6 @@ module cloister_srp_tb;
   // ---------------------------------------------------------------------
   // Random traffic, shared by the random and reset runs
 
-  bit traffic_stop;
   int traffic_width = 24;
 
   task automatic snap_agent();
@@ -2150,230 +2260,668 @@ module cloister_srp_tb;
   // ---------------------------------------------------------------------
   // Resets
 
-  // Background traffic that a reset cuts off at a random cycle, with the
-  // reset asserted on the given clk_csr phase and accesses raised in the
-  // first cycle after each reset ends.
-  task automatic traffic_then_reset(int cycles, int clk_length, int csr_length, int csr_offset, bit csr_late, int phase);
-    traffic_stop = 0;
+  // First transfers after a reset, in edges from the last edge that samples
+  // rst_n low, or from the first clk_csr edge that samples rst_csr_n high
+  localparam int TRIGGER_AFTER_CLK_RESET = 2;
+  localparam int BEAT_AFTER_CLK_RESET = 3;
+  localparam int TRIGGER_AFTER_CSR_RESET = 2;
+  localparam int TRANSFER_AFTER_CSR_RESET = 2;
+
+  localparam int CLK_RESET_MIN = 16;
+  localparam int CSR_RESET_MIN = 4;
+
+  // reset kinds
+  localparam int CLK_ONLY = 0;
+  localparam int CSR_ONLY = 1;
+  localparam int BOTH = 2;
+
+  bit background_stop;
+  bit offer_stop;
+
+  // Both resets, rst_csr_n starting csr_start clk cycles after rst_n (before
+  // it when negative). An even csr_start drives rst_csr_n right after a
+  // clk_csr edge, an odd one halfway through the clk_csr cycle.
+  task automatic overlap_resets(int clk_cycles, int csr_cycles, int csr_start);
+    int clk_delay;
+    int csr_delay;
+    align_drive();
+    while (clk_csr !== 1'b1) @(negedge clk);
+    clk_delay = (csr_start < 0) ? -csr_start : 0;
+    csr_delay = (csr_start < 0) ? 0 : csr_start;
     fork
-      snap_agent();
-      cand_agent();
-      trigger_agent();
-      csr_agent();
       begin
-        wait_cycles(cycles);
-        traffic_stop = 1;
-        while (edge_count % 2 != phase) @(negedge clk);
-        fork
-          if (clk_length > 0) begin
-            clk_reset_pulse(clk_length);
-            clk_first_cycle();
-          end
-          if (csr_length > 0) begin
-            wait_cycles(csr_offset);
-            csr_reset_pulse(csr_length, csr_late);
-            csr_first_cycle();
-          end
-        join
+        repeat (clk_delay) @(negedge clk);
+        clk_reset_pulse(clk_cycles);
+      end
+      begin
+        repeat (csr_delay) @(negedge clk);
+        csr_reset_pulse(csr_cycles, csr_delay % 2);
       end
     join
+  endtask
+
+  task automatic apply_resets(int kind, int clk_cycles, int csr_cycles, int csr_start);
+    if (kind == CLK_ONLY) clk_reset_pulse(clk_cycles);
+    else if (kind == CSR_ONLY) csr_reset_pulse(csr_cycles, csr_start % 2 != 0);
+    else overlap_resets(clk_cycles, csr_cycles, csr_start);
+  endtask
+
+  function automatic string kind_name(int kind);
+    if (kind == CLK_ONLY) return "rst_n";
+    if (kind == CSR_ONLY) return "rst_csr_n";
+    return "both resets";
+  endfunction
+
+  // A state in which every field differs from its reset value: records and
+  // LAST from a decision, two error bits, candidate 0 not loaded, and a
+  // configuration off its defaults.
+  task automatic build_state();
+    bit aborted;
     wait_idle();
-  endtask
-
-  // A trigger that is still waiting from the traffic counts as the first one.
-  task automatic clk_first_cycle();
-    logic [31:0] data;
-    bit aborted;
-    stage_random(4);
-    stage_random(8);
-    fork
-      if (!trig_valid) send_trigger(trigger_word(4'hF, 4'hF));
-      send_snap(4, 0, TONES, TONES - 1, 0, aborted);
-      send_cand(3, 0, TONES, TONES - 1, 0, aborted);
-      csr_read(ADDR_STATUS, data);
-    join
-    expect_loaded(9'h110, "packets sent right after rst_n");
-  endtask
-
-  task automatic csr_first_cycle();
-    logic [31:0] data;
-    fork
-      csr_read(ADDR_STATUS, data);
-      csr_write(ADDR_RANGE0, {16'b0, span(3, 40)});
-    join
-  endtask
-
-  task automatic after_clk_reset_checks();
-    read_status_registers();
-    read_settings();
-    read_records();
-    run_trigger(trigger_word(4'hF, 4'hF));
-    if (!last_result_rejected) fail("trigger ran before the memories were reloaded");
-  endtask
-
-  task automatic test_resets();
-    config_t wanted;
-    logic [31:0] data;
-    bit aborted;
-    int target;
-    watchdog_edges = 600000;
-    result_stall_percent = 20;
-    read_id();
     stage_random_all();
     load_all(0);
-    traffic_width = 16;
-    wanted = varied_config(narrow_config(16), 32'h0000_FF00, 30);
-    write_settings(wanted);
-
-    // rst_n alone at its minimum length, asserted and released on both
-    // phases of clk_csr, then a trigger, a beat and a read in the first
-    // cycle after
-    for (int round = 0; round < 4; round++) begin
-      traffic_then_reset($urandom_range(300, 3000), 16 + round % 2, 0, 0, 0, round / 2);
-      after_clk_reset_checks();
-      stage_random_all();
-      load_all(0);
-      write_settings(narrow_config(16));
-      run_trigger(trigger_word(4'hF, 4'hF));
-      if (last_result_rejected) fail("decision after reload was rejected");
-    end
-
-    // rst_n while power control works on the last candidate group. The next
-    // decision must not see anything of the abandoned search.
-    for (int round = 0; round < 3; round++) begin
-      write_settings(varied_config(narrow_config(16), 32'h0000_FF00, 30));
-      fork
-        send_trigger(trigger_word(4'hF, 4'hF));
-        begin
-          while (!busy_model) @(monitor_done);
-          wait_cycles(175 + 25 * round);
-          clk_reset_pulse(16);
-        end
-      join
-      after_clk_reset_checks();
-      stage_random_all();
-      load_all(0);
-      write_settings(varied_config(narrow_config(16), 32'h0000_FF00, 30));
-      run_trigger(trigger_word(4'hF, 4'hF));
-      if (last_result_rejected) fail("decision after a reset in power control was rejected");
-    end
-
-    // rst_csr_n alone during a decision: it completes on its shadows
-    for (int round = 0; round < 4; round++) begin
-      write_settings(varied_config(narrow_config(64), 32'h0000_FF00, 30));
-      target = results_seen + 1;
-      fork
-        send_trigger(trigger_word(4'hF, 4'hF));
-        begin
-          while (!busy_model) @(monitor_done);
-          wait_cycles($urandom_range(1, 100));
-          csr_reset_pulse(4, round % 2);
-          csr_read(ADDR_THRESH, data);
-          if (data !== THRESH_DEFAULT) fail("THRESH not back to its default");
-        end
-      join
-      wait_results(target);
-      if (last_result_rejected) fail("decision rejected across rst_csr_n");
-      read_settings();
-      read_status_registers();
-    end
-
-    // rst_csr_n alone in mid-traffic, with a read and a write in the first
-    // clk_csr cycle after
-    for (int round = 0; round < 2; round++) begin
-      traffic_then_reset($urandom_range(300, 3000), 0, 4, 0, round % 2, round % 2);
-      read_settings();
-      read_status_registers();
-    end
-
-    // both together, at offsets from each other
-    for (int round = 0; round < 4; round++) begin
-      traffic_then_reset($urandom_range(300, 3000), 16 + round % 2, 4, round, round % 2, round / 2);
-      after_clk_reset_checks();
-      stage_random_all();
-      load_all(0);
-    end
-
-    // each cycle of a transfer between the clocks
-    cross_resets();
-    read_status_registers();
-    read_settings();
+    write_settings(varied_config(narrow_config(8), 32'h0000_FF00, 20));
+    run_trigger(trigger_word(4'hF, 4'hF));
+    send_cand(0, 0, 1, 0, 0, aborted);
+    send_snap(6, 0, 1, 0, 0, aborted);
+    wait_cycles(6);
   endtask
 
-  // rst_n asserted at each clk edge around a W1C write, a read of a clk
-  // field and a trigger acceptance, and rst_csr_n around an acceptance.
-  task automatic cross_resets();
+  // Fields under a reset read their reset values, the others what the model
+  // holds (the monitor compares every read with the model as well).
+  task automatic check_reset_state(int kind, string what);
     logic [31:0] data;
-    bit aborted;
-    bit taken;
-    for (int offset = 0; offset < 4; offset++) begin
-      send_snap(6, 0, 1, 0, 0, aborted);
-      wait_cycles(6);
-      fork
-        csr_write(ADDR_ERRORS, 32'h01);
-        begin
-          align_csr_drive();
-          wait_cycles(offset);
-          clk_reset_pulse(16);
-        end
-      join
-      wait_cycles(4);
-      read_expect(ADDR_ERRORS, 32'h0, "ERRORS after W1C and rst_n");
-    end
-
-    for (int offset = 0; offset < 4; offset++) begin
-      stage_random_all();
-      load_all(0);
-      fork
-        csr_read(ADDR_STATUS, data);
-        begin
-          align_csr_drive();
-          wait_cycles(offset);
-          clk_reset_pulse(16);
-        end
-      join
-      read_expect(ADDR_STATUS, 32'h0, "STATUS after rst_n");
-    end
-
-    for (int offset = 0; offset < 3; offset++) begin
-      config_t wanted;
-      int target;
-      stage_random_all();
-      load_all(0);
-      wanted = varied_config(narrow_config(32), 32'h0000_FF00, 30);
-      write_settings(wanted);
-      target = results_seen + 1;
-      align_csr_drive();
-      fork
-        trigger_at_edge(trigger_word(4'hF, 4'hF), edge_count + 2 + offset, taken);
-        begin
-          wait_cycles(2);
-          csr_reset_pulse(4, 1);
-        end
-      join
-      if (offset < 2 && !taken) fail("trigger at or before the first edge of rst_csr_n not taken");
-      if (taken) wait_results(target);
-      if (taken && last_result_rejected) fail("decision across rst_csr_n rejected");
-    end
-
-    for (int offset = 0; offset < 4; offset++) begin
-      int target;
-      stage_random_all();
-      load_all(0);
-      target = results_seen + 1;
-      fork
-        run_trigger(trigger_word(4'hF, 4'hF));
-        begin
-          while (!busy_model) @(monitor_done);
-          wait_cycles($urandom_range(4, 60));
-          while (res_valid !== 1'b1) @(monitor_done);
-          wait_cycles(offset);
-          clk_reset_pulse(16);
-        end
-      join
+    logic [7:0] address;
+    logic [31:0] expected;
+    if (kind != CSR_ONLY) begin
+      for (int i = 0; i < 27; i++) begin
+        address = (i < 24) ? record_address(i) : (i == 24) ? ADDR_STATUS : (i == 25) ? ADDR_ERRORS : ADDR_LAST;
+        csr_read(address, data);
+        if (data !== 32'h0)
+          fail($sformatf("%s: read %08h at 0x%02h after %s, expected its reset value 0", what, data, address,
+                         kind_name(kind)));
+      end
+    end else begin
       read_status_registers();
       read_records();
     end
+    if (kind != CLK_ONLY) begin
+      for (int k = 0; k < 10; k++) begin
+        address = 8'(int'(ADDR_LIMIT1) + 4 * k);
+        expected = (k < 4) ? LIMIT_DEFAULT : (k == 4) ? THRESH_DEFAULT : {16'b0, RANGE_DEFAULT};
+        csr_read(address, data);
+        if (data !== expected)
+          fail($sformatf("%s: read %08h at 0x%02h after %s, expected its default %08h", what, data, address,
+                         kind_name(kind), expected));
+      end
+    end else begin
+      read_settings();
+    end
+  endtask
+
+  // reload and decide, so that the block is seen to work after the reset
+  task automatic works_after(string what);
+    stage_random_all();
+    load_all(0);
+    write_settings(varied_config(narrow_config(16), 32'h0000_FF00, 30));
+    run_trigger(trigger_word(4'hF, 4'hF));
+    if (last_result_rejected) fail($sformatf("%s: decision after the reload was rejected", what));
+    read_records();
+  endtask
+
+  // clk_csr reset only: the memories stay loaded and a decision runs on them
+  task automatic runs_on_kept(string what);
+    write_settings(varied_config(narrow_config(16), 32'h0000_FF00, 30));
+    run_trigger(trigger_word(4'hF, 4'hE));
+    if (last_result_rejected) fail($sformatf("%s: memories lost their loaded bits", what));
+    read_records();
+  endtask
+
+  task automatic after_reset(int kind, string what);
+    wait_idle();
+    check_reset_state(kind, what);
+    if (kind == CSR_ONLY) runs_on_kept(what);
+    else works_after(what);
+  endtask
+
+  // Each reset alone at its minimum length, from a full state, on both
+  // phases of clk_csr
+  task automatic resets_alone();
+    for (int round = 0; round < 4; round++) begin
+      int kind;
+      kind = (round < 2) ? CLK_ONLY : CSR_ONLY;
+      build_state();
+      align_csr_drive();
+      repeat (round % 2) @(negedge clk);
+      apply_resets(kind, CLK_RESET_MIN, CSR_RESET_MIN, round % 2);
+      after_reset(kind, $sformatf("%s alone, phase %0d", kind_name(kind), round % 2));
+    end
+  endtask
+
+  // A reset that meets packets loading, a decision at one of its steps, or
+  // a result waiting for res_ready, with AXI4-Lite writes and reads in flight
+  task automatic resets_mid_traffic();
+    int points [6] = '{-1, 2, 3, 60, 150, -2};
+    for (int round = 0; round < 12; round++) begin
+      int kind;
+      int point;
+      bit snap_aborted;
+      bit cand_aborted;
+      int results_before;
+      logic [31:0] data;
+      kind = round % 3;
+      point = points[round % 6];
+      wait_idle();
+      stage_random_all();
+      load_all(0);
+      write_settings(varied_config(narrow_config(16), 32'h0000_FF00, 30));
+      stage_random(4);
+      stage_random(8);
+      background_stop = 0;
+      fork
+        send_snap(4, 0, TONES, TONES - 1, 10, snap_aborted);
+        send_cand(3, 0, TONES, TONES - 1, 10, cand_aborted);
+        begin
+          wait_cycles(20);
+          send_trigger(trigger_word(4'h7, 4'h7));
+        end
+        while (!background_stop) begin
+          logic [7:0] address;
+          address = 8'(int'(ADDR_LIMIT1) + 4 * $urandom_range(9));
+          csr_write(address, is_range(address) ? {16'b0, 16'($urandom)} : $urandom);
+          csr_read(8'(4 * $urandom_range(47)), data);
+        end
+        begin
+          if (point == -1) begin
+            wait_cycles(12);
+          end else if (point == -2) begin
+            // res_ready rises in the cycle before k, so the result is taken at k
+            result_stall_percent = 100;
+            while (!busy_model) @(monitor_done);
+            while (res_valid !== 1'b1) @(monitor_done);
+            wait_cycles(3);
+            while (clk_csr !== 1'b0) @(negedge clk);
+            @(sample_point);
+            result_stall_percent = 0;
+            @(negedge clk);
+          end else begin
+            while (!busy_model) @(monitor_done);
+            wait_cycles(point);
+          end
+          background_stop = 1;
+          results_before = taken_at_reset_start.exists("res") ? taken_at_reset_start["res"] : 0;
+          apply_resets(kind, CLK_RESET_MIN, CSR_RESET_MIN, (point == -2) ? 2 * $urandom_range(8) : $urandom_range(16) - 6);
+          result_stall_percent = 0;
+          if (point == -2 && kind != CSR_ONLY && taken_at_reset_start["res"] != results_before + 1)
+            fail($sformatf("%s in mid-traffic: result not taken at the first edge k of rst_n", kind_name(kind)));
+        end
+      join
+      after_reset(kind, $sformatf("%s in mid-traffic at point %0d", kind_name(kind), point));
+    end
+  endtask
+
+  // Accesses raised in the first cycle after a reset ends, with the edges
+  // at which they are taken
+  task automatic resets_first_cycle();
+    for (int round = 0; round < 8; round++) begin
+      int kind;
+      bit streams;
+      bit aborted;
+      logic [31:0] data;
+      string what;
+      int target;
+      kind = (round < 4) ? CLK_ONLY : CSR_ONLY;
+      streams = (round % 4) >= 2;
+      what = $sformatf("%s, %s in the first cycle after", kind_name(kind), streams ? string'("beats") : string'("trigger"));
+      if (kind == CSR_ONLY) build_state();
+      wait_idle();
+      stage_random(4);
+      stage_random(8);
+      align_csr_drive();
+      repeat (round % 2) @(negedge clk);
+      apply_resets(kind, CLK_RESET_MIN, CSR_RESET_MIN, round % 2);
+      target = results_seen + 1;
+      fork
+        if (!streams) send_trigger(trigger_word(4'hF, 4'hE));
+        if (streams) send_snap(4, 0, 1, -1, 0, aborted);
+        if (streams) send_cand(3, 0, 1, -1, 0, aborted);
+        csr_read(ADDR_STATUS, data);
+        csr_write(ADDR_RANGE0, {16'b0, span(3, 40)});
+      join
+      if (kind == CLK_ONLY && !streams && first_trigger_edge != clk_last_low_edge + TRIGGER_AFTER_CLK_RESET)
+        fail($sformatf("%s: trigger taken at edge %0d, expected %0d", what, first_trigger_edge,
+                       clk_last_low_edge + TRIGGER_AFTER_CLK_RESET));
+      if (kind == CLK_ONLY && streams) begin
+        for (int s = 0; s < 2; s++) begin
+          if (first_beat_edge[s] == 0 || first_beat_edge[s] > clk_last_low_edge + BEAT_AFTER_CLK_RESET)
+            fail($sformatf("%s: stream %0d beat taken at edge %0d, latest %0d", what, s, first_beat_edge[s],
+                           clk_last_low_edge + BEAT_AFTER_CLK_RESET));
+        end
+      end
+      if (kind == CSR_ONLY) begin
+        if (!streams && first_trigger_edge != csr_first_high_edge + TRIGGER_AFTER_CSR_RESET)
+          fail($sformatf("%s: trigger taken at edge %0d, expected %0d", what, first_trigger_edge,
+                         csr_first_high_edge + TRIGGER_AFTER_CSR_RESET));
+        if (first_write_edge != csr_first_high_edge + TRANSFER_AFTER_CSR_RESET ||
+            first_read_edge != csr_first_high_edge + TRANSFER_AFTER_CSR_RESET)
+          fail($sformatf("%s: write taken at edge %0d and read at %0d, expected %0d", what, first_write_edge,
+                         first_read_edge, csr_first_high_edge + TRANSFER_AFTER_CSR_RESET));
+      end
+      if (!streams) wait_results(target);
+      if (kind == CLK_ONLY && !streams && !last_result_rejected)
+        fail($sformatf("%s: trigger ran with no memory loaded", what));
+      if (streams) begin
+        send_snap(4, 1, TONES - 1, TONES - 1, 0, aborted);
+        send_cand(3, 1, TONES - 1, TONES - 1, 0, aborted);
+        expect_loaded(loaded | 9'h110, what);
+      end
+      read_status_registers();
+    end
+  endtask
+
+  // Both resets at their minimum lengths, overlapping in every order: the
+  // clk_csr reset first, starting together, nested inside rst_n, released
+  // together and released last, on both clk_csr phases
+  task automatic resets_minimum_overlap();
+    int starts [12] = '{-7, -6, -2, 0, 1, 2, 5, 8, 9, 10, 14, 15};
+    foreach (starts[i]) begin
+      build_state();
+      fork
+        send_trigger(trigger_word(4'hF, 4'hF));
+        begin
+          while (!busy_model) @(monitor_done);
+          wait_cycles($urandom_range(1, 200));
+          overlap_resets(CLK_RESET_MIN, CSR_RESET_MIN, starts[i]);
+        end
+      join
+      after_reset(BOTH, $sformatf("minimum resets, rst_csr_n %0d cycles after rst_n", starts[i]));
+    end
+  endtask
+
+  // Resets asserted in each cycle of a transfer between the clocks: a
+  // configuration write on its way to the shadows of a trigger, a
+  // write-one-to-clear on its way to ERRORS, and reads of clk-domain fields.
+  // Each transfer starts eight cycles after an aligned clk_csr drive point,
+  // so it is taken at a known edge T, and the reset is placed around T, at
+  // both the start and the end of rst_n.
+  task automatic resets_across_clocks();
+    int clk_offsets [13] = '{-18, -17, -16, -15, -14, -13, -3, -2, -1, 0, 1, 2, 3};
+    config_t base;
+    logic [31:0] data;
+    longint start;
+    longint transfer_edge;
+    int write_lead;
+    int read_lead;
+    int target;
+    bit aborted;
+
+    // write and read latency from an aligned drive point
+    wait_idle();
+    align_csr_drive();
+    start = edge_count;
+    csr_write(ADDR_THRESH, settings.threshold);
+    write_lead = int'(last_write_edge - start) + 8;
+    align_csr_drive();
+    start = edge_count;
+    csr_read(ADDR_ID, data);
+    read_lead = int'(last_read_edge - start) + 8;
+
+    // RANGE0 on its way to the shadows, against rst_csr_n first sampled at
+    // each clk_csr edge from T-6 to T+4, with a trigger held from T-1, T or T+1
+    stage_random_all();
+    load_all(0);
+    for (int offset = -3; offset <= 2; offset++) begin
+      for (int trigger_offset = -1; trigger_offset <= 1; trigger_offset++) begin
+        base = narrow_config(16);
+        base.range[0] = span(10, 25);
+        write_settings(base);
+        wait_idle();
+        target = results_seen + 1;
+        align_csr_drive();
+        transfer_edge = edge_count + write_lead;
+        fork
+          begin
+            wait_cycles(8);
+            csr_write(ADDR_RANGE0, {16'b0, span(30, 45)});
+          end
+          begin
+            while (edge_count < transfer_edge + 2 * offset - 2) @(negedge clk);
+            csr_reset_pulse(CSR_RESET_MIN, 0);
+          end
+          begin
+            while (edge_count < transfer_edge + trigger_offset - 1) @(negedge clk);
+            send_trigger(trigger_word(4'hF, 4'hF));
+          end
+        join
+        wait_results(target);
+        if (last_result_rejected) fail("trigger across rst_csr_n and a RANGE0 write was rejected");
+        read_records();
+        read_settings();
+      end
+    end
+
+    // the same write against rst_n: the configuration is kept
+    foreach (clk_offsets[i]) begin
+      write_settings(base);
+      align_csr_drive();
+      transfer_edge = edge_count + write_lead;
+      fork
+        begin
+          wait_cycles(8);
+          csr_write(ADDR_RANGE0, {16'b0, span(30, 45)});
+        end
+        begin
+          while (edge_count < transfer_edge + clk_offsets[i] - 1) @(negedge clk);
+          clk_reset_pulse(CLK_RESET_MIN);
+        end
+      join
+      read_expect(ADDR_RANGE0, {16'b0, span(30, 45)}, "RANGE0 written across rst_n");
+    end
+
+    // A write-one-to-clear of bits 2 and 3 against rst_n, with bit 2 set
+    // before and an early tlast sent in the first cycle after, which sets
+    // bit 3 unless the clear comes later.
+    foreach (clk_offsets[i]) begin
+      send_snap(6, 0, 1, 0, 0, aborted);
+      wait_cycles(6);
+      align_csr_drive();
+      transfer_edge = edge_count + write_lead;
+      fork
+        begin
+          wait_cycles(8);
+          csr_write(ADDR_ERRORS, 32'h0C);
+        end
+        begin
+          while (edge_count < transfer_edge + clk_offsets[i] - 1) @(negedge clk);
+          clk_reset_pulse(CLK_RESET_MIN);
+          send_cand(0, 0, 1, 0, 0, aborted);
+        end
+      join
+      wait_cycles(4);
+      read_status_registers();
+      clear_errors();
+    end
+
+    // the same clear against rst_csr_n at each clk_csr edge from T-4 to T+2
+    for (int offset = -2; offset <= 1; offset++) begin
+      send_snap(6, 0, 1, 0, 0, aborted);
+      wait_cycles(6);
+      align_csr_drive();
+      transfer_edge = edge_count + write_lead;
+      fork
+        begin
+          wait_cycles(8);
+          csr_write(ADDR_ERRORS, 32'h04);
+        end
+        begin
+          while (edge_count < transfer_edge + 2 * offset - 2) @(negedge clk);
+          csr_reset_pulse(CSR_RESET_MIN, 0);
+        end
+      join
+      wait_cycles(4);
+      read_status_registers();
+      clear_errors();
+    end
+
+    // Reads against rst_n, from a state in which no field is zero: the
+    // clk-domain fields read 0 from k+1 on, while ID and the configuration
+    // read their values throughout.
+    foreach (clk_offsets[i]) begin
+      logic [7:0] address;
+      address = (i % 6 == 0) ? ADDR_STATUS : (i % 6 == 1) ? ADDR_LAST : (i % 6 == 2) ? record_address(1) :
+                (i % 6 == 3) ? ADDR_ERRORS : (i % 6 == 4) ? ADDR_THRESH : ADDR_ID;
+      if (clk_offsets[i] > -13) begin
+        works_after("before a read across rst_n");
+        send_snap(6, 0, 1, 0, 0, aborted);
+        wait_cycles(6);
+      end
+      align_csr_drive();
+      transfer_edge = edge_count + read_lead;
+      fork
+        begin
+          wait_cycles(8);
+          csr_read(address, data);
+        end
+        begin
+          while (edge_count < transfer_edge + clk_offsets[i] - 1) @(negedge clk);
+          clk_reset_pulse(CLK_RESET_MIN);
+        end
+      join
+    end
+
+    // a read of STATUS against rst_csr_n at each clk_csr edge from T-4 to T+2
+    works_after("before a read across rst_csr_n");
+    for (int offset = -2; offset <= 1; offset++) begin
+      align_csr_drive();
+      transfer_edge = edge_count + read_lead;
+      fork
+        begin
+          wait_cycles(8);
+          csr_read(ADDR_STATUS, data);
+        end
+        begin
+          while (edge_count < transfer_edge + 2 * offset - 2) @(negedge clk);
+          csr_reset_pulse(CSR_RESET_MIN, 0);
+        end
+      join
+      read_status_registers();
+    end
+  endtask
+
+  // Holds a transfer on every port, from the given cycles after an aligned
+  // clk_csr drive point until offer_stop, as a master that ignores the
+  // resets would, so that every reset edge meets one. The stream masters
+  // start their packets again after rst_n, or simply go on with restart 0.
+  task automatic offer_everywhere(int stream_start, int trigger_start, int csr_start, logic [7:0] write_address,
+                                  logic [31:0] write_data, logic [7:0] read_register, bit restart);
+    int index [2];
+    int cycle;
+    index[0] = 0;
+    index[1] = 0;
+    cycle = 0;
+    align_csr_drive();
+    trig_data = trigger_word(4'h7, 4'h7);
+    csr_awaddr = write_address;
+    csr_wdata = write_data;
+    csr_wstrb = 4'hF;
+    csr_araddr = read_register;
+    csr_bready = 1;
+    csr_rready = 1;
+    while (!offer_stop) begin
+      if (cycle >= trigger_start) trig_valid = 1;
+      if (cycle >= csr_start && clk_csr === 1'b0) begin
+        csr_awvalid = 1;
+        csr_wvalid = 1;
+        csr_arvalid = 1;
+      end
+      if (cycle >= stream_start) begin
+        snap_tvalid = 1;
+        snap_tdest = 3'd4;
+        snap_tdata = snap_stage[4][index[0]];
+        snap_tlast = (index[0] == TONES - 1);
+        cand_tvalid = 1;
+        cand_tdest = 2'd3;
+        cand_tdata = cand_stage[3][index[1]];
+        cand_tlast = (index[1] == TONES - 1);
+      end
+      @(sample_point);
+      if (rst_n !== 1'b1 && restart) begin
+        index[0] = 0;
+        index[1] = 0;
+      end else if (rst_n === 1'b1) begin
+        if (snap_tvalid && snap_tready) index[0] = (index[0] + 1) % TONES;
+        if (cand_tvalid && cand_tready) index[1] = (index[1] + 1) % TONES;
+      end
+      @(negedge clk);
+      cycle++;
+    end
+    trig_valid = 0;
+    drive_snap_idle();
+    drive_cand_idle();
+    align_csr_drive();
+    drive_aw_idle();
+    drive_ar_idle();
+  endtask
+
+  // Every port offered a transfer through a reset and past its end. The
+  // reset is asserted five cycles after the drive point P, so rst_n is first
+  // sampled low at k = P+6 and rst_csr_n at K = P+7. With lead 0 the streams
+  // flow from P and the AXI4-Lite valids are seen at K-2, so a beat, a write
+  // and a read complete at the first edge of the reset, and the trigger is
+  // offered for k (or K+1 for rst_csr_n alone). With lead 1 every offer
+  // starts at the first edge at which the logic is in reset. The monitor
+  // fails any handshake at a reset edge; here we check that every such edge
+  // met an offer, that the first-edge transfers happened, and the edges of
+  // the first transfers after the reset. The last round lets the packets go
+  // on through rst_n, which must end them with early tlast errors.
+  task automatic resets_offered();
+    string clk_ports [4] = '{"trig", "snap", "cand", "res"};
+    string csr_ports [5] = '{"aw", "w", "ar", "b", "r"};
+    string start_ports [5] = '{"trig", "snap", "cand", "aw", "ar"};
+    for (int round = 0; round < 8; round++) begin
+      int kind;
+      int lead;
+      bit clear_at_start;
+      bit restart;
+      bit aborted;
+      int offers_before [string];
+      int taken_before [string];
+      string what;
+      kind = (round < 6) ? round / 2 : (round == 6) ? CSR_ONLY : CLK_ONLY;
+      lead = (round < 6) ? round % 2 : 0;
+      clear_at_start = (round == 6);
+      restart = (round != 7);
+      what = $sformatf("%s with transfers offered from lead %0d%s", kind_name(kind), lead,
+                       clear_at_start ? string'(", with a clear of ERRORS") :
+                       restart ? string'("") : string'(", with packets that go on"));
+      foreach (clk_ports[i]) offers_before[clk_ports[i]] = offers_in_reset.exists(clk_ports[i]) ? offers_in_reset[clk_ports[i]] : 0;
+      foreach (csr_ports[i]) offers_before[csr_ports[i]] = offers_in_reset.exists(csr_ports[i]) ? offers_in_reset[csr_ports[i]] : 0;
+      foreach (start_ports[i])
+        taken_before[start_ports[i]] = taken_at_reset_start.exists(start_ports[i]) ? taken_at_reset_start[start_ports[i]] : 0;
+
+      stage_random_all();
+      load_all(0);
+      write_settings(narrow_config(8));
+      if (clear_at_start) begin
+        send_snap(6, 0, 1, 0, 0, aborted);
+        wait_cycles(6);
+      end
+      stage_random(4);
+      stage_random(8);
+      trigger_edges.delete();
+      offer_stop = 0;
+      align_csr_drive();
+      fork
+        offer_everywhere(lead == 0 ? 0 : 6, !restart ? 1000 : (kind == CSR_ONLY) ? 7 + lead : 5 + lead, lead == 0 ? 4 : 8,
+                         clear_at_start ? ADDR_ERRORS : ADDR_THRESH, clear_at_start ? 32'h04 : 32'hFFFF_FFFF,
+                         (lead == 0) ? ADDR_STATUS : ADDR_RANGE0, restart);
+        begin
+          wait_cycles(5);
+          apply_resets(kind, CLK_RESET_MIN, CSR_RESET_MIN, 0);
+          wait_cycles(restart ? 12 : 300);
+          offer_stop = 1;
+        end
+      join
+      if (!restart && !(error_bits[SNAP_EARLY] && error_bits[CAND_EARLY]))
+        fail($sformatf("%s: no early tlast error for the packets cut by rst_n", what));
+
+      if (kind != CSR_ONLY) begin
+        foreach (clk_ports[i]) begin
+          if ((restart || i > 0) && offers_in_reset[clk_ports[i]] - offers_before[clk_ports[i]] < CLK_RESET_MIN)
+            fail($sformatf("%s: %s offered at %0d reset edges only", what, clk_ports[i],
+                           offers_in_reset[clk_ports[i]] - offers_before[clk_ports[i]]));
+        end
+        for (int i = restart ? 0 : 1; i < 3 && lead == 0; i++) begin
+          if (taken_at_reset_start[start_ports[i]] == taken_before[start_ports[i]])
+            fail($sformatf("%s: no %s transfer at the first edge k that samples rst_n low", what, start_ports[i]));
+        end
+        if (restart && first_trigger_edge != clk_last_low_edge + TRIGGER_AFTER_CLK_RESET)
+          fail($sformatf("%s: first trigger taken at edge %0d, expected %0d", what, first_trigger_edge,
+                         clk_last_low_edge + TRIGGER_AFTER_CLK_RESET));
+      end
+      if (kind != CLK_ONLY) begin
+        foreach (csr_ports[i]) begin
+          if (offers_in_reset[csr_ports[i]] - offers_before[csr_ports[i]] < CSR_RESET_MIN)
+            fail($sformatf("%s: %s offered at %0d reset edges only", what, csr_ports[i],
+                           offers_in_reset[csr_ports[i]] - offers_before[csr_ports[i]]));
+        end
+        for (int i = 3; i < 5 && lead == 0; i++) begin
+          if (taken_at_reset_start[start_ports[i]] == taken_before[start_ports[i]])
+            fail($sformatf("%s: no %s transfer at the first edge K that samples rst_csr_n low", what, start_ports[i]));
+        end
+        if (first_write_edge != csr_first_high_edge + TRANSFER_AFTER_CSR_RESET ||
+            first_read_edge != csr_first_high_edge + TRANSFER_AFTER_CSR_RESET)
+          fail($sformatf("%s: first write at edge %0d and read at %0d, expected %0d", what, first_write_edge,
+                         first_read_edge, csr_first_high_edge + TRANSFER_AFTER_CSR_RESET));
+      end
+      if (kind == CSR_ONLY && lead == 0 && !(csr_first_low_edge + 1 inside {trigger_edges}))
+        fail($sformatf("%s: no trigger taken at K+1 (edge %0d)", what, csr_first_low_edge + 1));
+      if (kind == CSR_ONLY && lead == 1 && first_trigger_edge != csr_first_high_edge + TRIGGER_AFTER_CSR_RESET)
+        fail($sformatf("%s: first trigger taken at edge %0d, expected %0d", what, first_trigger_edge,
+                       csr_first_high_edge + TRIGGER_AFTER_CSR_RESET));
+      wait_idle();
+      read_status_registers();
+
+      // one more rst_n abandons the packets that the offers left open
+      clk_reset_pulse(CLK_RESET_MIN);
+      after_reset(CLK_ONLY, what);
+    end
+  endtask
+
+  // Random traffic for a random time, then a random reset or pair of
+  // resets, then the full reset state and a decision
+  task automatic resets_random_start();
+    result_stall_percent = 20;
+    csr_stall_percent = 20;
+    for (int round = 0; round < 6; round++) begin
+      int kind;
+      int clk_cycles;
+      int csr_cycles;
+      int csr_start;
+      kind = $urandom_range(2);
+      clk_cycles = $urandom_range(CLK_RESET_MIN, CLK_RESET_MIN + 6);
+      csr_cycles = $urandom_range(CSR_RESET_MIN, CSR_RESET_MIN + 3);
+      csr_start = $urandom_range(0, 40) - 12;
+      traffic_stop = 0;
+      fork
+        snap_agent();
+        cand_agent();
+        trigger_agent();
+        csr_agent();
+        begin
+          wait_cycles($urandom_range(100, 5000));
+          traffic_stop = 1;
+          apply_resets(kind, clk_cycles, csr_cycles, csr_start);
+        end
+      join
+      traffic_stop = 0;
+      wait_idle();
+      check_reset_state(kind, $sformatf("%s from a random state, round %0d", kind_name(kind), round));
+      works_after($sformatf("%s from a random state, round %0d", kind_name(kind), round));
+    end
+    result_stall_percent = 0;
+    csr_stall_percent = 0;
+  endtask
+
+  task automatic test_resets();
+    watchdog_edges = 900000;
+    read_id();
+    $display("resets: each alone, at edge %0d", edge_count);
+    resets_alone();
+    $display("resets: in mid-traffic, at edge %0d", edge_count);
+    resets_mid_traffic();
+    $display("resets: accesses in the first cycle after, at edge %0d", edge_count);
+    resets_first_cycle();
+    $display("resets: both at their minimum lengths, at edge %0d", edge_count);
+    resets_minimum_overlap();
+    $display("resets: across the clock crossings, at edge %0d", edge_count);
+    resets_across_clocks();
+    $display("resets: transfers offered at every reset edge, at edge %0d", edge_count);
+    resets_offered();
+    $display("resets: from random states, at edge %0d", edge_count);
+    resets_random_start();
+    $display("reset runs: %0d rst_n, %0d rst_csr_n", clk_resets_seen, csr_resets_seen);
+    foreach (offers_in_reset[port]) $display("offers at reset edges: %s %0d", port, offers_in_reset[port]);
   endtask
 
   // ---------------------------------------------------------------------

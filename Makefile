@@ -24,7 +24,7 @@ OPENROAD = openroad -no_splash -no_init -threads $(NUM_CORES)
 FRESHEN = $(PYTHON) flow/freshen.py --results $(RESULTS) --logs $(LOGS) --var NUM_CORES=$(NUM_CORES) \
 	--var 'DONT_USE=$(PLATFORM_DONT_USE)' --var 'SYNTH_DONT_USE=$(SYNTH_DONT_USE)'
 
-.PHONY: freshen synth floorplan place global-place cts global-route route final ci-flow check-floorplan report-place \
+.PHONY: freshen synth floorplan place global-place cts global-route route eco final ci-flow check-floorplan report-place \
 	report-clock layout-image clean
 
 freshen:
@@ -60,8 +60,21 @@ route: global-route
 	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' route
 	$(FRESHEN) record
 
-final: route
+# The closure ECO writes the database that the final stage starts from. It stands in for the flow's own
+# step of that name, which only copies 5_route.odb while USE_FILL is off.
+eco: route
+	$(MAKE) --no-print-directory $(RESULTS)/6_1_fill.odb
+	$(FRESHEN) record
+
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb
+	rm -f $@ $(RESULTS)/6_1_fill.sdc
+	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_fill
+	test -f $@ && test -f $(RESULTS)/6_1_fill.sdc
+
+# Had the flow remade 6_1_fill.odb as its copy, its log would no longer be the ECO's.
+final: eco
 	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' finish
+	grep -q "after the ECO" $(LOGS)/6_1_fill.log || { echo "final: 6_1_fill.odb is not the closure ECO's database"; exit 1; }
 	$(FRESHEN) record
 
 # Timing and clock figures of a database, one corner a session
@@ -103,19 +116,40 @@ clean:
 	rm -rf $(WORK_HOME)/results/asap7/cloister_srp/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/cloister_srp/$(FLOW_VARIANT) \
 		$(WORK_HOME)/reports/asap7/cloister_srp/$(FLOW_VARIANT) $(WORK_HOME)/objects/asap7/cloister_srp/$(FLOW_VARIANT)
 
-# Hand-off views, one session a corner: with several corners loaded the fast view takes the slow
-# clock-to-output.
-HANDOFF_DIR = build/handoff
+# Hand-off views
+# Each timing model is written in a session of its own, since with several corners loaded the fast
+# model takes the slow clock-to-output. Parasitics are sign-off's extraction of each corner when it
+# is newer than the database, and otherwise the flow's own.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_DATABASE ?= $(RESULTS)/6_final.odb
+HANDOFF_EXTRACTION = build/signoff/cloister_srp/parasitics
+HANDOFF_ENVIRONMENT = HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_DIR=$(HANDOFF_DIR) FLOW_HOME=$(FLOW_HOME)
 .PHONY: handoff
 handoff:
-	mkdir -p $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/logs
+	rm -f $(HANDOFF_DIR)/cloister_srp* $(HANDOFF_DIR)/logs/*
+	cp $(dir $(HANDOFF_DATABASE))6_final.gds $(HANDOFF_DIR)/cloister_srp.gds
+	cp $(dir $(HANDOFF_DATABASE))scan_chains.txt $(HANDOFF_DIR)/cloister_srp_scan_chains.txt
 	for corner in SS TT FF; do \
-		HANDOFF_CORNER=$$corner HANDOFF_DATABASE=$(RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) FLOW_HOME=$(FLOW_HOME) \
-		$(OPENROAD) -exit -log $(HANDOFF_DIR)/handoff_$$corner.log flow/handoff.tcl > /dev/null \
-		|| { tail -5 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
+		spef=$(HANDOFF_EXTRACTION)/$$corner.spef; \
+		test $$spef -nt $(HANDOFF_DATABASE) || spef=$(basename $(HANDOFF_DATABASE)).spef; \
+		test $$spef -nt $(HANDOFF_DATABASE) || { echo "handoff: no extraction of $$corner newer than the database"; exit 1; }; \
+		echo "handoff: $$corner parasitics from $$spef"; \
+		cp $$spef $(HANDOFF_DIR)/cloister_srp_$$corner.spef; \
 	done
-	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/cloister_srp.gds
-	cp constraints/shift.sdc $(HANDOFF_DIR)/cloister_srp_shift.sdc
+	$(HANDOFF_ENVIRONMENT) $(OPENROAD) -exit -log $(HANDOFF_DIR)/logs/views.log flow/handoff_views.tcl > /dev/null \
+		|| { tail -5 $(HANDOFF_DIR)/logs/views.log; exit 1; }
+	for mode in func shift; do \
+		$(HANDOFF_ENVIRONMENT) HANDOFF_MODE=$$mode $(OPENROAD) -exit -log $(HANDOFF_DIR)/logs/sdc_$$mode.log flow/handoff_sdc.tcl \
+			> /dev/null || { tail -5 $(HANDOFF_DIR)/logs/sdc_$$mode.log; exit 1; }; \
+	done
+	for corner in SS TT FF; do \
+		$(HANDOFF_ENVIRONMENT) HANDOFF_CORNER=$$corner $(OPENROAD) -exit -log $(HANDOFF_DIR)/logs/slews_$$corner.log flow/handoff_slews.tcl \
+			> /dev/null || { tail -5 $(HANDOFF_DIR)/logs/slews_$$corner.log; exit 1; }; \
+		$(HANDOFF_ENVIRONMENT) HANDOFF_CORNER=$$corner $(OPENROAD) -exit -log $(HANDOFF_DIR)/logs/model_$$corner.log flow/handoff.tcl \
+			> /dev/null || { tail -5 $(HANDOFF_DIR)/logs/model_$$corner.log; exit 1; }; \
+	done
+	grep -h "^handoff:" $(HANDOFF_DIR)/logs/*.log
 	ls $(HANDOFF_DIR)
 
 # Tests and sign-off
@@ -193,7 +227,7 @@ vt-mix:
 idle-power:
 	$(PYTHON) scripts/idle_power.py $(CHECK_DATABASE)
 
-# Before recovery is the filled database, which the final stage starts from.
+# Before recovery is the closure ECO's database, 6_1_fill.odb, which the final stage starts from.
 leakage:
 	@mkdir -p $(CHECKS)
 	@status=0; \

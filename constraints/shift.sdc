@@ -26,16 +26,37 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
+# Scan enable
+# Held high for sign-off of this mode. The flow leaves it free, since OpenSTA passes no clock edge through an
+# ICG whose SE pin is held at 1 and would leave every gated register out of hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 1 [get_ports scan_en]
+}
+
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# Every other port at 40% of the test period
+# Ports on clk, at 40% of the test period
 set outside [at_mean_arrival clk]
-set inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 1600 $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 1600 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set csr_inputs [get_ports {csr_* rst_csr_n} -filter "direction == input"]
+set csr_outputs [get_ports csr_* -filter "direction == output"]
+set clk_inputs [get_ports -filter "direction == input" {snap_* cand_* trig_* res_* rst_n scan_*}]
+set clk_outputs [get_ports -filter "direction == output" {snap_* cand_* trig_* res_* scan_*}]
+set_input_delay {*}$outside -max 1600 $clk_inputs
+set_input_delay {*}$outside -min 0 $clk_inputs
+set_output_delay {*}$outside -max 1600 $clk_outputs
+set_output_delay {*}$outside -min 0 $clk_outputs
+
+# AXI4-Lite slave and its reset, at 40% of the test period
+# In shift the tester drives the same clock into both clock ports, so the chip logic that drives and samples
+# these ports runs on the clock that reaches our clk_csr port, as in mission mode. The ports therefore count
+# from clk_csr, and the 50 ps window between the clock ports stays on the paths between the two clocks
+# inside the block, not on the ports.
+set outside [at_mean_arrival clk_csr]
+set_input_delay {*}$outside -max 1600 $csr_inputs
+set_input_delay {*}$outside -min 0 $csr_inputs
+set_output_delay {*}$outside -max 1600 $csr_outputs
+set_output_delay {*}$outside -min 0 $csr_outputs

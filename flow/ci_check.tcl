@@ -9,8 +9,12 @@ set block [ord::get_db_block]
 set problems {}
 
 # Constraints
-# Sign-off reads the SDC with SIGNOFF_MODE set, so we do the same.
-set ::env(SIGNOFF_MODE) $::env(CI_MODE)
+# Sign-off reads the SDC with SIGNOFF_MODE set, so we do the same in func. In shift that holds scan_en at
+# 1, and OpenSTA then passes no edge through the clock gates and calls every gated register
+# unconstrained, while sign-off times them. Shift is read as the flow reads it, with scan_en free.
+if {$::env(CI_MODE) ne "shift"} {
+    set ::env(SIGNOFF_MODE) $::env(CI_MODE)
+}
 utl::teeStringBegin
 read_sdc $::env(CI_SDC)
 set messages [utl::teeStringEnd]

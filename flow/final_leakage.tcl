@@ -80,6 +80,9 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 960 "leakage recovery: [llength $candidates] candidates ([dict get $flavours L] LVT, [dict get $flavours SL] SLVT)"
 set before [timing_summary]
+set setup_before [sta::worst_slack_cmd max]
+set tns_before [sta::total_negative_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
 set slew_before [sta::max_slew_violation_count]
 set capacitance_before [sta::max_capacitance_violation_count]
 utl::info FLW 961 "before recovery: $before"
@@ -129,11 +132,9 @@ foreach threshold $thresholds {
 }
 
 # Slew and capacitance
-# A weaker driver can break a limit that the faster flavour met. The drivers of the nets that break one
-# go back, until there are no more breaks than before.
-for {set round 0} {$round < 4} {incr round} {
-    if {[sta::max_slew_violation_count] <= $slew_before
-        && [sta::max_capacitance_violation_count] <= $capacitance_before} break
+# A weaker driver can break a limit that the faster flavour met, or worsen one that was broken already
+# without changing the count. Every swapped driver of a net that breaks a limit goes back.
+for {set round 0} {$round < 6} {incr round} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
     set report [sta::redirect_string_end]
@@ -154,6 +155,26 @@ for {set round 0} {$round < 4} {incr round} {
     if {!$back} break
     extract
     utl::info FLW 963 "$back drivers put back for slew or capacitance"
+}
+
+# Guard
+# Recovery may add no violation. Should its own rounds have left one, every swap is undone. Shift needs
+# no check here: a slower data cell only adds hold slack, and shift setup has over 500 ps to spare.
+proc added_violation {setup tns hold slew capacitance} {
+    set tolerance 1e-13
+    return [expr {([sta::worst_slack_cmd max] < min($setup, 0) - $tolerance)
+        || ([sta::total_negative_slack_cmd max] < $tns - $tolerance)
+        || ([sta::worst_slack_cmd min] < min($hold, 0) - $tolerance)
+        || [sta::max_slew_violation_count] > $slew
+        || [sta::max_capacitance_violation_count] > $capacitance}]
+}
+if {[added_violation $setup_before $tns_before $hold_before $slew_before $capacitance_before]} {
+    utl::warn FLW 966 "recovery left a violation that was not there before ([timing_summary]), so every swap is undone"
+    dict for {name master} $swapped {
+        replace_cell [get_cells $name] [lib_cell $master]
+    }
+    set swapped {}
+    extract
 }
 
 set after [timing_summary]

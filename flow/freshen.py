@@ -23,10 +23,12 @@ STAGES = [
     ("floorplan", "2_", ["flow/floorplan.tcl", "flow/pins.tcl", "flow/pdn.tcl", "flow/scan_swap.tcl",
                          "flow/supplies.tcl"]),
     ("place", "3_", ["flow/scan_stitch.tcl", "flow/repair_placed.tcl"]),
-    ("cts", "4_", ["flow/post_cts.tcl", "flow/cts*.tcl", "flow/cts*.mk"]),
+    ("cts", "4_", ["flow/post_cts.tcl", "flow/cts*.tcl", "flow/cts*.mk", "constraints/shift.sdc"]),
     ("route", "5_", ["flow/route*.tcl", "flow/antenna*.tcl", "flow/route*.mk"]),
+    ("eco", "6_1_fill", ["flow/eco*.tcl", "flow/eco*.mk", "flow/final_extract.tcl"]),
     ("final", "6_", ["flow/layer_rc.tcl", "flow/final*.tcl", "flow/final*.mk"]),
 ]
+PREFIXES = [prefix for _, prefix, _ in STAGES]
 
 
 def stage_hashes(variables):
@@ -42,7 +44,11 @@ def stage_hashes(variables):
 
 
 def stage_files(folder, prefix):
-    return sorted(path for path in folder.iterdir() if path.name.startswith(prefix)) if folder.is_dir() else []
+    """Files of the stage whose prefix is the longest that the name starts with."""
+    if not folder.is_dir():
+        return []
+    return sorted(path for path in folder.iterdir()
+                  if max((other for other in PREFIXES if path.name.startswith(other)), key=len, default=None) == prefix)
 
 
 def main():

@@ -249,12 +249,52 @@ foreach net $trunks {
 }
 utl::info FLW 942 "[llength $trunks] clock trunk nets on the double rule"
 
+# Clock gate enables
+# A gate can stand far from the register or logic that drives its enable, and a small driver there broke
+# the slew limit once routed (375 ps against 320 ps at SS, from an INVx1 beside its register to a gate
+# 112 um away). Each enable pin more than 30 um from its driver gets a buffer of its own beside the driver,
+# so that the long wire is driven strongly and the driver's other loads keep their own net.
+set enable_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set enable [$inst findITerm ENA]
+    set net [$enable getNet]
+    if {$net eq "NULL"} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [$inst getLocation] gate_x gate_y
+    if {abs($gate_x - $driver_x) + abs($gate_y - $driver_y) <= 30000} continue
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [sta::find_pin [$enable getName]]] \
+        -location [list [expr {$driver_x / 1000.0}] [expr {$driver_y / 1000.0}]] -buffer_name gate_enable
+    incr enable_buffers
+}
+utl::info FLW 948 "$enable_buffers clock gate enables buffered at their drivers"
+
 # Port budgets from the built tree
 # Port delays count from the registers' mean clock arrival, which exists only now, so the SDC is read
 # again before any timing repair. The flow keeps its own SDC_FILE only up to synthesis.
-read_sdc $::env(CLOISTER_SDC)
-estimate_parasitics -placement
+set func_sdc $::env(CLOISTER_SDC)
+set shift_sdc [file join [file dirname $func_sdc] shift.sdc]
 
+# Hold in scan shift
+# The shift constraints are read first and the functional ones over them, which works because every port
+# keeps its clock in both modes. scan_en is free here, so that it and the chains are timed against the
+# test clock. Every path has at least 1,422 ps more setup slack in shift than in func (an AXI4-Lite port:
+# 4,000 - 1,600 ps against 1,778 - 800 ps), so the hold buffers of this pass keep that much more than the
+# setup margin on the pins that they load. A buffer can still slow a sibling branch of its net, so the
+# functional repair comes last.
+read_sdc $shift_sdc
+estimate_parasitics -placement
+repair_timing -hold -setup_margin [expr {1422 + $::env(SETUP_SLACK_MARGIN)}] \
+    -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Setup and hold in func
+# scan_en is held at 0, as sign-off holds it. Left free, its 320 ps input budget into the ICGs' SE pins
+# reads as a setup miss that neither mode has. The stage writes these constraints as its SDC.
+read_sdc $func_sdc
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 global_connect

@@ -1,5 +1,6 @@
 """Standard-cell power in the idle window of the workload run against the full-load window, on the final
-netlist with parasitics and the activity of a Verilator run of the testbench on that netlist."""
+netlist with parasitics and the activity of a Verilator run of the testbench on that netlist. The ratio is
+judged at SS, like every requirement, and TT is reported beside it."""
 
 import argparse
 import re
@@ -12,6 +13,8 @@ CHECK = "idle_power"
 LIMIT = 0.15
 ANNOTATED_MIN = 95.0
 WINDOWS = {"load": ("load_start_ns", "load_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
+CORNERS = ["SS", "TT"]
+JUDGED = "SS"
 BENCH = [gate_level.ROOT / "tb" / "srp_tb_pkg.sv", gate_level.ROOT / "tb" / "cloister_srp_tb.sv"]
 DUMPER = gate_level.ROOT / "scripts" / "power_dump.sv"
 TRACE_CONFIG = gate_level.ROOT / "scripts" / "power_trace.vlt"
@@ -62,33 +65,39 @@ def main():
                                       f"+dump_to_ns={figures[end]}"], folder / f"dump_{window}.log", 1800)
         if "DUMP window" not in text:
             gate_level.fail(CHECK, f"the {window} window was not dumped, see {folder / f'dump_{window}.log'}")
-
-        text = gate_level.run(CHECK, ["openroad", "-no_splash", "-no_init", "-threads", str(gate_level.THREADS),
-                                      "-exit", str(gate_level.ROOT / "scripts" / "idle_power.tcl")],
-                              folder / f"power_{window}.log", 1800,
-                              {"CHECK_DATABASE": str(database), "CHECK_VCD": str(vcd),
-                               "FLOW_HOME": str(gate_level.FLOW_HOME)})
-        found = re.search(r"^idle_power: standard cells ([0-9.]+) mW \(sequential ([0-9.]+), combinational "
-                          r"([0-9.]+), clock ([0-9.]+)\), SRAMs ([0-9.]+) mW, ([0-9.]+)% of pins from the VCD, "
-                          r"(.*)$", text, re.M)
-        if not found:
-            gate_level.fail(CHECK, f"no power figures in {folder / f'power_{window}.log'}")
-        vcd.unlink()
-        if float(found.group(6)) < ANNOTATED_MIN:
-            gate_level.fail(CHECK, f"the {window} VCD gives only {found.group(6)}% of the pins their activity")
-        power[window] = float(found.group(1))
         duration = float(figures[end]) - float(figures[start])
-        print(f"{window:4s} window {figures[start]} to {figures[end]} ns ({duration / 0.889:.0f} cycles): "
-              f"standard cells {found.group(1)} mW (sequential {found.group(2)}, combinational {found.group(3)}, "
-              f"clock {found.group(4)}), SRAMs {found.group(5)} mW, {found.group(6)}% of pins annotated")
-    print(f"at TT, {found.group(7)}")
+        print(f"{window} window {figures[start]} to {figures[end]} ns ({duration / 0.889:.0f} cycles)")
 
-    if power["load"] <= 0:
-        gate_level.fail(CHECK, "no standard-cell power in the full-load window")
-    ratio = power["idle"] / power["load"]
-    print(f"{CHECK}: idle standard-cell power is {ratio:.1%} of full load, against at most {LIMIT:.0%}")
-    if ratio > LIMIT:
-        gate_level.fail(CHECK, f"idle {power['idle']:.3f} mW is {ratio:.1%} of full-load {power['load']:.3f} mW")
+        for corner in CORNERS:
+            log = folder / f"power_{window}_{corner}.log"
+            text = gate_level.run(CHECK, ["openroad", "-no_splash", "-no_init", "-threads", str(gate_level.THREADS),
+                                          "-exit", str(gate_level.ROOT / "scripts" / "idle_power.tcl")], log, 1800,
+                                  {"CHECK_DATABASE": str(database), "CHECK_VCD": str(vcd), "CHECK_CORNER": corner,
+                                   "FLOW_HOME": str(gate_level.FLOW_HOME)})
+            found = re.search(rf"^idle_power: {corner} standard cells ([0-9.]+) mW \(sequential ([0-9.]+), "
+                              r"combinational ([0-9.]+), clock ([0-9.]+)\), SRAMs ([0-9.]+) mW, ([0-9.]+)% of pins "
+                              r"from the VCD, (.*)$", text, re.M)
+            if not found:
+                gate_level.fail(CHECK, f"no power figures in {log}")
+            if float(found.group(6)) < ANNOTATED_MIN:
+                gate_level.fail(CHECK, f"the {window} VCD gives only {found.group(6)}% of the pins their activity")
+            power[window, corner] = float(found.group(1))
+            print(f"  {corner}: standard cells {found.group(1)} mW (sequential {found.group(2)}, combinational "
+                  f"{found.group(3)}, clock {found.group(4)}), SRAMs {found.group(5)} mW, {found.group(6)}% of pins "
+                  f"annotated, {found.group(7)}")
+        vcd.unlink()
+
+    ratios = {}
+    for corner in CORNERS:
+        if power["load", corner] <= 0:
+            gate_level.fail(CHECK, f"no standard-cell power in the full-load window at {corner}")
+        ratios[corner] = power["idle", corner] / power["load", corner]
+    beside = ", ".join(f"{ratios[corner]:.1%} at {corner}" for corner in CORNERS if corner != JUDGED)
+    print(f"{CHECK}: idle standard-cell power is {ratios[JUDGED]:.1%} of full load at {JUDGED} ({beside}), "
+          f"against at most {LIMIT:.0%}")
+    if ratios[JUDGED] > LIMIT:
+        gate_level.fail(CHECK, f"idle {power['idle', JUDGED]:.3f} mW is {ratios[JUDGED]:.1%} of full-load "
+                               f"{power['load', JUDGED]:.3f} mW at {JUDGED}")
     print(f"{CHECK}: PASS")
 
 

@@ -1,10 +1,11 @@
-# Power at TT of one window of the workload, from its VCD
+# Power of one window of the workload at one corner, from its VCD
 source [file dirname [info script]]/open_design.tcl
 
 set database $::env(CHECK_DATABASE)
-open_design idle_power $database TT
+set corner $::env(CHECK_CORNER)
+open_design idle_power $database $corner
 read_sdc constraints/func.sdc
-set source [read_parasitics $database TT]
+set source [read_parasitics $database $corner]
 read_vcd -scope cloister_srp_tb/dut $::env(CHECK_VCD)
 
 # Annotation
@@ -29,5 +30,5 @@ foreach group {Sequential Combinational Clock Macro Pad Total} {
 }
 set cells [expr {[dict get $power Total] - [dict get $power Macro] - [dict get $power Pad]}]
 
-puts [format "idle_power: standard cells %.4f mW (sequential %.4f, combinational %.4f, clock %.4f), SRAMs %.4f mW, %.1f%% of pins from the VCD, %s" \
-    $cells [dict get $power Sequential] [dict get $power Combinational] [dict get $power Clock] [dict get $power Macro] $share $source]
+puts [format "idle_power: %s standard cells %.4f mW (sequential %.4f, combinational %.4f, clock %.4f), SRAMs %.4f mW, %.1f%% of pins from the VCD, %s" \
+    $corner $cells [dict get $power Sequential] [dict get $power Combinational] [dict get $power Clock] [dict get $power Macro] $share $source]

@@ -2460,6 +2460,42 @@ module cloister_srp_tb;
     end
   endtask
 
+  // rst_n at every cycle of the first 30 of a decision and then every seventh,
+  // until the result comes before the reset. Ranges of one tone group end a
+  // pass each cycle, so the lanes hold pass ends when the reset meets them, and
+  // later points meet power control. A root gate that does not pass the reset
+  // edges leaves a stale pass end or power step, which reaches the records
+  // after the reset.
+  task automatic resets_in_decision();
+    bit running;
+    int points;
+    running = 1;
+    points = 0;
+    for (int point = 0; running && point < 400; point += (point < 30) ? 1 : 7) begin
+      int results_before;
+      string what;
+      what = $sformatf("rst_n %0d cycles into a decision with one-tone ranges", point);
+      wait_idle();
+      load_all(0);
+      write_settings(varied_config(narrow_config(1), 32'h0000_FF00, 20));
+      results_before = results_seen;
+      fork
+        send_trigger(trigger_word(4'hF, 4'hF));
+        begin
+          while (!busy_model) @(monitor_done);
+          wait_cycles(point);
+          clk_reset_pulse(CLK_RESET_MIN);
+        end
+      join
+      running = (results_seen == results_before);
+      if (running) points++;
+      wait_cycles(60);
+      check_reset_state(CLK_ONLY, what);
+    end
+    $display("resets: rst_n met a decision at %0d points", points);
+    works_after("rst_n inside a decision");
+  endtask
+
   // Accesses raised in the first cycle after a reset ends, with the edges
   // at which they are taken
   task automatic resets_first_cycle();
@@ -2910,6 +2946,8 @@ module cloister_srp_tb;
     resets_alone();
     $display("resets: in mid-traffic, at edge %0d", edge_count);
     resets_mid_traffic();
+    $display("resets: inside a decision, at edge %0d", edge_count);
+    resets_in_decision();
     $display("resets: accesses in the first cycle after, at edge %0d", edge_count);
     resets_first_cycle();
     $display("resets: both at their minimum lengths, at edge %0d", edge_count);

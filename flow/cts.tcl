@@ -1,7 +1,8 @@
 # Clock wires
-# The platform's clock wire model is a thin layer at 51 ohm/um. Our trunks run on M5 and above, so we
-# let the tree builder see M5's resistance.
-set_wire_rc -clock -layer M5
+# cts.mk routes the clock nets on M6 and M7, so the tree builder sees those layers. A chain of BUFx16f
+# 100 um apart takes 0.37 ps/um there at SS, against 0.44 on M5 and 0.66 with the platform's clock
+# estimate of 51 ohm/um.
+set_wire_rc -clock -layers {M6 M7}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -26,8 +27,12 @@ foreach iterm [$clock_net getITerms] {
 set by_name {apply {{a b} {string compare [$a getName] [$b getName]}}}
 set root_gates [lsort -command $by_name $root_gates]
 set bank_gates [lsort -command $by_name $bank_gates]
-if {[llength $root_gates] != 5} {
-    utl::error FLW 931 "expected 5 root clock gates on clk, found [llength $root_gates]"
+set wrapper_gates 0
+foreach inst [$block getInsts] {
+    if {[string match {*_gate.u_cell} [$inst getName]]} { incr wrapper_gates }
+}
+if {[llength $root_gates] != $wrapper_gates} {
+    utl::error FLW 931 "expected $wrapper_gates root clock gates on clk, found [llength $root_gates]"
 }
 
 # Enable logic of a gate: the cell on ENA and the registers that feed it
@@ -85,8 +90,11 @@ foreach gate [concat $bank_gates $root_gates] {
     set cells [list $gate]
     set slot $bank_slot
     if {[lsearch -exact $root_gates $gate] >= 0} {
-        lappend cells {*}[enable_cells $gate]
         set slot $root_slot
+        # The ingress data gates take tready as their enable, and that register stays at the west pins.
+        if {![string match *_data_gate* [$gate getName]]} {
+            lappend cells {*}[enable_cells $gate]
+        }
     }
     set cell_x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
     foreach inst $cells {

@@ -34,9 +34,10 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
 # Floorplan
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 2
+# The outline was fixed at RTL freeze from the first synthesis at 54% utilization and a 1.6:1 core with a
+# 2 um margin. Later RTL changes move the synthesized area, so the outline is given as coordinates.
+export DIE_AREA = 0 0 219.333 138.583
+export CORE_AREA = 2.052 2.160 217.296 136.350
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl

@@ -9,6 +9,8 @@ import odb
 
 UTILIZATION = 0.54
 ASPECT = 1.6
+# outline fixed at RTL freeze
+OUTLINE = {"DIE_AREA": "0 0 219.333 138.583", "CORE_AREA": "2.052 2.160 217.296 136.350"}
 SEAM_MIN = 0.5
 SEAM_MAX = 2.0
 CHAINS = 16
@@ -55,7 +57,8 @@ def settings(path):
 
 def check_settings(values):
     expected = {
-        "CORE_UTILIZATION": "54",
+        "DIE_AREA": OUTLINE["DIE_AREA"],
+        "CORE_AREA": OUTLINE["CORE_AREA"],
         "MIN_ROUTING_LAYER": SIGNAL_LAYERS[0],
         "MAX_ROUTING_LAYER": SIGNAL_LAYERS[-1],
         "SCAN_CHAINS": str(CHAINS),
@@ -63,9 +66,6 @@ def check_settings(values):
     for name, value in expected.items():
         if values.get(name) != value:
             fail(f"setting {name} is {values.get(name)!r}, not {value!r}")
-    aspect = float(values.get("CORE_ASPECT_RATIO", "0"))
-    if abs(aspect * ASPECT - 1) > 0.01:
-        fail(f"CORE_ASPECT_RATIO {aspect} is not 1/{ASPECT}")
     for name in ("MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"):
         if float(values.get(name, "0")) <= 0:
             fail(f"setting {name} gives the SRAMs no keep-out")
@@ -94,6 +94,12 @@ def check_outline(block, cell_area):
     macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                      for inst in block.getInsts() if inst.getMaster().isBlock()) / dbu / dbu
     synth_area = cell_area + macro_area
+    die = block.getDieArea()
+    for name, box in (("DIE_AREA", die), ("CORE_AREA", core)):
+        placed = [box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu]
+        frozen = [float(value) for value in OUTLINE[name].split()]
+        if max(abs(a - b) for a, b in zip(placed, frozen)) > 0.001:
+            fail(f"{name} of the database is {' '.join(f'{v:.3f}' for v in placed)}, not the frozen {OUTLINE[name]}")
     width = core.dx() / dbu
     height = core.dy() / dbu
     if abs(width / height / ASPECT - 1) > 0.02:

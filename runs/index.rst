@@ -28,7 +28,7 @@ this file.
      - 0 (estimate)
      - not run
      - 4,784
-   * - ``lanes4`` (`record <2026-12-22-place-lanes4.rst>`_)
+   * - ``lanes4`` (`record <2026-12-22-place-lanes4.rst>`__)
      - RTL of 19:51, before f24448b
      - placement
      - +29.9 / -30.4
@@ -55,7 +55,7 @@ this file.
      - not run
      - not run
      - 7,027
-   * - ``base``, placement 4 (`record <2026-12-22-early-sdc.rst>`_)
+   * - ``base``, placement 4 (`record <2026-12-22-early-sdc.rst>`__)
      - 9f790ac, constraints 754e452
      - placement
      - +27.6 / +210.8
@@ -64,7 +64,7 @@ this file.
      - not run
      - not run
      - 7,031
-   * - ``base``, tree 2 (`record <2026-12-22-cts-1.rst>`_)
+   * - ``base``, tree 2 (`record <2026-12-22-cts-1.rst>`__)
      - 9f790ac, flow a4ceabe
      - clock tree
      - +8.7 (both clocks)
@@ -91,7 +91,7 @@ this file.
      - 0
      - 317 markers after iteration 16, stopped
      - 8,119
-   * - ``ndr1`` (`record <2026-12-22-route-1.rst>`_), trunks at default width
+   * - ``ndr1`` (`record <2026-12-22-route-1.rst>`__), trunks at default width
      - 9f790ac, flow a4ceabe with ``flow/route_trunks.tcl``
      - detailed route, last iterations running at the stop
      - not measured
@@ -100,7 +100,7 @@ this file.
      - 0
      - 2 (M4 spacing at the stacked SRAMs' seams)
      - 8,119
-   * - ``t1``, ``t2``, ``t3`` (`record <2026-12-23-cts-2.rst>`_)
+   * - ``t1``, ``t2``, ``t3`` (`record <2026-12-23-cts-2.rst>`__)
      - b05b583 and trial settings
      - clock tree
      - +0.2 / +173.8 (``t1``)
@@ -109,7 +109,7 @@ this file.
      - not run
      - not run
      - 8,089 (``t1``)
-   * - release clone, placement (`record <2026-12-23-route-2.rst>`_)
+   * - release clone, placement (`record <2026-12-23-route-2.rst>`__)
      - 9f790ac, flow 9a02d9a
      - placement
      - +30.1 / +218.1
@@ -136,3 +136,48 @@ this file.
      - 0
      - 0
      - 8,166
+   * - ``scan3`` trial (`record <2026-12-23-scan-3.rst>`__)
+     - RTL of 07:22, scan stitching of 36fe0f6
+     - clock tree
+     - crossing +302.1 at SS
+     - not run
+     - crossing +22.4 at FF
+     - not run
+     - not run
+     - not run
+   * - grid trials on the first run's routed database (`record <2026-12-23-ir-grid.rst>`__)
+     - 749cd10, grid of 71dce50
+     - sign-off power and ir
+     - not run
+     - not run
+     - not run
+     - 0 (global route of 4_cts)
+     - not run
+     - 8,166
+   * - closure ECO trial on the first run's routed database (`record <2026-12-23-eco-1.rst>`__)
+     - 749cd10, flow of e53324e
+     - ECO, sign-off slack and electrical
+     - +0.2 (SS)
+     - 0
+     - +7.9 at FF in both modes
+     - 0
+     - 0
+     - not run
+   * - ``n4`` clock-tree trial (`record <2026-12-23-cts-3.rst>`__)
+     - RTL of e2ba129 without the ingress data gates, clock settings of a4500b2
+     - clock tree
+     - +3.5 after repair, with its 10 ps margin
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ``r13`` rebuild (`record <2026-12-23-route-3.rst>`__)
+     - a4500b2, kept build folder
+     - GDS, full ``signoff run``
+     - -24.3 (both clocks, SS)
+     - -72.7 (5 endpoints)
+     - -2.3 at FF in both modes
+     - 0
+     - 0
+     - 7,783

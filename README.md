@@ -17,63 +17,53 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. The first full pass is built: in a fresh clone with an empty
-build folder, `make signoff` built every stage to GDS and ran the whole `signoff run` (every group,
-`func` and `shift`, SS, TT and FF), the hand-off views and the project checks. It took several
-invocations, since the final stage and two project checks had faults that the run showed (see the
-run-time row). The verdict is SIGNOFF OPEN: every check that
-fails stands in `signoff/pending` with its figure and cause. The RTL is frozen at commit 9f790ac (see
-[doc/spec.rst](doc/spec.rst), RTL freeze), together with the outline. The figures below come from
-that run (flow commit 749cd10, `NUM_CORES=10`), recorded in [runs/signoff.csv](runs/signoff.csv)
-and [runs/2026-12-23-route-2.rst](runs/2026-12-23-route-2.rst), unless the row names another run.
+The design is **not signed off**. The closure changes are built: registered resets, ungated SRAM
+channels and ingress data banks, one station-row copy a lane, 16 balanced scan chains with one
+`clk_csr` to `clk` crossing through a lock-up latch, a dense M8/M9 grid aligned to the bumps, hold
+repair in both modes, and a closure ECO stage on the routed database. The figures below come from
+one rebuild of those changes in a kept build folder (run `r13`, flow of commit a4500b2, `NUM_CORES=8`,
+[runs/2026-12-23-route-3.rst](runs/2026-12-23-route-3.rst)), on which `signoff run` ran every group.
+That rebuild sized its core from the new synthesis and missed the frozen outline (30,309 um2 against
+30,396), so the outline is now given as coordinates (commit 7e38df9). A clean `make signoff` of that
+commit, from a fresh clone with an empty build folder at `NUM_CORES=12`, was started and had not
+ended when this was written; its figures replace these when it lands. The first full run's figures
+(flow commit 749cd10) are in [runs/2026-12-23-route-2.rst](runs/2026-12-23-route-2.rst).
 
-| target | limit | measured | state |
+| target | limit | measured (run `r13` unless named) | state |
 |---|---|---|---|
-| decision time at 4 lanes | 2,860 cycles (10,240/4 + 300) | 2,655 cycles | closed |
-| lanes | 1, 2 or 4, nearest 50,000 placed cells | 4; 49,611 placed cells, 61,190 at the end with tree and repair buffers | closed |
-| outline | 1.6:1, fixed at RTL freeze | core 215.24 x 134.19 um (28,884 um2), die 219.33 x 138.58 um (30,396 um2) | closed |
-| utilization at the floorplan | 54% | 54.2%; 60.3% at the end | closed |
-| setup, `func` | 0 ps at SS | SS -4.9 ps (8 endpoints, TNS -20.9 ps); TT +82.2 ps; FF +113.6 ps | open |
-| hold, `func` | 0 ps | SS +1.9 ps; TT -6.6 ps and FF -9.9 ps (one endpoint, `scan_in[7]` to an SI pin) | open |
-| setup and hold, `shift` | 0 ps | setup +574.9 ps or more; hold SS -16.7, TT -20.4, FF -23.0 ps (at most 10 endpoints, AXI4-Lite inputs into `clk_csr` registers), output hold FF -1.8 ps | open |
-| clock insertion, `clk` at SS | 350 ps | 347.6 ps mean, 383.0 ps max, skew 77.2 ps (`make clock-report`); TT 273.2 / 305.3 ps, FF 236.1 / 267.1 ps | open (`clock_report`) |
-| port registers against the mean | sign-off's limit | 42.0 ps (sign-off's port skew), passed | closed |
-| clock-pin slew at TT | 60 ps | 89.4 ps, 6 of 6,116 pins | open |
-| data slew at SS | 320 ps | 375.4 ps, 29 pins | open |
-| global-route overflow | 0 | 0 (20.1% of resources) | closed |
-| routing DRC, antennas | 0 | router 0 after 5 passes, antennas 0; sign-off's routing and DRC groups pass (the DRC deck ran on 62 of 308 windows) | closed |
-| LVS | pass | pass (metal traced to the cells' pins; the kit has no LVS deck, SRAMs as black boxes) | closed |
-| signal layers | M2 to M7, M8 and M9 for power | as required, sign-off's routing group | closed |
-| static IR drop | 3% a rail | VDD 8.83% (61.8 mV), VSS 10.41% (72.9 mV) at 98.4 mW full load | open |
-| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 6.9%, LVT 11.5%, RVT 81.6% of 61,190 cells | closed |
-| idle power | at most 15% of full load | 9.7% at TT: 3.38 mW idle against 34.84 mW at full load in standard cells (`make idle-power`, run after the last `make signoff` once its VCD fault was fixed) | closed |
-| leakage at TT | before and after recovery | standard cells 154.3 uW before, 141.5 uW after (3,697 cells to RVT); SRAMs 1,160.1 uW | reported |
-| RTL coverage | 90% lines and branches | 100% and 100% (the two unreachable saturation arms excluded) | closed |
-| mutants caught | 85% of 30, 70% of 20 in control | 93%, 80% | closed |
-| equivalence, crossings, gate-level simulation, structure | pass | pass | closed |
-| scan | 16 chains, one domain each, within 10%; every chain shifts | 16 chains of 283 to 389 flops, all 16 shift end to end on the final netlist | open (`scan_balance`, review R12) |
+| decision time at 4 lanes | 2,860 cycles (10,240/4 + 300) | 2,655 cycles (bench, sign-off's `bench` group) | closed |
+| lanes | 1, 2 or 4, nearest 50,000 placed cells | 4; 49,755 cells at synthesis, 59,008 at the end | closed |
+| outline | die 219.33 x 138.58 um (30,396 um2), fixed at RTL freeze | 30,309 um2 in `r13`; fixed as coordinates since 7e38df9, not yet built | open |
+| setup, `func` | 0 ps at SS | SS -24.3 ps (5 endpoints, TNS -72.7 ps, lane stage 5 to 6); TT +128.1; FF +192.4 | open |
+| hold, `func` and `shift` | 0 ps | SS +14.5; TT +3.7; FF -2.3 ps (one SRAM capture register into a lane SI pin) | open |
+| setup, `shift` | 0 ps | +1,395.1 ps at SS | closed |
+| clock insertion, `clk` at SS | 350 ps | 333.2 ps mean, 423.8 ps max, skew 135.9 ps (`make clock-report`); TT 261.3 / 352.3; FF 225.3 / 319.9 | open (`clock_report`) |
+| port registers against the mean | sign-off's limit | 28.0 ps port skew | closed |
+| clock-pin slew at TT | 60 ps | 119.7 ps, 8 of 5,671 pins (lane leaves) | open |
+| data slew at SS, capacitance | 320 ps, Liberty | 0 pins over, 0 | closed |
+| routing, DRC, antennas, LVS | 0, pass | overflow 0, router 0 markers, sign-off's routing, DRC (deck sampled in windows) and LVS groups pass | closed |
+| static IR drop at SS | 3% a rail (18.9 mV) | VDD 2.55% (16.0 mV), VSS 2.31% (14.5 mV) at 69.3 mW | closed |
+| SRAM power counted for the IR drop | 3 mW a 256x64, 5 mW a 256x128 | 3.35 and 5.35 mW each (`make sram-power`) | closed |
+| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 7.6%, LVT 15.4%, RVT 77.0% of 59,008 cells | closed |
+| idle power | at most 15% of full load at SS | 13.7% at SS, 9.8% at TT (`make idle-power`) | closed |
+| leakage at TT | before and after recovery | 114.9 uW in standard cells before and after: recovery undid every swap, since the database already missed hold at FF; SRAMs 1,160.1 uW | reported |
+| RTL coverage, mutants | 90%; 85% of 30, 70% of 20 in control | 100%; 28 of 30, 18 of 20 (seed 1) | closed |
+| equivalence, gate-level simulation | pass | not judged on `r13` (sign-off compared against an old netlist, fixed in 7e38df9) | open |
+| scan | 16 chains within 10%, every chain shifts | 16 chains of 354 and 355 flops, 48 of 48 shifts at `clk_csr` -50, 0 and +50 ps | closed |
 | four-state outputs after reset | none unknown | 9 of 9 known | closed |
-| `make signoff` run time | | not measured in one piece. Synthesis through fill took 3,694 s; the final stage, which was redone for faults in its hook, then took about 15 minutes; the last invocation, with every stage current, took 1,385 s for the sign-off run, the hand-off views and the checks. A clean run should take about 100 minutes at 10 threads (estimate). | open |
+| hand-off views | GDS, LEF, netlist, SPEF, SDC, Liberty | written and checked on the first run's database ([runs/2026-12-23-handoff-1.rst](runs/2026-12-23-handoff-1.rst)); not on `r13` | open |
+| `make signoff` run time | | not yet measured in one piece; `r13` took about 75 minutes from synthesis to GDS at 8 threads | open |
 
 What is open, and why:
 
-- **IR drop.** The workload draws 98.4 mW at full load, 62.5 mW of it in the SRAM views by sign-off's count, against
-  the 55 mW that the grid was planned for, and each rail is fed at six single points under the
-  planned bumps. The worst drop lies between the bumps over the macro row. The grid's lower layers
-  and the feed points under each bump are the next work.
-- **Clock insertion and clock-pin slew.** The SRAM root gate's tree crosses the macro row before
-  the write-data bank gates that synthesis nests under it, and the tree builder pads every other
-  branch to that depth. Trials with smaller leaf clusters, gates moved to the root and delay-buffer
-  trimming did not lower the maximum ([runs/2026-12-23-cts-2.rst](runs/2026-12-23-cts-2.rst)). The
-  fix is structural: the write-data banks off the nested gates, or a gate of their own per channel.
-- **Setup, hold and data slew.** These are small and are what a closure ECO on the routed database
-  is for. A trial of that ECO (repair, incremental global and detailed route) rerouted much of the
-  design in its first pass, so it was not put into this run; it stands as the next step.
-- **Hold in `shift`.** The AXI4-Lite inputs count from `clk` in shift and reach `clk_csr`
-  registers, so the 58 ps window applies, and the flow repairs hold in `func` only.
-- **Scan balance.** One domain a chain and 16 chains within 10% cannot both hold at this size
-  (review R12).
-
+- **Clock insertion, clock-pin slew and lane setup.** With the SRAM group's nested gates gone, the
+  lane root gate's branch is the deepest: synthesis nests bank gates under it (962 registers behind
+  one), its latest registers sit at 423.8 ps, and its leaf nets, routed on M6/M7, carry the slew
+  misses. The lane stage 5 to 6 setup miss spans two of those nested gates. The next change is the
+  one made for the SRAM group, no register below the lane root gate behind a second gate.
+- **Hold at FF.** The ECO's reroute left one scan path at -2.3 ps after its hold pass had seen +9.3 ps.
+  The leakage recovery that follows counts that miss as its own and undoes every swap.
+- **Outline.** Fixed in the flow; the clean run builds it.
 ## Use
 
 Tools: the machine's OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, OpenROAD,
@@ -86,16 +76,14 @@ sign-off and is needed to judge any result.
 | `make place` | synthesis, floorplan, grid, scan swap, global placement, chain stitching and detailed placement |
 | `make report-place` | placed timing at SS by clock |
 | `make check-floorplan` | floorplan and scan targets on a placed database |
-| `make final` | every stage to the final database and GDS: clock tree, routing, leakage recovery and the final report |
-| `make handoff` | GDS, LEF, netlist, SPEF, SDC and a Liberty model at SS, TT and FF in `build/handoff` |
-| `make project-checks` | scan shift, four-state simulation, clock insertion and skew, Vt mix, idle power and leakage on the final database |
+| `make final` | every stage to the final database and GDS: clock tree, routing, the closure ECO (`make eco`), leakage recovery and the final report |
+| `make handoff` | GDS, abstract LEF, netlist and supply netlist, SPEF, SDC of each mode, scan chain file, and a Liberty model (late and early) at SS, TT and FF in `build/handoff` |
+| `make project-checks` | scan shift, four-state simulation, clock insertion and skew, Vt mix, idle power, leakage and SRAM power on the final database |
 | `make signoff NUM_CORES=10` | `make final`, then `signoff run --record`, the hand-off views and the project checks; it ends on their verdicts |
 
 `build/` holds every result. A stage is redone when the content of its inputs changes
 (`flow/freshen.py`), so a kept build folder stays in step with the checkout.
 
 CI runs `.ci/run`, which installs what the checks use and calls `make ci`. A trial of `.ci/run` in a
-fresh clone with an empty HOME (commit f761308) took 2,335 s and ended `5 passed, 0 failed`. It ran
-synthesis and global placement twice, because kept results looked older than a file that synthesis
-writes. `flow/freshen.py` now dates them just before the run, and the early sign-off step then ran
-in that clone in 48 s with no stage redone.
+fresh clone with an empty HOME (commit a4500b2) took 721 s and ended `5 passed, 0 failed`, while a
+flow run shared the machine.

@@ -181,3 +181,12 @@ this file.
      - 0
      - 0
      - 7,783
+   * - lane and power groups without nested gates, branch ``lane-gating-trial`` (`record <2026-12-23-cts-4.rst>`__)
+     - ab2b0e1 (68fc047 with the RTL and synthesis change of that record)
+     - clock tree
+     - +11.2 after repair, with its 10 ps margin
+     - not run
+     - +15.0 after repair, with its 15 ps margin
+     - not run
+     - not run
+     - 7,453 (after the tree)

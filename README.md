@@ -60,7 +60,11 @@ What is open, and why:
   lane root gate's branch is the deepest: synthesis nests bank gates under it (962 registers behind
   one), its latest registers sit at 423.8 ps, and its leaf nets, routed on M6/M7, carry the slew
   misses. The lane stage 5 to 6 setup miss spans two of those nested gates. The next change is the
-  one made for the SRAM group, no register below the lane root gate behind a second gate.
+  one made for the SRAM group, no register below the lane root gate behind a second gate. A trial
+  of it (branch `lane-gating-trial`, [runs/2026-12-23-cts-4.rst](runs/2026-12-23-cts-4.rst)) left
+  no nested gate under the lane and power gates, and the tree's estimate on M6/M7 at SS fell from
+  333.7 / 396.7 ps (mean / max) to 280.4 / 324.4 ps with skew 101.4 -> 58.9 ps; it has not been
+  routed or reviewed.
 - **Hold at FF.** The ECO's reroute left one scan path at -2.3 ps after its hold pass had seen +9.3 ps.
   The leakage recovery that follows counts that miss as its own and undoes every swap.
 - **Outline.** Fixed in the flow; the clean run builds it.

@@ -190,3 +190,12 @@ this file.
      - not run
      - not run
      - 7,453 (after the tree)
+   * - clean run in a fresh clone (`record <2026-12-23-route-4.rst>`__)
+     - 7e38df9, empty build folder, ``NUM_CORES=12``
+     - GDS, full ``signoff run``
+     - +6.6 (both clocks, SS)
+     - 0
+     - +8.4 at FF in both modes
+     - 0
+     - 0
+     - 7,759

@@ -127,8 +127,24 @@ Project checks
    leakage at TT: 1257.66 uW in all, 97.56 uW in standard cells, 1160.10 uW in the SRAMs    (6_final.odb)
 
 Each 256x64 counts 3.35 mW and each 256x128 5.36 mW in sign-off's power.
-Scan shift, four-state and idle power on this database are left to the
-project checks of ``make signoff``.
+The project checks of ``make signoff`` and one run beside them on the same
+database gave:
+
+.. code-block:: text
+
+   scan_shift: 48 of 48 chain shifts end to end (16 chains at clk_csr -50, +0, +50 ps), 5670 flops, lengths 354 to 355
+   four_state: 9 of 9 control outputs known after rst_n for 16 clk and rst_csr_n for 4 clk_csr cycles
+   python3 scripts/idle_power.py --folder build/checks_lead/idle_power
+   idle_power: idle standard-cell power is 13.4% of full load at SS (9.8% at TT), against at most 15%
+
+Sign-off run again with the new pending rows on the same database
+(``build/signoff_pending``):
+
+.. code-block:: text
+
+   OPEN  clocks       14 of 16 items passed, 398 s
+           fail slew/func/TT: 81.966 ps (at most 60), g_lane[0].u_lane.stage5_imag[33]$_DFF_P_/CLK; 4 of 5671 pins over
+   SIGNOFF OPEN cloister_srp (not signed off): 27 passed; open: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 What is open
 ------------

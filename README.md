@@ -23,7 +23,7 @@ fresh clone with an empty build folder at `NUM_CORES=12`
 ([runs/2026-12-23-route-4.rst](runs/2026-12-23-route-4.rst), sign-off figures in
 [runs/signoff.csv](runs/signoff.csv)). Its sign-off verdict was FAIL only because two pending rows,
 written from an earlier rebuild, had nothing left under them; they were removed in 7316118 and
-sign-off was run again on the same database. The closure changes behind it are registered resets,
+sign-off was run again on the same database: SIGNOFF OPEN, 27 groups passed, `clocks` open. The closure changes behind it are registered resets,
 ungated SRAM channels and ingress data banks, one station-row copy a lane, 16 balanced scan chains
 with one `clk_csr` to `clk` crossing through a lock-up latch, a dense M8/M9 grid aligned to the
 bumps, hold repair in both modes, and the closure ECO stage on the routed database.
@@ -44,14 +44,14 @@ bumps, hold repair in both modes, and the closure ECO stage on the routed databa
 | static IR drop at SS | 3% a rail (18.9 mV) | VDD 2.24% (14.1 mV), VSS 2.51% (15.8 mV) at 68.6 mW | closed |
 | SRAM power counted for the IR drop | 3 mW a 256x64, 5 mW a 256x128 | 3.35 and 5.36 mW each (`make sram-power`) | closed |
 | Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 5.5%, LVT 10.4%, RVT 84.1% of 58,312 cells | closed |
-| idle power | at most 15% of full load at SS | 13.7% at SS, 9.8% at TT on the rebuild `r13` ([record](runs/2026-12-23-route-3.rst)); the clean run's figure comes from its project checks | closed on `r13` |
+| idle power | at most 15% of full load at SS | 13.4% at SS, 9.8% at TT (`scripts/idle_power.py` on the clean run's database) | closed |
 | leakage at TT | before and after recovery | standard cells 110.5 uW before, 97.6 uW after (4,161 cells to RVT); SRAMs 1,160.1 uW | reported |
 | RTL coverage, mutants | 90%; 85% of 30, 70% of 20 in control | 100%; passed (sign-off's `coverage` and `mutants` groups) | closed |
 | equivalence, gate-level simulation, crossings, structure | pass | pass | closed |
-| scan | 16 chains within 10%, every chain shifts | 16 chains of 354 and 355 flops, 48 of 48 shifts at `clk_csr` -50, 0 and +50 ps on `r13` | closed on `r13` |
-| four-state outputs after reset | none unknown | 9 of 9 known on `r13` | closed on `r13` |
-| hand-off views | GDS, LEF, netlist, SPEF, SDC, Liberty | written and checked on the first run's database ([runs/2026-12-23-handoff-1.rst](runs/2026-12-23-handoff-1.rst)); `make handoff` was running in the clean run | open |
-| `make signoff` run time | | 88 minutes from synthesis to the sign-off verdict; the hand-off views and project checks after it had not ended when this was written | open |
+| scan | 16 chains within 10%, every chain shifts | 16 chains of 354 and 355 flops, 48 of 48 shifts at `clk_csr` -50, 0 and +50 ps | closed |
+| four-state outputs after reset | none unknown | 9 of 9 known | closed |
+| hand-off views | GDS, LEF, netlist, SPEF, SDC, Liberty | written by the clean run's `make handoff` (LEF with 203 west, 170 north, 33 east pins; Liberty late and early at SS, TT, FF; leakage 1,257.6 uW at TT); the model check against the block ran on the first run's database only ([runs/2026-12-23-handoff-1.rst](runs/2026-12-23-handoff-1.rst)) | open |
+| `make signoff` run time | | 88 minutes from synthesis to the sign-off verdict, about 100 minutes to the end of the hand-off views; the project checks after them had not ended when this was written | open |
 
 What is open, and why:
 

@@ -8,11 +8,10 @@ in sign-off's synthesized netlist following the judged results. The wider core
 (0.3 um) gave a different placement, and global route came out at -7.2 ps
 after repair where ``r13`` had -39.6 ps.
 
-Synthesis to the sign-off verdict took 88 minutes (12:20 to 13:48), with
-other runs on the machine until 13:01. The hand-off views and the project
-checks that ``make signoff`` runs after sign-off had not ended when this
-record was written, so the run time in one piece is not known. The project
-checks below were run beside it on the same database, each named with its
+The whole ``make signoff`` took 7,066 s in one piece, 88 minutes of it to the
+sign-off verdict (12:20 to 13:48), with other runs on the machine until 13:01.
+Its project checks ended 6 passed and 1 failed (``clock_report``). Some of the
+checks below were also run beside it on the same database, each named with its
 command.
 
 .. list-table:: Stages

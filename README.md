@@ -51,7 +51,7 @@ bumps, hold repair in both modes, and the closure ECO stage on the routed databa
 | scan | 16 chains within 10%, every chain shifts | 16 chains of 354 and 355 flops, 48 of 48 shifts at `clk_csr` -50, 0 and +50 ps | closed |
 | four-state outputs after reset | none unknown | 9 of 9 known | closed |
 | hand-off views | GDS, LEF, netlist, SPEF, SDC, Liberty | written by the clean run's `make handoff` (LEF with 203 west, 170 north, 33 east pins; Liberty late and early at SS, TT, FF; leakage 1,257.6 uW at TT); the model check against the block ran on the first run's database only ([runs/2026-12-23-handoff-1.rst](runs/2026-12-23-handoff-1.rst)) | open |
-| `make signoff` run time | | 88 minutes from synthesis to the sign-off verdict, about 100 minutes to the end of the hand-off views; the project checks after them had not ended when this was written | open |
+| `make signoff` run time | | 7,066 s (118 minutes) in one piece at `NUM_CORES=12`: 88 minutes to the sign-off verdict, then the hand-off views and the project checks (6 passed, `clock_report` failed); other runs shared the machine until 13:01 | measured |
 
 What is open, and why:
 

@@ -77,7 +77,7 @@ Run in the clone of commit 68fc047 with this change:
    make model-test        71 passed
    make unit-test         srp_lane, srp_power, srp_regfile, srp_sram: BENCH PASS
    signoff run signoff/cloister_srp.toml -j 3 --only lock,design,bench,coverage,mutants --out build/function
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no lock folder beside the clone, so nothing was compared)
    PASS  design       14 of 14 items passed, 4 s
    PASS  bench        14 of 14 items passed, 93 s
    PASS  coverage     5 of 5 items passed, 95 s

@@ -8,7 +8,7 @@ crossing, the dense M8/M9 grid, clock routing on M6/M7, hold repair in both
 modes and the closure ECO stage. ``flow/freshen.py`` found every stage current
 against commit a4500b2, so the database is that commit's flow. It is not the
 clean run that the project asks for. Sign-off ran on it with
-``-D results=build/lead/pd/results/asap7/cloister_srp/r13`` and the project
+``-D results=build/trial/pd/results/asap7/cloister_srp/r13`` and the project
 checks with ``CHECK_DATABASE`` pointed at its final database.
 
 The run showed one fault of the flow that decides the next run. The core was
@@ -76,7 +76,7 @@ guard undid every swap.
 Sign-off
 --------
 
-``signoff run`` on the final database, every group (``build/lead/so_final1``).
+``signoff run`` on the final database, every group (``build/trial/so_final1``).
 The groups that failed there for reasons of the run, not the design, are
 listed apart.
 

@@ -722,20 +722,20 @@ it.
 
 The sequencer, the trigger and result ports, the stream handshake front, the
 gate enables and the status registers stay on the free-running clock. Register
-banks with an enable also get local gates from synthesis, except under the SRAM
-root gate and in the ingress data banks. Each ingress data bank loads exactly
-when ``tready`` is high, and ``tready`` is a register, so it serves as the enable
-of a root gate of its own, and the bank needs no enable below it. Only the
-small packet counters of each stream (14 and 13 flops) keep a local gate under
-the ingress gate. That branch reaches farthest, across the macro row, and a second
-gate at its end sets the depth of the whole tree. The SRAM port registers
-therefore load on every edge of the gated clock, and the read capture registers
-take the read data masked to 0 outside the cycle after a read, so no register
-of that group sits behind two gates. The macro ignores its address and data
-while its enable is low, and the mask also keeps the kit model's unknown read
-data out of the lane field. All gates are ASAP7 ICG behind ``srp_clock_gate``,
-with its test pin on ``scan_en``. The SRAM clock pins hang on the register
-tree, not on a separate macro tree.
+banks with an enable also get local gates from synthesis, except under the SRAM,
+lane and power root gates and in the ingress data banks. Each ingress data bank
+loads exactly when ``tready`` is high, and ``tready`` is a register, so it
+serves as the enable of a root gate of its own, and the bank needs no enable
+below it. Only the small packet counters of each stream (14 and 13 flops) keep a
+local gate under the ingress gate. That branch reaches farthest, across the
+macro row, and a second gate at its end sets the depth of the whole tree. The
+SRAM port registers therefore load on every edge of the gated clock, and the
+read capture registers take the read data masked to 0 outside the cycle after a
+read, so no register of that group sits behind two gates. The macro ignores its
+address and data while its enable is low, and the mask also keeps the kit
+model's unknown read data out of the lane field. All gates are ASAP7 ICG behind
+``srp_clock_gate``, with its test pin on ``scan_en``. The SRAM clock pins hang
+on the register tree, not on a separate macro tree.
 
 Without enables, the write-data registers of the memories of one stream load
 the same data on the same clock, and synthesis merges them into one bank per
@@ -743,6 +743,19 @@ stream (64 and 128 flops), which drives the data pins of all the memories of
 that stream. The cost is clock power in the SRAM channels while the group is
 open, since every port and capture register of the nine memories is then
 clocked. In idle the root gate is closed and nothing in the group toggles.
+
+The lane and power groups follow the same rule, because once the SRAM group
+lost its nested gates, the lane branch became the deepest. The lane-field entry
+registers, lane stages 4 to 8 and the operand, row and product stages of the
+power multiplier load on every edge of their gated clock, and their contents
+count only while the stage's valid bit is set. The lane squares and the first
+flag are masked to 0 while stage 6 is empty, so an empty stage 8 adds 0 and the
+accumulator keeps its sum without an enable. The power score follows the
+product on every edge, since the signal check's product is valid in the step
+just before selection. Only the best-candidate registers (56 flops) must hold
+across candidates. For them ``flow/synth.tcl`` unmaps every enable on
+``lane_clk`` and ``power_clk`` before ``clockgate``, so synthesis keeps a
+feedback multiplexer there instead of a second gate.
 
 A registered enable opens its gate one edge after the condition is seen. Each
 condition is therefore computed one cycle ahead from the valid bits upstream of

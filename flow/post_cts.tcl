@@ -194,6 +194,58 @@ foreach sram $sram_pins {
     utl::info FLW 944 [format "%s clock arrives %.1f ps from the mean after %d buffers" $name [expr {$arrival - $mean}] $stage]
 }
 
+# Long leaf wires
+# A leaf that spans 90 um or more read 15 ps slower once routed than its estimate, and sign-off allows
+# 60 ps of clock slew at TT. Registers whose estimated clock slew exceeds 42 ps at the slow corner are
+# grouped within 15 um of each other, and each group gets a buffer of its own at its centre.
+set split_nets 0
+set split_pins 0
+foreach port {clk clk_csr} {
+    foreach net [clock_nets_below [[$block findBTerm $port] getNet]] {
+        set slow {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [regexp {^(BUF|INV|HB)} [$master getName]]} continue
+            set pin [sta::find_pin [$iterm getName]]
+            if {[get_property $pin slew_max_rise] > 42} {
+                lassign [$iterm getAvgXY] found x y
+                lappend slow [list $pin $x $y]
+            }
+        }
+        set groups {}
+        foreach entry $slow {
+            lassign $entry pin x y
+            set placed 0
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                lassign [lindex $groups $index 0] first_pin first_x first_y
+                if {abs($x - $first_x) + abs($y - $first_y) <= 15000} {
+                    lset groups $index end+1 $entry
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                lappend groups [list $entry]
+            }
+        }
+        foreach group $groups {
+            set pins [lmap entry $group {lindex $entry 0}]
+            set centre_x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group] / 1000.0}]
+            set centre_y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group] / 1000.0}]
+            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pins -location [list $centre_x $centre_y] \
+                -buffer_name clock_leaf_split -net_name clock_leaf_split
+            incr split_pins [llength $pins]
+        }
+        if {[llength $groups]} {
+            incr split_nets
+        }
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 949 "$split_pins clock pins on $split_nets nets moved to buffers of their own"
+
 # clk_csr delay
 # The clk_csr tree is far smaller than the clk tree. We add buffers at its root until its mean arrival
 # at the slow corner is within half a buffer of clk's, so the register-file crossings need little hold

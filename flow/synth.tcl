@@ -13,6 +13,10 @@ opt -purge
 
 # Local clock gates
 # Every bank of eight or more flops that share an enable gets an ICG in place of its feedback muxes.
+# The lane and power groups keep their few enables as muxes, because a gate below their root
+# gate would set the depth of the clock tree. clockgate ignores a partial selection, so we
+# unmap those enables first. Their flops hang on aliases of the root gate outputs, hence %a.
+dffunmap -ce-only w:lane_clk w:power_clk %u %a %co:+\[C\]
 # clockgate can only tie the test enable low, so we move it onto scan_en right after.
 set gate_cell ICGx1_ASAP7_75t_$::env(PRIMARY_VT_TAG)
 clockgate -pos $gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size 8

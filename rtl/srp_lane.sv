@@ -148,20 +148,20 @@ module srp_lane (
   logic        stage4_first;
   logic        stage4_last;
 
+  // The data banks of every stage load on each edge of the lane clock, and their contents
+  // count only while the stage's valid bit is set. An enable would put a second clock gate
+  // under the lane root gate, and that branch sets the depth of the whole tree.
+
   // Every lane loads the same station row, and synthesis would merge the lanes' copies
   // into one register driving the products of all lanes. keep holds one copy per lane.
   (* keep *) always_ff @(posedge clk) begin
-    if (in_valid) begin
-      stage4_row <= in_row;
-    end
+    stage4_row <= in_row;
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      stage4_stream <= in_stream;
-      stage4_first <= in_first;
-      stage4_last <= in_last;
-    end
+    stage4_stream <= in_stream;
+    stage4_first <= in_first;
+    stage4_last <= in_last;
   end
 
   // Cycle 5: product pairs
@@ -206,12 +206,10 @@ module srp_lane (
   logic                  stage5_last;
 
   always_ff @(posedge clk) begin
-    if (stage4_valid) begin
-      stage5_real <= real_pair;
-      stage5_imag <= imag_pair;
-      stage5_first <= stage4_first;
-      stage5_last <= stage4_last;
-    end
+    stage5_real <= real_pair;
+    stage5_imag <= imag_pair;
+    stage5_first <= stage4_first;
+    stage5_last <= stage4_last;
   end
 
   // Cycle 6: rounded four-term sums
@@ -255,12 +253,10 @@ module srp_lane (
   logic        stage6_last;
 
   always_ff @(posedge clk) begin
-    if (stage5_valid) begin
-      stage6_real <= real_shifted;
-      stage6_imag <= imag_shifted;
-      stage6_first <= stage5_first;
-      stage6_last <= stage5_last;
-    end
+    stage6_real <= real_shifted;
+    stage6_imag <= imag_shifted;
+    stage6_first <= stage5_first;
+    stage6_last <= stage5_last;
   end
 
   // Cycle 7: saturated squares
@@ -282,12 +278,12 @@ module srp_lane (
   logic                  stage7_first;
   logic                  stage7_last;
 
+  // The squares and the first flag are masked to 0 while stage 6 is empty, so an empty
+  // stage 8 carries zero energy and the accumulator adds 0 instead of holding on an enable.
   always_ff @(posedge clk) begin
-    if (stage6_valid) begin
-      stage7_square <= square_pair;
-      stage7_first <= stage6_first;
-      stage7_last <= stage6_last;
-    end
+    stage7_square <= square_pair & {4{{23{stage6_valid}}}};
+    stage7_first <= stage6_first & stage6_valid;
+    stage7_last <= stage6_last;
   end
 
   // Cycle 8: I*I + Q*Q
@@ -312,11 +308,9 @@ module srp_lane (
   logic        stage8_last;
 
   always_ff @(posedge clk) begin
-    if (stage7_valid) begin
-      stage8_energy <= energy;
-      stage8_first <= stage7_first;
-      stage8_last <= stage7_last;
-    end
+    stage8_energy <= energy;
+    stage8_first <= stage7_first;
+    stage8_last <= stage7_last;
   end
 
   // Cycle 9: saturating accumulate
@@ -325,9 +319,7 @@ module srp_lane (
   assign total = {1'b0, stage8_first ? 32'd0 : sum} + 33'(stage8_energy);
 
   always_ff @(posedge clk) begin
-    if (stage8_valid) begin
-      sum <= total[32] ? '1 : total[31:0];
-    end
+    sum <= total[32] ? '1 : total[31:0];
   end
 
   always_ff @(posedge clk) begin

@@ -67,13 +67,11 @@ module srp_operand #(
     end
   end
 
+  // Tags, picks and the entry registers load on every edge of the lane clock and count
+  // only with their valid bits. Enables here would nest clock gates under the lane root gate.
   always_ff @(posedge clk) begin
-    if (issue_valid) begin
-      tag0 <= issue_tag;
-    end
-    if (valid0) begin
-      tag1 <= tag0;
-    end
+    tag0 <= issue_tag;
+    tag1 <= tag0;
   end
 
   // Picks for cycle 3
@@ -81,17 +79,15 @@ module srp_operand #(
   logic [7:0]  lane_pick [LANES];
 
   always_ff @(posedge clk) begin
-    if (valid1) begin
-      tag2 <= tag1;
-      for (int k = 0; k < 5; k++) begin
-        station_pick[k] <= tag1.station == 3'(k);
-      end
-      for (int l = 0; l < LANES; l++) begin
-        for (int c = 0; c < 4; c++) begin
-          for (int s = 0; s < 2; s++) begin
-            lane_pick[l][2 * c + s] <= int'(tag1.group) * GroupSize + l / 2 == c
-                                     && (LANES == 1 ? int'(tag1.stream) : l % 2) == s;
-          end
+    tag2 <= tag1;
+    for (int k = 0; k < 5; k++) begin
+      station_pick[k] <= tag1.station == 3'(k);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      for (int c = 0; c < 4; c++) begin
+        for (int s = 0; s < 2; s++) begin
+          lane_pick[l][2 * c + s] <= int'(tag1.group) * GroupSize + l / 2 == c
+                                   && (LANES == 1 ? int'(tag1.stream) : l % 2) == s;
         end
       end
     end
@@ -117,17 +113,15 @@ module srp_operand #(
   end
 
   always_ff @(posedge clk) begin
-    if (valid2) begin
-      entry_first <= tag2.first;
-      entry_last <= tag2.last;
-      entry_group_end <= tag2.group_end;
-      entry_station <= tag2.station;
-      entry_group <= tag2.group;
-      entry_stream_index <= tag2.stream;
-      entry_row <= row;
-      for (int l = 0; l < LANES; l++) begin
-        entry_stream[l] <= stream_word[l];
-      end
+    entry_first <= tag2.first;
+    entry_last <= tag2.last;
+    entry_group_end <= tag2.group_end;
+    entry_station <= tag2.station;
+    entry_group <= tag2.group;
+    entry_stream_index <= tag2.stream;
+    entry_row <= row;
+    for (int l = 0; l < LANES; l++) begin
+      entry_stream[l] <= stream_word[l];
     end
   end
 

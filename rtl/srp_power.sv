@@ -146,14 +146,14 @@ module srp_power (
   logic [15:0] operand_lin;
   logic [31:0] operand_value;
 
+  // The multiplier banks load on every edge of the power clock and count only with their
+  // valid bits. Enables here would nest clock gates under the power root gate.
   always_ff @(posedge clk) begin
-    if (issue_valid) begin
-      operand_kind <= issue_kind;
-      operand_slot <= issue_slot[1:0];
-      operand_code <= issue_code;
-      operand_lin <= issue_lin;
-      operand_value <= issue_value;
-    end
+    operand_kind <= issue_kind;
+    operand_slot <= issue_slot[1:0];
+    operand_code <= issue_code;
+    operand_lin <= issue_lin;
+    operand_value <= issue_value;
   end
 
   // Multiplier, first stage
@@ -174,12 +174,10 @@ module srp_power (
   logic [1:0][47:0] rows_sum;
 
   always_ff @(posedge clk) begin
-    if (operand_valid) begin
-      rows_kind <= operand_kind;
-      rows_slot <= operand_slot;
-      rows_code <= operand_code;
-      rows_sum <= product_rows;
-    end
+    rows_kind <= operand_kind;
+    rows_slot <= operand_slot;
+    rows_code <= operand_code;
+    rows_sum <= product_rows;
   end
 
   // Multiplier, second stage
@@ -190,12 +188,10 @@ module srp_power (
   logic [47:0] product;
 
   always_ff @(posedge clk) begin
-    if (rows_valid) begin
-      product_kind <= rows_kind;
-      product_slot <= rows_slot;
-      product_code <= rows_code;
-      product <= rows_sum[0] + rows_sum[1];
-    end
+    product_kind <= rows_kind;
+    product_slot <= rows_slot;
+    product_code <= rows_code;
+    product <= rows_sum[0] + rows_sum[1];
   end
 
   always_ff @(posedge clk) begin
@@ -253,13 +249,16 @@ module srp_power (
       if (product_kind == KindLimit && !within_limit) begin
         violation <= 1'b1;
       end
-      if (product_kind == KindSignal) begin
-        score <= product;
-        if (!reaches_threshold) begin
-          violation <= 1'b1;
-        end
+      if (product_kind == KindSignal && !reaches_threshold) begin
+        violation <= 1'b1;
       end
     end
+  end
+
+  // The signal check's product is valid in the step just before SelectStep, and nothing
+  // issues after it, so the score can follow the product on every edge without an enable.
+  always_ff @(posedge clk) begin
+    score <= product;
   end
 
   // Selection

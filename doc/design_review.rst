@@ -8,7 +8,8 @@ mode changes, and the budgets, and reported only faults that they could show.
 A second reading of the revised plan found three more cases (R8 to R10), and
 the first placements showed two more (R11 and R12). A review of the
 closure amendments found four (C1 to C4), and a review of the registered
-resets and the SRAM gating found three more (R13 to R15). The
+resets and the SRAM gating found three more (R13 to R15), and a review of the
+lane and power gating found one (R16). The
 table keeps each failing case, its severity, the fix now in the
 specification, and the bench run or flow run that covers it. Results are kept
 in ``runs/``.
@@ -195,6 +196,24 @@ in ``runs/``.
        after the reset two ``clk`` edges after it is sampled high.
      - ``test=resets`` with both resets overlapping, released in either order
        and on adjacent edges
+   * - R16
+     - The lane and power banks lost their enables so that no local gate sits
+       below their root gates, and ``flow/synth.tcl`` unmapped any enable left
+       on the nets ``lane_clk`` and ``power_clk`` before ``clockgate``. After
+       flattening the lane gate's net keeps only the name
+       ``g_lane[0].u_lane.clk``, so the selection took the 366 power flops and
+       none of the 2,515 lane flops. No lane flop has an enable now, so the
+       netlist has no nested gate, but an enable added later in the lane field
+       would get a second gate without notice.
+     - low
+     - The flops are selected from the root gate cells, and synthesis stops if
+       a gate from ``clockgate`` hangs below either root gate. The bank
+       changes themselves were read against every reader of the lane and
+       power stages, the accumulator, the score at selection, reset and the
+       SRAM capture mask, and no fault was found.
+     - ``make synth`` with the assertion, seen to stop once with the unmapping
+       removed; ``make clock-report``; ``make unit-test``, the bench,
+       coverage, mutants and equivalence at sign-off
    * - C1
      - The flow's shift constraints held ``scan_en`` at 1. OpenSTA then passes
        no edge through any clock gate, so gated banks such as the ``csr_rdata``

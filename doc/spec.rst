@@ -752,10 +752,12 @@ count only while the stage's valid bit is set. The lane squares and the first
 flag are masked to 0 while stage 6 is empty, so an empty stage 8 adds 0 and the
 accumulator keeps its sum without an enable. The power score follows the
 product on every edge, since the signal check's product is valid in the step
-just before selection. Only the best-candidate registers (56 flops) must hold
-across candidates. For them ``flow/synth.tcl`` unmaps every enable on
-``lane_clk`` and ``power_clk`` before ``clockgate``, so synthesis keeps a
-feedback multiplexer there instead of a second gate.
+just before selection. The best candidate and its valid bit must hold across
+candidates, and with the power unit's control registers 98 flops there keep an
+enable. ``flow/synth.tcl`` unmaps the enable of every flop clocked from the
+lane and power root gates before ``clockgate``, so synthesis keeps feedback
+multiplexers there instead of a second gate, and it stops if a gate from
+``clockgate`` still hangs below either root gate.
 
 A registered enable opens its gate one edge after the condition is seen. Each
 condition is therefore computed one cycle ahead from the valid bits upstream of

@@ -15,8 +15,10 @@ opt -purge
 # Every bank of eight or more flops that share an enable gets an ICG in place of its feedback muxes.
 # The lane and power groups keep their few enables as muxes, because a gate below their root
 # gate would set the depth of the clock tree. clockgate ignores a partial selection, so we
-# unmap those enables first. Their flops hang on aliases of the root gate outputs, hence %a.
-dffunmap -ce-only w:lane_clk w:power_clk %u %a %co:+\[C\]
+# unmap those enables first. The flops are found from the root gate cells, since flattening
+# keeps the submodules' names for those clock nets.
+set root_flops {c:u_lane_gate.u_cell c:u_power_gate.u_cell %u %co:+[GCLK] %co:+[C]}
+dffunmap -ce-only {*}$root_flops
 # clockgate can only tie the test enable low, so we move it onto scan_en right after.
 set gate_cell ICGx1_ASAP7_75t_$::env(PRIMARY_VT_TAG)
 clockgate -pos $gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size 8
@@ -25,6 +27,7 @@ foreach gate [tee -q -s result.string select -list t:$gate_cell] {
     connect -port [lindex [split $gate /] end] SE scan_en
 }
 yosys cd
+select -assert-none c:u_lane_gate.u_cell c:u_power_gate.u_cell %u %co:+\[GCLK\] %co:+\[CLK\] t:$gate_cell %i
 
 # Flop names
 yosys rename -wire

@@ -199,3 +199,12 @@ this file.
      - 0
      - 0
      - 7,759
+   * - long leaf wires split after the tree (`record <2026-12-23-cts-5.rst>`__)
+     - 946af14's ``flow/post_cts.tcl`` on the placement of ``lane-gating-trial``
+     - clock tree
+     - +11.2 after repair, with its 10 ps margin
+     - not run
+     - +15.0 after repair, with its 15 ps margin
+     - not run
+     - not run
+     - not run

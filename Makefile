@@ -152,6 +152,44 @@ handoff:
 	grep -h "^handoff:" $(HANDOFF_DIR)/logs/*.log
 	ls $(HANDOFF_DIR)
 
+# Model check and readback of the hand-off views
+# Each corner has a block session and then a model session, which reads the block's mean arrival.
+# Outputs of an earlier check are removed first, so a failed block session cannot leave its
+# corner's model compared against old figures.
+MODEL_CHECK_DATABASE ?= $(HANDOFF_DATABASE)
+MODEL_CHECK_EXTRACTION ?= $(HANDOFF_EXTRACTION)
+MODEL_CHECK_OUT ?= $(HANDOFF_DIR)/model_check
+MODEL_CHECK_THREADS ?= 2
+MODEL_CHECK_OPENROAD = openroad -no_splash -no_init -threads $(MODEL_CHECK_THREADS) -exit
+MODEL_CHECK_ENVIRONMENT = MODEL_CHECK_DATABASE=$(MODEL_CHECK_DATABASE) MODEL_CHECK_EXTRACTION=$(MODEL_CHECK_EXTRACTION) \
+	MODEL_CHECK_OUT=$(MODEL_CHECK_OUT) HANDOFF_DIR=$(HANDOFF_DIR) FLOW_HOME=$(FLOW_HOME)
+.PHONY: model-check handoff-readback
+model-check:
+	@mkdir -p $(MODEL_CHECK_OUT)
+	@rm -f $(MODEL_CHECK_OUT)/*.tsv $(MODEL_CHECK_OUT)/*.txt $(MODEL_CHECK_OUT)/*.log $(MODEL_CHECK_OUT)/*.out
+	@status=0; \
+	for corner in SS TT FF; do \
+		for side in block model; do \
+			$(MODEL_CHECK_ENVIRONMENT) MODEL_CHECK_CORNER=$$corner MODEL_CHECK_SIDE=$$side \
+				$(MODEL_CHECK_OPENROAD) -log $(MODEL_CHECK_OUT)/$${side}_$$corner.log scripts/model_check.tcl \
+				> $(MODEL_CHECK_OUT)/$${side}_$$corner.out 2>&1 \
+				|| { status=1; grep "^model_check:" $(MODEL_CHECK_OUT)/$${side}_$$corner.log || tail -3 $(MODEL_CHECK_OUT)/$${side}_$$corner.out; \
+					echo "model-check: $$corner $$side session FAILED"; break; }; \
+			grep "^model_check:" $(MODEL_CHECK_OUT)/$${side}_$$corner.log; \
+		done; \
+	done; \
+	exit $$status
+
+HANDOFF_READBACK_OUT ?= $(HANDOFF_DIR)/readback
+handoff-readback:
+	@mkdir -p $(HANDOFF_READBACK_OUT)
+	@rm -f $(HANDOFF_READBACK_OUT)/*
+	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_READBACK_OUT=$(HANDOFF_READBACK_OUT) FLOW_HOME=$(FLOW_HOME) \
+		$(MODEL_CHECK_OPENROAD) -log $(HANDOFF_READBACK_OUT)/readback.log flow/handoff_readback.tcl \
+		> $(HANDOFF_READBACK_OUT)/readback.out 2>&1 \
+		|| { grep "^handoff_readback:" $(HANDOFF_READBACK_OUT)/readback.log || tail -3 $(HANDOFF_READBACK_OUT)/readback.out; exit 1; }
+	@grep "^handoff_readback:" $(HANDOFF_READBACK_OUT)/readback.log
+
 # Tests and sign-off
 SIGNOFF_CONFIG = signoff/cloister_srp.toml
 SIGNOFF_JOBS ?= 8

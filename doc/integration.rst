@@ -5,19 +5,18 @@ Integration notes
 Cloister-SRP is a flat hard macro of 219.33 x 138.58 um, placed once per
 radio, so the chip carries three identical instances. The instances share
 nothing: each has its own clocks, resets, MAC, stream, register and scan
-ports and its own supply bumps. These notes give what the chip must provide to
+ports and its own supply bumps. This page gives what the chip must provide to
 each instance and what the hand-off views contain. Port behaviour is in
 :doc:`interface`.
 
-Figures come from one of two runs, and each section says which:
-
-* the first full sign-off run (flow commit 749cd10), whose database is the
-  release reference until the closure run replaces it. Its RTL still drives
-  ``trig_ready`` from ``rst_n`` within the cycle and its clock tree and power
-  grid are the ones that closure is rebuilding, so its figures show the
-  form of each figure, not the final value.
-* the final ``make signoff`` run that closure ends on. Its figures are marked
-  *final run* below and are entered when that run exists.
+Every figure here comes from the clean ``make signoff`` of commit 7e38df9
+(record ``runs/2026-12-23-route-4.rst``, sign-off figures in
+``runs/signoff.csv``), and the timing models were checked against that
+database as recorded in ``runs/2026-12-23-handoff-2.rst``. That run is not
+signed off. Two clock figures stay open: the ``clk`` insertion at SS reaches
+374.1 ps at one SRAM clock pin against the specification's 350 ps, and four
+clock pins have a slew of up to 82.0 ps at TT against 60 ps. Every other
+check of the sign-off command passed on it.
 
 Clocks
 ======
@@ -41,10 +40,10 @@ Insertion delay
 ---------------
 
 The insertion delay is measured from each clock port to the clock pins of the
-flops and SRAMs, without derates, by ``make clock-report``. The specification
-allows at most 350 ps for ``clk`` at SS.
+flops and SRAMs, without derates, by ``make clock-report``. The
+specification allows at most 350 ps for ``clk`` at SS.
 
-.. list-table:: Insertion delay, first full sign-off run (flow commit 749cd10)
+.. list-table:: Insertion delay, clean run of 7e38df9 (``runs/2026-12-23-route-4.rst``)
    :header-rows: 1
 
    * - Clock
@@ -55,70 +54,70 @@ allows at most 350 ps for ``clk`` at SS.
      - Skew (ps)
    * - ``clk``
      - SS
-     - 5,842
-     - 347.6
-     - 383.0
-     - 77.2
+     - 5,395
+     - 336.4
+     - 374.1
+     - 77.5
    * - ``clk``
      - TT
-     - 5,842
-     - 273.2
-     - 305.3
-     - 65.3
+     - 5,395
+     - 262.1
+     - 298.0
+     - 71.2
    * - ``clk``
      - FF
-     - 5,842
-     - 236.1
-     - 267.1
-     - 59.8
+     - 5,395
+     - 224.7
+     - 259.6
+     - 68.3
    * - ``clk_csr``
      - SS
-     - 283
-     - 361.1
-     - 368.2
-     - 39.0
+     - 284
+     - 343.2
+     - 350.3
+     - 11.0
    * - ``clk_csr``
      - TT
-     - 283
-     - 272.7
-     - 279.9
-     - 33.3
+     - 284
+     - 257.0
+     - 261.5
+     - 7.5
    * - ``clk_csr``
      - FF
-     - 283
-     - 222.7
-     - 230.3
-     - 30.9
+     - 284
+     - 207.9
+     - 210.7
+     - 5.5
 
-*Final run:* the same table from ``make clock-report`` on the final database.
-The first run's maximum of 383.0 ps at SS is over the 350 ps limit, and its
-SRAM branch is what closure is restructuring.
+The latest ``clk`` sink at every corner is the clock pin of the SRAM
+``g_snap[0].u_sram.u_macro``. Its figure rests on the typical-only SRAM
+Liberty (the pin's load) and is an estimate at SS and FF.
 
-Port budgets count from the mean clock arrival at the block's registers, taken
-with the 5% derates as the midpoint of each register's early and late arrival
-(the ``mean_clock_arrival`` of the sign-off SDC helper). This is the delay that
-the chip must add to its own clock arrival at the block's clock pin to find
-the edge at which the block's port registers launch and capture. On the first
-run's database it is:
+Port budgets count from the mean clock arrival at the block's registers, as
+sign-off's clocks group measures it with the 5% derates in. This is the delay
+that the chip must add to its own clock arrival at the block's clock pin to
+find the edge at which the block's port registers launch and capture. The
+port registers lie close to it: sign-off's port skew is at most 24.0 ps from
+the mean for ``clk`` and 7.1 ps for ``clk_csr`` (both at SS).
 
-.. list-table:: Mean arrival that the port budgets count from, first full sign-off run
+.. list-table:: Mean arrival that the port budgets count from, clean run of 7e38df9 (sign-off's ``clock_arrival`` figures)
    :header-rows: 1
 
    * - Corner
      - ``clk`` (ps)
      - ``clk_csr`` (ps)
    * - SS
-     - 339.0
-     - 356.1
+     - 328.3
+     - 338.7
    * - TT
-     - 266.9
-     - 269.1
+     - 256.1
+     - 253.9
    * - FF
-     - 231.0
-     - 219.7
+     - 219.9
+     - 205.5
 
-These come from the block sessions of ``scripts/model_check.tcl`` (recorded in
-``runs/2026-12-23-handoff-1.rst``). *Final run:* the same table.
+The figures are the same in ``func`` and ``shift``, and the block sessions of
+the model check measured the same values to 0.1 ps.
 
 Resets
 ======
@@ -167,13 +166,15 @@ configuration. Its flop is on ``clk`` and samples the registered ``clk_csr``
 copy, so it follows ``rst_csr_n`` one ``clk`` edge after the AXI4-Lite readies.
 A trigger can still be taken one ``clk`` edge after the first ``clk_csr`` edge
 that samples ``rst_csr_n`` low, and the first trigger after the reset is taken
-two ``clk`` edges after the first ``clk_csr`` edge that samples it high. The edge-by-edge behaviour of both resets is tabulated in the
-specification (:doc:`spec`, Resets).
+two ``clk`` edges after the first ``clk_csr`` edge that samples it high. The
+edge-by-edge behaviour of both resets is tabulated in the specification
+(:doc:`spec`, Resets).
 
 Port budgets
 ============
 
-Budgets are input and output delays that count from the mean arrival above.
+Budgets are input and output delays that count from the mean arrival of
+each clock, given above.
 The chip must meet them with the driver and load stated, which are the
 specification's locked port limits.
 
@@ -228,7 +229,7 @@ the west and east edges and on M5 along the north edge. The south edge has no
 pin. Pins stand on a pitch of at least 0.096 um, two routing tracks of M4 or
 M5.
 
-.. list-table:: Pin placement, first full sign-off run (distances from the lower left corner)
+.. list-table:: Pin placement in the LEF of the clean run of 7e38df9 (distances from the lower left corner)
    :header-rows: 1
 
    * - Edge
@@ -238,15 +239,19 @@ M5.
    * - west
      - M4
      - ``snap_*`` (70) and ``cand_*`` (133), interleaved
-     - y = 32.3 to 92.7 um
+     - y = 41.5 to 79.6 um
    * - north
      - M5
      - ``res_*`` (34) and ``trig_*`` (34)
      - x = 22.0 to 103.6 um
    * - north
      - M5
-     - ``clk_csr``, ``rst_csr_n``, ``rst_n``, ``clk``
-     - x = 105.7 to 106.0 um
+     - ``rst_csr_n``
+     - x = 105.7 um
+   * - north
+     - M5
+     - ``clk_csr``, ``clk``, ``rst_n``
+     - x = 113.4 to 113.6 um
    * - north
      - M5
      - ``csr_*`` (98)
@@ -256,24 +261,66 @@ M5.
      - ``scan_en``, ``scan_in``, ``scan_out`` (33)
      - y = 2.5 to 135.2 um
 
-The exact places are in the LEF. *Final run:* the spans above, which follow
-the pin placer, are checked against the final LEF.
+That is 203 pins on the west edge, 170 on the north edge and 33 on the east
+edge. The pin placer sets the exact places, so they can move from run to run,
+and the LEF is the reference.
 
 Supplies and IR drop
 ====================
 
 Signals use M2 to M7. M8 and M9 carry only the block's grid, and the supply
-pins are the block's M9 straps, which run vertically over the full height of
-the core. In the first run's database there are ten straps a rail, 1.6 um wide
-on a 21.6 um pitch, VDD and VSS side by side. *Final run:* strap width, pitch
-and count of the rebuilt grid.
+pins are the block's M9 straps, which run vertically from y = 2.15 to
+136.36 um. The LEF of the clean run of 7e38df9 has 34 VDD and 35 VSS straps,
+each 2 um wide, with the straps of one rail on a 6.25 um pitch and 1 um
+between neighbouring VDD and VSS straps.
+
+.. list-table:: Power grid (``flow/pdn.tcl``)
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a rail (um)
+     - Note
+   * - M9
+     - vertical
+     - 2.0
+     - 6.25
+     - supply pins, fed from the bumps
+   * - M8
+     - horizontal
+     - 2.0
+     - 6.25
+     - a VDD strap just below and a VSS strap just above each bump row
+   * - M7
+     - vertical
+     - 0.544
+     - 5.4
+     -
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     -
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4 (2.16 over the SRAMs)
+     - the SRAM grid picks up the macros' M4 supply bars
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - cell rails
 
 The chip feeds each instance from bumps above it. The block's IR analysis
 assumes bumps on a 50 um grid in the block's own frame, at x = 25, 75, 125 and
 175 um and y = 25, 75 and 125 um from its lower left corner, with VDD where
 column plus row is even and VSS where it is odd. ``scripts/bump_sources.py``
-connects each bump to the nearest M9 strap of its own rail, at the bump's
-height.
+connects each bump to the nearest M9 strap of its own rail at the bump's
+height, and the sign-off configuration takes these six points a rail as the
+ideal supplies of its IR analysis. The M8 offset follows the bump rows, so a
+different bump pitch or row position needs a new grid and a new analysis.
 
 .. list-table:: Bumps assumed over each instance (block frame)
    :header-rows: 1
@@ -299,23 +346,55 @@ height.
      - VDD
      - VSS
 
-The pattern turns with the instance. A mirrored instance needs the bumps at
-the mirrored places, and since the grid has four columns, mirroring about the
-vertical axis (``MY``) or turning by 180 degrees puts VSS where an unmirrored
-instance would have VDD. Mirroring about the horizontal axis (``MX``) keeps
-each rail on its bumps.
-
 The specification limits the static drop to 3% a rail at SS, 18.9 mV at
 0.63 V, measured from these bumps at full load, with each 256x64 SRAM counted
 at 3 mW or more and each 256x128 at 5 mW or more. That 3% is the block's share
 of the chip's budget. Drops at the two levels add, so the chip must hold the
-drop from its package to these bumps within what remains of its own budget
-after 3%. If the chip's SRAMs or bump pitch differ from these assumptions,
-the block's analysis must be repeated.
+drop from its package to the bumps within what remains of its own budget
+after the full 3%, whatever a given run measures. If the chip's SRAMs or bump
+pitch differ from these assumptions, the block's analysis must be repeated.
 
-*Final run:* the drop on VDD and VSS at SS with its split by layer. The first
-run measured 8.83% on VDD and 10.41% on VSS at TT with the old SRAM power, on
-the grid that closure is rebuilding, so those figures do not carry over.
+.. list-table:: Static IR drop at SS, clean run of 7e38df9 (sign-off's ir group, ``runs/2026-12-23-route-4.rst``)
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Share of 0.63 V
+     - Worst cell
+   * - VDD
+     - 14.1 mV
+     - 2.24%
+     - clock buffer at (118.9, 71.0) um, in an SRAM channel
+   * - VSS
+     - 15.8 mV
+     - 2.51%
+     - clock buffer at (112.7, 136.1) um, under the clock pins
+
+The run drew 68.6 mW at SS on the sustained workload, 38.2 mW of it in the
+nine SRAMs (3.35 mW for each 256x64 and 5.36 mW for each 256x128). The SRAM
+power is the typical Liberty figure plus the specification's additions, so
+the drop is an estimate.
+
+.. list-table:: Worst VDD drop by part of the grid, clean run of 7e38df9 (``scripts/ir_split.py``, ``runs/2026-12-23-handoff-2.rst``)
+   :header-rows: 1
+
+   * - Part
+     - mV
+   * - M9 from the bumps
+     - 0.24
+   * - M8
+     - 5.12
+   * - V7 and V8 stacks
+     - 0.36
+   * - M5 to M7 with V5 and V6
+     - 1.68
+   * - stacks down to M2
+     - 1.40
+   * - M1 and M2 rails
+     - 2.75
+
+The split rebuilds 11.6 mV of the 14.1 mV on VDD. On VSS it misses
+sign-off's cell drops by more than its own bound, so no VSS split is given.
 
 Placement of the three instances
 ================================
@@ -327,17 +406,20 @@ cells and macros may abut the outline, because the block keeps about 2 um
 between the die edge and its own rows on every side.
 
 * The edge that carries pins must face a routing channel wide enough for its
-  nets: the west edge takes 203 stream nets over about 60 um, the north edge
-  170 nets and the east edge 33 scan nets. Two instances may abut only along
-  their south edges, which carry no pin.
+  nets: the west edge takes 203 stream nets over 38 um, the north edge 170
+  nets over 186 um and the east edge 33 scan nets. Two instances may abut
+  only along their south edges, which carry no pin.
 * The sounding and beamforming units sit best on the stream side and the MAC
   and register bus on the north side. An instance may be mirrored about
   either axis (``MX``, ``MY``) or turned by 180 degrees (``R180``), as the
-  LEF's ``SYMMETRY X Y`` allows. It must never be turned by 90 degrees: the M4
-  and M5 pins, the M8 and M9 straps and the chip's layer directions would
-  then cross.
-* Each instance needs its own bump pattern as described above, in its own
-  orientation.
+  LEF's ``SYMMETRY X Y`` allows. It must never be turned by 90 degrees,
+  because the M4 and M5 pins, the M8 and M9 straps and the chip's layer
+  directions would then cross.
+* Each instance must be placed so that the chip's bumps land at the places
+  of the table above in the instance's own frame. With four bump columns and
+  three rows, ``MY`` and ``R180`` put VSS where an unmirrored instance has
+  VDD, so the chip's bump pattern must be shifted by one pitch for them.
+  ``MX`` keeps each rail on its bumps.
 
 Scan
 ====
@@ -347,15 +429,6 @@ one shared ``scan_en``. The flops are SDFH cells with only a QN output, so
 every stage inverts, and a chain of odd length returns its input inverted.
 The clock gates take ``scan_en`` on their test pin and pass the clock while it
 is 1.
-
-Fifteen chains hold only ``clk`` flops. One chain starts with all the
-``clk_csr`` flops and continues with ``clk`` flops behind a lock-up latch
-(``scan_lockup_latch``, a ``DLLx1`` latch on the clock of the last
-``clk_csr`` flop, transparent while that clock is low). In ``shift`` both
-clock ports carry the same test clock, so the latch holds the last
-``clk_csr`` bit for half a period and the 50 ps window cannot race it into
-the first ``clk`` flop. All 16 chains are balanced to within 10% of each
-other.
 
 .. list-table:: ``scan_en`` by mode
    :header-rows: 1
@@ -370,18 +443,39 @@ other.
      - 1
      - the same 4 ns test clock on ``clk`` and ``clk_csr``
 
-The order of the flops in each chain, the chain's domains and its length are
-in ``cloister_srp_scan_chains.txt`` of the hand-off. *Final run:* chain
-lengths, and the index of the chain that crosses from ``clk_csr`` to ``clk``.
-The first run, which kept one domain a chain, had chains of 283 to 389 flops,
-all of which shifted end to end in the project's scan simulation.
+Fifteen chains hold only ``clk`` flops. Chain 6 starts with all the
+``clk_csr`` flops and continues with ``clk`` flops behind a lock-up latch
+(``scan_lockup_latch``, a ``DLLx1`` latch on the ``clk_csr`` leaf clock,
+transparent while that clock is low). In ``shift`` the latch holds the last
+``clk_csr`` bit for half a period, so the 50 ps window cannot race it into
+the first ``clk`` flop.
+
+.. list-table:: Scan chains, clean run of 7e38df9 (``cloister_srp_scan_chains.txt``)
+   :header-rows: 1
+
+   * - Chains
+     - Domains in shift order
+     - Flops
+   * - 0 to 5, 7 to 15
+     - ``clk``
+     - 354 or 355 each
+   * - 6
+     - ``clk_csr`` (284), lock-up latch, ``clk`` (71)
+     - 355
+
+The 16 chains hold 5,670 flops. In the project's scan simulation on that
+run's netlist every chain shifted end to end, 48 of 48 shifts with
+``clk_csr`` at -50, 0 and +50 ps from ``clk``. The order of the flops in each
+chain is in ``cloister_srp_scan_chains.txt`` of the hand-off.
 
 Hand-off views
 ==============
 
 ``make handoff`` writes the views into ``build/handoff`` from the final
 database (``make signoff`` runs it after the sign-off command). The views are
-build products and are not committed.
+build products and are not committed. ``make model-check`` then compares each
+timing model with the routed block, and ``make handoff-readback`` reads the
+LEF and the models back into OpenROAD under an empty top.
 
 .. list-table::
    :header-rows: 1
@@ -430,6 +524,10 @@ corner, VDD and VSS as supply pins, and the outline's area (30,395.8 um2).
 ``scan_en`` and ``scan_in`` keep their checks, and the chip holds
 ``scan_en`` at 0 by case analysis in ``func``.
 
+The leakage in the models of the clean run of 7e38df9 is 1,866.2 uW at SS,
+1,257.6 uW at TT and 1,220.6 uW at FF, of which the SRAMs' typical figure
+(1,160.1 uW) is the same at every corner.
+
 Note the following when using them:
 
 * The checks and clock-to-output figures already contain the block's 5% OCV
@@ -437,35 +535,77 @@ Note the following when using them:
 * The checks are single values, taken at the slew that the locked driver
   (``BUFx2_ASAP7_75t_R``) gives at each port. A slower driver lengthens the
   real setup path a little beyond what the model shows.
-* The checks and tables count from the clock edge at the block's clock pin.
-  The insertion arcs are nominal, without derates, and serve clock tree
-  balancing only.
+* The checks and tables count from the clock edge at the block's clock pin,
+  so the models must be timed with propagated clocks. With ideal clocks
+  OpenSTA takes the nominal insertion arc (``min_clock_tree_path``, 261.8 ps
+  for ``clk`` at SS) off every check, so that the block's registers see the
+  ideal edge. The insertion arcs are nominal, without derates.
 * The late and early models differ only in their clock-to-output tables. The
   writer of OpenROAD gives one table an arc, so a hold analysis with one
   model would take the latest arrival as the earliest.
 * The SRAMs have a typical view only, so every model figure on an SRAM path
   and the SRAMs' share of the leakage are estimates at SS and FF.
 
-On the first run's database, timed in the same context as the routed block,
-the models came within 5 ps of the block on every ``clk`` port and every
-register output at every corner. The AXI4-Lite inputs were off by up to
-28 ps at SS, both ways, because their nets inside the block are long and the
-chip's driver sees them as one lumped capacitance. Their hold slack in the
-block is larger than that error at every corner. The comparison, port by
-port, is recorded in ``runs/2026-12-23-handoff-1.rst``. *Final run:* the same
-comparison.
+``make model-check`` times the routed block with sign-off's parasitics and
+its model under an empty top in the same context (the locked port budgets
+counted from the mean arrival, the locked driver and load) at each corner,
+and fails where the model is optimistic by more than 30 ps or hides a
+violation. On the clean run of 7e38df9 it passed at every corner with these
+largest differences (model slack minus block slack, so a positive figure
+means that the model is optimistic):
+
+.. list-table:: Model against block, clean run of 7e38df9 (``runs/2026-12-23-handoff-2.rst``), ps
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - TT
+     - FF
+   * - input setup, most optimistic
+     - +5.1 (``snap_tdata[49]``)
+     - +3.3 (``snap_tdata[49]``)
+     - +2.4 (``cand_tdata[126]``)
+   * - input setup, most pessimistic
+     - -17.0 (``cand_tlast``)
+     - -14.5 (``cand_tlast``)
+     - -11.7 (``cand_tlast``)
+   * - input hold, most optimistic
+     - +27.6 (``cand_tlast``)
+     - +21.7 (``cand_tlast``)
+     - +15.7 (``snap_tvalid``)
+   * - clock-to-output, late, most optimistic
+     - +0.7 (``scan_out[14]``)
+     - +0.2 (``scan_out[14]``)
+     - +0.1 (``csr_bvalid``)
+   * - clock-to-output, early, most optimistic
+     - +5.0 (``snap_tready``)
+     - +3.4 (``snap_tready``)
+     - +2.4 (``scan_out[6]``)
+
+The outliers are seven stream control inputs (``snap_tvalid``,
+``snap_tdest``, ``cand_tvalid``, ``cand_tlast`` and ``cand_tdest[0]``), whose
+pins reach their input buffers over nets of 21 to 28 fF. A single-valued check
+at the locked driver's slew cannot follow the slew that such a net gives at
+the buffer, so the model's hold check is optimistic there and its setup check
+pessimistic. The block keeps at least three times that error as hold slack
+on each of them at every corner (at FF, ``snap_tvalid`` has 49.2 ps against an
+error of 15.7 ps). Every other input is within 5.1 ps and every output within
+5.0 ps. No port path of the
+comparison starts or ends at an SRAM, so none of these figures rests on the
+SRAM Liberty.
 
 Not checked
 ===========
 
 * The kit has SRAM views at TT only. Every SRAM timing figure at SS and FF
-  takes the typical view with a 10% derate, and the SRAM leakage is the
-  typical figure at every corner.
+  takes the typical view with a 10% derate, and the SRAM leakage and power
+  are the typical figures at every corner, so they and the IR drop are
+  estimates.
 * The kit has no LVS deck. Sign-off traces the metal to the cells' pins with
   the SRAMs as black boxes, so ``cloister_srp_pg.v`` has not been compared
   with the GDS by a device-level LVS.
-* The kit's DRC deck runs on a sample of windows (62 of 308 in the first
-  run), so the GDS has not been checked whole.
+* The kit's DRC deck runs on a sample of windows (62 of 308 in the clean run
+  of 7e38df9), so the GDS has not been checked whole.
 * The kit's LEF has no antenna figures, so the abstract has none either, and
   the chip's antenna check cannot see the block's gate area at its pins.
 * There is no model of ``shift``. Scan timing at chip level must use the
@@ -473,3 +613,6 @@ Not checked
 * The three instances have not been timed together in a flat chip context,
   and the 50 ps window between ``clk`` and ``clk_csr`` is not checked by the
   models.
+* The hand-off LEF and the six models were read back into OpenROAD under an
+  empty top and linked without error (``make handoff-readback``), but no
+  other chip tool has read them.

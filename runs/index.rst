@@ -208,3 +208,12 @@ this file.
      - not run
      - not run
      - not run
+   * - model check and readback of the clean run's hand-off views (`record <2026-12-23-handoff-2.rst>`__)
+     - 7e38df9's database, sign-off extraction and views
+     - hand-off views checked, no stage run
+     - not run (models within 5.1 ps of the block, 27.6 ps in hold on stream control pins)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

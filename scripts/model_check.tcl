@@ -129,8 +129,12 @@ set blocktable $out/block_$corner.tsv
 set modeltable $out/model_$corner.tsv
 
 if {$side eq "block"} {
+    set spef $::env(MODEL_CHECK_EXTRACTION)/$corner.spef
+    if {![file exists $spef]} {
+        check_fail model_check "$spef does not exist"
+    }
     open_design model_check $::env(MODEL_CHECK_DATABASE) $corner
-    read_spef $views/cloister_srp_$corner.spef
+    read_spef $spef
 
     # The block's own variation, which the model holds inside its arcs
     set_timing_derate -early 0.95
@@ -157,7 +161,7 @@ if {$side eq "block"} {
 
     # OpenSTA times a load or driver set after the first timing update wrongly until the parasitics
     # are read again.
-    read_spef $views/cloister_srp_$corner.spef
+    read_spef $spef
     port_paths $blocktable ""
     report_ports
     set sink [open $out/means_$corner.txt w]
@@ -170,6 +174,12 @@ if {$side eq "block"} {
 # Model under an empty top
 # The LEF and the Liberty model are read as a chip would read them, and every pin of one must be
 # in the other.
+set means_file $out/means_$corner.txt
+foreach file [list $views/cloister_srp.lef $views/cloister_srp_$corner.lib $views/cloister_srp_${corner}_early.lib $means_file] {
+    if {![file exists $file]} {
+        check_fail model_check "$file does not exist"
+    }
+}
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 read_lef $views/cloister_srp.lef
 read_liberty -max $views/cloister_srp_$corner.lib
@@ -226,7 +236,7 @@ read_verilog $topfile
 link_design model_top
 puts "model_check: $corner LEF and Liberty loaded, [llength $lefpins] signal pins, area [get_property $cell area] um2"
 
-set source [open $out/means_$corner.txt]
+set source [open $means_file]
 set means [read $source]
 close $source
 apply_context $entries $means
@@ -234,6 +244,14 @@ port_paths $modeltable block/
 report_ports
 
 # Differences, model minus block, in slack: a positive one means that the model is optimistic
+# The check fails where the model hides a violation of the block, or is optimistic by more than the
+# tolerance. The default of 30 ps allows for an input pin that reaches its buffer over a long net,
+# since a check taken at the locked driver's slew follows such a net only to about 28 ps at SS. A
+# model of the neighbouring corner is off by 100 ps and more.
+set tolerance 30.0
+if {[info exists ::env(MODEL_CHECK_TOLERANCE)]} {
+    set tolerance $::env(MODEL_CHECK_TOLERANCE)
+}
 proc read_table {file} {
     set source [open $file]
     set found {}
@@ -246,21 +264,38 @@ proc read_table {file} {
 }
 set block [read_table $blocktable]
 set model [read_table $modeltable]
+set failures {}
+foreach kind {input_setup input_hold output_late output_early} {
+    if {![dict exists $block $kind] || ![dict exists $model $kind]} {
+        lappend failures "no $kind figures"
+    }
+}
 dict for {kind ports} $block {
     set high {}
     set low {}
     set compared 0
     dict for {port figures} $ports {
         lassign $figures slack arrival other
+        if {![dict exists $model $kind $port]} {
+            lappend failures "$kind $port missing from the model's table"
+            continue
+        }
         lassign [dict get $model $kind $port] model_slack model_arrival
         if {$slack eq "none" || $model_slack eq "none"} {
             if {$slack ne $model_slack} {
                 puts "model_check: $corner $kind $port timed in one view only (block $slack, model $model_slack)"
+                lappend failures "$kind $port timed in one view only"
             }
             continue
         }
         incr compared
         set difference [expr {$model_slack - $slack}]
+        if {$difference > $tolerance} {
+            lappend failures [format "%s %s model optimistic by %.2f ps" $kind $port $difference]
+        }
+        if {$slack < 0 && $model_slack >= 0} {
+            lappend failures [format "%s %s fails in the block (%.2f ps) and passes in the model" $kind $port $slack]
+        }
         if {$high eq "" || $difference > [lindex $high 0]} {
             set high [list $difference $port $slack $model_slack $other]
         }
@@ -268,9 +303,21 @@ dict for {kind ports} $block {
             set low [list $difference $port $slack $model_slack $other]
         }
     }
+    if {!$compared} {
+        lappend failures "no port compared in $kind"
+        continue
+    }
     foreach {label worst} [list optimistic $high pessimistic $low] {
         lassign $worst difference port slack model_slack other
         puts [format "model_check: %s %-12s %3d ports, most %-11s %+7.2f ps at %s (block %.2f, model %.2f, block path %s)" \
             $corner $kind $compared $label $difference $port $slack $model_slack $other]
     }
 }
+
+if {[llength $failures]} {
+    foreach failure [lrange $failures 0 19] {
+        puts "model_check: $corner $failure"
+    }
+    check_fail model_check "$corner [llength $failures] differences over the tolerance of $tolerance ps or unmatched"
+}
+puts "model_check: PASS $corner, model within $tolerance ps of the block on every optimistic difference"

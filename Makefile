@@ -289,12 +289,13 @@ project-checks:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The whole sign-off: every stage to GDS, the hand-off views, the sign-off command and the project's
-# own checks. It ends on both verdicts.
+# The whole sign-off: every stage to GDS, the sign-off command, the hand-off views with their model
+# check, and the project's own checks. It ends on both verdicts.
 .PHONY: signoff
 signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory model-check || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status

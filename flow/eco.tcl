@@ -98,6 +98,48 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# Clock pins over the slew limit
+# Global routing took a few leaves around an SRAM on M3 and M4 rather than over it on M6 and M7, and
+# the worst gave two registers 97.7 ps of clock slew at TT against 60 ps. Registers whose extracted
+# clock slew exceeds 50 ps at the slow corner get a leaf buffer of their own at their centre, one for
+# each group within 15 um on a net.
+set slow_clock_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= 50} continue
+    lassign [$iterm getAvgXY] found x y
+    dict lappend slow_clock_pins [[$iterm getNet] getName] [list $pin $x $y]
+    utl::info FLW 975 [format "%s has %.1f ps of clock slew at the slow corner" [get_full_name $pin] $slew]
+}
+set leaf_buffers 0
+dict for {net_name entries} $slow_clock_pins {
+    set groups {}
+    foreach entry $entries {
+        lassign $entry pin x y
+        set index 0
+        foreach group $groups {
+            lassign [lindex $group 0] first_pin first_x first_y
+            if {abs($x - $first_x) + abs($y - $first_y) <= 15000} break
+            incr index
+        }
+        if {$index < [llength $groups]} {
+            lset groups $index end+1 $entry
+        } else {
+            lappend groups [list $entry]
+        }
+    }
+    foreach group $groups {
+        set centre_x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group] / 1000.0}]
+        set centre_y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group] / 1000.0}]
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [lmap entry $group {lindex $entry 0}] \
+            -location [list $centre_x $centre_y] -buffer_name clock_leaf_eco -net_name clock_leaf_eco
+        incr leaf_buffers
+    }
+}
+utl::info FLW 974 "$leaf_buffers leaf buffers for [dict size $slow_clock_pins] clock nets over 50 ps"
+
 # Slew and capacitance
 # Repair before routing saw estimated wires only. Here it sees the extracted ones, on which the long enable
 # nets of clock gates and SRAM write-data nets broke the slew limit.

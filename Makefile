@@ -193,10 +193,11 @@ handoff-readback:
 # Tests and sign-off
 SIGNOFF_CONFIG = signoff/cloister_srp.toml
 SIGNOFF_JOBS ?= 8
-UNIT_BENCHES = srp_lane srp_power srp_regfile srp_sram
+UNIT_BENCHES = srp_lane srp_power srp_regfile srp_sram srp_sequencer
 srp_lane_FILES = rtl/srp_lane.sv
 srp_power_FILES = rtl/srp_power_table.sv rtl/srp_power.sv
 srp_regfile_FILES = rtl/srp_regfile.sv
+srp_sequencer_FILES = rtl/srp_sequencer.sv
 srp_sram_FILES = rtl/srp_sram_256x64.sv rtl/srp_sram_256x128.sv models/fakeram_256x64.sv models/fakeram_256x128.sv
 
 .PHONY: model-test unit-test signoff-function signoff-early ci

@@ -9,7 +9,7 @@ A second reading of the revised plan found three more cases (R8 to R10), and
 the first placements showed two more (R11 and R12). A review of the
 closure amendments found four (C1 to C4), and a review of the registered
 resets and the SRAM gating found three more (R13 to R15), and a review of the
-lane and power gating found one (R16). The
+lane and power gating found two (R16 and R17). The
 table keeps each failing case, its severity, the fix now in the
 specification, and the bench run or flow run that covers it. Results are kept
 in ``runs/``.
@@ -214,6 +214,19 @@ in ``runs/``.
      - ``make synth`` with the assertion, seen to stop once with the unmapping
        removed; ``make clock-report``; ``make unit-test``, the bench,
        coverage, mutants and equivalence at sign-off
+   * - R17
+     - The same review ran the bench at one and two lanes. At one lane
+       ``test=resets`` failed: a reset whose first edge falls in the
+       sequencer's ``Send`` state leaves the result word on ``res_data`` for
+       the cycle after that edge, which the interface allows, but the bench
+       demanded 0. Separately, a mutant that keeps the lane gate open in idle
+       survives, since no port can see it.
+     - low
+     - The bench accepts exactly the expected word in that one cycle, and a
+       unit bench of the sequencer checks when the lane gate opens and
+       closes.
+     - ``signoff run --only bench`` at 1, 2 and 4 lanes, ``make unit-test``
+       (``runs/2026-12-23-bench-lanes.rst``)
    * - C1
      - The flow's shift constraints held ``scan_en`` at 1. OpenSTA then passes
        no edge through any clock gate, so gated banks such as the ``csr_rdata``

@@ -217,3 +217,12 @@ this file.
      - not run
      - not run
      - not run
+   * - bench at 1, 2 and 4 lanes, sequencer unit bench (`record <2026-12-23-bench-lanes.rst>`__)
+     - 946af14 with the narrowed ``res_data`` check
+     - bench only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

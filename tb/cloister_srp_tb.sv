@@ -151,6 +151,7 @@ module cloister_srp_tb;
   logic [7:0] count_model;
   logic [31:0] last_model;
   bit result_cleared;
+  bit result_at_reset_start;
   longint ready_due;
   bit csr_in_reset;
   bit csr_in_reset_before;
@@ -518,7 +519,10 @@ module cloister_srp_tb;
 
     // other port rules in every cycle
     if (res_data[31:18] != 0) fail($sformatf("res_data unused bits set: %08h", res_data));
-    if (result_cleared && !res_valid && res_data != 0) fail($sformatf("res_data %08h after rst_n", res_data));
+    // A result loaded at the first edge k of rst_n stays on res_data, with
+    // res_valid already low, until the logic clears it at k+1.
+    if (result_cleared && !res_valid && res_data != 0 && !(result_at_reset_start && res_data == expect_outcome.word))
+      fail($sformatf("res_data %08h after rst_n", res_data));
     if (csr_bresp != 0 || csr_rresp != 0) fail("bresp or rresp not OKAY");
 
     busy_before = busy_model;
@@ -659,6 +663,7 @@ module cloister_srp_tb;
       clk_last_low_edge = e;
     end
     if (clk_logic_reset) reset_clk_models(e);
+    result_at_reset_start = clk_reset && !clk_reset_before && busy_model;
     if (csr_edge) begin
       if (csr_logic_reset) begin
         reset_csr_models();

@@ -9,14 +9,14 @@ ports and its own supply bumps. This page gives what the chip must provide to
 each instance and what the hand-off views contain. Port behaviour is in
 :doc:`interface`.
 
-Every figure here comes from the clean ``make signoff`` of commit 7e38df9
-(record ``runs/2026-12-23-route-4.rst``, sign-off figures in
+Every figure here comes from the clean ``make signoff`` of commit 3cae1d9
+(record ``runs/2026-12-23-route-6.rst``, sign-off figures in
 ``runs/signoff.csv``), and the timing models were checked against that
-database as recorded in ``runs/2026-12-23-handoff-2.rst``. That run is not
-signed off. Two clock figures stay open: the ``clk`` insertion at SS reaches
-374.1 ps at one SRAM clock pin against the specification's 350 ps, and four
-clock pins have a slew of up to 82.0 ps at TT against 60 ps. Every other
-check of the sign-off command passed on it.
+database as recorded in ``runs/2026-12-23-handoff-3.rst``. The block is
+signed off at that commit. The sign-off command gave SIGNOFF PASS with its 28
+applicable checks passing, the model check passed at SS, TT and FF, and the
+project's own checks (scan shift, four-state, clock report, Vt mix, idle
+power, leakage and SRAM power) passed in the same run.
 
 Clocks
 ======
@@ -41,9 +41,10 @@ Insertion delay
 
 The insertion delay is measured from each clock port to the clock pins of the
 flops and SRAMs, without derates, by ``make clock-report``. The
-specification allows at most 350 ps for ``clk`` at SS.
+specification allows at most 350 ps for ``clk`` at SS, and the block reaches
+317.5 ps.
 
-.. list-table:: Insertion delay, clean run of 7e38df9 (``runs/2026-12-23-route-4.rst``)
+.. list-table:: Insertion delay, clean run of 3cae1d9 (``runs/2026-12-23-route-6.rst``)
    :header-rows: 1
 
    * - Clock
@@ -55,66 +56,67 @@ specification allows at most 350 ps for ``clk`` at SS.
    * - ``clk``
      - SS
      - 5,395
-     - 336.4
-     - 374.1
-     - 77.5
+     - 277.4
+     - 317.5
+     - 57.1
    * - ``clk``
      - TT
      - 5,395
-     - 262.1
-     - 298.0
-     - 71.2
+     - 215.3
+     - 255.7
+     - 56.3
    * - ``clk``
      - FF
      - 5,395
-     - 224.7
-     - 259.6
-     - 68.3
+     - 183.8
+     - 224.8
+     - 58.8
    * - ``clk_csr``
      - SS
      - 284
-     - 343.2
-     - 350.3
-     - 11.0
+     - 292.0
+     - 304.1
+     - 15.3
    * - ``clk_csr``
      - TT
      - 284
-     - 257.0
-     - 261.5
-     - 7.5
+     - 219.4
+     - 228.4
+     - 11.9
    * - ``clk_csr``
      - FF
      - 284
-     - 207.9
-     - 210.7
-     - 5.5
+     - 178.2
+     - 185.5
+     - 10.1
 
-The latest ``clk`` sink at every corner is the clock pin of the SRAM
-``g_snap[0].u_sram.u_macro``. Its figure rests on the typical-only SRAM
-Liberty (the pin's load) and is an estimate at SS and FF.
+The latest ``clk`` sink at TT and FF is the clock pin of the SRAM
+``g_cand[3].u_sram.u_macro``, and at SS the register
+``g_cand[0].u_sram.read_pending``. The SRAM clock pins' load comes from the
+typical-only SRAM Liberty, so the ``clk`` figures are estimates at SS and FF.
 
 Port budgets count from the mean clock arrival at the block's registers, as
 sign-off's clocks group measures it with the 5% derates in. This is the delay
 that the chip must add to its own clock arrival at the block's clock pin to
 find the edge at which the block's port registers launch and capture. The
-port registers lie close to it: sign-off's port skew is at most 24.0 ps from
-the mean for ``clk`` and 7.1 ps for ``clk_csr`` (both at SS).
+port registers lie close to it: sign-off's port skew is at most 28.2 ps from
+the mean for ``clk`` and 12.0 ps for ``clk_csr`` (both at SS).
 
-.. list-table:: Mean arrival that the port budgets count from, clean run of 7e38df9 (sign-off's ``clock_arrival`` figures)
+.. list-table:: Mean arrival that the port budgets count from, clean run of 3cae1d9 (sign-off's ``clock_arrival`` figures)
    :header-rows: 1
 
    * - Corner
      - ``clk`` (ps)
      - ``clk_csr`` (ps)
    * - SS
-     - 328.3
-     - 338.7
+     - 270.2
+     - 287.8
    * - TT
-     - 256.1
-     - 253.9
+     - 209.9
+     - 216.4
    * - FF
-     - 219.9
-     - 205.5
+     - 179.6
+     - 175.9
 
 The figures are the same in ``func`` and ``shift``, and the block sessions of
 the model check measured the same values to 0.1 ps.
@@ -229,7 +231,7 @@ the west and east edges and on M5 along the north edge. The south edge has no
 pin. Pins stand on a pitch of at least 0.096 um, two routing tracks of M4 or
 M5.
 
-.. list-table:: Pin placement in the LEF of the clean run of 7e38df9 (distances from the lower left corner)
+.. list-table:: Pin placement in the LEF of the clean run of 3cae1d9 (distances from the lower left corner)
    :header-rows: 1
 
    * - Edge
@@ -239,7 +241,7 @@ M5.
    * - west
      - M4
      - ``snap_*`` (70) and ``cand_*`` (133), interleaved
-     - y = 41.5 to 79.6 um
+     - y = 41.1 to 93.2 um
    * - north
      - M5
      - ``res_*`` (34) and ``trig_*`` (34)
@@ -251,7 +253,7 @@ M5.
    * - north
      - M5
      - ``clk_csr``, ``clk``, ``rst_n``
-     - x = 113.4 to 113.6 um
+     - x = 112.6 to 113.6 um
    * - north
      - M5
      - ``csr_*`` (98)
@@ -259,7 +261,7 @@ M5.
    * - east
      - M4
      - ``scan_en``, ``scan_in``, ``scan_out`` (33)
-     - y = 2.5 to 135.2 um
+     - y = 2.5 to 129.8 um
 
 That is 203 pins on the west edge, 170 on the north edge and 33 on the east
 edge. The pin placer sets the exact places, so they can move from run to run,
@@ -270,7 +272,7 @@ Supplies and IR drop
 
 Signals use M2 to M7. M8 and M9 carry only the block's grid, and the supply
 pins are the block's M9 straps, which run vertically from y = 2.15 to
-136.36 um. The LEF of the clean run of 7e38df9 has 34 VDD and 35 VSS straps,
+136.36 um. The LEF of the clean run of 3cae1d9 has 34 VDD and 35 VSS straps,
 each 2 um wide, with the straps of one rail on a 6.25 um pitch and 1 um
 between neighbouring VDD and VSS straps.
 
@@ -354,7 +356,7 @@ drop from its package to the bumps within what remains of its own budget
 after the full 3%, whatever a given run measures. If the chip's SRAMs or bump
 pitch differ from these assumptions, the block's analysis must be repeated.
 
-.. list-table:: Static IR drop at SS, clean run of 7e38df9 (sign-off's ir group, ``runs/2026-12-23-route-4.rst``)
+.. list-table:: Static IR drop at SS, clean run of 3cae1d9 (sign-off's ir group, ``runs/2026-12-23-route-6.rst``)
    :header-rows: 1
 
    * - Rail
@@ -362,39 +364,57 @@ pitch differ from these assumptions, the block's analysis must be repeated.
      - Share of 0.63 V
      - Worst cell
    * - VDD
-     - 14.1 mV
-     - 2.24%
-     - clock buffer at (118.9, 71.0) um, in an SRAM channel
+     - 13.2 mV
+     - 2.09%
+     - lane clock buffer at (158.2, 34.3) um, in an SRAM channel
    * - VSS
-     - 15.8 mV
-     - 2.51%
-     - clock buffer at (112.7, 136.1) um, under the clock pins
+     - 13.4 mV
+     - 2.12%
+     - candidate SRAM clock buffer at (114.8, 20.0) um, in an SRAM channel
 
-The run drew 68.6 mW at SS on the sustained workload, 38.2 mW of it in the
-nine SRAMs (3.35 mW for each 256x64 and 5.36 mW for each 256x128). The SRAM
-power is the typical Liberty figure plus the specification's additions, so
-the drop is an estimate.
+The run drew 65.96 mW at SS on the sustained workload, 38.2 mW of it in the
+nine SRAMs (3.35 mW for each 256x64 and 5.35 to 5.36 mW for each 256x128,
+``make sram-power``). The SRAM power is the typical Liberty figure plus the
+specification's additions, so the drop is an estimate.
 
-.. list-table:: Worst VDD drop by part of the grid, clean run of 7e38df9 (``scripts/ir_split.py``, ``runs/2026-12-23-handoff-2.rst``)
+The worst drop of each rail splits over the parts of the grid as below
+(``scripts/ir_split.py`` on the run's sign-off folder,
+``runs/2026-12-23-handoff-3.rst``). The script rebuilds the path from the
+bumps to the worst cell from the resistances of the grid and trusts its
+split only when its cell drops agree with sign-off's within 30% of the worst
+drop. On this run they agree within 23.1% on VDD and 26.5% on VSS, and the
+rebuilt paths account for 11.4 of the 13.2 mV on VDD and 11.3 of the 13.4 mV
+on VSS.
+
+.. list-table:: Worst drop by part of the grid, clean run of 3cae1d9, mV
    :header-rows: 1
 
    * - Part
-     - mV
+     - VDD
+     - VSS
    * - M9 from the bumps
-     - 0.24
+     - 0.73
+     - 1.62
    * - M8
-     - 5.12
+     - 4.84
+     - 1.91
    * - V7 and V8 stacks
      - 0.36
+     - 0.26
    * - M5 to M7 with V5 and V6
-     - 1.68
+     - 1.97
+     - 4.03
    * - stacks down to M2
-     - 1.40
+     - 1.65
+     - 0.88
    * - M1 and M2 rails
-     - 2.75
+     - 1.83
+     - 2.62
 
-The split rebuilds 11.6 mV of the 14.1 mV on VDD. On VSS it misses
-sign-off's cell drops by more than its own bound, so no VSS split is given.
+On VDD the M8 straps carry the largest part, and on VSS the M5 to M7 straps
+with their vias (1.82 mV of it on M7). Every cell within 10% of either
+rail's worst drop stands in an SRAM channel or beside the macro row, apart
+from six VSS cells.
 
 Placement of the three instances
 ================================
@@ -406,7 +426,7 @@ cells and macros may abut the outline, because the block keeps about 2 um
 between the die edge and its own rows on every side.
 
 * The edge that carries pins must face a routing channel wide enough for its
-  nets: the west edge takes 203 stream nets over 38 um, the north edge 170
+  nets: the west edge takes 203 stream nets over 52 um, the north edge 170
   nets over 186 um and the east edge 33 scan nets. Two instances may abut
   only along their south edges, which carry no pin.
 * The sounding and beamforming units sit best on the stream side and the MAC
@@ -443,29 +463,31 @@ is 1.
      - 1
      - the same 4 ns test clock on ``clk`` and ``clk_csr``
 
-Fifteen chains hold only ``clk`` flops. Chain 6 starts with all the
+Fifteen chains hold only ``clk`` flops. Chain 4 starts with all the
 ``clk_csr`` flops and continues with ``clk`` flops behind a lock-up latch
 (``scan_lockup_latch``, a ``DLLx1`` latch on the ``clk_csr`` leaf clock,
 transparent while that clock is low). In ``shift`` the latch holds the last
 ``clk_csr`` bit for half a period, so the 50 ps window cannot race it into
 the first ``clk`` flop.
 
-.. list-table:: Scan chains, clean run of 7e38df9 (``cloister_srp_scan_chains.txt``)
+.. list-table:: Scan chains, clean run of 3cae1d9 (``cloister_srp_scan_chains.txt``)
    :header-rows: 1
 
    * - Chains
      - Domains in shift order
      - Flops
-   * - 0 to 5, 7 to 15
+   * - 0 to 3, 5 to 15
      - ``clk``
      - 354 or 355 each
-   * - 6
+   * - 4
      - ``clk_csr`` (284), lock-up latch, ``clk`` (71)
      - 355
 
-The 16 chains hold 5,670 flops. In the project's scan simulation on that
-run's netlist every chain shifted end to end, 48 of 48 shifts with
-``clk_csr`` at -50, 0 and +50 ps from ``clk``. The order of the flops in each
+The 16 chains hold 5,670 flops. The chains are stitched by location, so the
+index of the crossing chain can change from run to run, and the header line
+of each chain in the chain file names its domains. In the project's scan
+simulation on that run's netlist every chain shifted end to end, 48 of 48
+shifts with ``clk_csr`` at -50, 0 and +50 ps from ``clk``. The order of the flops in each
 chain is in ``cloister_srp_scan_chains.txt`` of the hand-off.
 
 Hand-off views
@@ -524,8 +546,8 @@ corner, VDD and VSS as supply pins, and the outline's area (30,395.8 um2).
 ``scan_en`` and ``scan_in`` keep their checks, and the chip holds
 ``scan_en`` at 0 by case analysis in ``func``.
 
-The leakage in the models of the clean run of 7e38df9 is 1,866.2 uW at SS,
-1,257.6 uW at TT and 1,220.6 uW at FF, of which the SRAMs' typical figure
+The leakage in the models of the clean run of 3cae1d9 is 1,689.6 uW at SS,
+1,231.3 uW at TT and 1,204.7 uW at FF, of which the SRAMs' typical figure
 (1,160.1 uW) is the same at every corner.
 
 Note the following when using them:
@@ -537,7 +559,7 @@ Note the following when using them:
   real setup path a little beyond what the model shows.
 * The checks and tables count from the clock edge at the block's clock pin,
   so the models must be timed with propagated clocks. With ideal clocks
-  OpenSTA takes the nominal insertion arc (``min_clock_tree_path``, 261.8 ps
+  OpenSTA takes the nominal insertion arc (``min_clock_tree_path``, 229.5 ps
   for ``clk`` at SS) off every check, so that the block's registers see the
   ideal edge. The insertion arcs are nominal, without derates.
 * The late and early models differ only in their clock-to-output tables. The
@@ -550,11 +572,11 @@ Note the following when using them:
 its model under an empty top in the same context (the locked port budgets
 counted from the mean arrival, the locked driver and load) at each corner,
 and fails where the model is optimistic by more than 30 ps or hides a
-violation. On the clean run of 7e38df9 it passed at every corner with these
+violation. On the clean run of 3cae1d9 it passed at every corner with these
 largest differences (model slack minus block slack, so a positive figure
 means that the model is optimistic):
 
-.. list-table:: Model against block, clean run of 7e38df9 (``runs/2026-12-23-handoff-2.rst``), ps
+.. list-table:: Model against block, clean run of 3cae1d9 (``runs/2026-12-23-handoff-3.rst``), ps
    :header-rows: 1
 
    * - Check
@@ -562,37 +584,39 @@ means that the model is optimistic):
      - TT
      - FF
    * - input setup, most optimistic
-     - +5.1 (``snap_tdata[49]``)
-     - +3.3 (``snap_tdata[49]``)
-     - +2.4 (``cand_tdata[126]``)
+     - +5.0 (``cand_tdata[45]``)
+     - +3.2 (``cand_tdata[89]``)
+     - +2.3 (``rst_n``)
    * - input setup, most pessimistic
-     - -17.0 (``cand_tlast``)
-     - -14.5 (``cand_tlast``)
-     - -11.7 (``cand_tlast``)
+     - -9.5 (``cand_tdest[1]``)
+     - -9.0 (``cand_tdest[1]``)
+     - -6.7 (``cand_tdest[1]``)
    * - input hold, most optimistic
-     - +27.6 (``cand_tlast``)
-     - +21.7 (``cand_tlast``)
-     - +15.7 (``snap_tvalid``)
+     - +17.9 (``cand_tdest[1]``)
+     - +13.9 (``cand_tdest[1]``)
+     - +10.1 (``cand_tdest[1]``)
    * - clock-to-output, late, most optimistic
-     - +0.7 (``scan_out[14]``)
-     - +0.2 (``scan_out[14]``)
-     - +0.1 (``csr_bvalid``)
+     - +0.8 (``scan_out[5]``)
+     - +0.3 (``res_valid``)
+     - +0.1 (``scan_out[9]``)
    * - clock-to-output, early, most optimistic
-     - +5.0 (``snap_tready``)
-     - +3.4 (``snap_tready``)
-     - +2.4 (``scan_out[6]``)
+     - +5.0 (``cand_tready``)
+     - +3.3 (``cand_tready``)
+     - +2.3 (``res_data[15]``)
 
-The outliers are seven stream control inputs (``snap_tvalid``,
-``snap_tdest``, ``cand_tvalid``, ``cand_tlast`` and ``cand_tdest[0]``), whose
-pins reach their input buffers over nets of 21 to 28 fF. A single-valued check
-at the locked driver's slew cannot follow the slew that such a net gives at
-the buffer, so the model's hold check is optimistic there and its setup check
-pessimistic. The block keeps at least three times that error as hold slack
-on each of them at every corner (at FF, ``snap_tvalid`` has 49.2 ps against an
-error of 15.7 ps). Every other input is within 5.1 ps and every output within
-5.0 ps. No port path of the
-comparison starts or ends at an SRAM, so none of these figures rests on the
-SRAM Liberty.
+The outliers are nine stream control inputs (``snap_tvalid``,
+``snap_tlast``, ``snap_tdest``, ``cand_tvalid``, ``cand_tlast`` and
+``cand_tdest``), whose pins reach their input buffers over nets of 12 to
+18 fF. A single-valued check at the locked driver's slew cannot follow the
+slew that such a net gives at the buffer, so the model's hold check is
+optimistic there and its setup check pessimistic. The block keeps at least
+3.7 times that error as hold slack on each of them at every corner (at FF,
+``snap_tlast`` has 28.9 ps against an error of 7.7 ps). Every other input is
+within 5.0 ps in setup and 7.4 ps in hold (``csr_wdata[3]`` at SS), and every
+output within 5.0 ps. No port path of the comparison starts or ends at an
+SRAM, so none of these figures rests on the SRAM Liberty. The 38 ports that
+drive or read nothing (the low address bits, the response codes and the
+unused bits of ``trig_data`` and ``res_data``) have no timing in either view.
 
 Not checked
 ===========
@@ -604,8 +628,9 @@ Not checked
 * The kit has no LVS deck. Sign-off traces the metal to the cells' pins with
   the SRAMs as black boxes, so ``cloister_srp_pg.v`` has not been compared
   with the GDS by a device-level LVS.
-* The kit's DRC deck runs on a sample of windows (62 of 308 in the clean run
-  of 7e38df9), so the GDS has not been checked whole.
+* The kit's DRC deck runs on a sample of windows (the deck ran on 62 of the
+  die's 308 windows in the clean run of 3cae1d9), so the GDS has not been
+  checked whole.
 * The kit's LEF has no antenna figures, so the abstract has none either, and
   the chip's antenna check cannot see the block's gate area at its pins.
 * There is no model of ``shift``. Scan timing at chip level must use the

@@ -226,3 +226,30 @@ this file.
      - not run
      - not run
      - not run
+   * - clean run in a fresh clone (`record <2026-12-23-route-5.rst>`__)
+     - 946af14, empty build folder, ``NUM_CORES=12``
+     - GDS, full ``signoff run``: FAIL on clock-pin slew at two pins
+     - +10.4 (both clocks, SS)
+     - 0
+     - +8.3 at FF in both modes
+     - 0
+     - 0
+     - 7,486
+   * - release run in a fresh clone (`record <2026-12-23-route-6.rst>`__)
+     - 3cae1d9, empty build folder, ``NUM_CORES=12``
+     - GDS, full ``signoff run``: SIGNOFF PASS
+     - +10.4 (both clocks, SS)
+     - 0
+     - +8.3 at FF in both modes
+     - 0
+     - 0
+     - 7,486
+   * - model check and readback of the signed-off hand-off views (`record <2026-12-23-handoff-3.rst>`__)
+     - 3cae1d9's database, sign-off extraction and views
+     - hand-off views checked, no stage run
+     - not run (models within 5.0 ps of the block, 17.9 ps in hold on stream control pins)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

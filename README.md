@@ -15,55 +15,61 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 [doc/design_review.rst](doc/design_review.rst). Runs and their records are in
 [runs/](runs/index.rst).
 
-## Status
+## Release 1.0
 
-The design is **not signed off**: clock insertion and clock-pin slew are open, and every other check
-of `signoff run` passes. The figures below come from one clean `make signoff` of commit 7e38df9 in a
-fresh clone with an empty build folder at `NUM_CORES=12`
-([runs/2026-12-23-route-4.rst](runs/2026-12-23-route-4.rst), sign-off figures in
-[runs/signoff.csv](runs/signoff.csv)). Its sign-off verdict was FAIL only because two pending rows,
-written from an earlier rebuild, had nothing left under them; they were removed in 7316118 and
-sign-off was run again on the same database: SIGNOFF OPEN, 27 groups passed, `clocks` open. The closure changes behind it are registered resets,
-ungated SRAM channels and ingress data banks, one station-row copy a lane, 16 balanced scan chains
-with one `clk_csr` to `clk` crossing through a lock-up latch, a dense M8/M9 grid aligned to the
-bumps, hold repair in both modes, and the closure ECO stage on the routed database.
+Release 1.0 is **signed off**: one clean `make signoff` of commit 3cae1d9, in a fresh clone with an
+empty build folder at `NUM_CORES=12`, ended `SIGNOFF PASS` with 28 groups passed (the lock compared),
+the hand-off views written, their model check passed and all 7 project checks passed
+([runs/2026-12-23-route-6.rst](runs/2026-12-23-route-6.rst), sign-off figures in
+[runs/signoff.csv](runs/signoff.csv)). No pending row is left. Every figure below comes from that
+run. The commits after 3cae1d9 change the bench, a unit test and the documents only, so `make`
+rebuilds the same databases from them.
 
-| target | limit | measured | state |
+| target | limit | measured (run of 3cae1d9) | state |
 |---|---|---|---|
-| decision time at 4 lanes | 2,860 cycles (10,240/4 + 300) | 2,655 cycles (sign-off's `bench` group) | closed |
-| lanes | 1, 2 or 4, nearest 50,000 placed cells | 4; 49,996 cells at synthesis, 58,312 at the end | closed |
+| decision time at 4 lanes | 2,860 cycles (10,240/4 + 300) | 2,655 cycles on the final netlist (gate-level `test=workload`) | closed |
+| lanes | 1, 2 or 4, nearest 50,000 placed cells | 4; 49,876 cells at synthesis, 55,391 placed at the end | closed |
 | outline | die 219.33 x 138.58 um, fixed at RTL freeze | 30,395.8 um2, sign-off's goal passes | closed |
-| utilization at the floorplan | 54% | 54.0% | closed |
-| setup | 0 ps | `func` SS +6.6, TT +131.5, FF +200.2 ps; `shift` SS +1,362.0 ps | closed |
-| hold, `func` and `shift` | 0 ps | SS +26.5, TT +18.7, FF +8.4 ps | closed |
-| clock insertion, `clk` at SS | 350 ps | 336.4 ps mean, 374.1 ps max (an SRAM clock pin), skew 77.5 ps (`make clock-report`); TT 262.1 / 298.0; FF 224.7 / 259.6 | open (`clock_report`) |
-| port registers against the mean | sign-off's limit | 24.0 ps port skew, clock skew 66.3 ps | closed |
-| clock-pin slew at TT | 60 ps | 82.0 ps, 4 of 5,671 pins (lane leaves) | open |
-| data slew at SS, capacitance | 320 ps, Liberty | 0 pins over, 0 | closed |
-| routing, DRC, antennas, LVS | 0, pass | overflow 0, router 0 markers; sign-off's routing, DRC (deck sampled in windows) and LVS groups pass | closed |
-| static IR drop at SS | 3% a rail (18.9 mV) | VDD 2.24% (14.1 mV), VSS 2.51% (15.8 mV) at 68.6 mW | closed |
+| utilization | 54% at the floorplan | 54.0% at the floorplan, 58.0% at the end | closed |
+| setup, TNS | 0 ps | `func` SS +10.4, TT +158.8, FF +226.6 ps; `shift` SS +1,390.2 ps; TNS 0 | closed |
+| hold, `func` and `shift` | 0 ps | SS +23.0, TT +15.4, FF +8.3 ps | closed |
+| clock insertion, `clk` at SS | 350 ps | 277.4 ps mean, 317.5 ps max, skew 57.1 ps (`make clock-report`); TT 215.3 / 255.7; FF 183.8 / 224.8 | closed |
+| port registers against the mean | 44.45 ps | port skew 28.2 ps, clock skew 54.3 ps | closed |
+| clock-pin slew at TT | 60 ps | 36.3 ps, 0 of 5,671 pins over | closed |
+| data slew at SS, capacitance | 320 ps, Liberty | 0 pins over at every corner (worst 308.5 ps), 0 | closed |
+| routing, DRC, LVS | 0, pass | overflow 0, 0 router markers; sign-off's routing, DRC (deck on 62 of 308 windows) and LVS groups pass | closed |
+| static IR drop at SS | 3% a rail (18.9 mV) | VDD 2.09% (13.2 mV), VSS 2.12% (13.4 mV) at 65.96 mW | closed |
 | SRAM power counted for the IR drop | 3 mW a 256x64, 5 mW a 256x128 | 3.35 and 5.36 mW each (`make sram-power`) | closed |
-| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 5.5%, LVT 10.4%, RVT 84.1% of 58,312 cells | closed |
-| idle power | at most 15% of full load at SS | 13.4% at SS, 9.8% at TT (`scripts/idle_power.py` on the clean run's database) | closed |
-| leakage at TT | before and after recovery | standard cells 110.5 uW before, 97.6 uW after (4,161 cells to RVT); SRAMs 1,160.1 uW | reported |
-| RTL coverage, mutants | 90%; 85% of 30, 70% of 20 in control | 100%; passed (sign-off's `coverage` and `mutants` groups) | closed |
-| equivalence, gate-level simulation, crossings, structure | pass | pass | closed |
+| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 4.3%, LVT 10.9%, RVT 84.8% of 55,391 cells (without fill, taps and decaps) | closed |
+| idle power | at most 15% of full load at SS | 13.0% at SS, 9.8% at TT (`make idle-power`) | closed |
+| leakage at TT | before and after recovery | standard cells 86.53 uW before, 71.25 uW after (4,253 cells to RVT); SRAMs 1,160.10 uW | reported |
+| RTL coverage, mutants | 90%; 85% of 30, 70% of 20 in control | 100% lines and branches; 93.3%, control 85.0% | closed |
+| equivalence, gate-level simulation, crossings, structure | pass | pass (6 of 6, 20 of 20) | closed |
 | scan | 16 chains within 10%, every chain shifts | 16 chains of 354 and 355 flops, 48 of 48 shifts at `clk_csr` -50, 0 and +50 ps | closed |
 | four-state outputs after reset | none unknown | 9 of 9 known | closed |
-| hand-off views | GDS, LEF, netlist, SPEF, SDC, Liberty | written by the clean run's `make handoff` (LEF with 203 west, 170 north, 33 east pins; Liberty late and early at SS, TT, FF; leakage 1,257.6 uW at TT); the model check against the block ran on the first run's database only ([runs/2026-12-23-handoff-1.rst](runs/2026-12-23-handoff-1.rst)) | open |
-| `make signoff` run time | | 7,066 s (118 minutes) in one piece at `NUM_CORES=12`: 88 minutes to the sign-off verdict, then the hand-off views and the project checks (6 passed, `clock_report` failed); other runs shared the machine until 13:01 | measured |
+| hand-off views | GDS, LEF, netlists, SPEF, SDC, Liberty | all written; models within 5.0 ps of the block in clock-to-output and at most 17.9 ps optimistic in input hold (`make model-check`) | closed |
+| `make signoff` run time | | 6,409 s in one piece, 72 minutes to the sign-off verdict | measured |
 
-What is open, and why:
+What was not checked, and known weaknesses:
 
-- **Clock insertion and clock-pin slew.** With the SRAM group's nested gates gone, the lane root
-  gate's branch sets the tree's depth: synthesis nests bank gates under it (962 registers behind
-  one), its leaf nets on M6/M7 carry the slew misses, and the SRAM clock pins, hung on the tree
-  after it is built, come out latest. A trial of the same change for the lane and power groups
-  (branch `lane-gating-trial`, [runs/2026-12-23-cts-4.rst](runs/2026-12-23-cts-4.rst)) left no
-  nested gate there, and the tree's estimate on M6/M7 at SS fell from 333.7 / 396.7 ps (mean / max)
-  to 280.4 / 324.4 ps with skew 101.4 -> 58.9 ps; it has not been routed or reviewed.
-- **Hand-off and the release.** The views and their model check ran on the first run's database;
-  their figures for the clean run, and the integration notes' final figures, are the next step.
+- The SRAMs have typical Liberty only, so SRAM paths and SRAM power at SS and FF are estimates, and
+  so are the models' SRAM leakage and the insertion at SRAM clock pins.
+- The kit has no LVS deck: sign-off traces metal and vias to the cells' pins and extracts no device.
+  Its DRC deck ran on 62 of the die's 308 windows.
+- Global routing leaves some clock runs below its lowest clock layer (M6), around the SRAMs. The
+  closure ECO buffers any register whose extracted clock slew exceeds 50 ps, which mended the two
+  pins that failed in the run of 946af14 ([runs/2026-12-23-route-5.rst](runs/2026-12-23-route-5.rst));
+  the cause in the router was not found.
+- The timing models are optimistic in input hold by up to 17.9 ps at SS on stream control inputs
+  (`cand_tdest[1]`), since the writer's checks are scalars; the chip must leave that margin.
+- `scripts/ir_split.py` splits the worst drop by layer. On this run it agrees with sign-off within
+  23.1% on VDD and 26.5% on VSS, against its own bound of 30%, so the VSS split has little margin
+  ([runs/2026-12-23-handoff-3.rst](runs/2026-12-23-handoff-3.rst)).
+- Sign-off's bench runs at four lanes only. One and two lanes pass its bench
+  ([runs/2026-12-23-bench-lanes.rst](runs/2026-12-23-bench-lanes.rst)), outside any flow run.
+- Sign-off's mutant list keeps a survivor that holds the lane gate open in idle, which no port can
+  see; the sequencer unit bench in `make unit-test` kills it.
+
 ## Use
 
 Tools: the machine's OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, OpenROAD,
@@ -78,12 +84,14 @@ sign-off and is needed to judge any result.
 | `make check-floorplan` | floorplan and scan targets on a placed database |
 | `make final` | every stage to the final database and GDS: clock tree, routing, the closure ECO (`make eco`), leakage recovery and the final report |
 | `make handoff` | GDS, abstract LEF, netlist and supply netlist, SPEF, SDC of each mode, scan chain file, and a Liberty model (late and early) at SS, TT and FF in `build/handoff` |
+| `make model-check` | times the routed block and its Liberty model at each corner in the same context and fails where the model is optimistic by over 30 ps |
+| `make handoff-readback` | reads the LEF and the six Liberty models into OpenROAD under an empty top |
 | `make project-checks` | scan shift, four-state simulation, clock insertion and skew, Vt mix, idle power, leakage and SRAM power on the final database |
-| `make signoff NUM_CORES=12` | `make final`, then `signoff run --record`, the hand-off views and the project checks; it ends on their verdicts |
+| `make signoff NUM_CORES=12` | `make final`, then `signoff run --record`, the hand-off views, the model check and the project checks; it ends on their verdicts |
 
 `build/` holds every result. A stage is redone when the content of its inputs changes
 (`flow/freshen.py`), so a kept build folder stays in step with the checkout.
 
-CI runs `.ci/run`, which installs what the checks use and calls `make ci`. A trial of `.ci/run` in a
-fresh clone with an empty HOME (commit a4500b2) took 721 s and ended `5 passed, 0 failed`, while a
-flow run shared the machine.
+CI runs `.ci/run`, which installs what the checks use and calls `make ci`. A run of `.ci/run` in a
+fresh clone of b29cd0e with an empty HOME took 883 s and ended `5 passed, 0 failed`, while the
+project checks of the release run shared the machine.

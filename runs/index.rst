@@ -253,3 +253,12 @@ this file.
      - not run
      - not run
      - not run
+   * - release bars on the release database (`record <2026-12-23-release-1.0.rst>`__)
+     - 4bf97cf on the database of 3cae1d9
+     - ``signoff run --release``: SIGNOFF PASS
+     - +10.4 (both clocks, SS)
+     - 0
+     - +8.3 at FF in both modes
+     - 0
+     - 0
+     - 7,486

@@ -23,7 +23,9 @@ the hand-off views written, their model check passed and all 7 project checks pa
 ([runs/2026-12-23-route-6.rst](runs/2026-12-23-route-6.rst), sign-off figures in
 [runs/signoff.csv](runs/signoff.csv)). No pending row is left. Every figure below comes from that
 run. The commits after 3cae1d9 change the bench, a unit test and the documents only, so `make`
-rebuilds the same databases from them.
+rebuilds the same databases from them. `signoff run --release` on that database from 4bf97cf also
+ended `SIGNOFF PASS`, 29 passed with the record compared
+([runs/2026-12-23-release-1.0.rst](runs/2026-12-23-release-1.0.rst)). The release is tagged `v1.0`.
 
 | target | limit | measured (run of 3cae1d9) | state |
 |---|---|---|---|

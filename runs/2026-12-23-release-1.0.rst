@@ -24,4 +24,4 @@ on 62 of the die's 308 windows. No pending row is open.
 The hand-off views of the release are those that ``make handoff`` wrote in
 the release run. ``make model-check`` passed at SS, TT and FF, and the LEF and
 the six Liberty models load under an empty top
-(``runs/2026-12-23-handoff-3.rst``). The release commit is tagged ``v1.0``.
+(``runs/2026-12-23-handoff-3.rst``). The release is named by its commit, 1735607, which adds this record. The repository holds no release tag.

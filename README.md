@@ -25,7 +25,7 @@ the hand-off views written, their model check passed and all 7 project checks pa
 run. The commits after 3cae1d9 change the bench, a unit test and the documents only, so `make`
 rebuilds the same databases from them. `signoff run --release` on that database from 4bf97cf also
 ended `SIGNOFF PASS`, 29 passed with the record compared
-([runs/2026-12-23-release-1.0.rst](runs/2026-12-23-release-1.0.rst)). The release is tagged `v1.0`.
+([runs/2026-12-23-release-1.0.rst](runs/2026-12-23-release-1.0.rst)). Release 1.0 is commit 1735607, which carries these records.
 
 | target | limit | measured (run of 3cae1d9) | state |
 |---|---|---|---|

@@ -230,9 +230,12 @@ ci:
 	test $$failed -eq 0
 
 # Project checks on the final database
-# Each prints its figure and fails when its target is missed or it cannot run.
-CHECKS = build/checks
+# Each prints its figure and fails when its target is missed or it cannot run. The variables point
+# them at another database, such as the release 1.1 ECO's.
+CHECKS ?= build/checks
 CHECK_DATABASE ?= $(RESULTS)/6_final.odb
+CHECK_SIGNOFF ?= build/signoff/cloister_srp
+CHECK_BENCH ?= .
 CHECK_THREADS = 4
 CHECK_OPENROAD = openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit
 CHECK_ENVIRONMENT = CHECK_DATABASE=$(CHECK_DATABASE) FLOW_HOME=$(FLOW_HOME)
@@ -240,10 +243,10 @@ CHECK_ENVIRONMENT = CHECK_DATABASE=$(CHECK_DATABASE) FLOW_HOME=$(FLOW_HOME)
 .PHONY: scan-shift four-state clock-report vt-mix idle-power leakage sram-power project-checks
 
 scan-shift:
-	$(PYTHON) scripts/scan_shift.py $(CHECK_DATABASE)
+	$(PYTHON) scripts/scan_shift.py $(CHECK_DATABASE) --folder $(CHECKS)/scan_shift
 
 four-state:
-	$(PYTHON) scripts/four_state.py $(CHECK_DATABASE)
+	$(PYTHON) scripts/four_state.py $(CHECK_DATABASE) --folder $(CHECKS)/four_state
 
 # One session a corner, and the floorplan's utilization as check-floorplan measures it
 clock-report:
@@ -261,16 +264,17 @@ clock-report:
 	exit $$status
 
 vt-mix:
-	$(PYTHON) scripts/vt_mix.py $(CHECK_DATABASE)
+	$(PYTHON) scripts/vt_mix.py $(CHECK_DATABASE) --folder $(CHECKS)/vt_mix
 
 idle-power:
-	$(PYTHON) scripts/idle_power.py $(CHECK_DATABASE)
+	$(PYTHON) scripts/idle_power.py $(CHECK_DATABASE) --folder $(CHECKS)/idle_power --bench $(CHECK_BENCH)
 
 # Before recovery is the closure ECO's database, 6_1_fill.odb, which the final stage starts from.
+LEAKAGE_BEFORE ?= $(RESULTS)/6_1_fill.odb
 leakage:
 	@mkdir -p $(CHECKS)
 	@status=0; \
-	CHECK_DATABASE=$(RESULTS)/6_1_fill.odb FLOW_HOME=$(FLOW_HOME) $(CHECK_OPENROAD) -log $(CHECKS)/leakage_before.log \
+	CHECK_DATABASE=$(LEAKAGE_BEFORE) FLOW_HOME=$(FLOW_HOME) $(CHECK_OPENROAD) -log $(CHECKS)/leakage_before.log \
 		scripts/leakage.tcl > /dev/null || status=1; \
 	grep -E "^(database|leakage)" $(CHECKS)/leakage_before.log || status=1; \
 	$(CHECK_ENVIRONMENT) $(CHECK_OPENROAD) -log $(CHECKS)/leakage.log scripts/leakage.tcl > /dev/null || status=1; \
@@ -279,7 +283,7 @@ leakage:
 
 # Reads the sign-off run's instance power, so it follows that run.
 sram-power:
-	$(PYTHON) scripts/sram_power.py
+	$(PYTHON) scripts/sram_power.py --signoff $(CHECK_SIGNOFF)
 
 project-checks:
 	@passed=0; failed=0; \
@@ -300,3 +304,6 @@ signoff: final
 	$(MAKE) --no-print-directory model-check || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status
+
+# Release 1.1
+include eco/sources.mk

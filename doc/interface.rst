@@ -2,7 +2,8 @@
 Interface
 =========
 
-This page gives what is seen at the ports and registers of ``cloister_srp``.
+This page gives what is seen at the ports and registers of ``cloister_srp``
+in release 1.1. Release 1.0 differs only in two fields, listed at the end.
 A rising edge of ``clk`` is called an edge, and edges are numbered in ``clk``
 cycles. A transfer completes at edge t when its valid and ready are both high
 in the cycle before t, and "the cycle after t" is the cycle that edge t starts.
@@ -260,11 +261,19 @@ Station 0 always takes part.
      - power code
    * - 17:16
      - status: 0 chosen, 1 none feasible, 2 rejected
-   * - 31:18
+   * - 21:18
+     - feasible mask, bit 18+c for candidate c
+   * - 31:22
      - 0
 
-With status 1 or 2 the chosen candidate and the power code are 0. For
-example, tag 0x5A with candidate 2 chosen at code 49 gives ``0x0000C65A``.
+With status 1 or 2 the chosen candidate and the power code are 0. Bit 18+c of
+the mask is 1 when candidate c was in the trigger's candidate mask and its
+final power-control check passed. It equals the feasible bit that
+``RESULT_c`` holds when ``res_valid`` rises. With status 0 at least one mask
+bit is set, and with status 1 none is. A rejected trigger leaves the records
+of the previous decision in place, so its mask is always 0. For example, tag
+0x5A with candidate 2 chosen at code 49 and candidates 0 and 2 feasible gives
+``0x0014C65A``.
 
 A trigger is rejected when, in the cycle before its acceptance edge, its
 candidate mask is zero, or a memory that it names is not loaded (station 0,
@@ -291,7 +300,7 @@ ignored. Bits not listed read as 0 and ignore writes.
      - ``ID``
      - RO
      - constant
-     - 0x535201LL (LL = ``LANES``)
+     - 0x535202LL (LL = ``LANES``)
    * - 0x04
      - ``STATUS``
      - RO
@@ -349,7 +358,7 @@ Candidate c runs from 0 to 3, so the records occupy 0x40 to 0x54, 0x60 to
      - Field
    * - ``ID``
      - 31:24, 23:16, 15:8, 7:0
-     - 0x53, 0x52, version 0x01, ``LANES``
+     - 0x53, 0x52, version 0x02, ``LANES``
    * - ``STATUS``
      - 4:0
      - snapshot loaded, bit k for station k
@@ -370,7 +379,7 @@ Candidate c runs from 0 to 3, so the records occupy 0x40 to 0x54, 0x60 to
      - candidate early ``tlast``, missing ``tlast``
    * - ``LAST``
      - 31:0
-     - the last result word handed over on ``res_data``
+     - the last result word handed over on ``res_data``, feasible mask included
    * - ``LIMITk``
      - 31:0
      - interference limit of station k, unsigned
@@ -669,3 +678,11 @@ Where requests meet
    * - A register access against the start of ``rst_csr_n``
      - A write or read that completes at K is taken and its response is
        dropped. A RW register written at K is reset at K+2.
+
+Release 1.0
+===========
+
+Release 1.0 returns 0 in ``res_data`` bits 21:18, and therefore also in
+``LAST`` bits 21:18, and its ``ID`` carries version 0x01 (0x53520104 with four
+lanes). Every other rule on this page holds for both releases. Software tells
+them apart by the version field.

@@ -257,7 +257,9 @@ index is evaluated first.
 Among the active feasible candidates, the one with the largest score
 ``LIN[p] * S`` is chosen, and a tie goes to the lower index. If none is
 feasible, the status is "none feasible" and the chosen candidate and code are
-returned as 0.
+returned as 0. The result word also carries the feasible bit of every
+candidate as a mask, so the MAC can fall back to another feasible candidate
+without reading the records.
 
 As an example, take one active neighbour with I1 = 1,000,000 and LIMIT1 =
 200,000, so the limit side is 13,107,200,000.
@@ -488,6 +490,8 @@ bit is written as soon as it is known. Software that reads records can
 therefore meet a decision half done. ``STATUS`` holds a busy bit and a
 decision count for this, and software reads ``STATUS`` before and after a set
 of record reads and discards the set if busy was seen or the count moved.
+The feasible mask in ``LAST`` needs no such care, because ``LAST`` takes the
+whole result word at the handshake.
 
 Resets
 ------
@@ -1157,3 +1161,59 @@ The RTL is frozen at commit 9f790ac. The outline is fixed with it: a core of
 (30,395 um2), sized from the first synthesis at four lanes so that cells and
 SRAMs fill 54.2% of the core. From here on an RTL change needs a reason from a report, a
 review finding or a failing test, and it is given in the commit message.
+
+Release 1.1
+===========
+
+Release 1.1 returns the feasible mask in bits 21:18 of the result word and
+raises the version in ``ID`` to 0x02. The MAC firmware falls back to another
+candidate when the chosen one is refused downstream, and in release 1.0 it must
+read four ``RESULT_c`` records to learn which candidates were feasible. Release
+1.0 returns 0 in those bits and version 0x01. Nothing else changes: the
+handshakes, the decision time, the resets and the register map are those of
+release 1.0.
+
+Because the block has been handed to the chip, release 1.1 is made as a
+functional ECO on the signed-off 1.0 database. The 1.0 RTL, constraints
+and flow scripts stay as they are, and ``make`` still rebuilds and signs off
+1.0. The RTL change is ``eco/rtl.patch``, and changes to the testbench, model
+and cases go in ``eco/bench.patch``. ``make eco-sources`` applies both to a
+copy of the sources in ``build/eco/src`` and writes the cases again there when
+the model changed. ``make eco-synth`` synthesizes the copy with the 1.0 synthesis into
+the flow variant ``release_1_1``. That netlist is the reference for
+equivalence, and the testbench, coverage and mutants run on the copy.
+
+The mask is formed from registers that the 1.0 netlist already has. At the
+edge that raises ``res_valid``, ``res_data[18+c]`` takes the feasible record of
+candidate c ANDed with the inverted registered rejection check. A rejected
+trigger leaves the records of the previous decision in place, which is why the
+check takes part. The records of candidates outside the trigger's mask stay 0
+after their clear at edge a+3, so the mask needs no candidate mask term.
+
+.. list-table:: Logic added in release 1.1
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Next state
+   * - ``res_data[18+c]``
+     - ``clk``
+     - 0 with ``rst_n`` in force, else the record's feasible bit AND NOT the
+       rejection check in the cycle that sends the result, else held
+   * - ``LAST[18+c]``
+     - ``clk``
+     - 0 with ``rst_n`` in force, else ``res_data[18+c]`` at the handshake,
+       else held
+   * - read data bits 21:18
+     - ``clk_csr``
+     - the 1.0 read multiplexer ORed with ``LAST[18+c]`` when the address is
+       0x0C
+   * - read data bits 9 and 8
+     - ``clk_csr``
+     - the 1.0 read multiplexer with the ``ID`` term moved from bit 8 to bit 9
+
+The result registers reset with priority over their enable, so synthesis put
+them on the free-running clock with a feedback multiplexer in each D input, and
+the eight new flops are built the same way. The ``LAST`` to read data paths
+cross from ``clk`` to ``clk_csr`` like those of the other ``LAST`` bits and get
+hold buffers where the fast corner needs them.

@@ -15,17 +15,17 @@ ANNOTATED_MIN = 95.0
 WINDOWS = {"load": ("load_start_ns", "load_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
 CORNERS = ["SS", "TT"]
 JUDGED = "SS"
-BENCH = [gate_level.ROOT / "tb" / "srp_tb_pkg.sv", gate_level.ROOT / "tb" / "cloister_srp_tb.sv"]
+BENCH_FILES = ["tb/srp_tb_pkg.sv", "tb/cloister_srp_tb.sv"]
 DUMPER = gate_level.ROOT / "scripts" / "power_dump.sv"
 TRACE_CONFIG = gate_level.ROOT / "scripts" / "power_trace.vlt"
 PLUSARGS = ["+test=workload", "+period_ns=0.889"]
 
 
-def build(netlist, models, folder):
+def build(netlist, models, folder, bench):
     """Verilator binary of the testbench on the netlist, with the dumping module as a second top."""
     objects = folder / f"obj_{netlist.stem}"
     binary = objects / "simulation"
-    sources = [TRACE_CONFIG, *BENCH, DUMPER, netlist, *models]
+    sources = [TRACE_CONFIG, *bench, DUMPER, netlist, *models]
     if binary.exists() and binary.stat().st_mtime > max(path.stat().st_mtime for path in sources):
         return binary
     # Yosys names most nets and cells with a leading underscore, which Verilator leaves out of a VCD by default.
@@ -39,6 +39,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database", nargs="?", default=str(gate_level.FINAL_DATABASE), help="final database (.odb)")
     parser.add_argument("--folder", default=str(gate_level.CHECKS / CHECK))
+    parser.add_argument("--bench", default=str(gate_level.ROOT), help="folder that holds the testbench's tb/")
     arguments = parser.parse_args()
 
     folder = Path(arguments.folder)
@@ -47,7 +48,8 @@ def main():
     if database.suffix != ".odb":
         gate_level.fail(CHECK, f"{database} is not a database, and power needs the layout's parasitics")
     netlist = gate_level.netlist(CHECK, database, folder)
-    binary = build(netlist, gate_level.cell_models(CHECK, netlist, folder), folder)
+    bench = [Path(arguments.bench) / name for name in BENCH_FILES]
+    binary = build(netlist, gate_level.cell_models(CHECK, netlist, folder), folder, bench)
 
     # Windows from the workload run
     text = gate_level.run(CHECK, [str(binary), *PLUSARGS], folder / "workload.log", 1800)

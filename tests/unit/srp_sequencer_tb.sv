@@ -1,4 +1,4 @@
-// Unit testbench for the root clock gate enables of srp_sequencer
+// Unit testbench for the root clock gate enables and memory reads of srp_sequencer
 
 `timescale 1ns/1ps
 module srp_sequencer_tb;
@@ -139,6 +139,55 @@ module srp_sequencer_tb;
     res_ready <= ($urandom_range(0, 3) != 0);
   end
 
+  // SRAM gate checks, with the ingress gate enables held low
+  // A write issued in one cycle is committed by the macro on the edge after it, so the
+  // gate must be open in the next cycle even when no beat follows.
+  logic [8:0] written_before = '0;
+  int since_memory_work = 0;
+  int writes_checked = 0;
+
+  always @(negedge clk) begin
+    #0.3;
+    if (port_rst_n && |written_before) begin
+      writes_checked++;
+      if (!sram_clock_enable) begin
+        $display("ERROR SRAM gate closed in the cycle after a write to memories %b", written_before);
+        errors++;
+      end
+    end
+    if (!port_rst_n || issue_valid || |snap_write || |cand_write) since_memory_work = 0;
+    else since_memory_work++;
+    if (since_memory_work > 2 && sram_clock_enable) begin
+      if (errors < 10) $display("ERROR SRAM gate open %0d cycles after the last read or write", since_memory_work);
+      errors++;
+    end
+    written_before = {snap_write, cand_write};
+  end
+
+  // Power gate and read checks
+  // Power control must see every edge on which it starts, steps or is cleared, and its
+  // gate is closed between decisions. Reads name only the trigger's memories, and only
+  // while the schedule issues.
+  int idle_cycles = 0;
+
+  always @(negedge clk) begin
+    #0.3;
+    if (port_rst_n && (power_start || power_busy || decision_start) && !power_clock_enable) begin
+      $display("ERROR power gate closed while power control works");
+      errors++;
+    end
+    if (!port_rst_n || busy) idle_cycles = 0;
+    else idle_cycles++;
+    if (idle_cycles > 2 && power_clock_enable) begin
+      if (errors < 10) $display("ERROR power gate open %0d cycles after the decision", idle_cycles);
+      errors++;
+    end
+    if (rst_n && (|(cand_read & ~({4{issue_valid}} & candidates)) || |(snap_read & ~({5{issue_valid}} & {neighbours, 1'b1})))) begin
+      if (errors < 10) $display("ERROR reads %b %b outside the trigger's memories", snap_read, cand_read);
+      errors++;
+    end
+  end
+
   // Stimulus
   task automatic next_cycle();
     @(negedge clk);
@@ -172,6 +221,20 @@ module srp_sequencer_tb;
     decisions++;
   endtask
 
+  // Single beats to one memory, as a beat released at the end of a decision is written
+  task automatic write_beats();
+    int memory;
+    memory = $urandom_range(0, 8);
+    repeat ($urandom_range(1, 3)) begin
+      if (memory < 5) snap_write = 5'(1) << memory;
+      else cand_write = 4'(1) << (memory - 5);
+      next_cycle();
+      snap_write = '0;
+      cand_write = '0;
+      repeat ($urandom_range(1, 6)) next_cycle();
+    end
+  endtask
+
   initial begin
     for (int k = 0; k < 4; k++) limit[k] = '1;
     for (int k = 0; k < 5; k++) begin first[k] = 0; last[k] = 0; end
@@ -181,6 +244,7 @@ module srp_sequencer_tb;
     for (int d = 0; d < 200; d++) begin
       decide();
       repeat ($urandom_range(0, 3) == 0 ? 60 : $urandom_range(0, 20)) next_cycle();
+      write_beats();
       if (d % 50 == 49) begin
         port_rst_n = 0;
         repeat (16) next_cycle();
@@ -191,7 +255,8 @@ module srp_sequencer_tb;
     repeat (100) next_cycle();
     $display("sequencer: %0d decisions, %0d rejected, lane gate closed in %0d cycles, open at most %0d cycles after the last issue",
              decisions, rejected, closed_cycles, longest_open);
-    if (errors == 0 && rejected > 0 && closed_cycles > 1000) $display("BENCH PASS");
+    $display("sequencer: SRAM gate checked in %0d cycles after a write", writes_checked);
+    if (errors == 0 && rejected > 0 && closed_cycles > 1000 && writes_checked > 200) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
   end

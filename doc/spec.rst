@@ -718,7 +718,8 @@ it.
    * - SRAMs and their port registers
      - a beat is taken or waits to be written, or a read stage is valid
    * - Power control and selection
-     - from a candidate's final sums to the result handshake
+     - from the start of an accepted decision until power control has
+       finished with its last candidate
    * - Ingress packet state
      - a beat can be taken on the next edge, or one waits
    * - Ingress data bank, one gate a stream

@@ -3,210 +3,245 @@ Mutant draws of release 1.0
 
 Sign-off's mutant check draws 30 mutants over all modules and 20 more in
 control logic, and a draw with ``--seed N`` picks others. We ran the default
-draw and seeds 2 and 3 on the release 1.0 RTL and bench, unchanged, to answer
-every survivor. All three draws pass their bars. No survivor changes anything
-that a port or a register read can show, so none of them is answered in
-sign-off's bench. Those that change only a root gate enable or the memory
-reads are now checked in the sequencer unit bench.
+draw and seeds 2 and 3 on the release 1.0 RTL and bench, then answered the
+survivors that change the clock gating of the specification with a gating
+bench, and ran the three draws again with it. Every draw passes its bars
+before and after.
 
 .. code-block:: text
 
-   nice -n 10 signoff run signoff/cloister_srp.toml -j 3 --only lock,design,bench,coverage,mutants --out build/h_mut/default
-   nice -n 10 signoff run signoff/cloister_srp.toml -j 3 --only mutants --seed 2 --out build/h_mut/seed2
-   nice -n 10 signoff run signoff/cloister_srp.toml -j 3 --only mutants --seed 3 --out build/h_mut/seed3
+   nice -n 10 signoff run signoff/cloister_srp.toml -j 3 --only lock,design,bench,coverage,mutants --out build/h_gate/default
+   nice -n 10 signoff run signoff/cloister_srp.toml -j 3 --only mutants --seed 2 --out build/h_gate/seed2
+   nice -n 10 signoff run signoff/cloister_srp.toml -j 3 --only mutants --seed 3 --out build/h_gate/seed3
 
-The default run passed lock, design, bench (14 of 14), coverage (5 of 5) and
-mutants. An earlier mutants-only run of the same tree (``build/h_mut/baseline``)
-gave the same five survivors.
+The earlier runs were the same commands into ``build/h_mut/default``,
+``build/h_mut/seed2`` and ``build/h_mut/seed3``, without the gating bench. The
+new default run passed lock, design, bench (14 of 14), coverage (5 of 5, lines
+and branches 100%) and mutants.
 
-.. list-table:: Draws
-   :header-rows: 1
-
-   * - Draw (folder)
-     - All modules (bar 85%)
-     - Control logic (bar 70%)
-     - Survivors, all modules
-     - Survivors, control
-   * - default (``build/h_mut/default``)
-     - 93.3%, 28 of 30, 1 equivalent
-     - 85.0%, 17 of 20, 1 equivalent
-     - 10, 17
-     - 91, 94, 99
-   * - ``--seed 2`` (``build/h_mut/seed2``)
-     - 90.0%, 27 of 30, 2 equivalent, 1 set aside
-     - 80.0%, 16 of 20, 1 equivalent
-     - 3, 7, 29
-     - 94, 104, 108, 109
-   * - ``--seed 3`` (``build/h_mut/seed3``)
-     - 96.7%, 29 of 30
-     - 100%, 20 of 20, 1 set aside
-     - 11
-     - none
-
-Mutant numbers belong to their own draw, so 94 of the default draw and 94 of
-seed 2 are different mutants.
-
-Gate enables
+Gating bench
 ------------
 
-Six survivors only change when a root clock gate is open. The lane and power
-groups load on every edge of their gated clocks and count only under their
-valid bits, so a gate that stays open in idle changes no port and no register.
+The mutated design is flattened, and only the top, the kit's gating cells
+(``ICGx2_ASAP7_75t_L``) and the SRAM macros keep their modules. The checkers in
+``tb/srp_gating_checks.sv`` therefore bind to ``cloister_srp``, where they see
+the ports, and to the gating cell, where each one finds its gate from its own
+instance path and reports its enable and its gated clock edges. The file runs
+as sign-off's ``[[extra_bench]]``, with ``tb/srp_tb_pkg.sv`` and
+``tb/cloister_srp_tb.sv`` unchanged, for ``test=workload``, ``edges``,
+``collisions``, ``resets`` and ``random +seed=1`` (about 4 s together).
+Sign-off counts it for coverage and mutants only, so the release bars and
+gate-level simulation still run the release bench alone. The sequencer unit
+bench (``tests/unit/srp_sequencer_tb.sv``) keeps its checks of the gate
+enables and memory reads, and ``make unit-test`` runs it, but sign-off does
+not.
 
-.. list-table::
+Every check is judged from the ports and the gate pins, with ``scan_en`` low,
+from the first edge at which ``rst_n`` is in force. Here a is the trigger
+acceptance edge, v the edge that raises ``res_valid``, r the result handshake
+edge and t the edge that takes a beat.
+
+.. list-table:: Gating checks
+   :header-rows: 1
+
+   * - Check
+     - Rule in the specification
+     - Slack allowed
+   * - closed gate
+     - a gate whose enable is low passes no edge while ``scan_en`` is low
+     - none
+   * - data gates
+     - an ingress data gate passes exactly the edges after a cycle with
+       ``tready`` high
+     - none
+   * - reset
+     - with ``rst_n`` sampled low at k to m-1, the five root gates pass edges
+       k+1 to m
+     - none
+   * - lane idle
+     - the lane gate passes no edge from v+1 until the next acceptance, since
+       the pipeline drains before power control of the last candidate ends
+     - the acceptance edge a, and m+1 after a reset
+   * - power idle
+     - the power gate passes no edge after r until the next acceptance
+     - r+1 for the registered enable, the acceptance edge a, and m+1
+   * - SRAM and ingress idle
+     - the SRAM gate and both ingress gates pass no edge without a decision,
+       a beat or a stream handshake signal
+     - r+1, three cycles after ``tvalid`` or ``tready``, t+3 after a written
+       beat, and r+3 after a held beat
+   * - commit
+     - the SRAM gate passes t+1 and t+2 for a written beat, and r+1 and r+2
+       for one held behind a decision
+     - none
+   * - bench
+     - exactly one cell for each of the seven gates, and some idle and reset
+       edges judged
+     - none
+
+Two "Open while" conditions are not judged from the ports. One is the lane
+gate during a projection, and the other is the power gate from a candidate's
+final sums. A gate closed there loses results, which the bench already checks.
+Note that the power gate closes when power control ends, not at the result
+handshake as the Clock gating table words it. With ``res_ready`` stalled,
+``test=random`` and ``test=resets`` saw it closed for several cycles (five in
+a row in ``test=resets``) while ``res_valid`` waited. The result port is on the free-running clock, so nothing
+changes at a port, but the table's wording and the RTL differ there.
+
+Draws
+-----
+
+.. list-table:: Mutant scores before (``build/h_mut``) and with the gating bench (``build/h_gate``)
+   :header-rows: 1
+
+   * - Draw
+     - All modules (bar 85%), before
+     - All modules, now
+     - Control logic (bar 70%), before
+     - Control logic, now
+   * - default
+     - 93.3%, 28 of 30, 1 equivalent
+     - 96.7%, 29 of 30, 1 equivalent
+     - 85.0%, 17 of 20, 1 equivalent
+     - 90.0%, 18 of 20, 1 equivalent
+   * - ``--seed 2``
+     - 90.0%, 27 of 30, 2 equivalent, 1 set aside
+     - 93.3%, 28 of 30, 2 equivalent, 1 set aside
+     - 80.0%, 16 of 20, 1 equivalent
+     - 85.0%, 17 of 20, 1 equivalent
+   * - ``--seed 3``
+     - 96.7%, 29 of 30
+     - 100%, 30 of 30
+     - 100%, 20 of 20, 1 set aside
+     - 100%, 20 of 20, 1 set aside
+
+Mutant numbers belong to their own draw, so 94 of the default draw and 94 of
+seed 2 are different mutants. At a release only the release bench counts, and
+sign-off then reports the earlier figures (for example "all: 93.3% by the
+design's own bench alone" in ``build/h_gate/default``).
+
+Survivors
+---------
+
+.. list-table:: Every survivor of the earlier draws
    :header-rows: 1
 
    * - Draw, mutant
      - Change
-     - Effect
-     - Unit check
+     - Answer now
    * - default 10
      - ``scan_en`` inverted at the SE pin of ``u_power_gate``
-     - power gate open in every ``func`` cycle
-     - none
-   * - seed 3, 11
-     - ``scan_en`` inverted at the SE pin of ``u_lane_gate``
-     - lane gate open in every ``func`` cycle
-     - none
+     - caught by closed gate ("power gate passed the edge with its enable
+       low" at edge 22)
+   * - default 99
+     - ``drain != 0`` held at 1, so the lane gate stays open 15 of 16 idle
+       cycles
+     - caught by lane idle at edge 24
    * - seed 2, 29
      - power gate enable held at 1
-     - power gate open in idle
-     - power gate open 3 cycles after the decision
-   * - default 99
-     - ``drain != 0`` held at 1
-     - ``drain`` wraps, lane gate open 15 of 16 idle cycles
-     - lane gate open 14 cycles after the last issue
+     - caught by power idle at edge 23
    * - seed 2, 109
      - ``lane_open`` held at 1
-     - lane gate open in idle
-     - lane gate open 14 cycles after the last issue
+     - caught by lane idle at edge 23
+   * - seed 3, 11
+     - ``scan_en`` inverted at the SE pin of ``u_lane_gate``
+     - caught by closed gate ("lane gate passed the edge with its enable
+       low" at edge 22)
    * - default 17
      - ``cand_write[1]`` dropped from ``sram_active``
-     - SRAM gate misses one edge after a lone candidate 1 write
-     - SRAM gate closed in the cycle after a write
-
-Mutant 17 shows, for example, with a beat to candidate 1 that is held behind a
-decision, both streams idle at r and the next trigger accepted at r+1. The
-beat leaves the ingress in the cycle after r with no ingress gate enable up,
-and the SRAM gate then does not pass edge r+2, at which the interface commits
-the write. The port registers keep the write, and the macro takes it on the next
-edge that the gate passes. Every read goes through the same port registers
-after that edge, so no decision reads other contents.
-
-A gated clock is a net inside the design. Sign-off's bench may not reach
-inside ``dut``, and gatesim runs that same bench on the synthesized and final
-netlists, so we did not put these checks in ``tb/``. The gate enables of the
-lane, power and SRAM groups are outputs of ``srp_sequencer``, and
-``tests/unit/srp_sequencer_tb.sv`` now checks them against the Clock gating
-table of the specification. The SRAM gate must be open in the cycle after any
-write and closed three cycles after the last read or write. The power gate
-must be open while power control starts, steps or is cleared, and closed three
-cycles after busy falls. The SE pins of 10 and 11 are wired in
-``cloister_srp`` itself, and no unit bench of the top runs in
-``make unit-test``, so those two have no check.
-
-Memory reads and idle addresses
--------------------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Draw, mutant
-     - Change
-     - Why no output changes
+     - survives, see below
    * - default 91
      - ``tone[4]`` held at 1 while the schedule is not issuing
-     - ``tone`` is loaded from the first tone group in ``Decide`` before any
-       read, so only the idle address pins change, and the macro ignores them
+     - survives. ``tone`` is loaded from the first tone group in ``Decide``
+       before any read, so only the idle address pins change, and the macro
+       ignores them
    * - default 94, seed 2, 104
      - port enable of snapshot SRAM 2 (or 4) held at 1
-     - the macro reads at every open edge and its capture is not masked, but
-       the station row is picked by station, and a valid entry of that
-       station is a real read of the same address
+     - survive. The macro reads at every open edge, but the station row is
+       picked by station, and a valid entry of that station is a real read
+       of the same address. The gate is still closed in idle, so the stuck
+       enable never reaches a clock edge there
    * - seed 2, 3
      - ``issuing_next & candidates[c]`` held at 1 in ``cand_read``
-     - inactive candidates of the group are read, and in idle the last group
-       is read. A stream write still takes the port, and the records and
-       power control take only active candidates
-
-The unit bench now fails a read of a memory that the trigger does not name,
-or any read while the schedule is not issuing, which catches mutant 3 of seed
-2. Mutants 91, 94 and 104 change only SRAM pins, so they have no check.
-
-Unreachable changes
--------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Draw, mutant
-     - Change
-     - Why it is unreachable
+     - survives. Inactive candidates of the group are read, but the records
+       and power control take only active candidates. The sequencer unit
+       bench catches it
    * - seed 2, 7
      - bit 10 of the saturated value of the stream combine
-     - two stream sums stay below 2^32 - 1 (specification, Arithmetic), and
-       coverage leaves this arm out for that reason
+     - survives, unreachable. Two stream sums stay below 2^32 - 1
+       (specification, Arithmetic), and coverage leaves this arm out for that
+       reason
    * - seed 2, 94
      - ``rejected`` reloaded on every edge, not only in ``Check``
-     - the shadows behind it change only at acceptance, so every later load
-       gives the value that ``Check`` took, and ``rejected`` is read only
-       after ``Check``
+     - survives. The shadows behind it change only at acceptance, so every
+       later load gives the value that ``Check`` took
    * - seed 2, 108
      - ``clear`` ignored in the update of the best candidate
-     - ``clear`` is the start of a decision, and power control of the
-       previous decision has selected before its result was sent
+     - survives. ``clear`` starts a decision, and the previous decision has
+       selected before its result was sent
 
-Unit bench on planted faults
-----------------------------
+Mutant 17 makes the SRAM gate miss the commit edge r+2 of a beat to
+candidate 1 that was held behind a decision, when both streams are quiet after
+r and the next trigger is accepted at r+1. The commit check judges exactly
+that edge, but no run of the release bench makes this case. We searched
+``test=random`` and ``test=collisions`` with seeds 1 to 60, and the other tests
+with seeds 1 to 12, on the mutant of ``build/h_mut/default`` with the gating
+checks, and none failed. The collisions test holds only the first beat of a
+full packet, and the rest of the packet keeps the ingress gate and with it the
+SRAM gate open. A case in ``test=collisions`` that holds the last beat of a
+candidate packet, with the next trigger waiting at the MAC, would catch it.
 
-Each planted fault is a copy of ``rtl/srp_sequencer.sv`` in
-``build/h_mut/unit`` with one line changed, built with the unit bench as
-``make unit-test`` builds it.
+Checks on faults
+----------------
+
+Each check was seen to fail. The mutant runs repeat with
+``mutants/runs/NUMBER.log.cmd`` in their folders. The planted faults are copies
+of three RTL files in ``build/h_gate/planted``, each fault switched on by a
+plusarg and built with the gating bench.
 
 .. list-table::
    :header-rows: 1
 
-   * - Copy
-     - Change
+   * - Fault
+     - Check
      - First error
-   * - ``seq_m17.sv``
-     - ``|(cand_write & 4'b1101)`` in ``sram_active``
-     - SRAM gate closed in the cycle after a write to memories 000000010
-   * - ``seq_m99.sv``
-     - ``drain`` counts down without its condition
-     - lane gate open 14 cycles after the last issue, with nothing issued
-   * - ``seq_s2m29.sv``
-     - ``power_open <= 1'b1``
-     - power gate open 3 cycles after the decision
-   * - ``seq_s2m109.sv``
-     - ``lane_clock_enable`` tied to 1
-     - lane gate open 14 cycles after the last issue, with nothing issued
-   * - ``seq_s2m3.sv``
-     - ``cand_read`` without ``issuing_next & candidates[c]``
-     - reads 00000 0001 outside the trigger's memories
-   * - ``seq_idle.sv``
-     - ``sram_active_last`` held at 1
-     - SRAM gate open 4 cycles after the last read or write
-   * - ``seq_pshut.sv``
-     - ``power_running`` and ``power_busy`` dropped from ``power_open``
-     - power gate closed while power control works
+   * - default 10 (``build/h_gate/default``)
+     - closed gate
+     - power gate passed the edge with its enable low
+   * - default 99
+     - lane idle
+     - lane gate passed an edge with no projection or drain
+   * - seed 2, 29 (``build/h_gate/seed2``)
+     - power idle
+     - power gate passed an edge after the result handshake
+   * - seed 3, 11 (``build/h_gate/seed3``)
+     - closed gate
+     - lane gate passed the edge with its enable low
+   * - ``lane_open`` not forced under ``rst_n``
+     - reset
+     - lane gate held an edge with rst_n in force
+   * - ``sram_open`` held at 1
+     - SRAM idle
+     - SRAM gate passed an edge in idle
+   * - ingress ``gate_open`` held at 1
+     - ingress idle
+     - snapshot ingress gate passed an edge in idle
+   * - candidate data gate enable ORed with 1
+     - data gates
+     - candidate data gate passed with tready 0
+   * - ingress enables left out of ``sram_open``
+     - commit
+     - SRAM gate held an edge while a beat waited to be written
 
-Every copy ends ``BENCH FAIL``. ``make unit-test`` passes with the RTL as
-committed:
-
-.. code-block:: text
-
-   sequencer: 200 decisions, 21 rejected, lane gate closed in 10112 cycles, open at most 13 cycles after the last issue
-   sequencer: SRAM gate checked in 403 cycles after a write
-   BENCH PASS
+With no plusarg the planted build passes ``test=workload`` and
+``test=random +seed=1``. The bench check itself was not
+tried on a design with a missing gate.
 
 What was not done
 -----------------
 
-Sign-off's tally does not count unit benches, so every survivor above stays in
-its draw's list, and the scores are those of the release bench. No survivor
-has a test in ``tb/``, and ``design.json`` is unchanged. Mutants 10 and 11 of
-the gate test pins, and the SRAM pin mutants 91, 94 and 104, have no check
-anywhere. Idle power on a netlist built from a faulty RTL, which would show
-the gate mutants, was not run. The unit bench writes single beats only between
-decisions, not during one.
+Mutant 17 still survives, for the lack of the case above in ``tb/``. The
+SRAM pin mutants 91, 94 and 104 and the equivalent or unreachable ones keep
+their reasons. The power gate's wording in the Clock gating table is left as
+it stands. ``build/h_gate/seed2`` built the gating bench from a copy of the
+file that still held one unused variable, which was then removed.

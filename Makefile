@@ -120,6 +120,8 @@ clean:
 # Each timing model is written in a session of its own, since with several corners loaded the fast
 # model takes the slow clock-to-output. Parasitics are sign-off's extraction of each corner when it
 # is newer than the database, and otherwise the flow's own.
+# Two more sessions a corner time the block and the model in the model check's context, and each port
+# where the model is optimistic gets the difference as margin in the hand-off model.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_DATABASE ?= $(RESULTS)/6_final.odb
 HANDOFF_EXTRACTION = build/signoff/cloister_srp/parasitics
@@ -148,6 +150,11 @@ handoff:
 			> /dev/null || { tail -5 $(HANDOFF_DIR)/logs/slews_$$corner.log; exit 1; }; \
 		$(HANDOFF_ENVIRONMENT) HANDOFF_CORNER=$$corner $(OPENROAD) -exit -log $(HANDOFF_DIR)/logs/model_$$corner.log flow/handoff.tcl \
 			> /dev/null || { tail -5 $(HANDOFF_DIR)/logs/model_$$corner.log; exit 1; }; \
+		for side in block model; do \
+			$(HANDOFF_ENVIRONMENT) HANDOFF_CORNER=$$corner HANDOFF_SIDE=$$side $(OPENROAD) -exit \
+				-log $(HANDOFF_DIR)/logs/margins_$${side}_$$corner.log flow/handoff_margins.tcl \
+				> /dev/null || { tail -5 $(HANDOFF_DIR)/logs/margins_$${side}_$$corner.log; exit 1; }; \
+		done; \
 	done
 	grep -h "^handoff:" $(HANDOFF_DIR)/logs/*.log
 	ls $(HANDOFF_DIR)
@@ -222,7 +229,7 @@ signoff-early: global-place
 # The README's test command. Every step runs, and the last line counts them.
 ci:
 	@passed=0; failed=0; \
-	for step in model-test unit-test signoff-function ci-flow signoff-early; do \
+	for step in model-test unit-test signoff-function signoff-function-1.1 ci-flow signoff-early; do \
 		echo "ci: $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
 	done; \
@@ -295,15 +302,71 @@ project-checks:
 	test $$failed -eq 0
 
 # The whole sign-off: every stage to GDS, the sign-off command, the hand-off views with their model
-# check, and the project's own checks. It ends on both verdicts.
-.PHONY: signoff
+# check and the project's own checks, for release 1.0 and then for the release 1.1 ECO on the signed-off
+# 1.0 database. Work that needs only a finished database runs beside the next step, with its output
+# kept in build/logs and printed at the end. It ends on every verdict.
+.PHONY: signoff views-1.0 checks-1.1 views-1.1 lef-compare signoff-function-1.1
 signoff: final
-	status=0; \
+	@mkdir -p build/logs
+	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) --no-print-directory views-1.0 > build/logs/views_1_0.log 2>&1 & views=$$!; \
+	$(MAKE) --no-print-directory eco-1.1 || status=1; \
+	$(MAKE) --no-print-directory checks-1.1 > build/logs/checks_1_1.log 2>&1 & checks=$$!; \
+	signoff run $(SIGNOFF_CONFIG_1_1) -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) --no-print-directory views-1.1 || status=1; \
+	wait $$views || status=1; \
+	echo "signoff: release 1.0 hand-off and project checks"; cat build/logs/views_1_0.log; \
+	wait $$checks || status=1; \
+	echo "signoff: release 1.1 project checks"; cat build/logs/checks_1_1.log; \
+	exit $$status
+
+views-1.0:
+	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory model-check || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status
 
+# Release 1.1 checks and views
+# Leakage is compared with the 1.0 database, and idle power runs the 1.1 testbench.
+RESULTS_1_1 = $(WORK_HOME)/results/asap7/cloister_srp/release_1_1
+SIGNOFF_CONFIG_1_1 = signoff/cloister_srp_1_1.toml
+CHECKS_1_1 = CHECK_DATABASE=$(RESULTS_1_1)/6_final.odb CHECKS=build/checks_1_1 CHECK_BENCH=build/eco/src \
+	CHECK_SIGNOFF=build/signoff/cloister_srp_1_1 LEAKAGE_BEFORE=$(RESULTS)/6_final.odb
+VIEWS_1_1 = HANDOFF_DATABASE=$(RESULTS_1_1)/6_final.odb HANDOFF_DIR=build/handoff_1_1 \
+	HANDOFF_EXTRACTION=build/signoff/cloister_srp_1_1/parasitics
+
+checks-1.1:
+	@status=0; passed=0; failed=0; \
+	for check in scan-shift four-state clock-report vt-mix idle-power leakage; do \
+		echo "checks-1.1: $$check"; \
+		if $(MAKE) --no-print-directory $$check $(CHECKS_1_1); then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "checks-1.1: $$check FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# sram-power reads the 1.1 sign-off run, so it follows it.
+views-1.1:
+	@status=0; \
+	$(MAKE) --no-print-directory handoff $(VIEWS_1_1) || status=1; \
+	$(MAKE) --no-print-directory model-check $(VIEWS_1_1) || status=1; \
+	$(MAKE) --no-print-directory lef-compare || status=1; \
+	echo "views-1.1: sram-power"; \
+	$(MAKE) --no-print-directory sram-power $(CHECKS_1_1) || status=1; \
+	exit $$status
+
+# The ECO keeps every pin, so the abstract must not change.
+lef-compare:
+	@cmp build/handoff/cloister_srp.lef build/handoff_1_1/cloister_srp.lef \
+		&& echo "lef-compare: the 1.1 LEF is the 1.0 LEF, byte for byte" \
+		|| { diff build/handoff/cloister_srp.lef build/handoff_1_1/cloister_srp.lef | head -20; \
+			echo "lef-compare: FAIL the 1.1 LEF differs from 1.0's"; exit 1; }
+
+signoff-function-1.1: eco-sources
+	signoff run $(SIGNOFF_CONFIG_1_1) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/function_1_1
+
 # Release 1.1
 include eco/sources.mk
+include eco/stage.mk

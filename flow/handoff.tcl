@@ -40,7 +40,8 @@ read_sdc $model_sdc
 source $folder/logs/slews_$corner.tcl
 read_spef $spef
 
-set library $folder/cloister_srp_$corner.lib
+# The models go into logs/ first, and flow/handoff_margins.tcl writes the hand-off files from them.
+set library $folder/logs/writer_$corner.lib
 write_timing_model -library_name cloister_srp_$corner $library
 
 # Area and leakage
@@ -184,13 +185,13 @@ proc rewrite {text checks arrivals} {
 foreach {delay suffix} {max "" min _early} {
     lassign [rewrite $text $checks [dict get $arrivals $delay]] written replaced kept
     regsub {library \(cloister_srp_[A-Z]+\)} $written "library (cloister_srp_$corner$suffix)" written
-    set sink [open $folder/cloister_srp_$corner$suffix.lib w]
+    set sink [open $folder/logs/unmargined_$corner$suffix.lib w]
     puts -nonewline $sink $written
     close $sink
-    puts "handoff: $corner$suffix model, $replaced tables from the timer, [llength $kept] checks as the writer gave them"
+    puts "handoff: $corner$suffix model before margins, $replaced tables from the timer, [llength $kept] checks as the writer gave them"
     foreach check $kept {
         puts "handoff: $corner$suffix check as the writer gave it, $check"
     }
 }
 
-puts "handoff: $corner model, area $area um2, leakage [format %.2f [expr {$leakage * 1e6}]] uW, $library"
+puts "handoff: $corner model, area $area um2, leakage [format %.2f [expr {$leakage * 1e6}]] uW"

@@ -86,7 +86,7 @@ sign-off and is needed to judge any result.
 | `make check-floorplan` | floorplan and scan targets on a placed database |
 | `make final` | every stage to the final database and GDS: clock tree, routing, the closure ECO (`make eco`), leakage recovery and the final report |
 | `make handoff` | GDS, abstract LEF, netlist and supply netlist, SPEF, SDC of each mode, scan chain file, and a Liberty model (late and early) at SS, TT and FF in `build/handoff` |
-| `make model-check` | times the routed block and its Liberty model at each corner in the same context and fails where the model is optimistic by over 30 ps |
+| `make model-check` | times the routed block and its Liberty model at each corner in the same context and fails where the model is optimistic by over 5 ps in any check |
 | `make handoff-readback` | reads the LEF and the six Liberty models into OpenROAD under an empty top |
 | `make project-checks` | scan shift, four-state simulation, clock insertion and skew, Vt mix, idle power, leakage and SRAM power on the final database |
 | `make signoff NUM_CORES=12` | `make final`, then `signoff run --record`, the hand-off views, the model check and the project checks; it ends on their verdicts |

@@ -5,19 +5,25 @@ Sign-off's mutant check draws 30 mutants over all modules and 20 more in
 control logic, and a draw with ``--seed N`` picks others. We ran the default
 draw and seeds 2 and 3 on the release 1.0 RTL and bench, then answered the
 survivors that change the clock gating of the specification with a gating
-bench, and ran the three draws again with it. Every draw passes its bars
-before and after.
+bench, and ran the three draws again with it. A second, directed bench of
+beats held behind a decision then answered mutant 17 of the default draw, and
+the default draw was run once more with both benches. Every draw passes its
+bars before and after.
 
 .. code-block:: text
 
    nice -n 10 signoff run signoff/cloister_srp.toml -j 3 --only lock,design,bench,coverage,mutants --out build/h_gate/default
    nice -n 10 signoff run signoff/cloister_srp.toml -j 3 --only mutants --seed 2 --out build/h_gate/seed2
    nice -n 10 signoff run signoff/cloister_srp.toml -j 3 --only mutants --seed 3 --out build/h_gate/seed3
+   nice -n 10 signoff run signoff/cloister_srp.toml -j 3 --only lock,design,bench,coverage,mutants --out build/h_gate2/default
 
 The earlier runs were the same commands into ``build/h_mut/default``,
 ``build/h_mut/seed2`` and ``build/h_mut/seed3``, without the gating bench. The
 new default run passed lock, design, bench (14 of 14), coverage (5 of 5, lines
-and branches 100%) and mutants.
+and branches 100%) and mutants. The run with the held-beat bench
+(``build/h_gate2/default``) passed the same five checks, with lines and
+branches again at 100% (793 of 793 and 264 of 264), and mutants at 100% over
+all modules and 90.0% in control logic.
 
 Gating bench
 ------------
@@ -79,6 +85,41 @@ edge and t the edge that takes a beat.
        edges judged
      - none
 
+Held-beat bench
+---------------
+
+``tb/srp_gating_tb.sv`` is a second ``[[extra_bench]]`` with its own top,
+``srp_gating_tb``. It instantiates the design as ``dut``, drives it through the
+ports only, judges it with ``srp_tb_pkg`` as reference, and binds the same
+checkers. Its one run, ``test=held_beats``, takes 0.1 s. It loads all nine
+memories, sets every range to end at tone group 255, and then, for each memory
+in turn, offers beat 256 of a new packet in the same cycle as a trigger that
+leaves the memory out. The beat is held, and the next trigger waits at the MAC
+from the cycle after the acceptance until it is taken at r+1. In the first pass
+the waiting trigger names the memory and must be rejected, because the memory
+is set only at r+2. In the second pass it leaves the memory out and runs
+(station 0 is skipped there, since every trigger names it). A third trigger
+then names every memory and reads the new packet.
+
+The bench checks every result word against the reference, the decision time,
+the readies from a to r, the acceptance of the waiting trigger at exactly r+1,
+and after each round the 24 records, ``STATUS`` and ``LAST``. It also reads the
+SRAM gate's edges from the gate monitors and fails unless the gate passes r+1
+and r+2 of each held beat, which is the commit check of the gating checkers.
+The thresholds rotate, so the run gives all three statuses:
+
+.. code-block:: text
+
+   held beats: 17 rounds, 34 commit edges judged, 52 results (18 chosen, 24 none feasible, 10 rejected)
+   longest decision 225 cycles, 52 results
+   BENCH PASS
+
+The bench takes the expected result word, feasible mask included, from
+``srp_tb_pkg``, so it also passes on the release 1.1 sources in
+``build/eco/src``. Built with the release 1.1 package against the 1.0
+RTL it fails at the first result with the mask set (``res_data 0000b841,
+expected 003cb841``), so the result word is judged in full.
+
 Two "Open while" conditions are not judged from the ports. One is the lane
 gate during a projection, and the other is the power gate from a candidate's
 final sums. A gate closed there loses results, which the bench already checks.
@@ -91,7 +132,7 @@ changes at a port, but the table's wording and the RTL differ there.
 Draws
 -----
 
-.. list-table:: Mutant scores before (``build/h_mut``) and with the gating bench (``build/h_gate``)
+.. list-table:: Mutant scores before (``build/h_mut``) and with the gating benches (``build/h_gate``, default draw ``build/h_gate2``)
    :header-rows: 1
 
    * - Draw
@@ -101,7 +142,7 @@ Draws
      - Control logic, now
    * - default
      - 93.3%, 28 of 30, 1 equivalent
-     - 96.7%, 29 of 30, 1 equivalent
+     - 100%, 30 of 30, 1 equivalent
      - 85.0%, 17 of 20, 1 equivalent
      - 90.0%, 18 of 20, 1 equivalent
    * - ``--seed 2``
@@ -118,7 +159,9 @@ Draws
 Mutant numbers belong to their own draw, so 94 of the default draw and 94 of
 seed 2 are different mutants. At a release only the release bench counts, and
 sign-off then reports the earlier figures (for example "all: 93.3% by the
-design's own bench alone" in ``build/h_gate/default``).
+design's own bench alone" in ``build/h_gate2/default``). The default draw gave
+96.7% over all modules in ``build/h_gate/default``, with the first gating bench
+alone. Seeds 2 and 3 were not run again with the held-beat bench.
 
 Survivors
 ---------
@@ -149,7 +192,8 @@ Survivors
        low" at edge 22)
    * - default 17
      - ``cand_write[1]`` dropped from ``sram_active``
-     - survives, see below
+     - caught by the held-beat bench ("SRAM gate held edge 8263, with beat
+       256 held behind the decision committed at 8263")
    * - default 91
      - ``tone[4]`` held at 1 while the schedule is not issuing
      - survives. ``tone`` is loaded from the first tone group in ``Decide``
@@ -182,14 +226,25 @@ Survivors
 
 Mutant 17 makes the SRAM gate miss the commit edge r+2 of a beat to
 candidate 1 that was held behind a decision, when both streams are quiet after
-r and the next trigger is accepted at r+1. The commit check judges exactly
-that edge, but no run of the release bench makes this case. We searched
-``test=random`` and ``test=collisions`` with seeds 1 to 60, and the other tests
-with seeds 1 to 12, on the mutant of ``build/h_mut/default`` with the gating
-checks, and none failed. The collisions test holds only the first beat of a
-full packet, and the rest of the packet keeps the ingress gate and with it the
-SRAM gate open. A case in ``test=collisions`` that holds the last beat of a
-candidate packet, with the next trigger waiting at the MAC, would catch it.
+r and the next trigger is accepted at r+1. The release bench never makes this
+case. Its collisions test holds only the first beat of a packet, and the rest
+of the packet keeps the ingress gate and with it the SRAM gate open. Earlier
+runs of ``test=random`` and ``test=collisions`` with seeds 1 to 60, and of the
+other tests with seeds 1 to 12, on the mutant of ``build/h_mut/default`` with
+the gating checks, all passed. The held-beat bench makes the case for every
+memory. On the mutant it fails in the round of candidate 1, at edge r+2:
+
+.. code-block:: text
+
+   MISMATCH at 7345.584 ns, edge 8263: SRAM gate held edge 8263, with beat 256 held behind the decision committed at 8263
+   %Error: srp_gating_checks.sv:203: ... gating: edge 8263: SRAM gate held an edge while a beat held behind the decision waited to be written
+
+Nothing changes at a port. The SRAM port registers keep the write, and the
+macro takes it on the next edge that the gate passes, before any read. The
+held-beat bench alone, run on every mutant of the default draw
+(``build/h_gate2/mutant/draw_scan.txt``), catches 47 of the 50 that are not
+equivalent. It misses mutant 3, bit 23 of the write data into ``LIMITk``, which
+``test=registers`` catches, and the survivors 91 and 94.
 
 Checks on faults
 ----------------
@@ -232,6 +287,10 @@ plusarg and built with the gating bench.
    * - ingress enables left out of ``sram_open``
      - commit
      - SRAM gate held an edge while a beat waited to be written
+   * - default 17 (``build/h_gate2/default``)
+     - commit, and the held-beat bench
+     - SRAM gate held an edge while a beat held behind the decision waited
+       to be written
 
 With no plusarg the planted build passes ``test=workload`` and
 ``test=random +seed=1``. The bench check itself was not
@@ -240,8 +299,12 @@ tried on a design with a missing gate.
 What was not done
 -----------------
 
-Mutant 17 still survives, for the lack of the case above in ``tb/``. The
-SRAM pin mutants 91, 94 and 104 and the equivalent or unreachable ones keep
-their reasons. The power gate's wording in the Clock gating table is left as
-it stands. ``build/h_gate/seed2`` built the gating bench from a copy of the
-file that still held one unused variable, which was then removed.
+The SRAM pin mutants 91, 94 and 104 and the equivalent or unreachable ones
+keep their reasons. The held-beat bench reads the SRAM gate's edges from the
+package that the bound gate monitors fill, not from a port, so it builds only
+with ``tb/srp_gating_checks.sv``. It sends whole packets only, and it never
+holds a snapshot and a candidate beat at the same edge. The sign-off
+configuration of release 1.1 has neither gating bench yet. The power gate's
+wording in the Clock gating table is left as it stands.
+``build/h_gate/seed2`` built the gating bench from a copy of the file that
+still held one unused variable, which was then removed.

@@ -9,7 +9,8 @@ A second reading of the revised plan found three more cases (R8 to R10), and
 the first placements showed two more (R11 and R12). A review of the
 closure amendments found four (C1 to C4), and a review of the registered
 resets and the SRAM gating found three more (R13 to R15), and a review of the
-lane and power gating found two (R16 and R17). The
+lane and power gating found two (R16 and R17). A review of the release 1.1
+result word ECO found four (E1 to E4). The
 table keeps each failing case, its severity, the fix now in the
 specification, and the bench run or flow run that covers it. Results are kept
 in ``runs/``.
@@ -266,6 +267,45 @@ in ``runs/``.
        delay, which its 800 ps of setup room allows.
      - sign-off's hold in ``func`` at FF, and the scan shift simulation
        through that chain
+   * - E1
+     - The result registers reset with priority over their enable, so
+       synthesis left them on the free-running clock with a feedback
+       multiplexer in each D input. A new mask flop hung on its neighbours'
+       leaf with only the mask logic would load on every edge. Decision N
+       returns 0x0014C65A, decision N+1 clears the records, and a read of
+       ``LAST`` during N+1 returns 0x0000C65A.
+     - medium
+     - Each of the eight new flops gets the same feedback multiplexer and
+       synchronous reset as its neighbours in the ECO stage.
+     - ``test=mask`` (back-to-back decisions with ``LAST`` read during the
+       next one) on the patched sources, and sign-off's equivalence of the
+       ECO database against the 1.1 synthesis
+   * - E2
+     - With ``LAST`` bits 21:18 constant in 1.0, synthesis removed their term
+       from the register file's read multiplexer, so after the ECO a read of
+       0x0C would still return 0x0000C65A.
+     - medium
+     - Four AND-OR terms (the 0x0C decode with ``LAST[18+c]``) go into
+       ``read_data[21:18]`` on ``clk_csr``, with hold buffers on these
+       ``clk`` to ``clk_csr`` paths.
+     - ``test=mask`` (``LAST`` read after a decision with a nonzero mask),
+       sign-off's equivalence and hold in ``func`` at FF on the ECO database
+   * - E3
+     - The chain that takes the eight flops grows, and a chain file left as
+       it was would make the scan shift simulation and the tester unload that
+       chain 8 bits out of step.
+     - low
+     - The ECO stage writes the chain file with the new order, lengths and
+       domain header, and the integration notes list it as changed.
+     - ``make scan-shift`` on the ECO database, every chain end to end
+   * - E4
+     - The ECO stage rips up the nets of each changed cell and of its
+       neighbours over three rows, 10 to 20 nets a cell, so a goal of 200
+       rerouted nets could not hold for 30 to 40 cells.
+     - low
+     - The goal is 1,000 nets, and the run record gives the stage's own
+       count beside sign-off's.
+     - sign-off's frozen figures on the ECO database
    * - 
      - Examined and not taken. The stream readies were said to miss their
        445 ps output budget if their flops sit at the 350 ps insertion cap.

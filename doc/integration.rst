@@ -555,8 +555,15 @@ Note the following when using them:
 * The checks and clock-to-output figures already contain the block's 5% OCV
   and the 10% on the SRAMs. The chip must not derate the model's arcs again.
 * The checks are single values, taken at the slew that the locked driver
-  (``BUFx2_ASAP7_75t_R``) gives at each port. A slower driver lengthens the
-  real setup path a little beyond what the model shows.
+  (``BUFx2_ASAP7_75t_R``) gives at each port, and each pin's capacitance
+  lumps its net. ``make handoff`` therefore times the routed block and the
+  model under the locked drivers and loads, and wherever the model's slack
+  exceeds the block's it adds the difference to that port's setup or hold
+  checks, or to its clock-to-output tables (later in the late model, earlier
+  in the early one). The margins of each corner are listed in
+  ``logs/margins_SS.tsv``, ``_TT.tsv`` and ``_FF.tsv``. With a weaker driver
+  than the locked one, or another clock driver, the models can again be
+  optimistic by a few picoseconds.
 * The checks and tables count from the clock edge at the block's clock pin,
   so the models must be timed with propagated clocks. With ideal clocks
   OpenSTA takes the nominal insertion arc (``min_clock_tree_path``, 229.5 ps
@@ -570,53 +577,26 @@ Note the following when using them:
 
 ``make model-check`` times the routed block with sign-off's parasitics and
 its model under an empty top in the same context (the locked port budgets
-counted from the mean arrival, the locked driver and load) at each corner,
-and fails where the model is optimistic by more than 30 ps or hides a
-violation. On the clean run of 3cae1d9 it passed at every corner with these
-largest differences (model slack minus block slack, so a positive figure
-means that the model is optimistic):
+counted from the mean arrival, the locked driver and load) at each corner. It
+fails where the model is optimistic by more than 5 ps in input setup, input
+hold or either clock-to-output check, where it hides a violation of the
+block, and where a model, a corner, a check or a port is missing. On the
+release 1.0 database the models without margins failed it at every corner, by
+up to 17.9 ps in hold at ``cand_tdest[1]`` at SS, and the models with margins
+passed at every corner with no port optimistic
+(``runs/2026-12-23-models-1.0.rst``).
 
-.. list-table:: Model against block, clean run of 3cae1d9 (``runs/2026-12-23-handoff-3.rst``), ps
-   :header-rows: 1
-
-   * - Check
-     - SS
-     - TT
-     - FF
-   * - input setup, most optimistic
-     - +5.0 (``cand_tdata[45]``)
-     - +3.2 (``cand_tdata[89]``)
-     - +2.3 (``rst_n``)
-   * - input setup, most pessimistic
-     - -9.5 (``cand_tdest[1]``)
-     - -9.0 (``cand_tdest[1]``)
-     - -6.7 (``cand_tdest[1]``)
-   * - input hold, most optimistic
-     - +17.9 (``cand_tdest[1]``)
-     - +13.9 (``cand_tdest[1]``)
-     - +10.1 (``cand_tdest[1]``)
-   * - clock-to-output, late, most optimistic
-     - +0.8 (``scan_out[5]``)
-     - +0.3 (``res_valid``)
-     - +0.1 (``scan_out[9]``)
-   * - clock-to-output, early, most optimistic
-     - +5.0 (``cand_tready``)
-     - +3.3 (``cand_tready``)
-     - +2.3 (``res_data[15]``)
-
-The outliers are nine stream control inputs (``snap_tvalid``,
-``snap_tlast``, ``snap_tdest``, ``cand_tvalid``, ``cand_tlast`` and
-``cand_tdest``), whose pins reach their input buffers over nets of 12 to
-18 fF. A single-valued check at the locked driver's slew cannot follow the
-slew that such a net gives at the buffer, so the model's hold check is
-optimistic there and its setup check pessimistic. The block keeps at least
-3.7 times that error as hold slack on each of them at every corner (at FF,
-``snap_tlast`` has 28.9 ps against an error of 7.7 ps). Every other input is
-within 5.0 ps in setup and 7.4 ps in hold (``csr_wdata[3]`` at SS), and every
-output within 5.0 ps. No port path of the comparison starts or ends at an
-SRAM, so none of these figures rests on the SRAM Liberty. The 38 ports that
-drive or read nothing (the low address bits, the response codes and the
-unused bits of ``trig_data`` and ``res_data``) have no timing in either view.
+The largest margins are in hold on the nine stream control inputs
+(``snap_tvalid``, ``snap_tlast``, ``snap_tdest``, ``cand_tvalid``,
+``cand_tlast`` and ``cand_tdest``), whose pins reach their input buffers over
+nets of 12 to 18 fF: 17.9 ps at SS, 13.9 ps at TT and 10.1 ps at FF. The
+clock ports' own nets add up to 5.0 ps on nearly every other port. The setup
+checks of the stream control inputs stay pessimistic by up to 9.5 ps
+(``cand_tdest[1]`` at SS). The 38 ports that drive or read nothing (the low
+address bits, the response codes and the unused bits of ``trig_data`` and
+``res_data``) have no timing in either view. No port path of the comparison
+starts or ends at an SRAM, so none of these figures rests on the SRAM
+Liberty.
 
 Not checked
 ===========

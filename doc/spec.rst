@@ -1120,6 +1120,17 @@ result word and register against the reference model's values and prints
        first edge of each reset, and an access in the first cycle after it
    * - ``test=random``
      - random traffic, masks, ranges and register accesses against the model
+   * - ``test=mask`` (release 1.1)
+     - every candidate mask with every feasible subset, a rejected trigger
+       after each feasible decision, back-to-back decisions with ``LAST`` read
+       during the next one, ``LAST`` and ``ID`` reads, and ``rst_n`` and
+       ``rst_csr_n`` alone around the result
+
+Two more benches are run by sign-off for coverage and mutants only. The first
+is the top-level testbench with checkers bound to the root clock gates, which
+judge each gate against the table in `Clock gating`_. The second
+(``srp_gating_tb``) holds beat 256 of each memory behind a decision with the
+next trigger waiting, so that the SRAM gate must open to commit it.
 
 The model writes the test cases with ``model/make_cases.py``. Each case is a
 file ``tests/cases/NAME.hex`` of 32-bit words that the bench reads with

@@ -52,8 +52,6 @@ proc figures {stage} {
             append line [format " %s setup %.1f ps, hold %.1f ps;" $corner \
                 [sta::time_sta_ui [sta::worst_slack_scene $corner max]] \
                 [sta::time_sta_ui [sta::worst_slack_scene $corner min]]]
-            dict set ::worst $stage $mode $corner setup [sta::time_sta_ui [sta::worst_slack_scene $corner max]]
-            dict set ::worst $stage $mode $corner hold [sta::time_sta_ui [sta::worst_slack_scene $corner min]]
         }
         append line [format " setup TNS %.1f ps, slew %d, capacitance %d" \
             [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::max_slew_violation_count] \
@@ -435,7 +433,7 @@ set word_bit3 [decode_net "word bit 3" [dict get $address_table [[$block findBTe
 # Seeds and sites
 # Each new cell starts at a seed beside the cells it connects, and goes into filler and decap sites
 # there. Every filler and decap within 8 um and 6 rows of a new cell is taken out ahead of each
-# legalization, and those that no new cell covers come back after routing with their names and places.
+# legalization, and those that no new cell covers come back before routing with their names and places.
 set removed {}
 set tie_cells {}
 foreach bit {18 19 20 21} {
@@ -487,7 +485,7 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # New cells
-# Logic cells are RVT, which setup allows on these paths. Flops are SDFHx1 like their neighbours.
+# Every new cell starts as RVT. Flops are SDFHx1 like their neighbours.
 set added {}
 proc add_cell {master name seed pins} {
     set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
@@ -544,7 +542,6 @@ foreach iterm [[[$block findBTerm "res_data\[17\]"] getNet] getITerms] {
 set port_buffered [regexp {^BUF} [[$port_driver getMaster] getName]]
 
 set res_output {}
-set flop_output {}
 dict for {bit name} [dict get $new_registers res_data] {
     set seed [dict get $seeds res_data $bit]
     set template [nearest_register res_data $seed]
@@ -560,8 +557,8 @@ dict for {bit name} [dict get $new_registers res_data] {
         [list A1 $rejected A2 $record_inverse B $send_term Y $mask]
     add_cell OA211x2_ASAP7_75t_R res_data_hold_$bit $seed \
         [list A1 $send A2 $value B $mask C $res_reset Y $next]
-    set flop [add_cell SDFHx1_ASAP7_75t_R $name $seed \
-        [list CLK [[$template findITerm CLK] getNet] D $next SE [[$template findITerm SE] getNet] QN $inverse]]
+    add_cell SDFHx1_ASAP7_75t_R $name $seed \
+        [list CLK [[$template findITerm CLK] getNet] D $next SE [[$template findITerm SE] getNet] QN $inverse]
     add_cell INVx1_ASAP7_75t_R res_data_output_$bit $seed [list A $inverse Y $value]
 
     # Port
@@ -573,8 +570,13 @@ dict for {bit name} [dict get $new_registers res_data] {
             [list A $value Y $port_net]
     }
     dict set res_output $bit $value
-    dict set flop_output $name $inverse
 }
+
+# The word[3:0] decode has a weak driver and a long net already, so the four LAST terms take it
+# through a buffer of their own.
+set last_decode [add_net read_last_decoded]
+add_cell BUFx2_ASAP7_75t_R read_last_decode [centre [lmap bit {18 19 20 21} {read_register $bit}]] \
+    [list A $not_last Y $last_decode]
 
 dict for {bit name} [dict get $new_registers last_result] {
     set seed [dict get $seeds last_result $bit]
@@ -587,36 +589,56 @@ dict for {bit name} [dict get $new_registers last_result] {
         [list A1 [dict get $res_output $bit] A2 $handshake B $term C $last_reset Y $next]
     add_cell SDFHx1_ASAP7_75t_R $name $seed \
         [list CLK [[$template findITerm CLK] getNet] D $next SE [[$template findITerm SE] getNet] QN $inverse]
-    dict set flop_output $name $inverse
 
     # LAST term of the read multiplexer: word 3 and LAST[bit]
     # The clk to clk_csr crossing has a 58 ps hold window at FF, and this term is two gates deep, so a
-    # hold cell (about 37 ps at FF) goes into the LAST input. Setup has over 600 ps to spare here.
+    # hold cell (about 37 ps at FF) goes into the LAST input. The crossing has at least 839 ps for setup.
     set seed [dict get $seeds read $bit]
     set flop [read_register $bit]
     set old_word [[$flop findITerm D] getNet]
-    set delayed [add_net read_last_delay_$bit]
-    set last_term [add_net read_last_term_$bit]
+    set delayed [add_net read_last_delayed_$bit]
+    set last_term [add_net read_last_selected_$bit]
     set read_word [add_net read_word_last_$bit]
     add_cell HB4xp67_ASAP7_75t_R read_last_delay_$bit $seed [list A $inverse Y $delayed]
-    add_cell NOR3x1_ASAP7_75t_R read_last_term_$bit $seed [list A $upper_words B $not_last C $delayed Y $last_term]
+    add_cell NOR3x1_ASAP7_75t_R read_last_term_$bit $seed [list A $upper_words B $last_decode C $delayed Y $last_term]
     [$flop findITerm D] disconnect
     add_cell OR2x2_ASAP7_75t_R read_last_merge_$bit $seed [list A $old_word B $last_term Y $read_word]
     [$flop findITerm D] connect $read_word
 }
 
 # ID version 0x02: bit 8 falls and bit 9 rises on word 0
+# The address to read_data paths have the least setup slack of the port, so bit 8 is gated where
+# the last gate of its multiplexer takes the word 0 to 13 qualifier, which arrives early. At word 0
+# the term beside that qualifier holds only the ID bit. Without that structure the D input is gated.
 set flop [read_register 8]
 set old_word [[$flop findITerm D] getNet]
-set read_word [add_net read_word_version_8]
-[$flop findITerm D] disconnect
-add_cell OA31x2_ASAP7_75t_R read_version_low [dict get $seeds version 8] \
-    [list A1 $upper_words A2 $word_bit3 A3 $not_id B1 $old_word Y $read_word]
-[$flop findITerm D] connect $read_word
+set last_gate [driver_gate $old_word]
+set qualifier ""
+if {[regexp {^AO2[12]} [[$last_gate getMaster] getName]]} {
+    foreach {pin net} [input_nets $last_gate] {
+        if {$pin in {A1 A2} && [dict exists $address_table $net] && [dict get $address_table $net] == 0x3FFF} {
+            set qualifier [$last_gate findITerm $pin]
+        }
+    }
+}
+if {$qualifier ne ""} {
+    set old_net [$qualifier getNet]
+    set gated [add_net read_version_qualifier]
+    $qualifier disconnect
+    add_cell OA31x2_ASAP7_75t_R read_version_low [dict get $seeds version 8] \
+        [list A1 $upper_words A2 $word_bit3 A3 $not_id B1 $old_net Y $gated]
+    $qualifier connect $gated
+} else {
+    set read_word [add_net read_word_version_8]
+    [$flop findITerm D] disconnect
+    add_cell OA31x2_ASAP7_75t_R read_version_low [dict get $seeds version 8] \
+        [list A1 $upper_words A2 $word_bit3 A3 $not_id B1 $old_word Y $read_word]
+    [$flop findITerm D] connect $read_word
+}
 
 set flop [read_register 9]
 set old_word [[$flop findITerm D] getNet]
-set id_word [add_net read_version_term]
+set id_word [add_net read_version_word_0]
 set read_word [add_net read_word_version_9]
 [$flop findITerm D] disconnect
 add_cell NOR3x1_ASAP7_75t_R read_version_term [dict get $seeds version 9] \
@@ -627,12 +649,14 @@ utl::info FLW 994 "[llength $added] cells added for the mask, LAST and the versi
 
 # Legalization
 # Every start cell is locked, so that only new cells move, and only into the freed sites.
-proc legalize {} {
+proc legalize {{free 1}} {
     set fresh {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![dict exists $::placed [$inst getName]]} { lappend fresh $inst }
     }
-    free_sites $fresh 8000 6
+    if {$free} {
+        free_sites $fresh 8000 6
+    }
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[dict exists $::placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -723,9 +747,9 @@ utl::info FLW 995 [format "the new flops join chain %d, %.1f um longer, %d flops
     [expr {$best_total / 1000.0}] [lindex $chain 1]]
 
 # Timing of the new cells
-# A new cell stays RVT where the slow corner leaves 60 ps of setup slack on every pin, and takes LVT
-# otherwise. The new nets have no wires yet, and the longest of them runs about 80 um to the res_data
-# pins of bits 21:18, which 1.0's pin placement put at the west end of the north edge.
+# A new cell stays RVT where the slow corner leaves 60 ps of setup slack on every pin, and otherwise
+# takes LVT, then SLVT. The new nets have no wires yet, and the longest of them runs about 80 um to
+# the res_data pins of bits 21:18, which 1.0's pin placement put at the west end of the north edge.
 set vt_margin 60
 proc cell_setup_slack {inst} {
     set slack 1e30
@@ -737,26 +761,25 @@ proc cell_setup_slack {inst} {
 }
 constraints func
 set swapped 0
-foreach inst $added {
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master] || ![string match *_R $master]} continue
-    if {[cell_setup_slack $inst] < $vt_margin} {
-        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[string range $master 0 end-1]L] 0]
-        incr swapped
+foreach flavour {L SL} {
+    foreach kind {logic flop} {
+        foreach inst $added {
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] != ($kind eq "flop")} continue
+            if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base current]} continue
+            if {$current eq $flavour || ($flavour eq "L" && $current ne "R")} continue
+            if {[cell_setup_slack $inst] < $vt_margin} {
+                replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$base$flavour] 0]
+                incr swapped
+            }
+        }
     }
 }
-foreach inst $added {
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH*_R $master] && [cell_setup_slack $inst] < $vt_margin} {
-        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[string range $master 0 end-1]L] 0]
-        incr swapped
-    }
-}
-utl::info FLW 996 "$swapped new cells take LVT for setup"
+utl::info FLW 996 "$swapped new cells take a faster flavour for setup"
 
 # Hold in func, in shift, and in func again
-# The start database meets hold in both modes, so repair here buffers only the new paths, above all
-# LAST into read_data across the 58 ps window between clk and clk_csr at FF.
+# The start database meets hold in both modes with this margin, so repair here buffers the new paths:
+# the scan hops into and out of the new flops and the short address paths of the version terms.
 constraints func
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 constraints shift
@@ -792,7 +815,7 @@ if {[llength $moved]} {
     utl::error FLW 997 "start cells moved: $moved"
 }
 
-# Fillers that no cell covers come back after routing
+# Fillers that no new cell covers come back
 set boxes {}
 foreach inst $changed {
     set box [$inst getBBox]
@@ -817,6 +840,17 @@ dict for {name entry} $freed {
         dict set restored $name $entry
     }
 }
+dict for {name entry} $restored {
+    lassign $entry master x y orient
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# The placer keeps its own site map from its last run, which would not see the restored cells at fill
+# time. A run with every cell fixed brings it up to date and moves nothing.
+legalize 0
 
 # Touched nets
 # As in the closure ECO: the nets of every new cell, and of the cells beside it in its row and the rows
@@ -922,13 +956,6 @@ if {[file exists $drc_report]} {
 }
 
 # Fill
-dict for {name entry} $restored {
-    lassign $entry master x y orient
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-}
 set before_fill [llength [$block getInsts]]
 filler_placement -prefix ECO_1_1_FILLER_ $::env(ECO_FILL_CELLS)
 set fill_added [expr {[llength [$block getInsts]] - $before_fill}]
@@ -950,7 +977,7 @@ foreach name [lsort [dict keys $removed]] {
 close $removed_file
 
 # Chain file
-# Each chain is traced in the written netlist from its scan_in port, through hold buffers and the
+# Each chain is traced in the database from its scan_in port, through hold buffers and the
 # lock-up latch, to its scan_out port, and must match the planned order.
 proc scan_successor {net} {
     set todo [list $net]

@@ -14,6 +14,7 @@ from pathlib import Path
 import klayout.db as db
 
 WINDOW_UM = 10.0
+REACH_UM = 2.0
 BOUNDARY_LAYER = (235, 0)
 
 
@@ -51,16 +52,24 @@ def assign(clips, columns, rows, width, height):
     A clip keeps whole the cells that cross its window's edges, so it reaches up to a cell's width
     beyond the window and can overlap a neighbour a little. No two clips of one run share a window."""
     pitch_x, pitch_y = width / columns, height / rows
+
+    def overlap(box, column, row, margin):
+        left, bottom, right, top = box
+        x = min(right, (column + 1) * pitch_x + margin) - max(left, column * pitch_x - margin)
+        y = min(top, (row + 1) * pitch_y + margin) - max(bottom, row * pitch_y - margin)
+        return max(x, 0.0) * max(y, 0.0)
+
+    # A clip over an SRAM holds only a few shapes near its window's edge, so windows within the
+    # clip's reach count too, after every real overlap.
     candidates = []
-    for clip, (left, bottom, right, top) in clips.items():
+    for clip, box in clips.items():
         for column in range(columns):
             for row in range(rows):
-                overlap_x = min(right, (column + 1) * pitch_x) - max(left, column * pitch_x)
-                overlap_y = min(top, (row + 1) * pitch_y) - max(bottom, row * pitch_y)
-                if overlap_x > 0 and overlap_y > 0:
-                    candidates.append((overlap_x * overlap_y, clip, (column, row)))
+                score = (overlap(box, column, row, 0.0), overlap(box, column, row, REACH_UM))
+                if score[1] > 0:
+                    candidates.append((score, clip, (column, row)))
     taken, placed = set(), {}
-    for _, clip, window in sorted(candidates, key=lambda item: -item[0]):
+    for _, clip, window in sorted(candidates, key=lambda item: (-item[0][0], -item[0][1])):
         if clip in placed or window in taken:
             continue
         placed[clip] = window

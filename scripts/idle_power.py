@@ -31,6 +31,7 @@ def build(netlist, models, folder, bench):
     # Yosys names most nets and cells with a leading underscore, which Verilator leaves out of a VCD by default.
     gate_level.run(CHECK, ["verilator", "--binary", "--timing", "--trace", "--trace-underscore", "-Wno-fatal",
                            "-Wno-lint", "-Wno-style", "-Wno-MULTITOP", "-j", str(gate_level.THREADS),
+                           *sorted({f"-I{path.parent}" for path in bench}),
                            "--Mdir", str(objects), "-o", "simulation", *map(str, sources)], folder / "build.log", 3600)
     return binary
 

@@ -598,6 +598,77 @@ address bits, the response codes and the unused bits of ``trig_data`` and
 starts or ends at an SRAM, so none of these figures rests on the SRAM
 Liberty.
 
+Release 1.1
+===========
+
+Release 1.1 returns the feasible mask in ``res_data[21:18]`` and in
+``LAST``, and its ``ID`` reads version 0x02 (:doc:`interface`). It was made
+as a functional ECO on the routed 1.0 database, so the outline, every pin and
+every 1.0 cell stay where they were. The chip sees these changes:
+
+.. list-table:: What changes for the chip from 1.0 to 1.1
+   :header-rows: 1
+
+   * - View or behaviour
+     - Change
+   * - ``res_data[21:18]``
+     - driven by flops through a BUFx2 at each pin, where 1.0 tied them low;
+       they now have clock-to-output arcs in the timing models
+   * - ``LAST`` and ``ID`` reads
+     - bits 21:18 of ``LAST`` follow the result word, and ``ID`` reads
+       0x53520204
+   * - scan chain file
+     - chain 3 takes the eight new flops and grows from 354 to 362 flops in a
+       new order; every other chain and the header format are unchanged
+   * - timing models
+     - new arcs on ``res_data[21:18]``, and the margins of every port are
+       measured again on the ECO database
+   * - LEF
+     - none: ``make lef-compare`` finds it equal to 1.0's byte for byte
+   * - GDS, netlists, SPEF
+     - 54 cells added in the space of 75 removed filler cells and the four
+       tie cells of 1.0, 521 nets routed again
+
+The figures below come from the clean ``make signoff`` of commit fdb0b72,
+which signed off 1.0 and then the ECO database (``runs/2026-12-24-release-1.1.rst``).
+
+.. list-table:: Release 1.1 against 1.0, clean run of fdb0b72
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - setup ``func`` SS / TT / FF (ps)
+     - +10.4 / +158.8 / +226.6
+     - +10.4 / +158.7 / +226.5
+   * - setup ``shift`` SS / TT / FF (ps)
+     - +1,390.2 / +1,589.2 / +1,695.2
+     - +1,389.8 / +1,588.4 / +1,694.6
+   * - hold, both modes, SS / TT / FF (ps)
+     - +23.0 / +15.4 / +8.3
+     - +23.2 / +15.6 / +8.4
+   * - ``clk`` insertion at SS, mean / max / skew (ps)
+     - 277.4 / 317.5 / 57.1
+     - 277.5 / 317.6 / 57.1
+   * - ``clk_csr`` insertion at SS, mean / max / skew (ps)
+     - 292.0 / 304.1 / 15.3
+     - 291.9 / 304.1 / 15.5
+   * - port skew, clock skew, clock-pin slew at TT
+     - 28.2 ps, 54.3 ps, 36.3 ps
+     - 28.3 ps, 54.3 ps, 36.3 ps
+   * - IR drop at SS, VDD / VSS
+     - 2.09% / 2.12%
+     - 2.09% / 2.12%
+   * - power at SS on the workload
+     - 65.96 mW
+     - 65.97 mW
+   * - placed cells, SLVT / LVT / RVT
+     - 55,391, 4.3% / 10.9% / 84.8%
+     - 55,441, 4.3% / 10.9% / 84.8%
+   * - leakage at TT, standard cells
+     - 71.25 uW
+     - 71.17 uW
+
 Not checked
 ===========
 

@@ -157,22 +157,41 @@ chain file beside it (``build/h_eco/scan_shift2``)::
    scan_shift: 48 of 48 chain shifts end to end (16 chains at clk_csr -50, +0, +50 ps), 5678 flops, lengths 354 to 362
    scan_shift: PASS
 
-What was not done
------------------
+Clean run
+---------
 
-- ``frozen`` has not been run again with the four tie cells named as
-  exceptions.
-- After the third run the stage script changed in comments only and lost two
-  unused variables. A later run of the changed script reached the touched
-  nets with the same figures (54 cells, 616 nets), but its end was not seen
-  for this record.
-- Only the groups named above were run. The bench, coverage, mutants, gate
-  simulation, crossings, power, IR drop, DRC, LVS, the goals and the other
-  project checks have not been run on the ECO database, nor the hand-off
-  views.
-- The start database was the clean run's copy in its own clone, not one built
-  in this checkout, so ``make eco-1.1`` with the default ``ECO_START`` has not
-  been run.
+After the four tie cells were named in ``[frozen]`` and the stage's last
+edits, ``make eco-1.1`` ran at ``ECO_CORES=8`` on the same start database in
+``build/lead_eco`` (21.6 minutes with the synthesis of the copy), and the
+clean ``make signoff`` of fdb0b72 ran it again in its own clone. Both wrote
+the same DEF, Verilog netlist and chain file, byte for byte. The clean run's
+stage lines are the third run's: 54 cells added, 79 removed (75 fillers and
+the four ties), 0 resized, 0 moved, 616 nets routed again by the stage's own
+count, 0 routing markers, 0 antenna violations, chain 3 at 362 flops.
+
+Sign-off of the clean run's ECO database (``signoff/cloister_srp_1_1.toml``)
+ended ``SIGNOFF PASS cloister_srp_1_1: 29 passed``, with these frozen
+figures::
+
+   cells_added 54, cells_removed 4, cells_resized 0, cells_moved 0, nets_rerouted 521
+   goals: cells_added 54 (at most 60), cells_moved 0 (at most 0), nets_rerouted 521 (at most 1000)
+
+The stage's 616 counts every net that it stripped of wires, and sign-off's
+521 the nets whose routing differs from 1.0's, so about 95 stripped nets were
+routed back exactly as they were. The release record
+(``runs/2026-12-24-release-1.1.rst``) has the full comparison with 1.0.
+
+Weaknesses
+----------
+
 - The version term of ``read_data[9]`` got its hold buffer on the shared
   ``csr_araddr[5]`` input net, which delays every path from that pin by one
   buffer.
+- The ``res_data[21:18]`` pins were placed for 1.0 at the west end of the
+  north edge, about 75 um from the result unit, so those outputs run long
+  nets (311 ps of slew at SS at the LAST decode buffer is the worst slew of
+  the database, against 320 ps).
+- The hold cells are HB4xp67, which the 1.0 flow's dont-use list bars; the
+  ECO places them by name.
+- The DRT-1231 retry of the stage has never been triggered, so that code is
+  untested.

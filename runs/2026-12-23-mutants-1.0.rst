@@ -161,7 +161,11 @@ seed 2 are different mutants. At a release only the release bench counts, and
 sign-off then reports the earlier figures (for example "all: 93.3% by the
 design's own bench alone" in ``build/h_gate2/default``). The default draw gave
 96.7% over all modules in ``build/h_gate/default``, with the first gating bench
-alone. Seeds 2 and 3 were not run again with the held-beat bench.
+alone. Seeds 2 and 3 were run again with both gating benches
+(``signoff run signoff/cloister_srp.toml -j 3 --only mutants --seed N --out
+build/mut3/seedN``, configuration of 8b79556) and gave the same scores and
+survivors as in ``build/h_gate``: seed 2 93.3% and 85.0% (survivors 3, 7, 94,
+104 and 108), seed 3 100% and 100%.
 
 Survivors
 ---------
@@ -303,8 +307,9 @@ The SRAM pin mutants 91, 94 and 104 and the equivalent or unreachable ones
 keep their reasons. The held-beat bench reads the SRAM gate's edges from the
 package that the bound gate monitors fill, not from a port, so it builds only
 with ``tb/srp_gating_checks.sv``. It sends whole packets only, and it never
-holds a snapshot and a candidate beat at the same edge. The sign-off
-configuration of release 1.1 has neither gating bench yet. The power gate's
-wording in the Clock gating table is left as it stands.
+holds a snapshot and a candidate beat at the same edge. The release 1.1
+configuration runs both gating benches too. The specification's Clock gating
+table now gives the power gate's span as the RTL has it, from the start of an
+accepted decision until power control has finished.
 ``build/h_gate/seed2`` built the gating bench from a copy of the file that
 still held one unused variable, which was then removed.

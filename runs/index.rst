@@ -262,3 +262,19 @@ this file.
      - 0
      - 0
      - 7,486
+   * - clean ``make signoff``, 1.0 and the 1.1 ECO (`record <2026-12-24-release-1.1.rst>`__)
+     - fdb0b72, fresh clone, empty build folder
+     - sign-off of both: SIGNOFF PASS (28 and 29 passed)
+     - +10.4 (both clocks, SS) on both
+     - 0
+     - +8.3 (1.0) and +8.4 (1.1) at FF in both modes
+     - 0
+     - 0, and 0 on twelve draws of each
+     - 7,486 (1.0), 7,494 (1.1)
+
+Other records of release 1.1 and of the corrections to 1.0:
+``2026-12-23-models-1.0.rst`` (margined timing models and the 5 ps model
+check), ``2026-12-23-mutants-1.0.rst`` (three mutant draws and every
+survivor), ``2026-12-24-drc-seeds.rst`` (DRC over more windows),
+``2026-12-23-bench-1.1.rst`` (the 1.1 bench) and ``2026-12-23-eco-1.1.rst``
+(the ECO stage).

@@ -18,3 +18,22 @@ cloister_srp,setup_slack_ns,0.010372
 cloister_srp,synth_cells,49876
 cloister_srp,timed_endpoints,24640
 cloister_srp,wire_length_um,326443
+cloister_srp_1_1,bench_decision_cycles,2655
+cloister_srp_1_1,bench_idle_end_ns,35788.5
+cloister_srp_1_1,bench_idle_start_ns,18008.5
+cloister_srp_1_1,bench_lanes,4
+cloister_srp_1_1,bench_load_end_ns,17741.2
+cloister_srp_1_1,bench_load_start_ns,1208.15
+cloister_srp_1_1,cell_area_um2,7493.61
+cloister_srp_1_1,core_area_um2,28883.6
+cloister_srp_1_1,decision_overhead_cycles,95
+cloister_srp_1_1,die_area_um2,30395.8
+cloister_srp_1_1,excepted_endpoints,0
+cloister_srp_1_1,exceptions,2
+cloister_srp_1_1,hold_slack_ns,0.008447
+cloister_srp_1_1,period_ns,0.889
+cloister_srp_1_1,power_mw,65.9689
+cloister_srp_1_1,setup_slack_ns,0.010397
+cloister_srp_1_1,synth_cells,50041
+cloister_srp_1_1,timed_endpoints,24680
+cloister_srp_1_1,wire_length_um,327198

@@ -9,68 +9,103 @@ SRAMs and four projection lanes, placed three times on the chip.
 
 ![layout](runs/layout.png)
 
+The picture is the GDS of release 1.1 from the clean run of fdb0b72.
+
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), chip integration is in
 [doc/integration.rst](doc/integration.rst), and the review table is in
 [doc/design_review.rst](doc/design_review.rst). Runs and their records are in
 [runs/](runs/index.rst).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is **signed off**: one clean `make signoff` of commit 3cae1d9, in a fresh clone with an
-empty build folder at `NUM_CORES=12`, ended `SIGNOFF PASS` with 28 groups passed (the lock compared),
-the hand-off views written, their model check passed and all 7 project checks passed
-([runs/2026-12-23-route-6.rst](runs/2026-12-23-route-6.rst), sign-off figures in
-[runs/signoff.csv](runs/signoff.csv)). No pending row is left. Every figure below comes from that
-run. The commits after 3cae1d9 change the bench, a unit test and the documents only, so `make`
-rebuilds the same databases from them. `signoff run --release` on that database from 4bf97cf also
-ended `SIGNOFF PASS`, 29 passed with the record compared
-([runs/2026-12-23-release-1.0.rst](runs/2026-12-23-release-1.0.rst)). Release 1.0 is commit 1735607, which carries these records.
+| release | what it is | commit of its figures | state |
+|---|---|---|---|
+| 1.0 | the block as first handed to the chip | clean run of 3cae1d9, reproduced by the clean run of fdb0b72 with the same figures | signed off |
+| 1.1 | 1.0 with the feasible mask in `res_data[21:18]` and `LAST`, and `ID` version 0x02, made as a functional ECO on the routed 1.0 database | clean run of fdb0b72 | signed off, one project check rerun (below) |
 
-| target | limit | measured (run of 3cae1d9) | state |
+Release 1.0 is commit 1735607. Its figures come from a clean `make signoff` of 3cae1d9
+([runs/2026-12-23-route-6.rst](runs/2026-12-23-route-6.rst)), and `signoff run --release` passed on
+it ([runs/2026-12-23-release-1.0.rst](runs/2026-12-23-release-1.0.rst)). The repository holds no
+release tag, so each release is named by its commit.
+
+Release 1.1 is the commit that carries [runs/2026-12-24-release-1.1.rst](runs/2026-12-24-release-1.1.rst).
+Its 1.0 RTL, constraints and flow scripts are those of 1.0, and `make` rebuilds and signs off 1.0
+first. The RTL, model and bench changes are `eco/rtl.patch` and `eco/bench.patch`, which
+`make eco-sources` applies to a copy in `build/eco/src`. `make eco-1.1` then adds the change to the
+signed-off 1.0 database ([runs/2026-12-23-eco-1.1.rst](runs/2026-12-23-eco-1.1.rst)), and
+`signoff/cloister_srp_1_1.toml` signs it off with the same locked limits and a `[frozen]` table
+from the 1.0 database.
+
+One clean `make signoff NUM_CORES=12 SIGNOFF_JOBS=10` of fdb0b72, in a fresh clone beside the locked
+limits with an empty build folder, ended `SIGNOFF PASS` on both configurations: 28 passed for 1.0
+and 29 for 1.1, the lock compared in each, with the 1.0 figures equal to the release's. All 7 project
+checks passed on 1.0, and the hand-off views and the 5 ps model check passed on both. On the ECO
+database the idle-power check failed to build its testbench, because the script did not put the
+1.1 bench's folder on Verilator's include path (`srp_tb_mask.svh`). That is fixed in 4cff762, and
+the check then passed on the same database, run alone; the other five passed in the clean run.
+The table gives the 1.1 figures of that run.
+
+| target | limit | measured on 1.1 (clean run of fdb0b72) | state |
 |---|---|---|---|
 | decision time at 4 lanes | 2,860 cycles (10,240/4 + 300) | 2,655 cycles on the final netlist (gate-level `test=workload`) | closed |
-| lanes | 1, 2 or 4, nearest 50,000 placed cells | 4; 49,876 cells at synthesis, 55,391 placed at the end | closed |
-| outline | die 219.33 x 138.58 um, fixed at RTL freeze | 30,395.8 um2, sign-off's goal passes | closed |
-| utilization | 54% at the floorplan | 54.0% at the floorplan, 58.0% at the end | closed |
-| setup, TNS | 0 ps | `func` SS +10.4, TT +158.8, FF +226.6 ps; `shift` SS +1,390.2 ps; TNS 0 | closed |
-| hold, `func` and `shift` | 0 ps | SS +23.0, TT +15.4, FF +8.3 ps | closed |
-| clock insertion, `clk` at SS | 350 ps | 277.4 ps mean, 317.5 ps max, skew 57.1 ps (`make clock-report`); TT 215.3 / 255.7; FF 183.8 / 224.8 | closed |
-| port registers against the mean | 44.45 ps | port skew 28.2 ps, clock skew 54.3 ps | closed |
-| clock-pin slew at TT | 60 ps | 36.3 ps, 0 of 5,671 pins over | closed |
-| data slew at SS, capacitance | 320 ps, Liberty | 0 pins over at every corner (worst 308.5 ps), 0 | closed |
-| routing, DRC, LVS | 0, pass | overflow 0, 0 router markers; sign-off's routing, DRC (deck on 62 of 308 windows) and LVS groups pass | closed |
-| static IR drop at SS | 3% a rail (18.9 mV) | VDD 2.09% (13.2 mV), VSS 2.12% (13.4 mV) at 65.96 mW | closed |
+| lanes | 1, 2 or 4, nearest 50,000 placed cells | 4; 50,041 cells at the 1.1 synthesis, 55,441 placed | closed |
+| outline | die 219.33 x 138.58 um, fixed at RTL freeze | 30,395.8 um2, the 1.0 outline kept (frozen) | closed |
+| ECO size | at most 60 cells added, none moved, at most 1,000 nets routed again | 54 added, 4 tie cells removed, 0 resized, 0 moved, 521 nets routed again (the stage counts 616) | closed |
+| setup, TNS | 0 ps | `func` SS +10.4, TT +158.7, FF +226.5 ps; `shift` SS +1,389.8, TT +1,588.4, FF +1,694.6 ps; TNS 0 | closed |
+| hold, `func` and `shift` | 0 ps | SS +23.2, TT +15.6, FF +8.4 ps | closed |
+| clock insertion, `clk` at SS | 350 ps | 277.5 ps mean, 317.6 ps max, skew 57.1 ps; TT 215.3 / 255.8; FF 183.9 / 224.8 | closed |
+| port registers against the mean | 44.45 ps | port skew 28.3 ps, clock skew 54.3 ps | closed |
+| clock-pin slew at TT | 60 ps | 36.3 ps, 0 of 5,679 pins over | closed |
+| data slew at SS, capacitance | 320 ps, Liberty | 0 pins over at every corner (worst 310.5 ps), 0 | closed |
+| routing, DRC, LVS | 0, pass | 0 router markers; routing, DRC and LVS groups pass; DRC on 12 draws of 62 windows, 181 of 308 windows with 0 markers on each release | closed |
+| static IR drop at SS | 3% a rail (18.9 mV) | VDD 2.09% (13.2 mV), VSS 2.12% (13.4 mV) at 65.97 mW | closed |
 | SRAM power counted for the IR drop | 3 mW a 256x64, 5 mW a 256x128 | 3.35 and 5.36 mW each (`make sram-power`) | closed |
-| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 4.3%, LVT 10.9%, RVT 84.8% of 55,391 cells (without fill, taps and decaps) | closed |
-| idle power | at most 15% of full load at SS | 13.0% at SS, 9.8% at TT (`make idle-power`) | closed |
-| leakage at TT | before and after recovery | standard cells 86.53 uW before, 71.25 uW after (4,253 cells to RVT); SRAMs 1,160.10 uW | reported |
-| RTL coverage, mutants | 90%; 85% of 30, 70% of 20 in control | 100% lines and branches; 93.3%, control 85.0% | closed |
-| equivalence, gate-level simulation, crossings, structure | pass | pass (6 of 6, 20 of 20) | closed |
-| scan | 16 chains within 10%, every chain shifts | 16 chains of 354 and 355 flops, 48 of 48 shifts at `clk_csr` -50, 0 and +50 ps | closed |
+| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 4.3%, LVT 10.9%, RVT 84.8% of 55,441 cells | closed |
+| idle power | at most 15% of full load at SS | 13.0% at SS, 9.8% at TT (`make idle-power` on the clean run's ECO database, run alone after the fix) | closed |
+| leakage at TT | reported | standard cells 71.17 uW (1.0: 71.25 uW); SRAMs 1,160.10 uW | reported |
+| RTL coverage, mutants | 90%; 85% of 30, 70% of 20 in control | 100% lines and branches; 100% and 90.0% with the gating benches, 93.3% and 85.0% by the release bench alone | closed |
+| equivalence, gate-level simulation, crossings, structure | pass | pass (6 of 6 against the 1.1 synthesis, 22 of 22) | closed |
+| scan | 16 chains within 10%, every chain shifts | 16 chains of 354 to 362 flops, 48 of 48 shifts with the rewritten chain file | closed |
 | four-state outputs after reset | none unknown | 9 of 9 known | closed |
-| hand-off views | GDS, LEF, netlists, SPEF, SDC, Liberty | all written; models within 5.0 ps of the block in clock-to-output and at most 17.9 ps optimistic in input hold (`make model-check`) | closed |
-| `make signoff` run time | | 6,409 s in one piece, 72 minutes to the sign-off verdict | measured |
+| hand-off views | GDS, LEF, netlists, SPEF, SDC, Liberty | all written; LEF equal to 1.0's; the 5 ps model check passes at SS, TT and FF with no port optimistic (worst -0.01 ps), and the models carry arcs on `res_data[21:18]` | closed |
+| `make signoff` run time | | 8,477 s (141 minutes) in one piece, 116 minutes to the 1.1 verdict; the machine was shared | measured |
 
 What was not checked, and known weaknesses:
 
 - The SRAMs have typical Liberty only, so SRAM paths and SRAM power at SS and FF are estimates, and
   so are the models' SRAM leakage and the insertion at SRAM clock pins.
 - The kit has no LVS deck: sign-off traces metal and vias to the cells' pins and extracts no device.
-  Its DRC deck ran on 62 of the die's 308 windows.
+  Its DRC deck runs on 62 of the die's 308 windows a run. Twelve draws (the default and seeds 2 to 12)
+  covered 181 windows of 1.0 and the same 181 of 1.1, all with 0 markers. The draw favours windows
+  with standard cells, and the windows never drawn are mostly SRAM or at the die's corners and edges.
+  One of them holds the ECO's four `res_data[21:18]` port buffers, so no DRC has run there
+  ([runs/2026-12-24-drc-seeds.rst](runs/2026-12-24-drc-seeds.rst)).
 - Global routing leaves some clock runs below its lowest clock layer (M6), around the SRAMs. The
   closure ECO buffers any register whose extracted clock slew exceeds 50 ps, which mended the two
   pins that failed in the run of 946af14 ([runs/2026-12-23-route-5.rst](runs/2026-12-23-route-5.rst));
   the cause in the router was not found.
-- The timing models are optimistic in input hold by up to 17.9 ps at SS on stream control inputs
-  (`cand_tdest[1]`), since the writer's checks are scalars; the chip must leave that margin.
+- The 1.0 hand-off as first delivered had models up to 17.9 ps optimistic in input hold
+  (`cand_tdest[1]`, SS), which the old 30 ps model check let through. The writer now adds the
+  block's measured difference to each port's checks, and the model check fails over 5 ps
+  ([runs/2026-12-23-models-1.0.rst](runs/2026-12-23-models-1.0.rst)). The margins hold for the
+  locked driver and load only.
 - `scripts/ir_split.py` splits the worst drop by layer. On this run it agrees with sign-off within
   23.1% on VDD and 26.5% on VSS, against its own bound of 30%, so the VSS split has little margin
   ([runs/2026-12-23-handoff-3.rst](runs/2026-12-23-handoff-3.rst)).
 - Sign-off's bench runs at four lanes only. One and two lanes pass its bench
   ([runs/2026-12-23-bench-lanes.rst](runs/2026-12-23-bench-lanes.rst)), outside any flow run.
-- Sign-off's mutant list keeps a survivor that holds the lane gate open in idle, which no port can
-  see; the sequencer unit bench in `make unit-test` kills it.
+- Mutant survivors of three draws of 1.0 are answered in
+  [runs/2026-12-23-mutants-1.0.rst](runs/2026-12-23-mutants-1.0.rst): the gating ones by two extra
+  benches that bind checkers to the root clock gates, which sign-off counts for coverage and mutants
+  but not at a release, and the rest (SRAM pins while idle, unused reads, unreachable arms) by
+  written reasons. The release bench alone scores 93.3% and 85.0% on the default draw, and the
+  mutants of the default draw survive there.
+- The ECO put one hold buffer on the shared `csr_araddr[5]` input net (for the `ID` bit 9 term), so
+  every path from that pin is one buffer slower, and the four `res_data[21:18]` pins sit about
+  75 um from the result unit, so those outputs run long nets. Timing passes with both.
+- In the clean run the 1.1 idle-power check failed on its testbench build (see above) and passed
+  only when run again alone after the fix, on the same database.
 
 ## Use
 
@@ -89,11 +124,15 @@ sign-off and is needed to judge any result.
 | `make model-check` | times the routed block and its Liberty model at each corner in the same context and fails where the model is optimistic by over 5 ps in any check |
 | `make handoff-readback` | reads the LEF and the six Liberty models into OpenROAD under an empty top |
 | `make project-checks` | scan shift, four-state simulation, clock insertion and skew, Vt mix, idle power, leakage and SRAM power on the final database |
-| `make signoff NUM_CORES=12` | `make final`, then `signoff run --record`, the hand-off views, the model check and the project checks; it ends on their verdicts |
+| `make eco-sources`, `make eco-synth` | the patched 1.1 copy in `build/eco/src`, and its synthesis (the equivalence reference) in the flow variant `release_1_1` |
+| `make eco-1.1` | the release 1.1 ECO stage on the routed 1.0 database, to its own database, GDS and chain file in `release_1_1` |
+| `make signoff NUM_CORES=12` | `make final`, `signoff run --record` on 1.0, its hand-off views, model check and project checks beside `make eco-1.1`, then `signoff run --record` on 1.1, its project checks, views, model check and LEF comparison; it ends on every verdict |
 
 `build/` holds every result. A stage is redone when the content of its inputs changes
 (`flow/freshen.py`), so a kept build folder stays in step with the checkout.
 
-CI runs `.ci/run`, which installs what the checks use and calls `make ci`. A run of `.ci/run` in a
-fresh clone of b29cd0e with an empty HOME took 883 s and ended `5 passed, 0 failed`, while the
-project checks of the release run shared the machine.
+CI runs `.ci/run`, which installs what the checks use and calls `make ci`. Beside 1.0's steps it
+makes the 1.1 copy and runs sign-off's lock, design and bench groups on it. A run of `.ci/run` in a
+fresh clone of fdb0b72 with an empty HOME took 2,045 s and ended `6 passed, 0 failed`; it ran at low
+priority while the clean `make signoff` used 12 threads, so it says little of the time on a free
+machine (883 s for the five 1.0 steps at b29cd0e).

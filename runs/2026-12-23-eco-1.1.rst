@@ -162,7 +162,7 @@ Clean run
 
 After the four tie cells were named in ``[frozen]`` and the stage's last
 edits, ``make eco-1.1`` ran at ``ECO_CORES=8`` on the same start database in
-``build/lead_eco`` (21.6 minutes with the synthesis of the copy), and the
+``build/eco_check`` (21.6 minutes with the synthesis of the copy), and the
 clean ``make signoff`` of fdb0b72 ran it again in its own clone. Both wrote
 the same DEF, Verilog netlist and chain file, byte for byte. The clean run's
 stage lines are the third run's: 54 cells added, 79 removed (75 fillers and

@@ -631,8 +631,11 @@ every 1.0 cell stay where they were. The chip sees these changes:
 
 The figures below come from the clean ``make signoff`` of commit fdb0b72,
 which signed off 1.0 and then the ECO database (``runs/2026-12-24-release-1.1.rst``).
+The clean run of c608834, in which every project check passed on both
+databases, gave the same figures and the same DEF, netlists and chain file
+(``runs/2026-12-24-clean-run-c608834.rst``).
 
-.. list-table:: Release 1.1 against 1.0, clean run of fdb0b72
+.. list-table:: Release 1.1 against 1.0, clean runs of fdb0b72 and c608834
    :header-rows: 1
 
    * - Figure
@@ -679,9 +682,11 @@ Not checked
 * The kit has no LVS deck. Sign-off traces the metal to the cells' pins with
   the SRAMs as black boxes, so ``cloister_srp_pg.v`` has not been compared
   with the GDS by a device-level LVS.
-* The kit's DRC deck runs on a sample of windows (the deck ran on 62 of the
-  die's 308 windows in the clean run of 3cae1d9), so the GDS has not been
-  checked whole.
+* Sign-off's DRC runs the deck on a sample of windows: twelve draws covered
+  181 of the die's 308 windows on each release. The flow's deck, run by the
+  project on all 308 windows of both releases, found no marker of a rule
+  that sign-off counted in a drawn window (``runs/2026-12-24-drc-flow-deck.rst``),
+  but that is not a sign-off of the whole GDS.
 * The kit's LEF has no antenna figures, so the abstract has none either, and
   the chip's antenna check cannot see the block's gate area at its pins.
 * There is no model of ``shift``. Scan timing at chip level must use the

@@ -37,8 +37,8 @@ with standard cells.
      - New windows
      - Covered
    * - default (sign-off's own run)
-     - run)
      - 0
+     - 62
      - 62
    * - seed 2
      - 0
@@ -128,5 +128,6 @@ The new cells stand in nine windows: column 2 in row 13 (the four
 ``res_data[21:18]`` port buffers at the north-west pins), column 6 in row 10,
 column 8 in rows 11 and 12, columns 9 to 11 in row 12, and columns 11 and 12
 in row 13. Eight of them were drawn, each in three to seven runs. Column 2 in
-row 13 was never drawn for either release, so no DRC has run on the
-port buffers of the ECO.
+row 13 was never drawn for either release, so sign-off's DRC has not run on
+the port buffers of the ECO. The flow's deck, run by us on every window of
+both releases, is recorded in ``2026-12-24-drc-flow-deck.rst``.

@@ -153,4 +153,4 @@ DRC windows
 -----------
 
 The ECO database got the same twelve draws as 1.0
-(``runs/2026-12-24-drc-seeds.rst``): every run passed with 0 markers and drew the same windows as on 1.0, 181 of 308 in all. Of the nine windows that hold new cells, eight were drawn. The ninth, column 2 in row 13, holds the four ``res_data[21:18]`` port buffers at the north-west pins and was never drawn in twelve draws of either release, so no DRC has run where those four cells stand.
+(``runs/2026-12-24-drc-seeds.rst``): every run passed with 0 markers and drew the same windows as on 1.0, 181 of 308 in all. Of the nine windows that hold new cells, eight were drawn. The ninth, column 2 in row 13, holds the four ``res_data[21:18]`` port buffers at the north-west pins and was never drawn in twelve draws of either release, so sign-off's DRC has not run where those four cells stand. The flow's deck, run by us on all 308 windows, is in ``2026-12-24-drc-flow-deck.rst``; the clean run of c608834, with every project check passing on both databases, is in ``2026-12-24-clean-run-c608834.rst``.

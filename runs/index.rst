@@ -271,6 +271,15 @@ this file.
      - 0
      - 0, and 0 on twelve draws of each
      - 7,486 (1.0), 7,494 (1.1)
+   * - clean ``make signoff``, 1.0 and the 1.1 ECO, every project check (`record <2026-12-24-clean-run-c608834.rst>`__)
+     - c608834, fresh clone, empty build folder
+     - sign-off of both: SIGNOFF PASS (28 and 29 passed), 7 and 6 project checks passed; ``--release`` on 1.1 PASS (30)
+     - +10.4 (both clocks, SS) on both
+     - 0
+     - +8.3 (1.0) and +8.4 (1.1) at FF in both modes
+     - 0
+     - 0; the flow's deck on all 308 windows (`record <2026-12-24-drc-flow-deck.rst>`__)
+     - 7,486 (1.0), 7,494 (1.1)
 
 Other records of release 1.1 and of the corrections to 1.0:
 ``2026-12-23-models-1.0.rst`` (margined timing models and the 5 ps model

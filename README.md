@@ -9,7 +9,8 @@ SRAMs and four projection lanes, placed three times on the chip.
 
 ![layout](runs/layout.png)
 
-The picture is the GDS of release 1.1 from the clean run of fdb0b72.
+The picture is the GDS of release 1.1 from the clean run of fdb0b72; the clean run of c608834 drew
+the same layout.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), chip integration is in
@@ -21,15 +22,16 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 | release | what it is | commit of its figures | state |
 |---|---|---|---|
-| 1.0 | the block as first handed to the chip | clean run of 3cae1d9, reproduced by the clean run of fdb0b72 with the same figures | signed off |
-| 1.1 | 1.0 with the feasible mask in `res_data[21:18]` and `LAST`, and `ID` version 0x02, made as a functional ECO on the routed 1.0 database | clean run of fdb0b72 | signed off, one project check rerun (below) |
+| 1.0 | the block as first handed to the chip | clean run of 3cae1d9, reproduced by the clean runs of fdb0b72 and c608834 with the same figures | signed off |
+| 1.1 | 1.0 with the feasible mask in `res_data[21:18]` and `LAST`, and `ID` version 0x02, made as a functional ECO on the routed 1.0 database | clean run of c608834, with the same figures as the clean run of fdb0b72 | signed off |
 
 Release 1.0 is commit 1735607. Its figures come from a clean `make signoff` of 3cae1d9
 ([runs/2026-12-23-route-6.rst](runs/2026-12-23-route-6.rst)), and `signoff run --release` passed on
 it ([runs/2026-12-23-release-1.0.rst](runs/2026-12-23-release-1.0.rst)). The repository holds no
 release tag, so each release is named by its commit.
 
-Release 1.1 is the commit that carries [runs/2026-12-24-release-1.1.rst](runs/2026-12-24-release-1.1.rst).
+Release 1.1 is the commit that carries [runs/2026-12-24-clean-run-c608834.rst](runs/2026-12-24-clean-run-c608834.rst);
+the ECO and its figures are recorded in [runs/2026-12-24-release-1.1.rst](runs/2026-12-24-release-1.1.rst).
 Its 1.0 RTL, constraints and flow scripts are those of 1.0, and `make` rebuilds and signs off 1.0
 first. The RTL, model and bench changes are `eco/rtl.patch` and `eco/bench.patch`, which
 `make eco-sources` applies to a copy in `build/eco/src`. `make eco-1.1` then adds the change to the
@@ -37,16 +39,19 @@ signed-off 1.0 database ([runs/2026-12-23-eco-1.1.rst](runs/2026-12-23-eco-1.1.r
 `signoff/cloister_srp_1_1.toml` signs it off with the same locked limits and a `[frozen]` table
 from the 1.0 database.
 
-One clean `make signoff NUM_CORES=12 SIGNOFF_JOBS=10` of fdb0b72, in a fresh clone beside the locked
+One clean `make signoff NUM_CORES=12 SIGNOFF_JOBS=10` of c608834, in a fresh clone beside the locked
 limits with an empty build folder, ended `SIGNOFF PASS` on both configurations: 28 passed for 1.0
-and 29 for 1.1, the lock compared in each, with the 1.0 figures equal to the release's. All 7 project
-checks passed on 1.0, and the hand-off views and the 5 ps model check passed on both. On the ECO
-database the idle-power check failed to build its testbench, because the script did not put the
-1.1 bench's folder on Verilator's include path (`srp_tb_mask.svh`). That is fixed in 4cff762, and
-the check then passed on the same database, run alone; the other five passed in the clean run.
-The table gives the 1.1 figures of that run.
+and 29 for 1.1, the lock compared in each, with exit status 0. All 7 project checks passed on 1.0,
+all 6 on the ECO database (scan shift with the rewritten chain file, four-state, clock insertion
+and skew, Vt mix, idle power with TT beside SS, TT leakage), the hand-off views, SRAM power and the
+5 ps model check passed on both, the 1.1 LEF equals 1.0's byte for byte, and `signoff run --release`
+on the 1.1 configuration then passed (30 passed)
+([runs/2026-12-24-clean-run-c608834.rst](runs/2026-12-24-clean-run-c608834.rst)). Its figures equal
+those of the earlier clean run of fdb0b72, whose 1.1 idle-power check had failed to build its
+testbench (fixed in 4cff762): the same `runs/signoff.csv` rows, and the same DEF, netlist and chain
+file byte for byte. The table gives the 1.1 figures of the run of c608834.
 
-| target | limit | measured on 1.1 (clean run of fdb0b72) | state |
+| target | limit | measured on 1.1 (clean run of c608834) | state |
 |---|---|---|---|
 | decision time at 4 lanes | 2,860 cycles (10,240/4 + 300) | 2,655 cycles on the final netlist (gate-level `test=workload`) | closed |
 | lanes | 1, 2 or 4, nearest 50,000 placed cells | 4; 50,041 cells at the 1.1 synthesis, 55,441 placed | closed |
@@ -58,18 +63,18 @@ The table gives the 1.1 figures of that run.
 | port registers against the mean | 44.45 ps | port skew 28.3 ps, clock skew 54.3 ps | closed |
 | clock-pin slew at TT | 60 ps | 36.3 ps, 0 of 5,679 pins over | closed |
 | data slew at SS, capacitance | 320 ps, Liberty | 0 pins over at every corner (worst 310.5 ps), 0 | closed |
-| routing, DRC, LVS | 0, pass | 0 router markers; routing, DRC and LVS groups pass; DRC on 12 draws of 62 windows, 181 of 308 windows with 0 markers on each release | closed |
+| routing, DRC, LVS | 0, pass | 0 router markers; routing, DRC and LVS groups pass; DRC on 12 draws of 62 windows, 181 of 308 windows with 0 markers on each release; the flow's deck run by us on all 308 windows finds no marker of a rule that sign-off counted in a drawn window | closed |
 | static IR drop at SS | 3% a rail (18.9 mV) | VDD 2.09% (13.2 mV), VSS 2.12% (13.4 mV) at 65.97 mW | closed |
 | SRAM power counted for the IR drop | 3 mW a 256x64, 5 mW a 256x128 | 3.35 and 5.36 mW each (`make sram-power`) | closed |
 | Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 4.3%, LVT 10.9%, RVT 84.8% of 55,441 cells | closed |
-| idle power | at most 15% of full load at SS | 13.0% at SS, 9.8% at TT (`make idle-power` on the clean run's ECO database, run alone after the fix) | closed |
+| idle power | at most 15% of full load at SS | 13.0% at SS, 9.8% at TT (`make signoff`'s 1.1 project checks) | closed |
 | leakage at TT | reported | standard cells 71.17 uW (1.0: 71.25 uW); SRAMs 1,160.10 uW | reported |
 | RTL coverage, mutants | 90%; 85% of 30, 70% of 20 in control | 100% lines and branches; 100% and 90.0% with the gating benches, 93.3% and 85.0% by the release bench alone | closed |
 | equivalence, gate-level simulation, crossings, structure | pass | pass (6 of 6 against the 1.1 synthesis, 22 of 22) | closed |
 | scan | 16 chains within 10%, every chain shifts | 16 chains of 354 to 362 flops, 48 of 48 shifts with the rewritten chain file | closed |
 | four-state outputs after reset | none unknown | 9 of 9 known | closed |
 | hand-off views | GDS, LEF, netlists, SPEF, SDC, Liberty | all written; LEF equal to 1.0's; the 5 ps model check passes at SS, TT and FF with no port optimistic (worst -0.01 ps), and the models carry arcs on `res_data[21:18]` | closed |
-| `make signoff` run time | | 8,477 s (141 minutes) in one piece, 116 minutes to the 1.1 verdict; the machine was shared | measured |
+| `make signoff` run time | | 8,979 s (150 minutes) in one piece, 125 minutes to the 1.1 verdict, beside KLayout DRC jobs at low priority (fdb0b72: 8,477 s, also shared) | measured |
 
 What was not checked, and known weaknesses:
 
@@ -79,8 +84,14 @@ What was not checked, and known weaknesses:
   Its DRC deck runs on 62 of the die's 308 windows a run. Twelve draws (the default and seeds 2 to 12)
   covered 181 windows of 1.0 and the same 181 of 1.1, all with 0 markers. The draw favours windows
   with standard cells, and the windows never drawn are mostly SRAM or at the die's corners and edges.
-  One of them holds the ECO's four `res_data[21:18]` port buffers, so no DRC has run there
-  ([runs/2026-12-24-drc-seeds.rst](runs/2026-12-24-drc-seeds.rst)).
+  One of them holds the ECO's four `res_data[21:18]` port buffers
+  ([runs/2026-12-24-drc-seeds.rst](runs/2026-12-24-drc-seeds.rst)). Beside sign-off, we ran the
+  flow's deck on every one of the 308 windows of both releases (`scripts/drc_clip.py`): all
+  markers, 54,982 on 1.1 and 54,829 on 1.0, are of 19 rules that the deck also marks in windows
+  that sign-off drew and passed, so none is of a rule that sign-off was seen to count; 130 markers
+  are new in 1.1, 7 of them in the port buffers' window (inside the kit's buffer layout, and two
+  M4.S.5 on the new pin wiring). This is our own check, not sign-off, and it cannot say which rules
+  sign-off counts ([runs/2026-12-24-drc-flow-deck.rst](runs/2026-12-24-drc-flow-deck.rst)).
 - Global routing leaves some clock runs below its lowest clock layer (M6), around the SRAMs. The
   closure ECO buffers any register whose extracted clock slew exceeds 50 ps, which mended the two
   pins that failed in the run of 946af14 ([runs/2026-12-23-route-5.rst](runs/2026-12-23-route-5.rst));
@@ -104,8 +115,9 @@ What was not checked, and known weaknesses:
 - The ECO put one hold buffer on the shared `csr_araddr[5]` input net (for the `ID` bit 9 term), so
   every path from that pin is one buffer slower, and the four `res_data[21:18]` pins sit about
   75 um from the result unit, so those outputs run long nets. Timing passes with both.
-- In the clean run the 1.1 idle-power check failed on its testbench build (see above) and passed
-  only when run again alone after the fix, on the same database.
+- The ECO's hold cells on the `LAST` terms are HB4xp67, which the 1.0 flow's dont-use list bars; the
+  stage places them by name. Its retry after a DRT-1231 stop of the router has never been triggered,
+  so that code is untested ([runs/2026-12-23-eco-1.1.rst](runs/2026-12-23-eco-1.1.rst)).
 
 ## Use
 
@@ -132,7 +144,6 @@ sign-off and is needed to judge any result.
 (`flow/freshen.py`), so a kept build folder stays in step with the checkout.
 
 CI runs `.ci/run`, which installs what the checks use and calls `make ci`. Beside 1.0's steps it
-makes the 1.1 copy and runs sign-off's lock, design and bench groups on it. A run of `.ci/run` in a
-fresh clone of fdb0b72 with an empty HOME took 2,045 s and ended `6 passed, 0 failed`; it ran at low
-priority while the clean `make signoff` used 12 threads, so it says little of the time on a free
-machine (883 s for the five 1.0 steps at b29cd0e).
+makes the 1.1 copy and runs sign-off's lock, design and bench groups on it. The CI run of c608834
+passed in 961 s, within the 20-minute budget. A run of `.ci/run` in a fresh clone of fdb0b72 with an
+empty HOME, at low priority beside a clean `make signoff`, took 2,045 s and ended `6 passed, 0 failed`.

@@ -229,7 +229,7 @@ signoff-early: global-place
 # The README's test command. Every step runs, and the last line counts them.
 ci:
 	@passed=0; failed=0; \
-	for step in model-test unit-test signoff-function signoff-function-1.1 ci-flow signoff-early; do \
+	for step in model-test unit-test signoff-function ci-flow signoff-early; do \
 		echo "ci: $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
 	done; \
@@ -238,7 +238,7 @@ ci:
 
 # Project checks on the final database
 # Each prints its figure and fails when its target is missed or it cannot run. The variables point
-# them at another database, such as the release 1.1 ECO's.
+# them at another database.
 CHECKS ?= build/checks
 CHECK_DATABASE ?= $(RESULTS)/6_final.odb
 CHECK_SIGNOFF ?= build/signoff/cloister_srp
@@ -301,72 +301,18 @@ project-checks:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The whole sign-off: every stage to GDS, the sign-off command, the hand-off views with their model
-# check and the project's own checks, for release 1.0 and then for the release 1.1 ECO on the signed-off
-# 1.0 database. Work that needs only a finished database runs beside the next step, with its output
-# kept in build/logs and printed at the end. It ends on every verdict.
-.PHONY: signoff views-1.0 checks-1.1 views-1.1 lef-compare signoff-function-1.1
+# The whole sign-off: every stage to GDS, the sign-off command, and then the hand-off views with
+# their model check and the project's own checks. It ends on every verdict.
+.PHONY: signoff views
 signoff: final
-	@mkdir -p build/logs
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
-	$(MAKE) --no-print-directory views-1.0 > build/logs/views_1_0.log 2>&1 & views=$$!; \
-	$(MAKE) --no-print-directory eco-1.1 || status=1; \
-	$(MAKE) --no-print-directory checks-1.1 > build/logs/checks_1_1.log 2>&1 & checks=$$!; \
-	signoff run $(SIGNOFF_CONFIG_1_1) -j $(SIGNOFF_JOBS) --record || status=1; \
-	$(MAKE) --no-print-directory views-1.1 || status=1; \
-	wait $$views || status=1; \
-	echo "signoff: release 1.0 hand-off and project checks"; cat build/logs/views_1_0.log; \
-	wait $$checks || status=1; \
-	echo "signoff: release 1.1 project checks"; cat build/logs/checks_1_1.log; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
-views-1.0:
+views:
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory model-check || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status
-
-# Release 1.1 checks and views
-# Leakage is compared with the 1.0 database, and idle power runs the 1.1 testbench.
-RESULTS_1_1 = $(WORK_HOME)/results/asap7/cloister_srp/release_1_1
-SIGNOFF_CONFIG_1_1 = signoff/cloister_srp_1_1.toml
-CHECKS_1_1 = CHECK_DATABASE=$(RESULTS_1_1)/6_final.odb CHECKS=build/checks_1_1 CHECK_BENCH=build/eco/src \
-	CHECK_SIGNOFF=build/signoff/cloister_srp_1_1 LEAKAGE_BEFORE=$(RESULTS)/6_final.odb
-VIEWS_1_1 = HANDOFF_DATABASE=$(RESULTS_1_1)/6_final.odb HANDOFF_DIR=build/handoff_1_1 \
-	HANDOFF_EXTRACTION=build/signoff/cloister_srp_1_1/parasitics
-
-checks-1.1:
-	@status=0; passed=0; failed=0; \
-	for check in scan-shift four-state clock-report vt-mix idle-power leakage; do \
-		echo "checks-1.1: $$check"; \
-		if $(MAKE) --no-print-directory $$check $(CHECKS_1_1); then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "checks-1.1: $$check FAILED"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-
-# sram-power reads the 1.1 sign-off run, so it follows it.
-views-1.1:
-	@status=0; \
-	$(MAKE) --no-print-directory handoff $(VIEWS_1_1) || status=1; \
-	$(MAKE) --no-print-directory model-check $(VIEWS_1_1) || status=1; \
-	$(MAKE) --no-print-directory lef-compare || status=1; \
-	echo "views-1.1: sram-power"; \
-	$(MAKE) --no-print-directory sram-power $(CHECKS_1_1) || status=1; \
-	exit $$status
-
-# The ECO keeps every pin, so the abstract must not change.
-lef-compare:
-	@cmp build/handoff/cloister_srp.lef build/handoff_1_1/cloister_srp.lef \
-		&& echo "lef-compare: the 1.1 LEF is the 1.0 LEF, byte for byte" \
-		|| { diff build/handoff/cloister_srp.lef build/handoff_1_1/cloister_srp.lef | head -20; \
-			echo "lef-compare: FAIL the 1.1 LEF differs from 1.0's"; exit 1; }
-
-signoff-function-1.1: eco-sources
-	signoff run $(SIGNOFF_CONFIG_1_1) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/function_1_1
-
-# Release 1.1
-include eco/sources.mk
-include eco/stage.mk

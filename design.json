@@ -46,7 +46,9 @@
       "tb/srp_tb_pkg.sv",
       "tb/cloister_srp_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases/*.hex"
     ],
@@ -61,7 +63,8 @@
       "+test=registers",
       "+test=resets",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=mask"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1185,15 +1185,12 @@ read four ``RESULT_c`` records to learn which candidates were feasible. Release
 handshakes, the decision time, the resets and the register map are those of
 release 1.0.
 
-Because the block has been handed to the chip, release 1.1 is made as a
-functional ECO on the signed-off 1.0 database. The 1.0 RTL, constraints
-and flow scripts stay as they are, and ``make`` still rebuilds and signs off
-1.0. The RTL change is ``eco/rtl.patch``, and changes to the testbench, model
-and cases go in ``eco/bench.patch``. ``make eco-sources`` applies both to a
-copy of the sources in ``build/eco/src`` and writes the cases again there when
-the model changed. ``make eco-synth`` synthesizes the copy with the 1.0 synthesis into
-the flow variant ``release_1_1``. That netlist is the reference for
-equivalence, and the testbench, coverage and mutants run on the copy.
+Because the block had been handed to the chip, release 1.1 was made as a
+functional ECO on the signed-off 1.0 database, with its RTL, model and bench
+changes kept as patches. Both releases are rebuilt from the commit that
+signed them off (the README names it). The main line now carries the 1.1
+function in its own sources, so the table below describes the RTL as it
+stands.
 
 The mask is formed from registers that the 1.0 netlist already has. At the
 edge that raises ``res_valid``, ``res_data[18+c]`` takes the feasible record of

@@ -197,11 +197,18 @@ class Record:
         return [self.result_register(), self.signal] + list(self.interference)
 
 
-def result_word(tag, status, candidate=0, code=0):
+def result_word(tag, status, candidate=0, code=0, feasible=0):
     if status != STATUS_CHOSEN:
         candidate = 0
         code = 0
-    return tag | candidate << 8 | code << 10 | status << 16
+    # A rejected trigger leaves the previous records in place, so its mask is 0.
+    if status == STATUS_REJECTED:
+        feasible = 0
+    return tag | candidate << 8 | code << 10 | status << 16 | (feasible & 0xF) << 18
+
+
+def feasible_mask(records):
+    return sum(1 << c for c, record in enumerate(records) if record.feasible)
 
 
 def rejection(trigger, config, loaded=ALL_LOADED):
@@ -293,12 +300,13 @@ def decide(memories, trigger_word, config, loaded=ALL_LOADED):
         outcomes.append((c, record.code, record.feasible, score(record.code, record.signal)))
 
     best = select(outcomes)
+    mask = feasible_mask(records)
     if best is None:
         return Decision(STATUS_NONE_FEASIBLE,
-                        result_word(trigger.tag, STATUS_NONE_FEASIBLE), records)
+                        result_word(trigger.tag, STATUS_NONE_FEASIBLE, feasible=mask), records)
     candidate, code, _ = best
     return Decision(STATUS_CHOSEN,
-                    result_word(trigger.tag, STATUS_CHOSEN, candidate, code), records)
+                    result_word(trigger.tag, STATUS_CHOSEN, candidate, code, mask), records)
 
 
 class Block:

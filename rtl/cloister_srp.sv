@@ -342,6 +342,7 @@ module cloister_srp #(
     .best_valid(best_valid),
     .best_candidate(best_candidate),
     .best_code(best_code),
+    .result_feasible(result_feasible),
     .result_send(result_send),
     .result_word(result_word),
     .result_handshake(result_handshake),

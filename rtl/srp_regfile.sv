@@ -55,7 +55,7 @@ module srp_regfile #(
   localparam logic [5:0] AddressRange = 6'h09;
   localparam logic [5:0] AddressResult = 6'h10;
 
-  localparam logic [31:0] IdWord = {8'h53, 8'h52, 8'h01, 8'(LANES)};
+  localparam logic [31:0] IdWord = {8'h53, 8'h52, 8'h02, 8'(LANES)};
 
   function automatic logic [31:0] merge_bytes(input logic [31:0] old, input logic [31:0] data, input logic [3:0] strobe);
     logic [31:0] merged;

@@ -51,6 +51,7 @@ module srp_sequencer #(
   input  logic        best_valid,
   input  logic [1:0]  best_candidate,
   input  logic [5:0]  best_code,
+  input  logic        result_feasible [4],
 
   output logic        result_send,
   output logic [31:0] result_word,
@@ -403,6 +404,16 @@ module srp_sequencer #(
       result_word[15:10] = best_code;
     end else begin
       result_word[17:16] = 2'd1;
+    end
+
+    // Feasible mask
+    // A rejected trigger leaves the previous decision's records in place, so its mask is
+    // forced to 0. Candidates that the trigger leaves out keep the 0 that decision_start
+    // cleared them to.
+    if (!rejected) begin
+      for (int c = 0; c < 4; c++) begin
+        result_word[18 + c] = result_feasible[c];
+      end
     end
   end
 

@@ -397,11 +397,11 @@ module cloister_srp_tb;
     value = '0;
     index = record_index(address);
     if (address == ADDR_ID) begin
-      value = {24'h535201, 8'(lanes)};
+      value = {24'h535202, 8'(lanes)};
       if (lanes == 0) begin
-        value = 32'h5352_0101;
-        read_values.push_back(32'h5352_0102);
-        read_values.push_back(32'h5352_0104);
+        value = 32'h5352_0201;
+        read_values.push_back(32'h5352_0202);
+        read_values.push_back(32'h5352_0204);
       end
     end else if (address == ADDR_STATUS) begin
       if (!clk_fields_reset) value = {count_model, 7'b0, busy_model, 7'b0, loaded};
@@ -518,7 +518,7 @@ module cloister_srp_tb;
     end
 
     // other port rules in every cycle
-    if (res_data[31:18] != 0) fail($sformatf("res_data unused bits set: %08h", res_data));
+    if (res_data[31:22] != 0) fail($sformatf("res_data unused bits set: %08h", res_data));
     // A result loaded at the first edge k of rst_n stays on res_data, with
     // res_valid already low, until the logic clears it at k+1.
     if (result_cleared && !res_valid && res_data != 0 && !(result_at_reset_start && res_data == expect_outcome.word))
@@ -1218,7 +1218,7 @@ module cloister_srp_tb;
   task automatic read_id();
     logic [31:0] data;
     csr_read(ADDR_ID, data);
-    if (data[31:8] != 24'h535201 || !(data[7:0] inside {8'd1, 8'd2, 8'd4}))
+    if (data[31:8] != 24'h535202 || !(data[7:0] inside {8'd1, 8'd2, 8'd4}))
       fail($sformatf("ID reads %08h", data));
     else lanes = int'(data[7:0]);
   endtask
@@ -1379,13 +1379,14 @@ module cloister_srp_tb;
   // Model-written cases
 
   logic [31:0] case_words [CASE_WORDS];
+  string cases_dir = "tests/cases";
 
   task automatic play_case(string name);
     int decisions;
     int base;
     logic [31:0] data;
     for (int i = 0; i < CASE_WORDS; i++) case_words[i] = 32'hFFFF_FFFF;
-    $readmemh({"tests/cases/", name, ".hex"}, case_words);
+    $readmemh({cases_dir, "/", name, ".hex"}, case_words);
     decisions = int'(case_words[0]);
     if (decisions < 1 || decisions > 64) begin
       fail($sformatf("case %s: unreadable, %0d decisions", name, decisions));
@@ -2967,6 +2968,8 @@ module cloister_srp_tb;
     foreach (offers_in_reset[port]) $display("offers at reset edges: %s %0d", port, offers_in_reset[port]);
   endtask
 
+  `include "srp_tb_mask.svh"
+
   // ---------------------------------------------------------------------
 
   initial begin
@@ -2981,6 +2984,7 @@ module cloister_srp_tb;
       "cases": begin
         cases = "all_min,round_ties,select_ties,code_edges,none_feasible,range_edges,random_a,random_b,rejected";
         void'($value$plusargs("cases=%s", cases));
+        void'($value$plusargs("cases_dir=%s", cases_dir));
         test_cases(cases);
       end
       "edges": test_edges();
@@ -2990,6 +2994,7 @@ module cloister_srp_tb;
       "registers": test_registers();
       "random": test_random();
       "resets": test_resets();
+      "mask": test_mask();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();

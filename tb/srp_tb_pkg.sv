@@ -68,8 +68,9 @@ package srp_tb_pkg;
     return 8'(int'(ADDR_RECORDS) + 32 * (index / 6) + 4 * (index % 6));
   endfunction
 
-  function automatic logic [31:0] result_word(logic [7:0] tag, logic [1:0] status, logic [1:0] candidate, logic [5:0] code);
-    return {14'b0, status, code, candidate, tag};
+  function automatic logic [31:0] result_word(logic [7:0] tag, logic [1:0] status, logic [1:0] candidate, logic [5:0] code,
+                                               logic [3:0] feasible = 4'b0);
+    return {10'b0, feasible, status, code, candidate, tag};
   endfunction
 
   // The reference lives in a class because Verilator inlines module and
@@ -182,6 +183,7 @@ package srp_tb_pkg;
       int best;
       int best_code;
       longint unsigned best_score;
+      logic [3:0] mask;
 
       outcome = previous;
       outcome.rejected = 1;
@@ -224,8 +226,10 @@ package srp_tb_pkg;
         end
       end
 
-      if (found) outcome.word = result_word(trigger[7:0], STATUS_CHOSEN, 2'(best), 6'(best_code));
-      else outcome.word = result_word(trigger[7:0], STATUS_NONE, 0, 0);
+      // feasible mask from the final checks
+      for (int c = 0; c < CANDIDATES; c++) mask[c] = outcome.result[c][8];
+      if (found) outcome.word = result_word(trigger[7:0], STATUS_CHOSEN, 2'(best), 6'(best_code), mask);
+      else outcome.word = result_word(trigger[7:0], STATUS_NONE, 0, 0, mask);
       return outcome;
     endfunction
 

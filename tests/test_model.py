@@ -229,7 +229,7 @@ def test_decision_tie_between_equal_candidates():
     memories = Memories(base.snapshots, candidates)
     decision = decide(memories, Trigger(7, 0x0, 0xA).word(), Config())
     assert decision.records[1] == decision.records[3]
-    assert decision.result == result_word(7, STATUS_CHOSEN, 1, 63)
+    assert decision.result == result_word(7, STATUS_CHOSEN, 1, 63, 0xA)
 
 
 # Result words and records
@@ -239,6 +239,16 @@ def test_result_word_fields():
     assert result_word(0xAB, STATUS_NONE_FEASIBLE, 3, 63) == 0xAB | 1 << 16
     assert result_word(0x01, STATUS_REJECTED, 2, 5) == 0x01 | 2 << 16
     assert Trigger.from_word(0xFFFF_A5C3) == Trigger(0xC3, 0x5, 0xA)
+
+
+def test_result_word_feasible_mask():
+    assert result_word(0x5A, STATUS_CHOSEN, 2, 49, 0x5) == 0x0014C65A
+    assert result_word(0x5A, STATUS_CHOSEN, 2, 49) == 0x0000C65A
+    assert result_word(0x00, STATUS_CHOSEN, 0, 0, 0xF) == 0xF << 18
+    assert result_word(0x01, STATUS_REJECTED, 2, 5, 0xF) == 0x01 | 2 << 16
+    for mask in range(16):
+        assert result_word(0xFF, STATUS_CHOSEN, 3, 63, mask) >> 22 == 0
+        assert result_word(0xFF, STATUS_CHOSEN, 3, 63, mask) >> 18 & 0xF == mask
 
 
 def test_decision_cycle_bound():
@@ -260,6 +270,41 @@ def test_records_of_an_accepted_decision(memories):
                                            memories.station_sum(3, c, 255, 255), 0]
         else:
             assert record.words() == [0] * 6
+
+
+def test_mask_is_the_final_feasible_bits(memories):
+    rng = random.Random(5)
+    seen = set()
+    for tag in range(300):
+        trigger = Trigger(tag & 0xFF, rng.randrange(16), rng.randrange(1, 16))
+        ranges = [tuple(sorted(rng.randrange(TONE_GROUPS) for _ in range(2))) for _ in range(STATIONS)]
+        sums = make_cases.sums_of(memories, trigger, ranges)
+        limits = make_cases.aim_limits(rng, trigger, sums)
+        threshold = make_cases.aim_threshold(rng, trigger, sums, limits)
+        decision = decide(memories, trigger.word(), Config(limits, threshold, ranges))
+        mask = decision.result >> 18 & 0xF
+        assert decision.result >> 22 == 0
+        assert mask == sum(int(record.feasible) << c for c, record in enumerate(decision.records))
+        assert mask & ~trigger.candidates == 0
+        if decision.status == STATUS_CHOSEN:
+            assert mask >> (decision.result >> 8 & 3) & 1
+        else:
+            assert mask == 0
+        seen.add((decision.status, mask == trigger.candidates, mask == 0))
+    assert {(STATUS_CHOSEN, True, False), (STATUS_CHOSEN, False, False), (STATUS_NONE_FEASIBLE, False, True)} <= seen
+
+
+def test_rejection_after_a_feasible_decision_has_no_mask(memories):
+    block = Block(memories)
+    first = block.decide(Trigger(1, 0x0, 0xF).word(), Config())
+    assert first.result >> 18 & 0xF == 0xF
+    for word, config in ((Trigger(2, 0x0, 0x0).word(), Config()),
+                         (Trigger(3, 0x1, 0xF).word(), Config(ranges=[(0, 255), (9, 8)] + [(0, 255)] * 3))):
+        decision = block.decide(word, config)
+        assert decision.status == STATUS_REJECTED
+        assert decision.result >> 18 & 0xF == 0 and decision.result >> 16 == STATUS_REJECTED
+        assert all(record.feasible for record in block.records)
+        assert block.last_result == decision.result
 
 
 # Rejection

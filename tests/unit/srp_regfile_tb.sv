@@ -75,7 +75,7 @@ module srp_regfile_tb;
 
   function automatic logic [31:0] expected_word(logic [7:0] addr);
     int w = addr[7:2];
-    if (w == 0) return 32'h5352_0102;
+    if (w == 0) return 32'h5352_0202;
     if (w == 1) return {decision_count, 7'd0, busy, 7'd0, cand_loaded, snap_loaded};
     if (w == 2) return {27'd0, dut.errors};
     if (w == 3) return last_result;
@@ -112,7 +112,7 @@ module srp_regfile_tb;
     rst_n = 1; rst_csr_n = 1;
     @(posedge clk_csr);
     // reset values
-    expect_read(8'h00, 32'h5352_0102, "ID");
+    expect_read(8'h00, 32'h5352_0202, "ID");
     for (int k = 0; k < 4; k++) expect_read(8'h10 + 4*k, 32'hFFFF_FFFF, "LIMIT reset");
     expect_read(8'h20, 0, "THRESH reset");
     for (int k = 0; k < 5; k++) expect_read(8'h24 + 4*k, 32'h0000_FF00, "RANGE reset");
@@ -137,7 +137,7 @@ module srp_regfile_tb;
     write(8'h20, 32'hCAFE_0001);
     if (threshold !== 32'hCAFE_0001) begin $display("ERROR threshold write"); errors++; end
     write(8'h00, 32'h0); write(8'h40, 32'h0);
-    expect_read(8'h00, 32'h5352_0102, "RO write ignored");
+    expect_read(8'h00, 32'h5352_0202, "RO write ignored");
     // sticky errors on both clk phases
     pulse_error(5'b00001); @(negedge clk); pulse_error(5'b10000); pulse_error(5'b00100);
     expect_read(8'h08, 32'h15, "errors set");
@@ -187,7 +187,7 @@ module srp_regfile_tb;
     expect_read(8'h04, 32'h0, "STATUS during rst_n");
     expect_read(8'h0C, 32'h0, "LAST during rst_n");
     expect_read(8'h84, 32'h0, "SIG_2 during rst_n");
-    expect_read(8'h00, 32'h5352_0102, "ID during rst_n");
+    expect_read(8'h00, 32'h5352_0202, "ID during rst_n");
     expect_read(8'h1C, 32'h5555_0000, "config during rst_n");
     rst_n = 1;
     @(posedge clk); @(posedge clk);
@@ -236,7 +236,7 @@ module srp_regfile_tb;
     repeat (4) @(negedge clk_csr); rst_csr_n = 1;
     repeat (2) @(posedge clk_csr);
     if (csr_rvalid || csr_bvalid) begin $display("ERROR response after reset"); errors++; end
-    expect_read(8'h00, 32'h5352_0102, "first access after reset");
+    expect_read(8'h00, 32'h5352_0202, "first access after reset");
     $display("regfile: %0d clear strobes", strobes);
     if (errors == 0) $display("BENCH PASS"); else $display("BENCH FAIL");
     $finish;

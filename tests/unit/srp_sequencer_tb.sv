@@ -45,6 +45,7 @@ module srp_sequencer_tb;
   logic        best_valid = 1;
   logic [1:0]  best_candidate = 0;
   logic [5:0]  best_code = 6'd63;
+  logic        result_feasible [4] = '{default: 1'b0};
   logic        result_send;
   logic [31:0] result_word;
   logic        result_handshake;

@@ -32,12 +32,21 @@ release tag, so each release is named by its commit.
 
 Release 1.1 is the commit that carries [runs/2026-12-24-clean-run-c608834.rst](runs/2026-12-24-clean-run-c608834.rst);
 the ECO and its figures are recorded in [runs/2026-12-24-release-1.1.rst](runs/2026-12-24-release-1.1.rst).
-Its 1.0 RTL, constraints and flow scripts are those of 1.0, and `make` rebuilds and signs off 1.0
-first. The RTL, model and bench changes are `eco/rtl.patch` and `eco/bench.patch`, which
-`make eco-sources` applies to a copy in `build/eco/src`. `make eco-1.1` then adds the change to the
-signed-off 1.0 database ([runs/2026-12-23-eco-1.1.rst](runs/2026-12-23-eco-1.1.rst)), and
-`signoff/cloister_srp_1_1.toml` signs it off with the same locked limits and a `[frozen]` table
-from the 1.0 database.
+It was made as a functional ECO on the signed-off 1.0 database, with the RTL, model and bench changes
+kept as patches that the build applied to a copy ([runs/2026-12-23-eco-1.1.rst](runs/2026-12-23-eco-1.1.rst)).
+
+Both releases are rebuilt from commit b4c6289, which built and signed off 1.0 and 1.1 in the clean
+run of c608834: check it out and run `make signoff NUM_CORES=12` there, without copying the locked
+limits' bench into it. Such a rebuild now fails the lock group, and only that group, because the
+locked limits hold the release bench (`tb/cloister_srp_tb.sv`, `tb/srp_tb_pkg.sv`,
+`tb/srp_tb_mask.svh` and `tests/cases`) in its 1.1 form, which that commit keeps only as a patch.
+`signoff run --only lock` in a checkout of b4c6289 reports 11 of the 13 locked files missing or
+changed. Copying the locked bench into that checkout would judge the 1.0 RTL by the 1.1 bench.
+
+The main line carries the 1.1 function in its own sources. The two patches are applied to `rtl/`,
+`model/`, `tb/` and `design.json`, `tests/cases` are written again by the patched model, and the
+ECO stage and the 1.1 sign-off configuration are gone. Release 1.2, a re-implementation for idle
+power with the interface of 1.1, is built on it.
 
 One clean `make signoff NUM_CORES=12 SIGNOFF_JOBS=10` of c608834, in a fresh clone beside the locked
 limits with an empty build folder, ended `SIGNOFF PASS` on both configurations: 28 passed for 1.0
@@ -136,14 +145,11 @@ sign-off and is needed to judge any result.
 | `make model-check` | times the routed block and its Liberty model at each corner in the same context and fails where the model is optimistic by over 5 ps in any check |
 | `make handoff-readback` | reads the LEF and the six Liberty models into OpenROAD under an empty top |
 | `make project-checks` | scan shift, four-state simulation, clock insertion and skew, Vt mix, idle power, leakage and SRAM power on the final database |
-| `make eco-sources`, `make eco-synth` | the patched 1.1 copy in `build/eco/src`, and its synthesis (the equivalence reference) in the flow variant `release_1_1` |
-| `make eco-1.1` | the release 1.1 ECO stage on the routed 1.0 database, to its own database, GDS and chain file in `release_1_1` |
-| `make signoff NUM_CORES=12` | `make final`, `signoff run --record` on 1.0, its hand-off views, model check and project checks beside `make eco-1.1`, then `signoff run --record` on 1.1, its project checks, views, model check and LEF comparison; it ends on every verdict |
+| `make signoff NUM_CORES=12` | `make final`, `signoff run --record`, then the hand-off views, the model check and the project checks; it ends on every verdict |
 
 `build/` holds every result. A stage is redone when the content of its inputs changes
 (`flow/freshen.py`), so a kept build folder stays in step with the checkout.
 
-CI runs `.ci/run`, which installs what the checks use and calls `make ci`. Beside 1.0's steps it
-makes the 1.1 copy and runs sign-off's lock, design and bench groups on it. The CI run of c608834
+CI runs `.ci/run`, which installs what the checks use and calls `make ci`. The CI run of c608834
 passed in 961 s, within the 20-minute budget. A run of `.ci/run` in a fresh clone of fdb0b72 with an
 empty HOME, at low priority beside a clean `make signoff`, took 2,045 s and ended `6 passed, 0 failed`.

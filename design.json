@@ -2,6 +2,7 @@
   "top": "cloister_srp",
   "files": [
     "rtl/cloister_srp.sv",
+    "rtl/srp_bank_gate.sv",
     "rtl/srp_clock_gate.sv",
     "rtl/srp_collect.sv",
     "rtl/srp_ingress.sv",

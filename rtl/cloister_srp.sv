@@ -1,4 +1,7 @@
-// Cloister-SRP interference predictor, top level
+// Cloister-SRP interference predictor, top level. Every clock group sits behind a root
+// gate at the clock entry or behind a bank gate that passes only its handshake edge and
+// the edges of its domain's reset. In idle only the port handshakes, the reset copies,
+// the gate enables and the status bits that change without notice run on clk and clk_csr.
 module cloister_srp #(
   parameter int LANES = 4
 ) (
@@ -76,6 +79,12 @@ module cloister_srp #(
   end
 
   // Register file
+  logic         csr_clock_enable;
+  logic         write_accept;
+  logic         read_accept;
+  logic         response_clk;
+  logic         write_clk;
+  logic         read_clk;
   logic [31:0]  limit [4];
   logic [31:0]  threshold;
   logic [7:0]   first [5];
@@ -102,8 +111,14 @@ module cloister_srp #(
     .clk(clk),
     .rst_n(core_rst_n),
     .clk_csr(clk_csr),
+    .response_clk(response_clk),
+    .write_clk(write_clk),
+    .read_clk(read_clk),
     .rst_csr_n(csr_rst_n),
     .port_rst_csr_n(rst_csr_n),
+    .csr_clock_enable(csr_clock_enable),
+    .write_accept(write_accept),
+    .read_accept(read_accept),
     .csr_awvalid(csr_awvalid),
     .csr_awready(csr_awready),
     .csr_awaddr(csr_awaddr),
@@ -137,17 +152,44 @@ module cloister_srp #(
     .error_set({cand_missing_last, cand_early_last, snap_bad_dest, snap_missing_last, snap_early_last})
   );
 
+  // Register file gates
+  // The write and read banks load at their acceptance edges, which the root gate's
+  // registered enable would pass one edge late, so they have bank gates of their own.
+  // A csr reset comes with no handshake, so it opens them too.
+  srp_clock_gate u_csr_gate (
+    .clk(clk_csr),
+    .enable(csr_clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(response_clk)
+  );
+
+  srp_bank_gate u_write_gate (
+    .clk(clk_csr),
+    .enable(write_accept | ~csr_rst_n),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  srp_bank_gate u_read_gate (
+    .clk(clk_csr),
+    .enable(read_accept | ~csr_rst_n),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
   // Root clock gates
   logic         snap_clock_enable;
   logic         cand_clock_enable;
   logic         sram_clock_enable;
   logic         lane_clock_enable;
   logic         power_clock_enable;
+  logic         control_clock_enable;
   logic         snap_clk;
   logic         cand_clk;
   logic         sram_clk;
   logic         lane_clk;
   logic         power_clk;
+  logic         control_clk;
 
   srp_clock_gate u_snap_gate (
     .clk(clk),
@@ -200,6 +242,35 @@ module cloister_srp #(
     .enable(power_clock_enable),
     .test_enable(scan_en),
     .gated_clk(power_clk)
+  );
+
+  srp_clock_gate u_control_gate (
+    .clk(clk),
+    .enable(control_clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(control_clk)
+  );
+
+  // Trigger and result banks
+  // The shadows load at the acceptance edge a, before the control gate opens, and LAST
+  // with the count at the result handshake. A core reset opens both, since it comes
+  // with no handshake.
+  logic         result_handshake;
+  logic         trigger_clk;
+  logic         result_clk;
+
+  srp_bank_gate u_trigger_gate (
+    .clk(clk),
+    .enable((trig_valid & trig_ready) | ~core_rst_n),
+    .test_enable(scan_en),
+    .gated_clk(trigger_clk)
+  );
+
+  srp_bank_gate u_result_gate (
+    .clk(clk),
+    .enable(result_handshake | ~core_rst_n),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
   );
 
   // Stream ingress
@@ -298,12 +369,13 @@ module cloister_srp #(
   logic [5:0]   best_code;
   logic         result_send;
   logic [31:0]  result_word;
-  logic         result_handshake;
 
   srp_sequencer #(
     .LANES(LANES)
   ) u_sequencer (
     .clk(clk),
+    .control_clk(control_clk),
+    .trigger_clk(trigger_clk),
     .rst_n(core_rst_n),
     .port_rst_n(rst_n),
     .csr_rst_n(csr_rst_n),
@@ -352,7 +424,8 @@ module cloister_srp #(
     .cand_write(cand_write),
     .sram_clock_enable(sram_clock_enable),
     .lane_clock_enable(lane_clock_enable),
-    .power_clock_enable(power_clock_enable)
+    .power_clock_enable(power_clock_enable),
+    .control_clock_enable(control_clock_enable)
   );
 
   // Memories
@@ -441,7 +514,7 @@ module cloister_srp #(
   srp_collect #(
     .LANES(LANES)
   ) u_collect (
-    .clk(clk),
+    .clk(control_clk),
     .lane_clk(lane_clk),
     .rst_n(core_rst_n),
     .clear(decision_start),
@@ -490,6 +563,8 @@ module cloister_srp #(
   // Result port
   srp_result u_result (
     .clk(clk),
+    .control_clk(control_clk),
+    .result_clk(result_clk),
     .rst_n(core_rst_n),
     .port_rst_n(rst_n),
     .send(result_send),

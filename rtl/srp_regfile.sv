@@ -2,7 +2,8 @@
 // on clk_csr, while the read multiplexer picks the clk-domain status and results up
 // directly, since clk_csr is divided from clk with aligned edges. The sticky error bits
 // live on clk, and a write-one-to-clear reaches them as a strobe of exactly one clk
-// cycle, made by toggling a clk_csr flag with the write and comparing it on clk.
+// cycle, made by toggling a clk_csr flag with the write and comparing it on clk. In idle
+// only the readies, the reset copy and the root gate enable see clk_csr edges.
 
 module srp_regfile #(
   parameter int LANES = 2
@@ -10,8 +11,14 @@ module srp_regfile #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clk_csr,
+  input  logic        response_clk,
+  input  logic        write_clk,
+  input  logic        read_clk,
   input  logic        rst_csr_n,
   input  logic        port_rst_csr_n,
+  output logic        csr_clock_enable,
+  output logic        write_accept,
+  output logic        read_accept,
   input  logic        csr_awvalid,
   output logic        csr_awready,
   input  logic [7:0]  csr_awaddr,
@@ -70,7 +77,6 @@ module srp_regfile #(
   // seen. Registering ready keeps the ports free of input-to-output paths.
   logic       write_ready;
   logic       write_response;
-  logic       write_accept;
   logic [5:0] write_word;
 
   assign write_accept = write_ready && csr_awvalid && csr_wvalid;
@@ -79,14 +85,20 @@ module srp_regfile #(
   always_ff @(posedge clk_csr) begin
     if (!port_rst_csr_n) begin
       write_ready <= 1'b0;
-      write_response <= 1'b0;
     end else begin
       write_ready <= csr_awvalid && csr_wvalid && !write_ready && !write_response;
-      if (write_accept) begin
-        write_response <= 1'b1;
-      end else if (csr_bready) begin
-        write_response <= 1'b0;
-      end
+    end
+  end
+
+  // A response changes only on an edge that its root gate passes, since the gate has seen
+  // both valids before the acceptance edge and the response itself until it clears.
+  always_ff @(posedge response_clk) begin
+    if (!port_rst_csr_n) begin
+      write_response <= 1'b0;
+    end else if (write_accept) begin
+      write_response <= 1'b1;
+    end else if (csr_bready) begin
+      write_response <= 1'b0;
     end
   end
 
@@ -98,7 +110,8 @@ module srp_regfile #(
   assign csr_bresp = 2'b00;
 
   // Configuration
-  always_ff @(posedge clk_csr) begin
+  // The write gate passes only the acceptance edge and the edges of a csr reset.
+  always_ff @(posedge write_clk) begin
     if (!rst_csr_n) begin
       for (int k = 0; k < 4; k++) begin
         limit[k] <= '1;
@@ -108,7 +121,7 @@ module srp_regfile #(
         first[k] <= 8'h00;
         last[k] <= 8'hFF;
       end
-    end else if (write_accept) begin
+    end else begin
       for (int k = 0; k < 4; k++) begin
         if (write_word == AddressLimit + 6'(k)) begin
           limit[k] <= merge_bytes(limit[k], csr_wdata, csr_wstrb);
@@ -136,11 +149,11 @@ module srp_regfile #(
   logic       clear_toggle;
   logic [4:0] clear_mask;
 
-  always_ff @(posedge clk_csr) begin
+  always_ff @(posedge write_clk) begin
     if (!rst_csr_n) begin
       clear_toggle <= 1'b0;
       clear_mask <= '0;
-    end else if (write_accept && write_word == AddressErrors && csr_wstrb[0]) begin
+    end else if (write_word == AddressErrors && csr_wstrb[0]) begin
       clear_toggle <= ~clear_toggle;
       clear_mask <= csr_wdata[4:0];
     end
@@ -170,21 +183,35 @@ module srp_regfile #(
   // Read channel
   logic read_ready;
   logic read_response;
-  logic read_accept;
 
   assign read_accept = read_ready && csr_arvalid;
 
   always_ff @(posedge clk_csr) begin
     if (!port_rst_csr_n) begin
       read_ready <= 1'b0;
-      read_response <= 1'b0;
     end else begin
       read_ready <= csr_arvalid && !read_ready && !read_response;
-      if (read_accept) begin
-        read_response <= 1'b1;
-      end else if (csr_rready) begin
-        read_response <= 1'b0;
-      end
+    end
+  end
+
+  always_ff @(posedge response_clk) begin
+    if (!port_rst_csr_n) begin
+      read_response <= 1'b0;
+    end else if (read_accept) begin
+      read_response <= 1'b1;
+    end else if (csr_rready) begin
+      read_response <= 1'b0;
+    end
+  end
+
+  // Root gate enable
+  // A transfer is taken on the edge after its valids are seen, and the gate opens on the
+  // edge after the enable rises, so the enable samples the valids at the port.
+  always_ff @(posedge clk_csr) begin
+    if (!port_rst_csr_n) begin
+      csr_clock_enable <= 1'b1;
+    end else begin
+      csr_clock_enable <= (csr_awvalid & csr_wvalid) | csr_arvalid | write_response | read_response;
     end
   end
 
@@ -240,8 +267,12 @@ module srp_regfile #(
                    | csr_araddr[7:2] == AddressLast
                    | csr_araddr[7:2] >= AddressResult;
 
-  always_ff @(posedge clk_csr) begin
-    if (read_accept) begin
+  // The read gate passes only the acceptance edge and the edges of a csr reset.
+  always_ff @(posedge read_clk) begin
+    if (!rst_csr_n) begin
+      read_data <= '0;
+      read_masked <= 1'b0;
+    end else begin
       read_data <= read_word;
       read_masked <= clk_field & ~rst_n;
     end

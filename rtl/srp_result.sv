@@ -1,6 +1,8 @@
 // Result port with the last result word and the decision count
 module srp_result (
   input  logic        clk,
+  input  logic        control_clk,
+  input  logic        result_clk,
   input  logic        rst_n,
   input  logic        port_rst_n,
 
@@ -30,19 +32,24 @@ module srp_result (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The control gate runs through the whole decision, so res_data keeps its load
+  // condition and does not change before res_valid rises.
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       res_data <= '0;
+    end else if (send) begin
+      res_data <= word;
+    end
+  end
+
+  // The result gate passes only the handshake edge and the edges of a core reset.
+  always_ff @(posedge result_clk) begin
+    if (!rst_n) begin
       last_result <= '0;
       decision_count <= '0;
     end else begin
-      if (send) begin
-        res_data <= word;
-      end
-      if (handshake) begin
-        last_result <= res_data;
-        decision_count <= decision_count + 8'd1;
-      end
+      last_result <= res_data;
+      decision_count <= decision_count + 8'd1;
     end
   end
 

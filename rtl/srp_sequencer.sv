@@ -2,12 +2,15 @@
 // the trigger a cycle later and then issue one SRAM read a cycle over candidate
 // groups, active stations and tone groups. Each candidate goes to power control as
 // soon as its sums are in, and the result goes out when the last one is done. The
-// root clock gate enables live here as well, each computed a cycle ahead.
+// root clock gate enables live here as well, each computed a cycle ahead, and only
+// they, the trigger port and busy stay on the free-running clock.
 
 module srp_sequencer #(
   parameter int LANES = 2
 ) (
   input  logic        clk,
+  input  logic        control_clk,
+  input  logic        trigger_clk,
   input  logic        rst_n,
   input  logic        port_rst_n,
   input  logic        csr_rst_n,
@@ -63,7 +66,8 @@ module srp_sequencer #(
   input  logic [3:0]  cand_write,
   output logic        sram_clock_enable,
   output logic        lane_clock_enable,
-  output logic        power_clock_enable
+  output logic        power_clock_enable,
+  output logic        control_clock_enable
 );
 
   localparam int GroupSize = LANES == 4 ? 2 : 1;
@@ -71,7 +75,6 @@ module srp_sequencer #(
 
   typedef enum logic [2:0] {
     Idle,
-    Check,
     Decide,
     Project,
     Finish,
@@ -107,27 +110,27 @@ module srp_sequencer #(
   end
 
   // Shadows taken at acceptance
+  // Their bank gate passes only the acceptance edge and the edges of a core reset, so
+  // they load on every edge that they see.
   logic [7:0]  tag;
   logic [4:0]  snap_ready;
   logic [3:0]  cand_ready;
   logic [7:0]  first_shadow [5];
   logic [7:0]  last_shadow [5];
 
-  always_ff @(posedge clk) begin
-    if (trig_accept) begin
-      tag <= trig_data[7:0];
-      neighbours <= trig_data[11:8];
-      candidates <= trig_data[15:12];
-      snap_ready <= snap_loaded;
-      cand_ready <= cand_loaded;
-      threshold_shadow <= threshold;
-      for (int k = 0; k < 4; k++) begin
-        limit_shadow[k] <= limit[k];
-      end
-      for (int k = 0; k < 5; k++) begin
-        first_shadow[k] <= first[k];
-        last_shadow[k] <= last[k];
-      end
+  always_ff @(posedge trigger_clk) begin
+    tag <= trig_data[7:0];
+    neighbours <= trig_data[11:8];
+    candidates <= trig_data[15:12];
+    snap_ready <= snap_loaded;
+    cand_ready <= cand_loaded;
+    threshold_shadow <= threshold;
+    for (int k = 0; k < 4; k++) begin
+      limit_shadow[k] <= limit[k];
+    end
+    for (int k = 0; k < 5; k++) begin
+      first_shadow[k] <= first[k];
+      last_shadow[k] <= last[k];
     end
   end
 
@@ -150,8 +153,10 @@ module srp_sequencer #(
                 | |(candidates & ~cand_ready)
                 | |(stations & range_bad);
 
-  always_ff @(posedge clk) begin
-    if (state == Check) begin
+  // The control gate first passes the edge after acceptance, so the check is made in
+  // Idle with busy set, one edge after a as before.
+  always_ff @(posedge control_clk) begin
+    if (state == Idle) begin
       rejected <= reject;
     end
   end
@@ -230,13 +235,9 @@ module srp_sequencer #(
 
     case (state)
       Idle: begin
-        if (trig_accept) begin
-          state_next = Check;
+        if (busy) begin
+          state_next = Decide;
         end
-      end
-
-      Check: begin
-        state_next = Decide;
       end
 
       Decide: begin
@@ -298,7 +299,7 @@ module srp_sequencer #(
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       state <= Idle;
       issuing <= 1'b0;
@@ -316,7 +317,7 @@ module srp_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (state == Decide || issuing) begin
       group <= group_next;
       station <= station_next;
@@ -356,7 +357,7 @@ module srp_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       decision_start <= 1'b0;
       power_start <= 1'b0;
@@ -387,7 +388,7 @@ module srp_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (start_next) begin
       power_candidate <= start_candidate;
     end
@@ -428,39 +429,50 @@ module srp_sequencer #(
   logic        sram_open;
   logic        lane_open;
   logic        power_open;
+  logic        control_open;
 
   assign sram_active = issuing | |snap_write | |cand_write;
 
+  // Stream writes come in idle, so sram_active_last stays on the free-running clock.
+  // The drain count ends long before the result handshake closes the control gate.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sram_active_last <= 1'b0;
-      drain <= '0;
     end else begin
       sram_active_last <= sram_active;
-      if (issuing) begin
-        drain <= DrainCycles;
-      end else if (drain != 4'd0) begin
-        drain <= drain - 4'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (!rst_n) begin
+      drain <= '0;
+    end else if (issuing) begin
+      drain <= DrainCycles;
+    end else if (drain != 4'd0) begin
+      drain <= drain - 4'd1;
     end
   end
 
   // The gates are held open from the port's reset, so that they pass every edge at which
-  // the logic behind them takes its reset.
+  // the logic behind them takes its reset. The control gate opens on the acceptance edge
+  // a and busy holds it through r, so it passes a+1 to r+1.
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       sram_open <= 1'b1;
       lane_open <= 1'b1;
       power_open <= 1'b1;
+      control_open <= 1'b1;
     end else begin
       sram_open <= snap_gate_next | cand_gate_next | issuing_next | sram_active | sram_active_last;
       lane_open <= issuing_next | issuing | drain != 4'd0;
       power_open <= decision_start_next | decision_start | start_next | power_start | power_running | power_busy;
+      control_open <= trig_accept | busy;
     end
   end
 
   assign sram_clock_enable = sram_open;
   assign lane_clock_enable = lane_open;
   assign power_clock_enable = power_open;
+  assign control_clock_enable = control_open;
 
 endmodule

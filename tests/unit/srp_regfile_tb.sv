@@ -18,7 +18,33 @@ module srp_regfile_tb;
   always @(posedge clk) core_rst_n <= rst_n;
   always @(posedge clk_csr) csr_rst_n <= rst_csr_n;
 
+  // Root and bank gates as the top places them
+  logic csr_clock_enable, write_accept, read_accept;
+  logic response_open, write_open, read_open;
+  logic response_clk, write_clk, read_clk;
+  always_latch if (!clk_csr) begin
+    response_open = csr_clock_enable;
+    write_open = write_accept | ~csr_rst_n;
+    read_open = read_accept | ~csr_rst_n;
+  end
+  assign response_clk = clk_csr & response_open;
+  assign write_clk = clk_csr & write_open;
+  assign read_clk = clk_csr & read_open;
+
   srp_regfile #(.LANES(2)) dut (.*, .rst_n(core_rst_n), .rst_csr_n(csr_rst_n), .port_rst_csr_n(rst_csr_n));
+
+  // The response gate must be closed once the port is quiet, and the bank gates pass
+  // only acceptance edges and reset edges.
+  int gated_edges = 0;
+  always @(posedge clk_csr) begin
+    if (rst_csr_n && csr_rst_n && !response_open && (csr_bvalid || csr_rvalid)) begin
+      $display("ERROR response gate closed with a response pending"); errors++;
+    end
+    if (write_open && csr_rst_n && !(csr_awvalid && csr_wvalid && csr_awready)) begin
+      $display("ERROR write gate open with no write accepted"); errors++;
+    end
+    if (!response_open) gated_edges++;
+  end
 
   // clk_csr rises with every other clk edge
   always begin #0.4445 clk = 1; clk_csr = ~clk_csr; #0.4445 clk = 0; end
@@ -237,8 +263,8 @@ module srp_regfile_tb;
     repeat (2) @(posedge clk_csr);
     if (csr_rvalid || csr_bvalid) begin $display("ERROR response after reset"); errors++; end
     expect_read(8'h00, 32'h5352_0202, "first access after reset");
-    $display("regfile: %0d clear strobes", strobes);
-    if (errors == 0) $display("BENCH PASS"); else $display("BENCH FAIL");
+    $display("regfile: %0d clear strobes, response gate closed at %0d clk_csr edges", strobes, gated_edges);
+    if (errors == 0 && gated_edges > 10) $display("BENCH PASS"); else $display("BENCH FAIL");
     $finish;
   end
   initial begin #200000; $display("BENCH FAIL watchdog"); $finish; end

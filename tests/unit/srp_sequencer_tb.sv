@@ -56,6 +56,20 @@ module srp_sequencer_tb;
   logic        sram_clock_enable;
   logic        lane_clock_enable;
   logic        power_clock_enable;
+  logic        control_clock_enable;
+
+  // Control and trigger gates as the top places them
+  logic        control_open;
+  logic        trigger_open;
+  logic        control_clk;
+  logic        trigger_clk;
+
+  always_latch if (!clk) begin
+    control_open = control_clock_enable;
+    trigger_open = (trig_valid & trig_ready) | ~rst_n;
+  end
+  assign control_clk = clk & control_open;
+  assign trigger_clk = clk & trigger_open;
 
   srp_sequencer #(.LANES(LANES)) dut (.*);
 
@@ -181,6 +195,14 @@ module srp_sequencer_tb;
     else idle_cycles++;
     if (idle_cycles > 2 && power_clock_enable) begin
       if (errors < 10) $display("ERROR power gate open %0d cycles after the decision", idle_cycles);
+      errors++;
+    end
+    if (port_rst_n && busy && !control_clock_enable) begin
+      $display("ERROR control gate closed during a decision");
+      errors++;
+    end
+    if (idle_cycles > 1 && control_clock_enable) begin
+      if (errors < 10) $display("ERROR control gate open %0d cycles after the decision", idle_cycles);
       errors++;
     end
     if (rst_n && (|(cand_read & ~({4{issue_valid}} & candidates)) || |(snap_read & ~({5{issue_valid}} & {neighbours, 1'b1})))) begin

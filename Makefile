@@ -25,7 +25,7 @@ FRESHEN = $(PYTHON) flow/freshen.py --results $(RESULTS) --logs $(LOGS) --var NU
 	--var 'DONT_USE=$(PLATFORM_DONT_USE)' --var 'SYNTH_DONT_USE=$(SYNTH_DONT_USE)'
 
 .PHONY: freshen synth floorplan place global-place cts global-route route eco final ci-flow check-floorplan report-place \
-	report-clock layout-image clean
+	report-clock layout-image pictures clean
 
 freshen:
 	mkdir -p $(RESULTS) $(LOGS)
@@ -91,6 +91,13 @@ report-clock:
 layout-image:
 	klayout -zz -rd gds=$(RESULTS)/6_final.gds -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 		-rd image=runs/layout.png -r flow/layout_image.py
+
+# Placement by unit and the clock tree, for the README
+# The script plots with matplotlib inside OpenROAD's Python (Debian package python3-matplotlib).
+DATABASE ?= $(RESULTS)/6_final.odb
+PICTURES ?= build/pictures
+pictures:
+	$(OPENROAD) -python -exit flow/unit_image.py --database $(DATABASE) --out $(PICTURES)
 
 # Fails on an unconstrained endpoint, an SDC line that matches nothing, an illegal macro or an open supply.
 ci-flow: global-place
@@ -187,6 +194,15 @@ model-check:
 	done; \
 	exit $$status
 
+# Port arcs of the hand-off models against release 1.1's. Arcs worse by more than 10 ps are listed,
+# and fail only with ARC_COMPARE_FLAGS=--fail-over; a missing port or arc always fails.
+ARC_COMPARE_MODELS ?= $(HANDOFF_DIR)
+ARC_COMPARE_REFERENCE ?= models/reference_1_1
+ARC_COMPARE_FLAGS ?=
+.PHONY: arc-compare
+arc-compare:
+	$(PYTHON) scripts/arc_compare.py --models $(ARC_COMPARE_MODELS) --reference $(ARC_COMPARE_REFERENCE) $(ARC_COMPARE_FLAGS)
+
 HANDOFF_READBACK_OUT ?= $(HANDOFF_DIR)/readback
 handoff-readback:
 	@mkdir -p $(HANDOFF_READBACK_OUT)
@@ -247,7 +263,7 @@ CHECK_THREADS = 4
 CHECK_OPENROAD = openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit
 CHECK_ENVIRONMENT = CHECK_DATABASE=$(CHECK_DATABASE) FLOW_HOME=$(FLOW_HOME)
 
-.PHONY: scan-shift four-state clock-report vt-mix idle-power leakage sram-power project-checks
+.PHONY: scan-shift four-state clock-report vt-mix idle-power idle-split leakage output-slew sram-power project-checks
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(CHECK_DATABASE) --folder $(CHECKS)/scan_shift
@@ -276,6 +292,10 @@ vt-mix:
 idle-power:
 	$(PYTHON) scripts/idle_power.py $(CHECK_DATABASE) --folder $(CHECKS)/idle_power --bench $(CHECK_BENCH)
 
+# Idle and full-load power by register group and clock-tree level. It is not one of project-checks.
+idle-split:
+	$(PYTHON) scripts/idle_split.py $(CHECK_DATABASE) --folder $(CHECKS)/idle_split --bench $(CHECK_BENCH)
+
 # Before recovery is the closure ECO's database, 6_1_fill.odb, which the final stage starts from.
 LEAKAGE_BEFORE ?= $(RESULTS)/6_1_fill.odb
 leakage:
@@ -286,6 +306,13 @@ leakage:
 	grep -E "^(database|leakage)" $(CHECKS)/leakage_before.log || status=1; \
 	$(CHECK_ENVIRONMENT) $(CHECK_OPENROAD) -log $(CHECKS)/leakage.log scripts/leakage.tcl > /dev/null || status=1; \
 	grep -E "^(database|leakage)" $(CHECKS)/leakage.log || status=1; \
+	exit $$status
+
+# Data slew at each output port at SS, worst first
+output-slew:
+	@mkdir -p $(CHECKS)
+	@$(CHECK_ENVIRONMENT) $(CHECK_OPENROAD) -log $(CHECKS)/output_slew.log scripts/output_slew.tcl > /dev/null; \
+	status=$$?; grep "^output_slew:" $(CHECKS)/output_slew.log || status=1; \
 	exit $$status
 
 # Reads the sign-off run's instance power, so it follows that run.

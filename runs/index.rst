@@ -280,6 +280,15 @@ this file.
      - 0
      - 0; the flow's deck on all 308 windows (`record <2026-12-24-drc-flow-deck.rst>`__)
      - 7,486 (1.0), 7,494 (1.1)
+   * - idle power of 1.1 by group and tree level (`record <2026-12-24-idle-split-1.1.rst>`__)
+     - c608834's 1.1 database and sign-off extraction
+     - ``make idle-split``, no stage run: idle 3.5587 / load 27.3163 mW at SS (13.0%), 3.1955 / 32.5338 mW at TT (9.8%)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 7,494
 
 Other records of release 1.1 and of the corrections to 1.0:
 ``2026-12-23-models-1.0.rst`` (margined timing models and the 5 ps model

@@ -19,6 +19,7 @@ BENCH_FILES = ["tb/srp_tb_pkg.sv", "tb/cloister_srp_tb.sv"]
 DUMPER = gate_level.ROOT / "scripts" / "power_dump.sv"
 TRACE_CONFIG = gate_level.ROOT / "scripts" / "power_trace.vlt"
 PLUSARGS = ["+test=workload", "+period_ns=0.889"]
+SCRIPT = gate_level.ROOT / "scripts" / "idle_power.tcl"
 
 
 def build(netlist, models, folder, bench):
@@ -36,10 +37,56 @@ def build(netlist, models, folder, bench):
     return binary
 
 
-def main():
+def workload(binary, folder, check=CHECK):
+    """Runs the workload on the netlist and returns the figures that it prints, window bounds included."""
+    text = gate_level.run(check, [str(binary), *PLUSARGS], folder / "workload.log", 1800)
+    if not re.search(r"^BENCH PASS$", text, re.M) or "BENCH FAIL" in text:
+        gate_level.fail(check, f"the workload run does not pass on the netlist, see {folder / 'workload.log'}")
+    figures = dict(re.findall(r"^FIGURE (\w+) ([0-9.]+)$", text, re.M))
+    missing = [name for pair in WINDOWS.values() for name in pair if name not in figures]
+    if missing:
+        gate_level.fail(check, f"the workload run printed no {' '.join(missing)}")
+    return figures
+
+
+def dump(binary, folder, window, figures, check=CHECK):
+    """VCD of one window of the workload run."""
+    start, end = WINDOWS[window]
+    vcd = folder / f"{window}.vcd"
+    text = gate_level.run(check, [str(binary), *PLUSARGS, f"+dump_file={vcd}", f"+dump_from_ns={figures[start]}",
+                                  f"+dump_to_ns={figures[end]}"], folder / f"dump_{window}.log", 1800)
+    if "DUMP window" not in text:
+        gate_level.fail(check, f"the {window} window was not dumped, see {folder / f'dump_{window}.log'}")
+    duration = float(figures[end]) - float(figures[start])
+    print(f"{window} window {figures[start]} to {figures[end]} ns ({duration / 0.889:.0f} cycles)")
+    return vcd
+
+
+def window_power(script, database, vcd, window, corner, log, check=CHECK):
+    """Standard-cell power of one window at one corner, from an OpenROAD session that sources idle_power.tcl,
+    and the session's log."""
+    text = gate_level.run(check, ["openroad", "-no_splash", "-no_init", "-threads", str(gate_level.THREADS),
+                                  "-exit", str(script)], log, 1800,
+                          {"CHECK_DATABASE": str(database), "CHECK_VCD": str(vcd), "CHECK_CORNER": corner,
+                           "FLOW_HOME": str(gate_level.FLOW_HOME)})
+    found = re.search(rf"^idle_power: {corner} standard cells ([0-9.]+) mW \(sequential ([0-9.]+), "
+                      r"combinational ([0-9.]+), clock ([0-9.]+)\), SRAMs ([0-9.]+) mW, ([0-9.]+)% of pins "
+                      r"from the VCD, (.*)$", text, re.M)
+    if not found:
+        gate_level.fail(check, f"no power figures in {log}")
+    if float(found.group(6)) < ANNOTATED_MIN:
+        gate_level.fail(check, f"the {window} VCD gives only {found.group(6)}% of the pins their activity")
+    print(f"  {corner}: standard cells {found.group(1)} mW (sequential {found.group(2)}, combinational "
+          f"{found.group(3)}, clock {found.group(4)}), SRAMs {found.group(5)} mW, {found.group(6)}% of pins "
+          f"annotated, {found.group(7)}")
+    return float(found.group(1)), text
+
+
+def setup(check):
+    """Arguments, output folder and the Verilator binary of the testbench on the database's netlist."""
     parser = argparse.ArgumentParser()
     parser.add_argument("database", nargs="?", default=str(gate_level.FINAL_DATABASE), help="final database (.odb)")
-    parser.add_argument("--folder", default=str(gate_level.CHECKS / CHECK))
+    parser.add_argument("--folder", default=str(gate_level.CHECKS / check))
     parser.add_argument("--bench", default=str(gate_level.ROOT), help="folder that holds the testbench's tb/")
     arguments = parser.parse_args()
 
@@ -47,47 +94,23 @@ def main():
     folder.mkdir(parents=True, exist_ok=True)
     database = Path(arguments.database).resolve()
     if database.suffix != ".odb":
-        gate_level.fail(CHECK, f"{database} is not a database, and power needs the layout's parasitics")
-    netlist = gate_level.netlist(CHECK, database, folder)
+        gate_level.fail(check, f"{database} is not a database, and power needs the layout's parasitics")
+    netlist = gate_level.netlist(check, database, folder)
     bench = [Path(arguments.bench) / name for name in BENCH_FILES]
-    binary = build(netlist, gate_level.cell_models(CHECK, netlist, folder), folder, bench)
+    return database, folder, build(netlist, gate_level.cell_models(check, netlist, folder), folder, bench)
 
-    # Windows from the workload run
-    text = gate_level.run(CHECK, [str(binary), *PLUSARGS], folder / "workload.log", 1800)
-    if not re.search(r"^BENCH PASS$", text, re.M) or "BENCH FAIL" in text:
-        gate_level.fail(CHECK, f"the workload run does not pass on the netlist, see {folder / 'workload.log'}")
-    figures = dict(re.findall(r"^FIGURE (\w+) ([0-9.]+)$", text, re.M))
-    missing = [name for pair in WINDOWS.values() for name in pair if name not in figures]
-    if missing:
-        gate_level.fail(CHECK, f"the workload run printed no {' '.join(missing)}")
+
+def main():
+    database, folder, binary = setup(CHECK)
+    figures = workload(binary, folder)
 
     power = {}
-    for window, (start, end) in WINDOWS.items():
-        vcd = folder / f"{window}.vcd"
-        text = gate_level.run(CHECK, [str(binary), *PLUSARGS, f"+dump_file={vcd}", f"+dump_from_ns={figures[start]}",
-                                      f"+dump_to_ns={figures[end]}"], folder / f"dump_{window}.log", 1800)
-        if "DUMP window" not in text:
-            gate_level.fail(CHECK, f"the {window} window was not dumped, see {folder / f'dump_{window}.log'}")
-        duration = float(figures[end]) - float(figures[start])
-        print(f"{window} window {figures[start]} to {figures[end]} ns ({duration / 0.889:.0f} cycles)")
+    for window in WINDOWS:
+        vcd = dump(binary, folder, window, figures)
 
         for corner in CORNERS:
-            log = folder / f"power_{window}_{corner}.log"
-            text = gate_level.run(CHECK, ["openroad", "-no_splash", "-no_init", "-threads", str(gate_level.THREADS),
-                                          "-exit", str(gate_level.ROOT / "scripts" / "idle_power.tcl")], log, 1800,
-                                  {"CHECK_DATABASE": str(database), "CHECK_VCD": str(vcd), "CHECK_CORNER": corner,
-                                   "FLOW_HOME": str(gate_level.FLOW_HOME)})
-            found = re.search(rf"^idle_power: {corner} standard cells ([0-9.]+) mW \(sequential ([0-9.]+), "
-                              r"combinational ([0-9.]+), clock ([0-9.]+)\), SRAMs ([0-9.]+) mW, ([0-9.]+)% of pins "
-                              r"from the VCD, (.*)$", text, re.M)
-            if not found:
-                gate_level.fail(CHECK, f"no power figures in {log}")
-            if float(found.group(6)) < ANNOTATED_MIN:
-                gate_level.fail(CHECK, f"the {window} VCD gives only {found.group(6)}% of the pins their activity")
-            power[window, corner] = float(found.group(1))
-            print(f"  {corner}: standard cells {found.group(1)} mW (sequential {found.group(2)}, combinational "
-                  f"{found.group(3)}, clock {found.group(4)}), SRAMs {found.group(5)} mW, {found.group(6)}% of pins "
-                  f"annotated, {found.group(7)}")
+            power[window, corner], _ = window_power(SCRIPT, database, vcd, window, corner,
+                                                    folder / f"power_{window}_{corner}.log")
         vcd.unlink()
 
     ratios = {}

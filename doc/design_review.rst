@@ -10,7 +10,8 @@ the first placements showed two more (R11 and R12). A review of the
 closure amendments found four (C1 to C4), and a review of the registered
 resets and the SRAM gating found three more (R13 to R15), and a review of the
 lane and power gating found two (R16 and R17). A review of the release 1.1
-result word ECO found four (E1 to E4). The
+result word ECO found four (E1 to E4), and a review of the release 1.2 idle
+power plan found five (I1 to I5). The
 table keeps each failing case, its severity, the fix now in the
 specification, and the bench run or flow run that covers it. Results are kept
 in ``runs/``.
@@ -306,6 +307,88 @@ in ``runs/``.
      - The goal is 1,000 nets, and the run record gives the stage's own
        count beside sign-off's.
      - sign-off's frozen figures on the ECO database
+   * - I1
+     - The root gate enables sample ports: ``rst_n`` for the SRAM, lane and
+       power gates, ``tvalid`` for the ingress gates, ``trig_valid`` with
+       ``trig_ready`` for the control gate, and ``csr_awvalid`` and
+       ``csr_wvalid`` one edge before T for the ``clk_csr`` gate. A register
+       fed by a port must be clocked within 44.45 ps of the mean arrival
+       (270.2 ps for ``clk`` at SS in 1.1), so an enable register near the
+       root misses by about 200 ps at every corner. Without the port term each
+       gate opens one edge late, and after ``rst_n`` in idle ``res_data``
+       still shows the old word at k+1.
+     - critical
+     - The enable registers are port registers, placed and clocked at the
+       mean arrival with the wake set. The path from each to its root gate's
+       enable pin then has about 480 ps, and the enable logic ahead of it a
+       whole cycle.
+     - sign-off's port skew check (run on the 1.2 database pending); the
+       gating checkers in ``srp_gating_tb``
+       (``wake``, ``reset_gates``) and in the release bench, which judge
+       every gate at k+1, a+1 to r+1, the first beat after idle and T;
+       ``test=resets`` (``res_data`` at k+1)
+   * - I2
+     - The chip balances its tree to the published mean arrival (``clk``
+       270.2, 209.9 and 179.6 ps, ``clk_csr`` 287.8, 216.4 and 175.9 ps at
+       SS, TT and FF). Delay moved from the trunk into small buffers near the
+       sinks and below the gates scales differently across corners, so a
+       block within every locked limit can move a port register by 60 to
+       70 ps against 1.1 at FF and use up the hold margin at the MAC.
+     - high
+     - The mean arrival of both clocks stays within 10 ps of 1.1's at every
+       corner. Every port arc of the 1.2 Liberty models is compared with
+       1.1's, and an arc worse by more than 10 ps is named in the release
+       notes as a change for the chip to time.
+     - ``make clock-report`` at SS, TT and FF, and
+       ``scripts/arc_compare.py`` (``make arc-compare``) against
+       ``models/reference_1_1``, each with its run on the 1.2 database
+       pending
+   * - I3
+     - ``rst_n`` or ``rst_csr_n`` in idle. The readies are low during the
+       reset, so no handshake occurs and a bank gate enabled by its handshake
+       alone passes no edge. ``LAST`` still reads 0x0014C65A after the reset
+       instead of 0, and ``LIMITk`` keeps its written value instead of
+       0xFFFFFFFF. Synthesis never gates a bank with a reset (R14), so these
+       gates are written by hand and nothing adds the reset term.
+     - high
+     - The enable of each of ``u_trigger_gate``, ``u_result_gate``,
+       ``u_write_gate`` and ``u_read_gate`` is its handshake OR the registered
+       reset of its domain, so it also passes edges k+1 to m, or the
+       ``clk_csr`` edges K+2 to M.
+     - ``srp_gating_tb`` ``reset_gates`` (each reset alone with every gate
+       closed, then ``res_data``, the records, the decision count and the
+       configuration checked),
+       whose checkers require each bank gate to pass exactly its handshake
+       edges and the edges in force; ``test=resets`` and ``test=mask`` of the
+       release bench
+   * - I4
+     - The control gate passes every edge from a+1 to r+1. Without 1.1's
+       feedback multiplexers, ``res_data`` loads its D input on every edge of
+       the decision: after ``rst_n`` a trigger with tag 0x5A is accepted at a,
+       and at a+1 ``res_data`` already carries the tag while ``res_valid`` is
+       low. ``RESULT_c``, ``SIG_c`` and ``INTF_c_k`` could not hold between
+       their writes either.
+     - medium
+     - ``res_data`` and the records keep their load conditions as feedback
+       multiplexers under the control gate. ``LAST`` and the decision count,
+       which load only at r, sit behind ``u_result_gate``.
+     - the release bench's result checks after a reset and during a decision
+       (``test=resets``, ``test=mask``, ``test=collisions`` with record reads
+       during a decision); ``srp_gating_tb`` ``reset_gates`` (``res_data`` 0
+       after ``rst_n``)
+   * - I5
+     - ``clear_seen`` and ``errors`` are ``clk`` flops in the register file.
+       Behind the control gate, a write-one-to-clear accepted at T in idle
+       waits for the next trigger, and the stale strobe then also clears an
+       error set after T. Moved to ``clk_csr``, ``errors`` would lose ``clk``
+       error sets on every other edge (R4).
+     - medium
+     - The ``clk`` bits of the register file that a write or an error changes
+       in idle stay in the wake set: ``ERRORS`` and ``clear_seen``, the loaded
+       bits and their pending sets, and busy (25 bits).
+     - ``srp_gating_tb`` ``wake`` (clears of ``ERRORS`` in idle against error
+       sets one edge before, at and after the clear, each read back);
+       ``test=collisions`` of the release bench (a clear against a set)
    * - 
      - Examined and not taken. The stream readies were said to miss their
        445 ps output budget if their flops sit at the 350 ps insertion cap.
@@ -323,3 +406,10 @@ completes at any edge at which the logic is reset (``test=resets``).
 
 ``test=review`` repeats the failing cases of R1 to R5 and R8 to
 R10 in one run.
+
+The review of the idle power plan did not estimate whether the remaining idle
+power reaches the target, nor how the padded free-running branch tracks the
+gated branches across corners. Both rest on the first measurements of the 1.2
+database. The plan's wake set had also named reset synchronizers and a
+``clk_csr`` divider, which the block does not have: each reset is registered
+once, and ``clk_csr`` comes divided from the chip.

@@ -3,7 +3,8 @@ Interface
 =========
 
 This page gives what is seen at the ports and registers of ``cloister_srp``
-in release 1.1. Release 1.0 differs only in two fields, listed at the end.
+in releases 1.1 and 1.2, which have one interface. Release 1.0 differs only in
+two fields, listed at the end.
 A rising edge of ``clk`` is called an edge, and edges are numbered in ``clk``
 cycles. A transfer completes at edge t when its valid and ready are both high
 in the cycle before t, and "the cycle after t" is the cycle that edge t starts.
@@ -678,6 +679,27 @@ Where requests meet
    * - A register access against the start of ``rst_csr_n``
      - A write or read that completes at K is taken and its response is
        dropped. A RW register written at K is reset at K+2.
+
+Release 1.2
+===========
+
+Release 1.2 has the interface of release 1.1 with no change, and its ``ID``
+keeps version 0x02, which names the interface. Inside, most registers are
+clocked through gates that are closed in idle, and each gate opens in time for
+the edges given on this page. The first cycles after idle and after a reset
+are therefore the same at the ports as in 1.1:
+
+* After idle, ``trig_ready`` is already high, so a trigger is taken at the
+  first edge that ends a cycle with ``trig_valid`` high. Its records clear at
+  a+3 and its result comes within the same bound. A beat is taken within the
+  bound under Streams, a register write or read is taken at T = E+1 and acts
+  at T, and a write-one-to-clear of ``ERRORS`` clears at T+1 as under
+  Register writes.
+* After ``rst_n``, ``res_data`` is 0 from k+1, a read taken from k+1 returns
+  0 in every ``clk`` field, and the first trigger or beat can be taken at
+  m+1. After
+  ``rst_csr_n``, the configuration is reset at K+2, and the first AXI4-Lite
+  transfer and the first trigger can be taken at M+2.
 
 Release 1.0
 ===========

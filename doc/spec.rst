@@ -11,6 +11,12 @@ limit, checks our SINR target at that power, and returns one candidate with its
 power code. The block is sized for the 320 MHz channel, hardened once and flat
 as ``cloister_srp`` in ASAP7 at 1.125 GHz, and placed three times on the chip.
 
+This page describes release 1.2. Its interface is that of release 1.1 with no
+change: the same ports, handshakes, register map and reset behaviour, and the
+same ``ID`` (version 0x02). Release 1.2 is a new implementation that gates the
+clocks much closer to the root, so that the block draws less power in idle
+(see `Clock gating`_ and `Release 1.2`_).
+
 The ports and registers are specified in :doc:`interface`. What the chip must
 provide is collected in :doc:`integration`.
 
@@ -523,13 +529,21 @@ guard:
   and ``res_valid`` on ``rst_n``,
 * the AXI4-Lite handshake outputs ``csr_awready``, ``csr_wready``,
   ``csr_bvalid``, ``csr_arready`` and ``csr_rvalid`` on ``rst_csr_n``,
-* the enable registers of the five root clock gates of the groups, which are
-  forced to 1 on ``rst_n``. Each gate then passes edges k+1 to m, which are
-  exactly the edges at which the flops behind it are reset. Registers that
-  take ``core_rst_n`` are never behind a local gate from synthesis, because
+* the enable registers of the six root clock gates on ``clk`` (the ingress
+  gate of each stream, SRAM, lane, power and control), which are forced to 1
+  on ``rst_n``, and the enable register of the ``clk_csr`` gate, which is
+  forced to 1 on ``rst_csr_n``. Each gate then passes edges k+1 to m, or the
+  ``clk_csr`` edges at which ``csr_rst_n`` is in force, which are exactly the
+  edges at which the flops behind it are reset. Registers that take
+  ``core_rst_n`` are never behind a local gate from synthesis, because
   synthesis gates no bank that has a reset, so each of them sees every edge
   that its root gate passes. The two ingress data gates are not forced,
   since their banks have no reset.
+
+The four hand-written bank gates (trigger, result, write and read) take the
+registered copy instead, ORed with their handshake. Their enable is not
+registered, so the copy opens them for the same edges as the forced root
+gates.
 
 A ready that sampled the copy would still be high in the cycle that ends at
 k+1, and could accept a transfer on the first edge at which its logic is
@@ -702,45 +716,211 @@ Clock gating
 
 The block is idle nearly all the time, since triggers arrive a few times per
 millisecond, and the clock tree then dominates its power. Idle standard-cell
-power must stay under 15% of full-load power, so the gates sit close to the
-root. The clock ports are at the centre of the north edge, and one root gate
-for each group below sits just under them, with its enable register beside
-it.
+power must stay under 15% of full-load power, and release 1.2 aims at half of
+1.1's (see `Release 1.2`_). Only a small wake set therefore stays on the
+free-running ``clk`` and ``clk_csr``. Every other register sits behind a root
+gate under the clock entry, whose registered enable is computed a cycle ahead,
+or behind a bank gate that passes only the edge of its port handshake and the
+edges of its domain's reset. The clock ports are at the centre of the north
+edge, and the root gates sit together just under them.
+
+Root gates are ``srp_clock_gate`` (an ICGx2 inside, so the flow finds them as
+the only ICGx2 cells). Hand-written bank gates are ``srp_bank_gate`` (ICGx1),
+which the flow treats like the bank gates of synthesis. Every gate is an ASAP7
+ICG with its test pin on ``scan_en``, and every instance is at the top level,
+so its flat name starts with the instance name.
 
 .. list-table:: Root clock gates
    :header-rows: 1
 
-   * - Gated group
-     - Open while
-   * - Lanes and accumulators
-     - a projection is about to start or runs, or the lane pipeline has not
-       drained
-   * - SRAMs and their port registers
-     - a beat is taken or waits to be written, or a read stage is valid
-   * - Power control and selection
-     - from the start of an accepted decision until power control has
-       finished with its last candidate
-   * - Ingress packet state
-     - a beat can be taken on the next edge, or one waits
-   * - Ingress data bank, one gate a stream
-     - ``tready`` is high, so a beat can be taken on the next edge
+   * - Instance
+     - Clock
+     - Group
+     - Enable register
+     - Passes
+   * - ``u_snap_gate``, ``u_cand_gate``
+     - ``clk``
+     - ingress packet state of each stream
+     - ``gate_open`` of the ingress, forced on ``rst_n``
+     - while a beat can be taken on the next edge or one waits
+   * - ``u_snap_data_gate``, ``u_cand_data_gate``
+     - ``clk``
+     - ingress data bank of each stream
+     - the stream's ``tready`` register, not forced
+     - every edge that ends a cycle with ``tready`` high
+   * - ``u_sram_gate``
+     - ``clk``
+     - SRAMs and their port registers
+     - ``sram_open``, forced on ``rst_n``
+     - while a beat is taken or waits to be written, or a read stage is valid
+   * - ``u_lane_gate``
+     - ``clk``
+     - operand entry, lanes and accumulators
+     - ``lane_open``, forced on ``rst_n``
+     - while a projection is about to start or runs, or the lane pipeline has
+       not drained
+   * - ``u_power_gate``
+     - ``clk``
+     - power control and selection
+     - ``power_open``, forced on ``rst_n``
+     - from the start of an accepted decision until power control has finished
+       with its last candidate
+   * - ``u_control_gate``
+     - ``clk``
+     - sequencer state, schedule and power queue, the records and stream
+       combine (``u_collect``), ``res_data``
+     - ``control_clock_enable``, from ``trig_valid`` and ``trig_ready`` or
+       busy, forced on ``rst_n``
+     - edges a+1 to r+1 of every decision, and k+1 to m
+   * - ``u_csr_gate``
+     - ``clk_csr``
+     - the B and R response flags (``csr_bvalid``, ``csr_rvalid``)
+     - ``csr_clock_enable``, from ``csr_awvalid`` and ``csr_wvalid``,
+       ``csr_arvalid`` and a pending response, forced on ``rst_csr_n``
+     - from the acceptance edge T until the ``clk_csr`` edge after the
+       response handshake, and K+2 to M
 
-The sequencer, the trigger and result ports, the stream handshake front, the
-gate enables and the status registers stay on the free-running clock. Register
-banks with an enable also get local gates from synthesis, except under the SRAM,
-lane and power root gates and in the ingress data banks. Each ingress data bank
-loads exactly when ``tready`` is high, and ``tready`` is a register, so it
-serves as the enable of a root gate of its own, and the bank needs no enable
-below it. Only the small packet counters of each stream (14 and 13 flops) keep a
-local gate under the ingress gate. That branch reaches farthest, across the
-macro row, and a second gate at its end sets the depth of the whole tree. The
-SRAM port registers therefore load on every edge of the gated clock, and the
-read capture registers take the read data masked to 0 outside the cycle after a
-read, so no register of that group sits behind two gates. The macro ignores its
-address and data while its enable is low, and the mask also keeps the kit
-model's unknown read data out of the lane field. All gates are ASAP7 ICG behind
-``srp_clock_gate``, with its test pin on ``scan_en``. The SRAM clock pins hang
-on the register tree, not on a separate macro tree.
+The control gate opens on the edge after the trigger acceptance edge a,
+because its enable samples ``trig_valid`` with ``trig_ready`` at a, and busy
+holds it open until the result handshake r, so it passes a+1 to r+1. The
+sequencer's rejection check, which 1.1 made in a state of its own, is now made
+in the idle state at a+1 with busy set, which is the first edge that the gate
+passes. The records and the stream combine follow the lane field and end
+before the result, and the drain count of the lane gate ends long before r.
+
+``res_data`` and the records are behind the control gate, which passes every
+edge of the decision, so they keep their own load conditions as feedback
+multiplexers (design review I4). ``res_data`` loads only in the cycle that
+sends the result and resets with priority over that condition, so synthesis
+adds no gate to it, it shows 0 from k+1 and it does not change before
+``res_valid`` rises. The records keep their clear at a+3 and their writes as
+each sum and code is known.
+
+The slave raises its readies at the ``clk_csr`` edge E that first sees both
+write valids, or the read valid, and takes the transfer at T = E+1. The
+``clk_csr`` gate's enable samples the same valids at E, so the gate passes T.
+It stays open while a response is pending
+and for one edge after it clears. The two response flags sample the
+``rst_csr_n`` port. The gate passes K whenever a response is pending or a
+transfer completes at K, so both flags are 0 from the cycle after K as in
+1.1, and an idle slave has nothing to clear.
+
+.. list-table:: Bank clock gates
+   :header-rows: 1
+
+   * - Instance
+     - Clock
+     - Registers
+     - Enable
+     - Passes
+   * - ``u_trigger_gate``
+     - ``clk``
+     - ``trig_data`` capture (tag and masks), the copies of the loaded bits,
+       and the shadows of ``LIMITk``, ``THRESH`` and ``RANGEk`` (265 bits)
+     - ``trig_valid & trig_ready``, or ``core_rst_n`` low
+     - a, and k+1 to m
+   * - ``u_result_gate``
+     - ``clk``
+     - ``LAST`` and the ``STATUS`` decision count (40 bits)
+     - ``res_valid & res_ready``, or ``core_rst_n`` low
+     - r, and k+1 to m
+   * - ``u_write_gate``
+     - ``clk_csr``
+     - ``LIMITk``, ``THRESH``, ``RANGEk``, and the toggle and mask of an
+       ``ERRORS`` clear (246 bits)
+     - write acceptance, or ``csr_rst_n`` low
+     - the write acceptance edge T, and K+2 to M
+   * - ``u_read_gate``
+     - ``clk_csr``
+     - read data and its reset mask flag (33 bits)
+     - read acceptance, or ``csr_rst_n`` low
+     - the read acceptance edge T, and K+2 to M
+
+These registers load on a port handshake edge, which nothing announces a
+cycle ahead, so a root gate's registered enable would open one edge late. The
+handshake itself is the enable of a local gate, which then passes exactly the
+load edge, and the registers load on every edge that they see. A reset comes
+with no handshake, and the readies are low while it is in force. A gate that
+took the handshake alone would pass no edge during a reset in idle, so
+``LAST`` would keep the last result word after ``rst_n`` instead of 0, and
+``LIMITk`` would keep its written value after ``rst_csr_n`` instead of
+0xFFFFFFFF. Synthesis never gates a bank that has a reset, so nothing would
+add that term, and each hand-written gate takes its domain's registered reset
+beside the handshake (design review I3). The trigger shadows have no reset.
+Their gate takes the reset term to keep the rule that every gate passes the
+edges at which its domain is reset, and the next acceptance loads them again.
+In idle only the clock pins of these four gates toggle.
+
+The wake set holds the registers whose state must change on an edge that
+nothing announces a cycle ahead. The counts below are bits in the RTL.
+
+.. list-table:: Wake set, on the free-running clocks
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - Registers
+     - Bits
+   * - Registered resets
+     - ``clk``, ``clk_csr``
+     - ``core_rst_n``, ``csr_rst_n``
+     - 2
+   * - Trigger and result ports
+     - ``clk``
+     - ``trig_ready``, ``res_valid``
+     - 2
+   * - Stream ports
+     - ``clk``
+     - ``tready`` and ``in_packet`` of each stream
+     - 4
+   * - AXI4-Lite port
+     - ``clk_csr``
+     - the write ready (``csr_awready``, ``csr_wready``) and the read ready
+       (``csr_arready``)
+     - 2
+   * - Root gate enables
+     - ``clk``
+     - ``gate_open`` of each ingress, ``sram_open``, ``lane_open``,
+       ``power_open``, ``control_open``, and ``sram_active_last``, which holds
+       the SRAM gate open for the edge after a write
+     - 7
+   * - Root gate enable
+     - ``clk_csr``
+     - ``csr_clock_enable``
+     - 1
+   * - Status bits that the register file reads
+     - ``clk``
+     - ``ERRORS`` (5) and ``clear_seen`` (1), the loaded bits (9) and their
+       pending sets (9), busy (1)
+     - 25
+   * - Stream error flags
+     - ``clk``
+     - early ``tlast``, missing ``tlast`` and ``tdest`` out of range, for each
+       stream
+     - 6
+
+That is 45 bits on ``clk`` and 4 on ``clk_csr``, against 805 free-running
+``clk`` registers and 284 ``clk_csr`` registers in 1.1. The candidate
+stream's ``tdest`` flag is constant 0 and unused, since every ``cand_tdest``
+is in range, and synthesis removes it. The register file's ``clk`` bits stay
+free-running because a write or an error changes them in idle. A
+write-one-to-clear behind the control gate would wait for the next trigger and
+then also clear an error set after the write, and ``ERRORS`` on ``clk_csr``
+would lose ``clk`` error sets on every other edge (design review I5 and R4).
+
+Register banks with an enable also get local gates from synthesis, except
+under the SRAM, lane and power root gates and in the ingress data banks. Each
+ingress data bank loads exactly when ``tready`` is high, and ``tready`` is a
+register, so it serves as the enable of a root gate of its own, and the bank
+needs no enable below it. Only the small packet counters of each stream (14
+and 13 flops) keep a local gate under the ingress gate. That branch reaches
+farthest, across the macro row, and a second gate at its end sets the depth of
+the whole tree. The SRAM port registers therefore load on every edge of the
+gated clock, and the read capture registers take the read data masked to 0
+outside the cycle after a read, so no register of that group sits behind two
+gates. The macro ignores its address and data while its enable is low, and
+the mask also keeps the kit model's unknown read data out of the lane field.
+The SRAM clock pins hang on the register tree, not on a separate macro tree.
 
 Without enables, the write-data registers of the memories of one stream load
 the same data on the same clock, and synthesis merges them into one bank per
@@ -769,32 +949,41 @@ condition is therefore computed one cycle ahead from the valid bits upstream of
 its group, and stays true until the group's pipeline has drained. A
 stream's ``tready`` rises only on an edge that the ingress gate passes.
 
-The enable conditions are launched from group flops at the leaves of the tree
-and captured by enable registers near the root. That path loses the whole
-insertion delay, which is why the insertion cap sets the enable budget:
+Several enables need a port one edge ahead: ``rst_n`` for the edges after a
+reset, ``tvalid`` for a beat, ``trig_valid`` with ``trig_ready`` for the
+control gate, and ``csr_awvalid``, ``csr_wvalid`` and ``csr_arvalid`` for the
+``clk_csr`` gate. A register fed by a port must be clocked within 44.45 ps of
+the mean arrival, where sign-off's port skew check holds it (the mean was
+270.2 ps for ``clk`` at SS in 1.1, see :doc:`integration`). An enable register
+beside its gate, near the root, would miss that by about 200 ps at every
+corner, and dropping the port term would open each gate one edge late, so that
+after ``rst_n`` in idle ``res_data`` would still show the old word at k+1.
+Every root gate enable register is therefore a port register, placed and
+clocked with the wake set (design review I1). The enable logic ahead of it
+runs from group flops to a register at about the same arrival and has a whole
+cycle. The path from the register to its gate's enable pin, whose clock is
+about 250 ps earlier at the clock entry, is the tight one:
 
 .. code-block:: text
 
    period                                        889 ps
-   launch clock at the leaves, 350 ps + 5%      -368
-   capture clock near the root, taken as 0         0
+   gate clock about 250 ps ahead of the launch  -250
    setup uncertainty                             -27
-   setup of the enable flop                      -25
    clock-to-Q                                    -75
                                                  ---
-                                                 394 ps, or 375 ps after the 5% data derate
+                                                 537 ps, or about 510 ps after the 5% data derate
 
-We plan the enable logic for 360 ps. The enable register drives its gate
-locally, and that second path has most of a cycle.
+What remains after the gate's own enable setup, about 480 ps, covers the
+wire from each enable register near its port to the clock entry.
 
 Clock tree
 ----------
 
 The tree is built by the flow's tree builder between two hook scripts.
-``flow/cts.tcl`` sizes the seven root gates to ICGx5 and every other gate to
-ICGx3, places the root gates and the four bank gates that sit on the
-free-running clock in one row under the clock pin, and takes the SRAM clock
-pins off the net. The builder then works with SLVT buffers (BUFx12, BUFx16f,
+``flow/cts.tcl`` sizes the root gates (the nine ICGx2 cells) to ICGx5 and
+every other gate to ICGx3, places every gate that hangs straight on a clock
+port's net in a row under that port's pin, and takes the SRAM clock pins off
+the net. The builder then works with SLVT buffers (BUFx12, BUFx16f,
 BUFx24 at the root) and M5's resistance. ``flow/post_cts.tcl`` moves leaf
 buffers to their registers, hangs each SRAM clock pin on the nearest net of
 its gate's tree with buffers until it is within 12 ps of the register mean,
@@ -811,6 +1000,17 @@ at SS of 347.6 ps on average and 383.0 ps at the latest register, over the
 350 ps cap. Those nested gates are now gone (see Clock gating), and the trials
 and the tree built since are in ``runs/``.
 
+Release 1.2 adds three rules for the tree. The root gates sit together under
+the clock entry, with nothing between them and the clock port but the drivers
+that they need, because every trunk buffer toggles in idle. Delay that
+balances the gated groups goes below their gates, where it switches only
+while they run. The port registers, the root gate enables among them, must
+still arrive within 44.45 ps of the mean of all registers, so the
+free-running branch is padded near its own few sinks with small buffers and
+not on the trunk with large ones. The mean arrival of ``clk`` and of
+``clk_csr`` must also stay within 10 ps of 1.1's at every corner (see
+`Release 1.2`_).
+
 Port paths
 ----------
 
@@ -818,8 +1018,8 @@ Every port path starts or ends at a register near the pins. The readies and
 valids of all ports come from flops (design review R11), so no path runs from an
 input port to an output port. Each reset port reaches only a few flops: its
 copy, and the port registers listed under Resets. ``rst_n`` then has
-889 - 320 - 27 = 542 ps to about ten flops, and ``rst_csr_n`` has
-1,778 - 800 - 27 = 951 ps to five.
+889 - 320 - 27 = 542 ps to eleven flops, and ``rst_csr_n`` has
+1,778 - 800 - 27 = 951 ps to six.
 
 Area and outline
 ================
@@ -1126,11 +1326,60 @@ result word and register against the reference model's values and prints
        during the next one, ``LAST`` and ``ID`` reads, and ``rst_n`` and
        ``rst_csr_n`` alone around the result
 
-Two more benches are run by sign-off for coverage and mutants only. The first
-is the top-level testbench with checkers bound to the root clock gates, which
-judge each gate against the table in `Clock gating`_. The second
-(``srp_gating_tb``) holds beat 256 of each memory behind a decision with the
-next trigger waiting, so that the SRAM gate must open to commit it.
+This testbench is the release bench of 1.1. It is locked, and it judges
+release 1.2 unchanged on the RTL and on both netlists.
+
+Two more benches are run by sign-off for coverage and mutants only. Both bind
+the checkers of ``tb/srp_gating_checks.sv`` to every gating cell (ICGx2 and
+ICGx1) and to the top, and the checkers judge each gate at every edge against
+the ports and the tables in `Clock gating`_:
+
+* no gate passes an edge with its enable low, and each data gate passes
+  exactly the edges that end a cycle with its ``tready`` high,
+* every ``clk`` gate but the data gates passes every edge at which ``rst_n``
+  is in force,
+* the control, trigger, result, write and read gates pass exactly the edges
+  that their groups need (a+1 to r+1, a, r, T and the edges in force),
+* the ``clk_csr`` gate passes every edge that takes a transfer or is in
+  force, and none unless a valid, a ready, a response or a reset was seen at
+  one of the two ``clk_csr`` edges before,
+* the lane, power, SRAM and ingress gates pass no edge in idle,
+* with ``scan_en`` high every gate passes every edge.
+
+The first of these benches is the top-level testbench with the checkers bound
+in, run with ``test=workload``, ``test=edges``, ``test=collisions``,
+``test=resets`` and ``test=random`` (seed 1). The second, ``srp_gating_tb``,
+runs directed tests that also require every gate to pass no edge through
+stretches of idle:
+
+.. list-table:: Gating bench tests (``srp_gating_tb``)
+   :header-rows: 1
+
+   * - Test
+     - Covers
+   * - ``held_beats``
+     - beat 256 of each memory taken with the trigger and held behind the
+       decision, with the next trigger waiting at the MAC, so that the SRAM
+       gate must pass r+1 and r+2 to commit it
+   * - ``wake``
+     - a rejected trigger from idle, the first beat of each stream after idle,
+       decisions with the next trigger taken at r+1, r+2 (the edge at which
+       the control gate closes), r+3 and r+4, register writes and reads in idle
+       arriving 0 to 5 cycles after the previous response, so that some meet
+       the ``clk_csr`` gate as it closes, a write and a read together, a read
+       three cycles behind a write, and a write-one-to-clear of ``ERRORS``
+       in idle against an error set one edge before, at and after its clear
+   * - ``reset_gates``
+     - ``rst_n`` and ``rst_csr_n`` alone with every gate closed, the first
+       trigger after ``rst_n`` taken at m+1 with ``res_data`` at 0, the first
+       write after ``rst_csr_n`` taken at M+2 with the configuration at its
+       defaults, ``rst_n`` in mid-decision with a write, a read and a beat in
+       flight, ``rst_n`` first sampled at an edge that takes a trigger and a
+       beat, ``rst_n`` at the result handshake, and ``rst_csr_n`` in
+       mid-decision with a write and a read taken at K
+   * - ``scan``
+     - 64 shift cycles with ``scan_en`` high and the test clock on both clock
+       ports, then both resets, idle and a decision
 
 The model writes the test cases with ``model/make_cases.py``. Each case is a
 file ``tests/cases/NAME.hex`` of 32-bit words that the bench reads with
@@ -1221,8 +1470,143 @@ after their clear at edge a+3, so the mask needs no candidate mask term.
      - ``clk_csr``
      - the 1.0 read multiplexer with the ``ID`` term moved from bit 8 to bit 9
 
-The result registers reset with priority over their enable, so synthesis put
-them on the free-running clock with a feedback multiplexer in each D input, and
-the eight new flops are built the same way. The ``LAST`` to read data paths
+In 1.1 the result registers reset with priority over their enable, so
+synthesis put them on the free-running clock with a feedback multiplexer in
+each D input, and the eight new flops were built the same way. In 1.2
+``res_data`` keeps that multiplexer behind the control gate, and ``LAST`` loads
+behind the result gate (see `Clock gating`_). The ``LAST`` to read data paths
 cross from ``clk`` to ``clk_csr`` like those of the other ``LAST`` bits and get
 hold buffers where the fast corner needs them.
+
+Release 1.2
+===========
+
+Each of the chip's three instances is idle nearly all the time, since
+triggers come a few times per millisecond and a decision at four lanes takes
+2,655 cycles, about 2.4 us (``runs/2026-12-24-release-1.1.rst``). The block's
+idle power is therefore what the chip pays for it. Release 1.2 lowers it with
+the clock gating described under `Clock gating`_. It is a new implementation
+with the function, the interface and the abstract of 1.1, so the chip can swap
+the GDS, the netlist and the models without touching its floorplan or its
+software:
+
+* Function and interface are exactly 1.1's, including the timing of every
+  handshake, the register map, the reset behaviour and ``ID``. Version 0x02
+  names the interface, which does not change. The release bench of 1.1 is
+  locked and judges 1.2 unchanged.
+* The outline and the pin names, layers, shapes and positions are 1.1's.
+  Sign-off's frozen table holds the ports, pins, pin order and outline to a
+  DEF written from the 1.1 final database
+  (``signoff/start/cloister_srp_1_1_pins.def``). The LEF changes only in its
+  obstructions.
+* The chip balances its clock tree to the block's mean clock arrival, which
+  :doc:`integration` publishes per corner (``clk`` 270.2, 209.9 and 179.6 ps
+  at SS, TT and FF). The mean arrival of the ``clk`` and ``clk_csr``
+  registers must stay within 10 ps of 1.1's at every corner. Every port's
+  setup, hold and clock-to-output arc in the Liberty models is compared with
+  1.1's (``make arc-compare``, against ``models/reference_1_1``), and an arc
+  worse than 1.1's by more than 10 ps is named in the release notes as one
+  that the chip must time again (design review I2).
+* The decision time may grow by the edges that waking takes, within its
+  limit. The RTL takes none, because the control gate opens at a+1, where 1.1
+  made its rejection check, so the records still clear at a+3 and the result comes on
+  the same edge as in 1.1. The sign-off run of the bench, coverage and
+  mutants on the 1.2 RTL, which commit 3bbfe51 records, measured 2,655
+  cycles at four lanes, as in 1.1.
+
+Idle power of 1.1
+-----------------
+
+Before the clock was changed, the idle power of 1.1 was split by register
+group and clock-tree level (``runs/2026-12-24-idle-split-1.1.rst``, ``make
+idle-split`` on the final database of the clean run of c608834, with the
+idle-power check's own workload, windows and sign-off extraction). Gating
+already worked wherever it existed: the cells below the root gates and all
+the logic took nothing in idle. The free-running ``clk`` took 2.44 mW (68.5%)
+in its registers, branch and trunk.
+
+.. list-table:: Idle standard-cell power of 1.1 at SS by group (clean run of c608834)
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - SS (mW)
+     - Share
+   * - free-running registers: records (``u_collect``)
+     - 669
+     - 0.7981
+     - 22.4%
+   * - free-running registers: sequencer, result port, register file,
+       ingress front, gate enables and reset
+     - 136
+     - 0.1616
+     - 4.5%
+   * - ``clk`` free-running branch
+     - 106
+     - 1.2028
+     - 33.8%
+   * - ``clk`` buffers above the root gates (trunk)
+     - 14
+     - 0.2667
+     - 7.5%
+   * - root and bank gates on ``clk``
+     - 13
+     - 0.0081
+     - 0.2%
+   * - ``clk_csr`` tree and registers
+     - 330
+     - 0.3364
+     - 9.5%
+   * - leakage, every cell
+     -
+     - 0.7851
+     - 22.1%
+   * - total
+     -
+     - 3.5587
+     - 100%
+
+Idle power was 3.5587 mW at SS against 27.3163 mW at full load (13.0%), and
+3.1955 mW against 32.5338 mW at TT (9.8%). Nearly all of it is the clock that
+keeps running in idle. The records alone are 669 of the 805 free-running
+registers, and the branch exists to drive those registers. If its power
+scales with its sinks, the records cost about 1.8 mW in all, which is an
+estimate, since the split does not share a buffer among the units below it.
+The ``clk_csr`` side and the trunk come next. Leakage is a floor that no
+clock change removes.
+
+Release 1.2 therefore puts the records, the sequencer and ``res_data`` behind
+the control gate, the trigger shadows and ``LAST`` behind the trigger and
+result gates, and the register file behind the ``clk_csr``, write and read
+gates. Balancing delay moves from the trunk to below the gates. Only the 49
+bits of the wake set stay on the free-running clocks.
+
+Targets
+-------
+
+.. list-table:: Release 1.2 targets, against the clean run of c608834 for 1.1
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - Target for 1.2
+   * - Idle standard-cell power at SS (``make idle-power``, same workload and
+       windows, TT reported beside it)
+     - 3.5587 mW
+     - at most 1.779 mW, half of 1.1's
+   * - Full-load standard-cell power at SS
+     - 27.3163 mW
+     - no higher than 1.1's
+   * - Mean clock arrival of ``clk`` and ``clk_csr`` at SS, TT and FF
+     - as published in :doc:`integration`
+     - within 10 ps of 1.1's
+   * - Port arcs of the Liberty models at every corner
+     - ``models/reference_1_1``
+     - none worse by more than 10 ps unless the release notes name it
+
+Every locked limit and every project check must still pass, including the
+insertion delay within 350 ps, the port registers within 44.45 ps of the mean
+arrival, idle power within 15% of full load, and the Vt mix. Until the 1.2
+database has been measured, none of these targets is shown met. The
+idle-power, clock report and arc comparison runs on the 1.2 database are
+pending, and their figures will go into ``runs/``.

@@ -8,8 +8,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 
 # Clock layers
-# Global routing puts every clock net on M6 and M7, the layers that cts.tcl gives the tree builder. On
-# the same tree, global routes on M6 and M7 gave a mean insertion 15 ps lower than on M4 to M7.
+# Global routing keeps the tree's nets on M6 and M7, the layers that cts.tcl gives the tree builder, but
+# only those without a register pin: leaf nets route as signals. On the same tree, global routes on M6
+# and M7 gave a mean insertion 15 ps lower than on M4 to M7.
 export MIN_CLK_ROUTING_LAYER = M6
 
 # Repair after the tree and at global route, at both corners

@@ -7,52 +7,39 @@ set_wire_rc -clock -layers {M6 M7}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set clock_port [$block findBTerm clk]
-set clock_net [$clock_port getNet]
 
-# Gates on the free-running clock
-# The srp_clock_gate cells are the only ICGx2 there. The other gates on clk come from synthesis and gate
-# banks of shadow and control registers.
-set root_gates {}
-set bank_gates {}
-foreach iterm [$clock_net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] ne "CLK" || ![string match ICG* [[$inst getMaster] getName]]} continue
-    if {[string match ICGx2_* [[$inst getMaster] getName]]} {
-        lappend root_gates $inst
-    } else {
-        lappend bank_gates $inst
-    }
-}
-set by_name {apply {{a b} {string compare [$a getName] [$b getName]}}}
-set root_gates [lsort -command $by_name $root_gates]
-set bank_gates [lsort -command $by_name $bank_gates]
-set wrapper_gates 0
-foreach inst [$block getInsts] {
-    if {[string match {*_gate.u_cell} [$inst getName]]} { incr wrapper_gates }
-}
-if {[llength $root_gates] != $wrapper_gates} {
-    utl::error FLW 931 "expected $wrapper_gates root clock gates on clk, found [llength $root_gates]"
-}
-
-# Enable logic of a gate: the cell on ENA and the registers that feed it
-proc enable_cells {gate} {
-    set cells {}
-    set net [[$gate findITerm ENA] getNet]
+# Gates at the clock entries
+# The srp_clock_gate cells are the only ICGx2 cells, and they are the root gates: on clk the ingress,
+# data, SRAM, lane, power and control gates, and on clk_csr the register file's gate. Every other ICG
+# straight on a clock port's net is a bank gate, from synthesis or from srp_bank_gate.
+proc entry_gates {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set roots {}
+    set banks {}
     foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        lappend cells $driver
-        foreach input [$driver getITerms] {
-            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-            foreach source [[$input getNet] getITerms] {
-                if {[$source isOutputSignal] && [string match SDFH* [[[$source getInst] getMaster] getName]]} {
-                    lappend cells [$source getInst]
-                }
-            }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] ne "CLK" || ![string match ICG* [[$inst getMaster] getName]]} continue
+        if {[string match ICGx2_* [[$inst getMaster] getName]]} {
+            lappend roots $inst
+        } else {
+            lappend banks $inst
         }
     }
-    return $cells
+    set by_name {apply {{a b} {string compare [$a getName] [$b getName]}}}
+    return [list [lsort -command $by_name $roots] [lsort -command $by_name $banks]]
+}
+
+lassign [entry_gates clk] root_gates bank_gates
+lassign [entry_gates clk_csr] csr_root_gates csr_bank_gates
+set wrapper_roots 0
+foreach inst [$block getInsts] {
+    if {[string match {*_gate.u_cell} [$inst getName]] && [string match ICGx2_* [[$inst getMaster] getName]]} {
+        incr wrapper_roots
+    }
+}
+if {[llength $root_gates] + [llength $csr_root_gates] != $wrapper_roots} {
+    utl::error FLW 931 "expected $wrapper_roots root clock gates on clk and clk_csr, found\
+        [expr {[llength $root_gates] + [llength $csr_root_gates]}]"
 }
 
 # Clock gate sizes
@@ -63,7 +50,7 @@ set bank_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
 set resized 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
-    if {[lsearch -exact $root_gates $inst] >= 0} {
+    if {[lsearch -exact [concat $root_gates $csr_root_gates] $inst] >= 0} {
         $inst swapMaster $root_master
     } else {
         $inst swapMaster $bank_master
@@ -73,42 +60,37 @@ foreach inst [$block getInsts] {
 utl::info FLW 934 "sized $resized clock gates"
 
 # Gates under the clock entry
-# Every gate on clk stands in the third row below the north core edge, centred on the clock pin, so the
-# tree builder's top level is a few microns long. Root gates take their enable NAND and enable register
-# along.
-set pin_box [$clock_port getBBox]
-set entry_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+# Every gate straight on a clock port stands in a row just below the north core edge, centred on its
+# port's pin, so the tree builder's top level is a few microns long: clk's gates in the third row and
+# clk_csr's in the fifth. Their enable registers take port inputs and are placed with the other port
+# registers, since they must be clocked at the mean arrival; the enable wire has about 480 ps.
 set site [[lindex [$block getRows] 0] getSite]
 set row_height [$site getHeight]
 set site_width [$site getWidth]
 set root_slot [expr {round(4.0 * $dbu)}]
 set bank_slot [expr {round(1.6 * $dbu)}]
-set row_width [expr {[llength $root_gates] * $root_slot + [llength $bank_gates] * $bank_slot}]
-set x [expr {$entry_x - $row_width / 2}]
-set y [expr {[$core yMax] - 3 * $row_height}]
-foreach gate [concat $bank_gates $root_gates] {
-    set cells [list $gate]
-    set slot $bank_slot
-    if {[lsearch -exact $root_gates $gate] >= 0} {
-        set slot $root_slot
-        # The ingress data gates take tready as their enable, and that register stays at the west pins.
-        if {![string match *_data_gate* [$gate getName]]} {
-            lappend cells {*}[enable_cells $gate]
-        }
+set entry_gates {}
+foreach {port roots banks row} [list clk $root_gates $bank_gates 3 clk_csr $csr_root_gates $csr_bank_gates 5] {
+    set pin_box [[$block findBTerm $port] getBBox]
+    set entry_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set row_width [expr {[llength $roots] * $root_slot + [llength $banks] * $bank_slot}]
+    set x [expr {$entry_x - $row_width / 2}]
+    set y [expr {[$core yMax] - $row * $row_height}]
+    foreach gate [concat $banks $roots] {
+        set slot [expr {[lsearch -exact $roots $gate] >= 0 ? $root_slot : $bank_slot}]
+        set cell_x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+        $gate setLocation $cell_x $y
+        $gate setPlacementStatus PLACED
+        lappend entry_gates $gate
+        set x [expr {$x + $slot}]
     }
-    set cell_x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
-    foreach inst $cells {
-        $inst setLocation $cell_x $y
-        $inst setPlacementStatus PLACED
-        set cell_x [expr {$cell_x + [[$inst getMaster] getWidth]}]
-    }
-    set x [expr {$x + $slot}]
 }
 detailed_placement
-foreach gate [concat $bank_gates $root_gates] {
+foreach gate $entry_gates {
     $gate setPlacementStatus FIRM
 }
-utl::info FLW 932 "placed [llength $root_gates] root and [llength $bank_gates] bank clock gates under the clock entry"
+utl::info FLW 932 "placed [llength $root_gates] root and [llength $bank_gates] bank gates under clk, [llength $csr_root_gates]\
+    root and [llength $csr_bank_gates] bank gates under clk_csr"
 
 # SRAM clock pins
 # The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of their port

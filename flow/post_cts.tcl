@@ -154,9 +154,22 @@ dict for {name pins} $reset_pins {
 }
 
 # SRAM clock pins onto the register tree
-# Every net of the tree below an SRAM's own gate carries its clock. Each SRAM joins the one whose driver
-# stands nearest its clock pin. Buffers beside the pin then bring it to the registers' mean arrival, so
-# that the SRAM is clocked with its port registers.
+# Every net of the tree below an SRAM's own gate carries its clock. Each SRAM joins the trunk net, one
+# that drives only tree cells, whose driver stands nearest its clock pin, through a buffer of its own
+# beside the pin. Buffers there then bring it to the registers' mean arrival, so that the SRAM is clocked
+# with its port registers.
+# The global router keeps only nets without a register pin on the clock layers, and it counts an SRAM's
+# clock pin as one. An SRAM on a leaf net took that leaf down to M2 to M4 for up to 60 um around the
+# macros, which broke the clock slew limit once extracted.
+proc trunk_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 global sram_clock_nets
 set sram_pins {}
 dict for {name net_name} $sram_clock_nets {
@@ -166,6 +179,7 @@ dict for {name net_name} $sram_clock_nets {
     set best ""
     foreach candidate [clock_tree_nets [$block findNet $net_name]] {
         lassign $candidate net x y
+        if {![trunk_net $net]} continue
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best} {
             set best $distance
@@ -177,6 +191,13 @@ dict for {name net_name} $sram_clock_nets {
     set side [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? -2.0 : 1.0}]
     lappend sram_pins [list $name [expr {$pin_x / 1000.0 + $side}] [expr {$pin_y / 1000.0}]]
     utl::info FLW 941 "$name clocked from [$nearest getName], [format %.1f [expr {$best / 1000.0}]] um away"
+}
+
+estimate_parasitics -placement
+foreach sram $sram_pins {
+    lassign $sram name x y
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [list [sta::find_pin "$name/clk"]] -location [list $x $y] \
+        -buffer_name sram_clock_tap -net_name sram_clock_tapped
 }
 
 estimate_parasitics -placement

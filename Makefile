@@ -263,7 +263,7 @@ CHECK_THREADS = 4
 CHECK_OPENROAD = openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit
 CHECK_ENVIRONMENT = CHECK_DATABASE=$(CHECK_DATABASE) FLOW_HOME=$(FLOW_HOME)
 
-.PHONY: scan-shift four-state clock-report vt-mix idle-power idle-split leakage output-slew sram-power project-checks
+.PHONY: scan-shift four-state clock-report vt-mix idle-power idle-census idle-split leakage output-slew sram-power project-checks
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(CHECK_DATABASE) --folder $(CHECKS)/scan_shift
@@ -291,6 +291,10 @@ vt-mix:
 
 idle-power:
 	$(PYTHON) scripts/idle_power.py $(CHECK_DATABASE) --folder $(CHECKS)/idle_power --bench $(CHECK_BENCH)
+
+# Registers clocked in the idle window of the workload, against scripts/wake_set.txt. It also takes a netlist (.v).
+idle-census:
+	$(PYTHON) scripts/idle_census.py $(CHECK_DATABASE) --folder $(CHECKS)/idle_census --bench $(CHECK_BENCH)
 
 # Idle and full-load power by register group and clock-tree level. It is not one of project-checks.
 idle-split:
@@ -321,7 +325,7 @@ sram-power:
 
 project-checks:
 	@passed=0; failed=0; \
-	for check in scan-shift four-state clock-report vt-mix idle-power leakage sram-power; do \
+	for check in scan-shift four-state clock-report vt-mix idle-power idle-census output-slew leakage sram-power; do \
 		echo "project-checks: $$check"; \
 		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "project-checks: $$check FAILED"; fi; \
 	done; \
@@ -341,5 +345,6 @@ views:
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory model-check || status=1; \
+	$(MAKE) --no-print-directory arc-compare || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status

@@ -1,0 +1,117 @@
+First flow run of release 1.2
+=============================
+
+This is the first run of the 1.2 RTL (commit 3bbfe51) through the flow, with
+the clock-tree changes of bb1324b, in the working checkout's kept build
+folder: ``make final NUM_CORES=12``. Synthesis and every later stage ran
+again, since the RTL changed. We judged the clock at the tree stage with the
+workload's activity before routing, as the idle target asks.
+
+Clock tree
+----------
+
+``flow/cts.tcl`` now finds every gate that hangs straight on a clock port and
+places it under that port's pin. The enable registers are no longer moved
+along with their root gates, because in 1.2 they sample ports and must be
+clocked at the mean arrival with the other port registers (review I1):
+
+.. code-block:: text
+
+   [INFO FLW-0934] sized 18 clock gates
+   [INFO FLW-0932] placed 8 root and 2 bank gates under clk, 1 root and 2 bank gates under clk_csr
+
+In 1.1 six synthesis bank gates hung on the free-running ``clk``. In 1.2 the
+only bank gates there are ``u_trigger_gate`` and ``u_result_gate``, and on
+``clk_csr`` they are ``u_write_gate`` and ``u_read_gate``.
+
+Clock runs below M6
+-------------------
+
+Global routing left clock runs on M2 to M4 around the SRAMs in 1.0 and 1.1,
+and the closure ECO only buffered the register pins whose extracted slew
+went over 50 ps. We looked for the cause on the 1.1 databases. The global
+router applies the clock layers (M6 and M7) only to clock nets that drive no
+register clock pin, and it counts an SRAM's clock pin as one. In the 1.1 run,
+post-CTS hung seven of the nine SRAMs on leaf nets of the register tree, up
+to 48.8 um from the leaf's driver, so those leaves routed as signals on M2 to
+M4 (for example 41.5 um of M3 up the channel between two candidate SRAMs).
+The guides of 5_1_grt.odb of 1.1 showed 15,459 um of leaf guide on M2 to M5
+against 587 um on M6. Nothing blocks M6 or M7 over or beside the SRAMs: the
+fakeram LEF obstructs M1 to M4 only, and the straps take 11 to 22% of M6 and
+M7 there.
+
+The fix is at the hook-up. Each SRAM now taps the nearest trunk net, one
+that drives only tree cells, through a BUFx16f of its own beside its pin.
+A global-route trial on a copy of the 1.1 tree took the SRAM nets to at most
+3.4 um a layer below M6, with 0 overflow. The register leaves themselves
+still route as signals, as the router intends, and the comment in
+``flow/cts.mk`` that said otherwise is corrected.
+
+.. code-block:: text
+
+   [INFO FLW-0941] g_cand\[3\].u_sram.u_macro clocked from g_cand\[0\].u_sram.clk, 89.1 um away
+   [INFO FLW-0944] g_cand\[0\].u_sram.u_macro clock arrives 34.8 ps from the mean after 0 buffers
+
+Figures at the tree
+-------------------
+
+Timing after the tree's repair (estimated wires, both corners): setup WNS
++11.1 ps with its 10 ps margin, TNS 0. ``make report-clock`` on 4_cts.odb at
+the slow corner with placement parasitics and no derates:
+
+.. code-block:: text
+
+   REPORT slow clk insertion mean 269.3 ps, min 240.7, max 317.9, skew 77.2 ps, 5394 registers
+   REPORT slow clk_csr insertion mean 259.6 ps, min 247.0, max 277.2, skew 30.2 ps, 286 registers
+   REPORT slow clk port registers 277, farthest -23.0 ps from the mean (u_cand_ingress.beat_valid$_SDFFE_PN0P_)
+   REPORT slow clk_csr port registers 285, farthest -12.6 ps from the mean (u_regfile.read_data\[23\]$_SDFF_PN0_)
+
+``make idle-split`` on 4_cts.odb (placement parasitics, since the tree stage
+has no extraction; leakage before recovery):
+
+.. list-table:: Standard-cell power at the tree, against 1.1's final database
+   :header-rows: 1
+
+   * - window
+     - 1.2 at the tree, SS (mW)
+     - 1.2 at the tree, TT (mW)
+     - 1.1 final, SS (mW)
+     - 1.1 final, TT (mW)
+   * - idle
+     - 1.6319
+     - 0.8397
+     - 3.5587
+     - 3.1955
+   * - full load
+     - 26.7878
+     - 31.7425
+     - 27.3163
+     - 32.5338
+
+Idle at SS is 45.9% of 1.1's, under the target of 1.779 mW, and full load is
+lower. Of the 1.63 mW, 0.90 mW is leakage, which recovery after closure
+lowers. The dynamic rest is the ``clk`` trunk above the root gates
+(0.228 mW, 11 cells), the free-running branch (0.292 mW, 18 cells), the
+``clk_csr`` tree (0.147 mW, 59 cells, among them the four delay buffers at
+its root) and 44 free-running registers (0.053 mW). Everything below a gate
+takes nothing in idle.
+
+The census (``scripts/idle_census.py``) on 4_cts.odb found 48 registers
+clocked in idle, of which 38 matched the first wake-set list. The other 10
+were the nine ingress ``pending`` bits, which a packet's last beat sets in
+idle, and ``sram_active_last``, which a stream write in idle sets. Both are
+wake-set registers by the plan's rule, since nothing announces them a cycle
+ahead, and ``scripts/wake_set.txt`` now names them.
+Run again with that list, the census passed on 4_cts.odb:
+
+.. code-block:: text
+
+   0 of 18 clock gates pass edges in the idle window
+   idle_census: PASS, 48 registers clocked in idle, all in the wake set
+
+It was seen to fail on bad inputs: on the 1.1 final database (1,057
+registers clocked in idle, 805 of them at the ``clk`` rate, 1,019 outside
+the wake set) and on a copy of the 1.2 synthesis netlist with the enable of
+``u_control_gate`` tied to 1 (779 clocked, 741 outside, among them
+``result_interference`` 512, ``result_signal`` 128 and ``res_data`` 22, and
+the gate itself passing all 20,000 edges).

@@ -24,6 +24,7 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 |---|---|---|---|
 | 1.0 | the block as first handed to the chip | clean run of 3cae1d9, reproduced by the clean runs of fdb0b72 and c608834 with the same figures | signed off |
 | 1.1 | 1.0 with the feasible mask in `res_data[21:18]` and `LAST`, and `ID` version 0x02, made as a functional ECO on the routed 1.0 database | clean run of c608834, with the same figures as the clean run of fdb0b72 | signed off |
+| 1.2 | a re-implementation of 1.1 for idle power, with 1.1's function, interface, pins and outline | the main line; first flow run of bb1324b ([runs/2026-12-24-flow-1.2.rst](runs/2026-12-24-flow-1.2.rst)) | in progress, not signed off |
 
 Release 1.0 is commit 1735607. Its figures come from a clean `make signoff` of 3cae1d9
 ([runs/2026-12-23-route-6.rst](runs/2026-12-23-route-6.rst)), and `signoff run --release` passed on

@@ -672,6 +672,44 @@ databases, gave the same figures and the same DEF, netlists and chain file
      - 71.25 uW
      - 71.17 uW
 
+Release 1.2
+===========
+
+Release 1.2 is a new implementation of 1.1 that cuts the block's idle power.
+The chip is meant to swap the GDS, netlists and models and change nothing
+else: the function, the register map, ``ID`` (version 0x02), the outline,
+the pins and the clock arrivals are 1.1's. Sign-off holds the ports, pin
+shapes, pin order and outline to a start written from the 1.1 database by
+``scripts/pins_def.tcl`` (``signoff/start/cloister_srp_1_1_pins.def``), and
+``make arc-compare`` compares every port arc of the new models with 1.1's,
+kept in ``models/reference_1_1``.
+
+Release 1.2 is not signed off yet. On its first flow run
+(``runs/2026-12-24-flow-1.2.rst``) the chip would see these differences:
+
+.. list-table:: What changes for the chip from 1.1 to 1.2, first flow run
+   :header-rows: 1
+
+   * - View or figure
+     - Change
+   * - GDS, netlists, SPEF
+     - a new layout of the same outline
+   * - LEF
+     - the outline and the port list are 1.1's, but the flow's pin placer
+       ran again and moved 382 of the 406 pins, so sign-off's frozen check
+       fails on pins and pin order. The release will not go out until the
+       flow places the pins from the 1.1 start.
+   * - idle standard-cell power at SS
+     - 1.632 mW at the clock-tree stage, against 3.559 mW in 1.1 (record
+       above); the final database's figure is in the record
+   * - mean clock arrival
+     - 12.8 to 19.9 ps earlier on ``clk`` and 15.8 to 31.8 ps earlier on
+       ``clk_csr`` than 1.1's at SS, TT and FF. This breaks the drop-in
+       promise, and the release will not go out until the arrivals are back
+       within 10 ps of 1.1's.
+   * - timing models
+     - not written yet; the arc comparison against 1.1 has not run
+
 Not checked
 ===========
 

@@ -173,7 +173,7 @@ def walk(net, label, depth):
             continue
         if inst.getMaster().getName().startswith("ICG"):
             gates.append((inst, label, depth))
-            walk(output, inst.getName() if depth == 0 and label == "clk" else label, depth + 1)
+            walk(output, inst.getName() if depth == 0 and label in ("clk", "clk_csr") else label, depth + 1)
         else:
             walk(output, label, depth)
 
@@ -181,16 +181,18 @@ def walk(net, label, depth):
 for port in ("clk", "clk_csr"):
     walk(block.findBTerm(port).getNet(), port, 0)
 
-root_gates = sorted(
-    (inst for inst, label, depth in gates if label == "clk" and depth == 0 and inst.getName().endswith("_gate.u_cell")),
-    key=lambda inst: inst.getLocation()[0],
-)
-bank_gates = sorted(
-    (inst for inst, label, depth in gates if label == "clk" and depth == 0 and inst not in root_gates),
-    key=lambda inst: inst.getLocation()[0],
-)
-root_palette = ["#1f77b4", "#ff7f0e", "#2ca02c", "#d62728", "#9467bd", "#8c564b", "#e377c2", "#393b79", "#637939"]
-bank_palette = ["#bcbd22", "#17becf", "#e6ab02", "#a6761d", "#66a61e", "#e7298a"]
+# Root gates are the srp_clock_gate cells, sized to ICGx5 (ICGx2 before the tree). Every other gate
+# straight on a port is a bank gate, from srp_bank_gate or from synthesis.
+def is_root(inst):
+    return re.match(r"^ICGx[25]_", inst.getMaster().getName()) is not None
+
+
+entry = [inst for inst, label, depth in gates if label in ("clk", "clk_csr") and depth == 0]
+root_gates = sorted((inst for inst in entry if is_root(inst)), key=lambda inst: inst.getLocation()[0])
+bank_gates = sorted((inst for inst in entry if not is_root(inst)), key=lambda inst: inst.getLocation()[0])
+root_palette = ["#1f77b4", "#ff7f0e", "#2ca02c", "#d62728", "#9467bd", "#8c564b", "#e377c2", "#393b79", "#637939",
+                "#17becf"]
+bank_palette = ["#bcbd22", "#e6ab02", "#a6761d", "#66a61e", "#e7298a", "#843c39"]
 branch_colour = {"clk": "#000000", "clk_csr": "#7f7f7f"}
 for index, inst in enumerate(root_gates):
     branch_colour[inst.getName()] = root_palette[index % len(root_palette)]
@@ -234,33 +236,39 @@ for label in drawing_order:
     axes.add_collection(LineCollection(segments[label], colors=[branch_colour[label]], linewidths=width))
 
 # Port and gate marks
-# The gates stand a few microns apart under the clock pins, so their names go in one row above the
-# outline, in the gates' order, each joined to its gate by a leader line.
+# The gates stand a few microns apart under the clock pins, so their names go in two staggered rows
+# above the outline, in the gates' order, each joined to its gate by a leader line. Synthesis's bank
+# gates have no name worth printing and keep only their mark.
 for port, marker in (("clk", "v"), ("clk_csr", "v")):
     box = block.findBTerm(port).getBBox()
     x = (box.xMin() + box.xMax()) / 2 / micron
     axes.plot(x, die_height, marker=marker, markersize=8, color=branch_colour[port], markeredgecolor="white", zorder=5)
-label_left, label_right = 10.0, die_width - 10.0
-step = (label_right - label_left) / max(1, len(root_gates) - 1)
-for index, inst in enumerate(root_gates):
+named = sorted((inst for inst in root_gates + bank_gates if inst.getName().endswith("_gate.u_cell")),
+               key=lambda inst: inst.getLocation()[0])
+label_left, label_right = 8.0, die_width - 8.0
+step = (label_right - label_left) / max(1, len(named) - 1)
+for index, inst in enumerate(named):
     x0, y0, x1, y1 = box_of(inst)
     gate_x, gate_y = (x0 + x1) / 2, (y0 + y1) / 2
     colour = branch_colour[inst.getName()]
-    axes.plot(gate_x, gate_y, marker="s", markersize=7, color=colour, markeredgecolor="black", zorder=6)
     axes.annotate(
-        short_name(inst), xy=(gate_x, gate_y), xytext=(label_left + index * step, die_height + 12), fontsize=9,
-        ha="center", va="bottom", color=colour, fontweight="bold",
+        short_name(inst), xy=(gate_x, gate_y), xytext=(label_left + index * step, die_height + 8 + 9 * (index % 2)),
+        fontsize=8, ha="center", va="bottom", color=colour, fontweight="bold",
         arrowprops=dict(arrowstyle="-", color=colour, linewidth=0.8, shrinkA=0, shrinkB=3),
     )
+for inst in root_gates:
+    x0, y0, x1, y1 = box_of(inst)
+    axes.plot((x0 + x1) / 2, (y0 + y1) / 2, marker="s", markersize=7, color=branch_colour[inst.getName()],
+              markeredgecolor="black", zorder=6)
 for inst in bank_gates:
     x0, y0, x1, y1 = box_of(inst)
     axes.plot((x0 + x1) / 2, (y0 + y1) / 2, marker="^", markersize=6, color=branch_colour[inst.getName()],
               markeredgecolor="black", zorder=6)
-axes.set_ylim(-2, die_height + 20)
+axes.set_ylim(-2, die_height + 26)
 
 legend = [Patch(color=branch_colour["clk"], label="clk, free-running")]
 legend += [Patch(color=branch_colour[inst.getName()], label=f"root gate {short_name(inst)}") for inst in root_gates]
-legend += [Patch(color=branch_colour[inst.getName()], label=f"bank gate {inst.getName()}") for inst in bank_gates]
+legend += [Patch(color=branch_colour[inst.getName()], label=f"bank gate {short_name(inst)}") for inst in bank_gates]
 legend.append(Patch(color=branch_colour["clk_csr"], label="clk_csr"))
 axes.legend(handles=legend, loc="center left", bbox_to_anchor=(1.01, 0.45), frameon=False, fontsize=9)
 axes.set_title(f"{block.getName()}: clock nets by gate (squares root gates, triangles bank gates)", fontsize=11)

@@ -115,3 +115,65 @@ the wake set) and on a copy of the 1.2 synthesis netlist with the enable of
 ``u_control_gate`` tied to 1 (779 clocked, 741 outside, among them
 ``result_interference`` 512, ``result_signal`` 128 and ``res_data`` 22, and
 the gate itself passing all 20,000 edges).
+
+Routing and closure
+-------------------
+
+Global routing ended with 0 overflow and setup +10.0 ps after its repair.
+Detailed routing took 16 minutes. The closure ECO found no register clock
+pin over 50 ps of extracted slew, where the 1.0 run had two, which is the
+SRAM hook-up change at work:
+
+.. code-block:: text
+
+   [INFO FLW-0970] before the ECO, func: slow setup 12.1 ps, hold 14.4 ps; fast setup 242.2 ps, hold -0.6 ps; setup TNS 0.0 ps, slew 0, capacitance 0
+   [INFO FLW-0974] 0 leaf buffers for 0 clock nets over 50 ps
+   [INFO FLW-0971] 7 cells new, resized or moved, 78 beside them; 119 nets to route again
+   [INFO FLW-0970] after the ECO, func: slow setup 12.1 ps, hold 26.0 ps; fast setup 242.3 ps, hold 9.7 ps; setup TNS 0.0 ps, slew 0, capacitance 0
+   [INFO FLW-0964] leakage recovery moved 4164 cells to RVT
+   [INFO FLW-0965] after recovery: setup WNS 10.3 ps, TNS 0.0 ps, hold WNS 9.7 ps, slew 0, capacitance 0
+
+Clock arrival against 1.1
+-------------------------
+
+``make clock-report`` on 6_final.odb (SS with the flow's extraction, TT and
+FF with sign-off's):
+
+.. list-table:: Mean clock arrival, 1.2 first run against 1.1 (clean run of c608834)
+   :header-rows: 1
+
+   * - clock, corner
+     - 1.1 (ps)
+     - 1.2 (ps)
+     - difference (ps)
+   * - ``clk`` SS / TT / FF
+     - 277.5 / 215.3 / 183.9
+     - 257.6 / 200.1 / 171.1
+     - -19.9 / -15.2 / -12.8
+   * - ``clk_csr`` SS / TT / FF
+     - 291.9 / 219.4 / 178.2
+     - 260.1 / 197.3 / 162.4
+     - -31.8 / -22.1 / -15.8
+
+The insertion is lower, with skew 52.1 ps for ``clk`` and 15.4 ps for
+``clk_csr`` at SS, but every mean misses the drop-in rule of review I2
+(within 10 ps of 1.1 at every corner), so this database is not a drop-in
+for 1.1. The differences scale with cell delay across the corners (1.31 :
+1 : 0.84 for ``clk``), so they are missing buffer delay rather than wire.
+The tree builder no longer needs the delay buffers it put above the
+shallower root gates in 1.1, and the ``clk_csr`` chain stops when that
+clock is level with ``clk``, where 1.1's trailed it by 14.4 ps. The fix for
+the next run is delay below the gates, about 20 ps at SS for ``clk`` and
+32 ps for ``clk_csr``, where it switches only while the gates are open, and
+small buffers at the free-running branch's own leaves. It has not been run.
+
+Pins against 1.1
+----------------
+
+Sign-off's frozen check, against the pins-and-outline start written from the
+1.1 database, kept the outline and the ports but failed on pins and pin
+order: 382 of the 406 signal pins are on other tracks of their edges
+(``cand_tdata[0]`` at y = 41.292 um, where 1.1 has 41.196). The flow's pin
+placer ran again on the new placement, since nothing told it to keep 1.1's
+places. The next run must place the pins from the 1.1 start instead of
+calling the pin placer. It has not been run.

@@ -289,6 +289,15 @@ this file.
      - not run
      - not run
      - 7,494
+   * - first 1.2 flow run, kept build folder (`record <2026-12-24-flow-1.2.rst>`__)
+     - RTL 3bbfe51, tree bb1324b
+     - sign-off: FAIL on ``frozen`` (pins moved), 28 passed
+     - +10.3, worst of both clocks (sign-off)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 (sign-off's windows)
+     - 7,530
 
 Other records of release 1.1 and of the corrections to 1.0:
 ``2026-12-23-models-1.0.rst`` (margined timing models and the 5 ps model

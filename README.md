@@ -49,6 +49,50 @@ The main line carries the 1.1 function in its own sources. The two patches are a
 ECO stage and the 1.1 sign-off configuration are gone. Release 1.2, a re-implementation for idle
 power with the interface of 1.1, is built on it.
 
+### Release 1.2 status
+
+Release 1.2 cuts idle power as a drop-in for 1.1. Only a wake set of 48 registers (port handshakes,
+the registered resets, the root-gate enables, the ingress loaded state and the register file's
+error and loaded bits) stays on the free-running clocks. A control root gate on `clk` and a register-file
+root gate on `clk_csr` take everything else that 1.1 clocked freely, and four bank gates pass only
+their handshake edges and reset edges ([doc/spec.rst](doc/spec.rst)). 1.1's idle power was split
+first ([runs/2026-12-24-idle-split-1.1.rst](runs/2026-12-24-idle-split-1.1.rst)): 805 free-running
+`clk` registers, 669 of them records, with their branch, made 2.44 of its 3.56 mW at SS.
+
+1.2 has not been signed off. Its first flow run (RTL 3bbfe51, tree bb1324b, kept build folder) is
+recorded in [runs/2026-12-24-flow-1.2.rst](runs/2026-12-24-flow-1.2.rst); no clean `make signoff`
+of the main line has run yet. Figures so far, beside 1.1's clean run of c608834:
+
+| figure | 1.1 | 1.2 | source of the 1.2 figure |
+|---|---|---|---|
+| idle standard-cell power, SS / TT | 3.559 / 3.196 mW | 1.632 / 0.840 mW (45.9% of 1.1 at SS; target at most 1.779) | `make idle-split` on 4_cts.odb, placement parasitics, before leakage recovery |
+| full-load standard-cell power, SS / TT | 27.316 / 32.534 mW | 26.788 / 31.743 mW | the same run |
+| registers clocked in idle | 1,057 | 48, all in the wake set | `make idle-census` on 4_cts.odb |
+| `clk` mean arrival SS / TT / FF | 277.5 / 215.3 / 183.9 ps | 257.6 / 200.1 / 171.1 ps: open, 12.8 to 19.9 ps early against the 10 ps rule | `make clock-report` on 6_final.odb |
+| `clk_csr` mean arrival SS / TT / FF | 291.9 / 219.4 / 178.2 ps | 260.1 / 197.3 / 162.4 ps: open, 15.8 to 31.8 ps early | the same run |
+| `clk` max insertion and skew at SS | 317.6 ps, 57.1 ps | 288.1 ps, 52.1 ps | the same run |
+| sign-off verdict | SIGNOFF PASS, 29 passed | SIGNOFF FAIL: 28 passed, `frozen` failed (pins, pin order), in 802 s | `signoff run --record` on the first 1.2 database |
+| setup `func` SS / TT / FF | +10.4 / +158.7 / +226.5 ps | +10.3 / +168.0 / +236.1 ps, TNS 0 | the same run |
+| setup `shift` SS / TT / FF | +1,389.8 / +1,588.4 / +1,694.6 ps | +1,338.4 / +1,550.2 / +1,665.0 ps | the same run |
+| hold, both modes, SS / TT / FF | +23.2 / +15.6 / +8.4 ps | +29.5 / +18.4 / +9.7 ps | the same run |
+| port skew, clock skew, clock-pin slew at TT | 28.3, 54.3, 36.3 ps | 19.9, 48.9, 44.7 ps | the same run |
+| IR drop at SS, worst rail | 2.12% at 65.97 mW | 2.22% (13.97 mV) at 65.97 mW | the same run |
+| placed cells | 55,441 | 55,702 | the same run |
+| leakage recovery | 4,253 cells to RVT (1.0) | 4,164 cells to RVT, slew 0, capacitance 0 | the same run |
+| decision time | 2,655 cycles | 2,655 cycles (RTL) | sign-off's bench on 3bbfe51 |
+| pins and outline against 1.1 (`[frozen]`) | | open: outline and ports equal, but 382 of 406 pins moved, because the flow's pin placer ran again | `signoff run --record` on 6_final.odb |
+
+Pictures of the first 1.2 database, from `make pictures` (`flow/unit_image.py`) on its 6_final.odb:
+the placement by unit ([runs/units-1.2.png](runs/units-1.2.png)) and the clock nets by the gate they
+hang below, with the root gates (squares) and bank gates (triangles) under the two clock pins
+([runs/clock-tree-1.2.png](runs/clock-tree-1.2.png)). The script plots with matplotlib in OpenROAD's
+Python (Debian package python3-matplotlib).
+
+### Release 1.1 figures
+
+`runs/signoff.csv` now holds the sign-off figures of the first 1.2 run; those of 1.1 are in the copy at
+b4c6289.
+
 One clean `make signoff NUM_CORES=12 SIGNOFF_JOBS=10` of c608834, in a fresh clone beside the locked
 limits with an empty build folder, ended `SIGNOFF PASS` on both configurations: 28 passed for 1.0
 and 29 for 1.1, the lock compared in each, with exit status 0. All 7 project checks passed on 1.0,
@@ -145,8 +189,13 @@ sign-off and is needed to judge any result.
 | `make handoff` | GDS, abstract LEF, netlist and supply netlist, SPEF, SDC of each mode, scan chain file, and a Liberty model (late and early) at SS, TT and FF in `build/handoff` |
 | `make model-check` | times the routed block and its Liberty model at each corner in the same context and fails where the model is optimistic by over 5 ps in any check |
 | `make handoff-readback` | reads the LEF and the six Liberty models into OpenROAD under an empty top |
-| `make project-checks` | scan shift, four-state simulation, clock insertion and skew, Vt mix, idle power, leakage and SRAM power on the final database |
-| `make signoff NUM_CORES=12` | `make final`, `signoff run --record`, then the hand-off views, the model check and the project checks; it ends on every verdict |
+| `make project-checks` | scan shift, four-state simulation, clock insertion and skew, Vt mix, idle power, the idle census, output slew, leakage and SRAM power on the final database |
+| `make idle-split` | idle and full-load standard-cell power by register group and clock-tree level at SS and TT |
+| `make idle-census` | the registers clocked in the workload's idle window of the netlist simulation, against `scripts/wake_set.txt` (one of the project checks) |
+| `make output-slew` | data slew and margin at every output port at SS (one of the project checks) |
+| `make arc-compare` | every port arc of the hand-off models against release 1.1's in `models/reference_1_1`; arcs worse by over 10 ps are listed |
+| `make pictures` | placement by unit and the clock tree by gate, as PNG files |
+| `make signoff NUM_CORES=12` | `make final`, `signoff run --record`, then the hand-off views, the model check, the arc comparison and the project checks; it ends on every verdict |
 
 `build/` holds every result. A stage is redone when the content of its inputs changes
 (`flow/freshen.py`), so a kept build folder stays in step with the checkout.

@@ -700,8 +700,9 @@ Release 1.2 is not signed off yet. On its first flow run
        fails on pins and pin order. The release will not go out until the
        flow places the pins from the 1.1 start.
    * - idle standard-cell power at SS
-     - 1.632 mW at the clock-tree stage, against 3.559 mW in 1.1 (record
-       above); the final database's figure is in the record
+     - 1.549 mW on the first final database, against 3.559 mW in 1.1
+       (43.5%), and 0.844 against 3.196 mW at TT; full load 27.285 mW at
+       SS, against 27.316 mW
    * - mean clock arrival
      - 12.8 to 19.9 ps earlier on ``clk`` and 15.8 to 31.8 ps earlier on
        ``clk_csr`` than 1.1's at SS, TT and FF. This breaks the drop-in

@@ -701,6 +701,10 @@ are therefore the same at the ports as in 1.1:
   ``rst_csr_n``, the configuration is reset at K+2, and the first AXI4-Lite
   transfer and the first trigger can be taken at M+2.
 
+Outside a read response the value on ``csr_rdata`` is not part of the
+interface. Note that in 1.2 it reads 0 after ``rst_csr_n`` until the next read
+is taken, where 1.1 kept the last word.
+
 Release 1.0
 ===========
 

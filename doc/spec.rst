@@ -1606,7 +1606,8 @@ Targets
 
 Every locked limit and every project check must still pass, including the
 insertion delay within 350 ps, the port registers within 44.45 ps of the mean
-arrival, idle power within 15% of full load, and the Vt mix. Until the 1.2
-database has been measured, none of these targets is shown met. The
-idle-power, clock report and arc comparison runs on the 1.2 database are
-pending, and their figures will go into ``runs/``.
+arrival, idle power within 15% of full load, and the Vt mix. The first 1.2
+database (``runs/2026-12-24-flow-1.2.rst``) met the idle target (1.549 mW at
+SS) with full load 0.03 mW under 1.1's, but not the clock arrival or the
+frozen pins, and the arc comparison has not run on it. No 1.2 database is
+signed off yet.

@@ -177,3 +177,70 @@ order: 382 of the 406 signal pins are on other tracks of their edges
 placer ran again on the new placement, since nothing told it to keep 1.1's
 places. The next run must place the pins from the 1.1 start instead of
 calling the pin placer. It has not been run.
+
+Sign-off and project checks
+---------------------------
+
+``signoff run signoff/cloister_srp.toml -j 10 --record`` on 6_final.odb took
+802 s and ended ``SIGNOFF FAIL cloister_srp (not signed off): 28 passed;
+failed: frozen``, so ``runs/signoff.csv`` now holds this run's figures. Every
+other check passed: timing in both modes at SS, TT and FF, electrical,
+routing, DRC on sign-off's windows, LVS, grid, IR, equivalence (6 of 6) and
+gate-level simulation (22 of 22).
+
+.. list-table:: Sign-off and project figures of the first 1.2 database
+   :header-rows: 1
+
+   * - figure
+     - 1.2
+     - 1.1 (clean run of c608834)
+   * - setup ``func`` SS / TT / FF (ps)
+     - +10.3 / +168.0 / +236.1
+     - +10.4 / +158.7 / +226.5
+   * - setup ``shift`` SS / TT / FF (ps)
+     - +1,338.4 / +1,550.2 / +1,665.0
+     - +1,389.8 / +1,588.4 / +1,694.6
+   * - hold, both modes, SS / TT / FF (ps)
+     - +29.5 / +18.4 / +9.7
+     - +23.2 / +15.6 / +8.4
+   * - port skew, clock skew, clock-pin slew at TT (ps)
+     - 19.9, 48.9, 44.7
+     - 28.3, 54.3, 36.3
+   * - IR drop at SS, worst rail
+     - 2.22% (13.97 mV) at 65.97 mW
+     - 2.12% at 65.97 mW
+   * - placed cells
+     - 55,702
+     - 55,441
+   * - Vt mix, SLVT / LVT / RVT (``make vt-mix``)
+     - 4.0 / 10.7 / 85.4%
+     - 4.3 / 10.9 / 84.8%
+   * - leakage at TT, standard cells, before / after recovery (``make leakage``)
+     - 83.92 / 71.49 uW
+     - 71.17 uW after
+   * - worst output data slew at SS (``make output-slew``)
+     - ``cand_tready`` 246.5 ps, margin 73.5 ps
+     - ``scan_out[4]`` 229.8 ps, margin 90.2 ps
+
+Not run on this database: the hand-off views, the model check, the arc
+comparison with 1.1's models, scan shift, four-state and SRAM power. The
+clean ``make signoff`` that signs off a release has not run for 1.2.
+
+Idle power of the final database
+--------------------------------
+
+``make idle-power`` on 6_final.odb with sign-off's extraction:
+
+.. code-block:: text
+
+   idle window 18008.473 to 35788.473 ns (20000 cycles)
+     SS: standard cells 1.5494 mW (sequential 0.2261, combinational 0.2613, clock 1.0615), SRAMs 1.1601 mW
+     TT: standard cells 0.8442 mW (sequential 0.0877, combinational 0.0331, clock 0.7235), SRAMs 1.1601 mW
+   idle_power: idle standard-cell power is 5.7% of full load at SS (2.6% at TT), against at most 15%
+
+Full load was 27.2845 mW at SS and 32.4705 mW at TT. Against 1.1's
+3.5587 and 27.3163 mW at SS (``runs/2026-12-24-idle-split-1.1.rst``), idle
+is 43.5% of 1.1's, inside the target of half, and full load is 0.03 mW
+lower. At TT idle is 26.4% of 1.1's 3.1955 mW. These figures are from a
+database that is not yet a drop-in (pins and clock arrival above), so they
+stand until the run that fixes both.

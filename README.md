@@ -65,8 +65,10 @@ of the main line has run yet. Figures so far, beside 1.1's clean run of c608834:
 
 | figure | 1.1 | 1.2 | source of the 1.2 figure |
 |---|---|---|---|
-| idle standard-cell power, SS / TT | 3.559 / 3.196 mW | 1.632 / 0.840 mW (45.9% of 1.1 at SS; target at most 1.779) | `make idle-split` on 4_cts.odb, placement parasitics, before leakage recovery |
-| full-load standard-cell power, SS / TT | 27.316 / 32.534 mW | 26.788 / 31.743 mW | the same run |
+| idle standard-cell power, SS / TT | 3.559 / 3.196 mW | 1.549 / 0.844 mW: 43.5% of 1.1's at SS (target at most 1.779 mW), 26.4% at TT | `make idle-power` on 6_final.odb, sign-off's extraction |
+| full-load standard-cell power, SS / TT | 27.316 / 32.534 mW | 27.285 / 32.471 mW: 0.03 mW under 1.1's at SS | the same run |
+| idle against full load, SS / TT | 13.0% / 9.8% | 5.7% / 2.6% (limit 15% at SS) | the same run |
+| idle at the tree stage, SS / TT | | 1.632 / 0.840 mW, placement parasitics, before leakage recovery | `make idle-split` on 4_cts.odb |
 | registers clocked in idle | 1,057 | 48, all in the wake set | `make idle-census` on 4_cts.odb |
 | `clk` mean arrival SS / TT / FF | 277.5 / 215.3 / 183.9 ps | 257.6 / 200.1 / 171.1 ps: open, 12.8 to 19.9 ps early against the 10 ps rule | `make clock-report` on 6_final.odb |
 | `clk_csr` mean arrival SS / TT / FF | 291.9 / 219.4 / 178.2 ps | 260.1 / 197.3 / 162.4 ps: open, 15.8 to 31.8 ps early | the same run |
@@ -78,6 +80,9 @@ of the main line has run yet. Figures so far, beside 1.1's clean run of c608834:
 | port skew, clock skew, clock-pin slew at TT | 28.3, 54.3, 36.3 ps | 19.9, 48.9, 44.7 ps | the same run |
 | IR drop at SS, worst rail | 2.12% at 65.97 mW | 2.22% (13.97 mV) at 65.97 mW | the same run |
 | placed cells | 55,441 | 55,702 | the same run |
+| Vt mix, SLVT / LVT / RVT | 4.3 / 10.9 / 84.8% | 4.0 / 10.7 / 85.4% of 55,702 cells | `make vt-mix` on 6_final.odb |
+| leakage at TT, standard cells, before / after recovery | 71.17 uW after (1.0: 86.53 before, 71.25 after) | 83.92 / 71.49 uW | `make leakage` |
+| worst output data slew at SS | `res_data[21:18]` near 48 to 49 ps; the 310.5 ps worst of 1.1 is an internal pin | `cand_tready` 246.5 ps, margin 73.5 ps; `res_data[21:18]` 47.8 to 54.2 ps | `make output-slew` |
 | leakage recovery | 4,253 cells to RVT (1.0) | 4,164 cells to RVT, slew 0, capacitance 0 | the same run |
 | decision time | 2,655 cycles | 2,655 cycles (RTL) | sign-off's bench on 3bbfe51 |
 | pins and outline against 1.1 (`[frozen]`) | | open: outline and ports equal, but 382 of 406 pins moved, because the flow's pin placer ran again | `signoff run --record` on 6_final.odb |
@@ -132,6 +137,18 @@ file byte for byte. The table gives the 1.1 figures of the run of c608834.
 
 What was not checked, and known weaknesses:
 
+- Release 1.2 is open: its first database fails sign-off's frozen check on pins (the pin placer ran
+  again), its mean clock arrivals are 13 to 32 ps earlier than 1.1's against the 10 ps drop-in rule,
+  and no 1.2 hand-off, model check, arc comparison or clean `make signoff` has run
+  ([runs/2026-12-24-flow-1.2.rst](runs/2026-12-24-flow-1.2.rst), `signoff/pending`).
+- In 1.2 the `clk_csr` balancing chain still stands at the clock's root, above the register-file
+  gates, so it switches in idle (part of the 0.147 mW of the `clk_csr` tree at the tree stage).
+- In 1.2 synthesis infers three bank gates below `u_control_gate` (the record store bank and two
+  tone counters), as 1.1 has below the ingress gates. The gate-nesting assertion in `flow/synth.tcl`
+  guards only the lane and power gates.
+- In 1.2 the read data register resets with `rst_csr_n`, so `csr_rdata` reads 0 after that reset
+  while `csr_rvalid` is low, where 1.1 kept the last word. The interface gives `csr_rdata` only from the
+  cycle after the read is taken until its handshake, and the locked bench passes.
 - The SRAMs have typical Liberty only, so SRAM paths and SRAM power at SS and FF are estimates, and
   so are the models' SRAM leakage and the insertion at SRAM clock pins.
 - The kit has no LVS deck: sign-off traces metal and vias to the cells' pins and extracts no device.

@@ -217,6 +217,8 @@ sign-off and is needed to judge any result.
 `build/` holds every result. A stage is redone when the content of its inputs changes
 (`flow/freshen.py`), so a kept build folder stays in step with the checkout.
 
-CI runs `.ci/run`, which installs what the checks use and calls `make ci`. The CI run of c608834
+CI runs `.ci/run`, which installs what the checks use and calls `make ci`. In fresh clones with an
+empty HOME, `.ci/run` of d03f1aa took 1,050 s and of 3ad2bee 1,182 s (beside other runs), both
+ending `5 passed, 0 failed`. The CI run of c608834
 passed in 961 s, within the 20-minute budget. A run of `.ci/run` in a fresh clone of fdb0b72 with an
 empty HOME, at low priority beside a clean `make signoff`, took 2,045 s and ended `6 passed, 0 failed`.

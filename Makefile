@@ -203,6 +203,12 @@ ARC_COMPARE_FLAGS ?=
 arc-compare:
 	$(PYTHON) scripts/arc_compare.py --models $(ARC_COMPARE_MODELS) --reference $(ARC_COMPARE_REFERENCE) $(ARC_COMPARE_FLAGS)
 
+# The LEF abstract against 1.1's: outline and every pin equal, everything else that differs listed
+LEF_REFERENCE ?= models/reference_1_1/cloister_srp.lef
+.PHONY: lef-compare
+lef-compare:
+	$(PYTHON) scripts/lef_compare.py $(HANDOFF_DIR)/cloister_srp.lef $(LEF_REFERENCE) --report $(HANDOFF_DIR)/lef_compare.txt
+
 HANDOFF_READBACK_OUT ?= $(HANDOFF_DIR)/readback
 handoff-readback:
 	@mkdir -p $(HANDOFF_READBACK_OUT)
@@ -346,5 +352,6 @@ views:
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory model-check || status=1; \
 	$(MAKE) --no-print-directory arc-compare || status=1; \
+	$(MAKE) --no-print-directory lef-compare || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status

@@ -39,7 +39,11 @@ export ABC_AREA = 0
 export DIE_AREA = 0 0 219.333 138.583
 export CORE_AREA = 2.052 2.160 217.296 136.350
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+# Release 1.2 keeps the pins of release 1.1: pins.tcl places them from the start that sign-off's
+# [frozen] check compares against, and pins_check.tcl fails the stage if the pin placer moved any.
+export CLOISTER_PINS_DEF = $(PROJECT_DIR)/signoff/start/cloister_srp_1_1_pins.def
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export POST_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins_check.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 # Rows stop 1 um short of the SRAMs' sides and 2 um below their tops. That keeps the channels' port
 # registers and the SRAMs' hold buffers right at the pins.

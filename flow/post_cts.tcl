@@ -267,24 +267,233 @@ detailed_placement
 estimate_parasitics -placement
 utl::info FLW 949 "$split_pins clock pins on $split_nets nets moved to buffers of their own"
 
-# clk_csr delay
-# The clk_csr tree is far smaller than the clk tree. We add buffers at its root until its mean arrival
-# at the slow corner is within half a buffer of clk's, so the register-file crossings need little hold
-# repair.
-set clock_port [$block findBTerm clk_csr]
-set delay_x [expr {[[$clock_port getBBox] xMin] / 1000.0}]
-set delay_y [expr {[[$block getCoreArea] yMax] / 1000.0 - 2.0}]
-set delay_net [$clock_port getNet]
-for {set stage 0} {$stage < 24} {incr stage} {
-    set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival clk_csr slow]}]
-    if {$gap < 8} break
-    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$delay_net getName] \
-        -location [list $delay_x $delay_y] -buffer_name clk_csr_delay -net_name clk_csr_delayed]
-    set delay_net [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
-    set delay_y [expr {$delay_y - 0.27}]
-    estimate_parasitics -placement
+# Balancing delay below the gates
+# The tree builder balances the gates' trees with delay buffers above the gates, where they toggle in
+# idle: on the first 1.2 tree 8 of clk's 10 gates stood 1 to 6 buffers deeper than the shallowest. Each
+# gate moves up its own path from the port to the depth of the shallowest gate, and as many buffers of
+# the master that it left go onto its output, so its registers keep their arrival while those buffers
+# stop with the gate. Buffers and the tree builder's dummy loads that are left with nothing to drive go.
+proc gate_paths {net path} {
+    set paths {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend paths [list $inst $path]
+        } elseif {[string match BUF* $master]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend paths {*}[gate_paths $output [concat $path [list $inst]]]
+            }
+        }
+    }
+    return $paths
 }
-utl::info FLW 943 [format "clk_csr arrives %.1f ps before clk after %d buffers" $gap $stage]
+
+# A load that drives nothing: the tree builder's dummy loads, and buffers whose loads all drive nothing
+proc dead_load {inst} {
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [live_loads [$iterm getNet]] > 0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc live_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![dead_load [$iterm getInst]]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+proc remove_idle_buffer {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set output [$iterm getNet]
+        foreach load [$output getITerms] {
+            if {[$load isInputSignal]} {
+                remove_idle_buffer [$load getInst]
+            }
+        }
+        odb::dbNet_destroy $output
+    }
+    odb::dbInst_destroy $inst
+}
+
+global branch_gates
+set branch_gates {}
+set moves {}
+set trunk {}
+foreach port {clk clk_csr} {
+    set paths [gate_paths [[$block findBTerm $port] getNet] {}]
+    set shallowest [tcl::mathfunc::min {*}[lmap entry $paths {llength [lindex $entry 1]}]]
+    foreach entry $paths {
+        lassign $entry gate path
+        foreach inst $path {
+            if {[lsearch -exact $trunk [$inst getName]] < 0} { lappend trunk [$inst getName] }
+        }
+        set excess [lrange $path $shallowest end]
+        if {[llength $excess]} {
+            set clock_pin [$gate findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect [[[lindex $excess 0] findITerm A] getNet]
+            lappend moves [list $gate [lmap inst $excess {[$inst getMaster] getName}]]
+        }
+        dict lappend branch_gates $port [$gate getName]
+    }
+}
+# The timer's parasitics must be estimated again after a reconnection, or insert_buffer stops (EST-0104).
+estimate_parasitics -placement
+set moved_buffers 0
+foreach move $moves {
+    lassign $move gate masters
+    lassign [$gate getLocation] x y
+    foreach master $masters {
+        insert_buffer -buffer_cell $master -net [[[$gate findITerm GCLK] getNet] getName] \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 - 0.27}]] -buffer_name gate_balance \
+            -net_name gate_balanced
+        incr moved_buffers
+    }
+}
+# The tree builder's buffers above the gates that now drive nothing, with their dummy loads
+set removed 0
+foreach name [lreverse $trunk] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [dead_load $inst]} {
+        remove_idle_buffer $inst
+        incr removed
+    }
+}
+set moved_gates [llength $moves]
+estimate_parasitics -placement
+utl::info FLW 950 "$moved_gates gates moved up their paths with $moved_buffers buffers below them,\
+    $removed buffers above the gates removed"
+
+# Clock arrival of release 1.1
+# The chip times against 1.1's mean arrivals (doc/integration.rst, sign-off's clock_arrival figures):
+# clk 270.2 ps at SS and 179.6 ps at FF, clk_csr 287.8 and 175.9. Each round puts one buffer at the head
+# of every branch below a port: on each gate's output, and on each trunk net's loads that lead to no
+# gate (the free-running registers), so the skew within a clock stays as the tree builder left it and
+# only buffers below the gates or on the free-running branch are added. The flow's estimate at this
+# stage read 6.0 ps (clk) and 2.5 ps (clk_csr) above sign-off at SS and 2.4 and 0.9 ps above it at FF on
+# the first 1.2 database, which the aims allow for.
+proc branch_heads {port} {
+    global branch_gates
+    set block [ord::get_db_block]
+    set heads {}
+    foreach name [dict get $branch_gates $port] {
+        lappend heads [list net [[[$block findInst $name] findITerm GCLK] getNet]]
+    }
+    # Trunk nets are those on a path from the port to a gate.
+    set port_net [[$block findBTerm $port] getNet]
+    set trunk_nets [dict create [$port_net getName] $port_net]
+    foreach entry [gate_paths $port_net {}] {
+        foreach inst [lindex $entry 1] {
+            set net [[$inst findITerm Y] getNet]
+            dict set trunk_nets [$net getName] $net
+        }
+    }
+    dict for {name net} $trunk_nets {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master] || [dead_load $inst]} continue
+            if {[string match BUF* $master] && [dict exists $trunk_nets [[[$inst findITerm Y] getNet] getName]]} continue
+            lappend pins [sta::find_pin [$iterm getName]]
+        }
+        if {[llength $pins]} {
+            lappend heads [list pins $pins]
+        }
+    }
+    return $heads
+}
+
+# The centre of a branch head's loads, where its new buffer goes
+proc branch_location {insts} {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $insts]
+    return [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]]
+}
+
+# One buffer of a master at the head of every branch below a port; returns the buffers' names
+proc arrival_round {port master} {
+    set names {}
+    foreach head [branch_heads $port] {
+        lassign $head kind value
+        if {$kind eq "net"} {
+            set loads {}
+            foreach iterm [$value getITerms] {
+                if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+            }
+            set buffer [insert_buffer -buffer_cell $master -net [$value getName] \
+                -location [branch_location $loads] -buffer_name arrival_delay -net_name arrival_delayed]
+        } else {
+            set loads [lmap pin $value {[sta::sta_to_db_pin $pin] getInst}]
+            set buffer [insert_buffer -buffer_cell $master -load_pins $value \
+                -location [branch_location $loads] -buffer_name arrival_delay -net_name arrival_delayed]
+        }
+        lappend names [get_full_name $buffer]
+    }
+    estimate_parasitics -placement
+    return $names
+}
+
+# Errors against 1.1's arrival at the slow and the fast corner, in ps
+proc arrival_errors {port} {
+    set aims {clk {slow 270.2 fast 179.6} clk_csr {slow 287.8 fast 175.9}}
+    set offsets {clk {slow -6.0 fast -2.4} clk_csr {slow -2.5 fast -0.9}}
+    return [lmap corner {slow fast} {expr {[mean_clock_arrival $port $corner] + [dict get $offsets $port $corner]
+        - [dict get $aims $port $corner]}}]
+}
+
+proc worst_error {errors} {
+    return [tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]]
+}
+
+# Rounds of the coarse master first, then of the fine one, each kept only if it brings the larger of
+# the two errors down. A round that does not is taken out again.
+foreach port {clk clk_csr} {
+    set errors [arrival_errors $port]
+    set rounds {}
+    foreach master {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL} {
+        for {set round 0} {$round < 12} {incr round} {
+            set names [arrival_round $port $master]
+            set next [arrival_errors $port]
+            utl::info FLW 951 [format "%s: a round of %d %s, %.1f ps at SS and %.1f ps at FF from 1.1's" \
+                $port [llength $names] $master {*}$next]
+            if {[worst_error $next] < [worst_error $errors]} {
+                set errors $next
+                lappend rounds $master
+                continue
+            }
+            if {[llength $names]} {
+                remove_buffers {*}$names
+                estimate_parasitics -placement
+            }
+            break
+        }
+    }
+    utl::info FLW 943 [format "%s after %d rounds (%s): %.1f ps at SS and %.1f ps at FF from 1.1's, estimated" \
+        $port [llength $rounds] [join $rounds ", "] {*}[arrival_errors $port]]
+}
+detailed_placement
+estimate_parasitics -placement
 
 # Trunk rule
 # Nets of the tree that drive other tree cells get double spacing on M4 to M7, where the trunks run.

@@ -466,31 +466,37 @@ proc worst_error {errors} {
     return [tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]]
 }
 
-# Rounds of the coarse master first, then of the fine one, each kept only if it brings the larger of
-# the two errors down. A round that does not is taken out again.
+# Each round tries one buffer of each master at every head and keeps the master that brings the larger of
+# the two errors down the most; the rounds stop when none does. The masters' delays scale differently
+# from SS to FF (RVT the most), which lets the rounds meet 1.1's ratio of SS to FF arrival.
 foreach port {clk clk_csr} {
     set errors [arrival_errors $port]
     set rounds {}
-    foreach master {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL} {
-        for {set round 0} {$round < 12} {incr round} {
+    for {set round 0} {$round < 16} {incr round} {
+        set best ""
+        set best_errors $errors
+        foreach master {BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL} {
             set names [arrival_round $port $master]
-            set next [arrival_errors $port]
-            utl::info FLW 951 [format "%s: a round of %d %s, %.1f ps at SS and %.1f ps at FF from 1.1's" \
-                $port [llength $names] $master {*}$next]
-            if {[worst_error $next] < [worst_error $errors]} {
-                set errors $next
-                lappend rounds $master
-                continue
+            set trial [arrival_errors $port]
+            utl::info FLW 951 [format "%s round %d: %d %s give %.1f ps at SS and %.1f ps at FF from 1.1's" \
+                $port $round [llength $names] $master {*}$trial]
+            if {![llength $names]} {
+                utl::error FLW 952 "no branch heads below $port"
             }
-            if {[llength $names]} {
-                remove_buffers {*}$names
-                estimate_parasitics -placement
+            remove_buffers {*}$names
+            estimate_parasitics -placement
+            if {[worst_error $trial] < [worst_error $best_errors]} {
+                set best $master
+                set best_errors $trial
             }
-            break
         }
+        if {$best eq ""} break
+        arrival_round $port $best
+        set errors [arrival_errors $port]
+        lappend rounds $best
     }
     utl::info FLW 943 [format "%s after %d rounds (%s): %.1f ps at SS and %.1f ps at FF from 1.1's, estimated" \
-        $port [llength $rounds] [join $rounds ", "] {*}[arrival_errors $port]]
+        $port [llength $rounds] [join $rounds ", "] {*}$errors]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -7,7 +7,10 @@ NUM_CORES ?= 8
 PYTHON ?= python3
 
 # The platform's list is replaced on the command line, since the platform overwrites the variable.
-# DFFHQx4 has no scan twin, and the scan flops stay barred only until they are swapped in.
+# One list holds for every stage, and no script places a barred cell by name. The platform bars the
+# cells of fractional drive (*x1p*, *xp*: HB4xp67, INVxp33 and the like) "to ease congestion", as its
+# config.mk says; we keep that bar. ICG cells come only from synthesis' clock gating and the RTL's gate
+# wrappers. DFFHQx4 has no scan twin, and the scan flops stay barred only until they are swapped in.
 PLATFORM_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 SYNTH_DONT_USE = $(PLATFORM_DONT_USE) SDF*
 

@@ -153,7 +153,8 @@ in ``runs/``.
      - The ``clk_csr`` flops head one chain and hand over to ``clk`` flops
        through one lock-up latch (DLLx1 on the ``clk_csr`` leaf clock), so all
        16 chains hold 342 or 343 flops. In ``func`` the latch's output gets
-       three HB4xp67 cells of hold delay (C4).
+       eight RVT BUFx2 cells of hold delay (C4; three HB4xp67 up to 1.1, which
+       the dont-use list bars).
      - ``scripts/check_floorplan.py`` (16 chains within 10%, exactly one
        crossing with its latch), ``scripts/scan_shift.py`` at ``clk_csr``
        -50, 0 and +50 ps, ``runs/2026-12-23-scan-3.rst``

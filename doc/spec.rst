@@ -1011,6 +1011,17 @@ not on the trunk with large ones. The mean arrival of ``clk`` and of
 ``clk_csr`` must also stay within 10 ps of 1.1's at every corner (see
 `Release 1.2`_).
 
+The flow carries the rules out once the tree is built (``flow/post_cts.tcl``).
+The tree builder balances the gates' trees with delay buffers above the gates,
+so each gate is moved up its own path from the port to the depth of the
+shallowest gate, and as many buffers of the same master go onto its output;
+the buffers left above the gates with nothing to drive are removed. Rounds of
+one buffer at the head of every branch below a port (each gate's output and
+the head of the free-running branch) then bring each clock's mean arrival to
+1.1's at SS and FF. Each round keeps the RVT, LVT or SLVT buffer that brings
+the larger of the two errors down most, since their delays scale differently
+from SS to FF, and the rounds stop when none does.
+
 Port paths
 ----------
 
@@ -1252,8 +1263,9 @@ on the rising edge and passes the bit at the falling edge, so the first ``clk``
 flop takes it half a period later whichever port is ahead. In ``func`` the
 latch opens on the ``clk_csr`` falling edge, which is a ``clk`` rising edge, so
 its output is checked for hold against that same edge with the 58 ps window.
-Three HB4xp67 cells behind it add about 110 ps at FF, and the path keeps about
-300 ps of setup slack at SS. The scan shift simulation runs every chain with
+Eight RVT BUFx2 behind it add about 110 ps at FF and 220 ps at SS, as the
+three HB4xp67 of 1.1 did before one dont-use list held for every stage; the
+flow's hold repair may add more. The scan shift simulation runs every chain with
 ``clk_csr`` 50 ps ahead, level and 50 ps behind.
 
 Vt plan and leakage recovery

@@ -144,14 +144,17 @@ foreach chain $chains {
             # In func the latch opens on the clk_csr falling edge, which is a clk rising edge, so the next
             # SI pin is checked for hold against that same edge with the 58 ps window. At FF it misses by
             # about 35 ps with ideal clocks, and the built tree can put the next flop's clock 50 ps after
-            # the latch's. Three RVT HB4xp67 add about 110 ps at FF, and the path keeps about 300 ps of
-            # setup slack at SS. The nets into the cells are dont_touch, which keeps the cells through
-            # the buffer removal of global placement. The cells and the last net stay free, because hold
-            # repair stops with RSZ-3009 on a net whose only load is dont_touch, and so that it can add
-            # delay there if a tree asks for more.
+            # the latch's. Eight RVT BUFx2 add about 110 ps at FF (13 to 15 ps each into the next one's
+            # input, from the kit's FF tables) and about 220 ps at SS, and the path had about 300 ps of
+            # setup slack at SS with the 225 ps of the delay cells that stood here before. Those were
+            # HB4xp67, which the flow's dont-use list bars, and one list now holds for every stage. The
+            # nets into the buffers are dont_touch, which keeps them through the buffer removal of global
+            # placement. The buffers and the last net stay free, because hold repair stops with RSZ-3009
+            # on a net whose only load is dont_touch, and so that it can add delay there if a tree asks
+            # for more.
             set fixed {}
-            foreach stage {0 1 2} {
-                set delay [odb::dbInst_create $block [$db findMaster HB4xp67_ASAP7_75t_R] scan_lockup_delay_$stage]
+            foreach stage {0 1 2 3 4 5 6 7} {
+                set delay [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_lockup_delay_$stage]
                 $delay setLocation $x $y
                 $delay setPlacementStatus PLACED
                 [$delay findITerm A] connect $net

@@ -206,6 +206,12 @@ ARC_COMPARE_FLAGS ?=
 arc-compare:
 	$(PYTHON) scripts/arc_compare.py --models $(ARC_COMPARE_MODELS) --reference $(ARC_COMPARE_REFERENCE) $(ARC_COMPARE_FLAGS)
 
+# The arcs that arc-compare names, by port, for the integration notes (a generated file)
+ARC_TABLE ?= doc/arc_changes_1_2.rst
+.PHONY: arc-table
+arc-table:
+	$(PYTHON) scripts/arc_compare.py --models $(ARC_COMPARE_MODELS) --reference $(ARC_COMPARE_REFERENCE) --table $(ARC_TABLE)
+
 # The LEF abstract against 1.1's: outline and every pin equal, everything else that differs listed
 LEF_REFERENCE ?= models/reference_1_1/cloister_srp.lef
 .PHONY: lef-compare

@@ -323,7 +323,8 @@ in ``runs/``.
        mean arrival with the wake set. The path from each to its root gate's
        enable pin then has about 480 ps, and the enable logic ahead of it a
        whole cycle.
-     - sign-off's port skew check (run on the 1.2 database pending); the
+     - sign-off's port skew check (38.2 ps at SS against 44.45 ps on the
+       clean run of b9ecf66, ``runs/2026-12-24-clean-run-1.2.rst``); the
        gating checkers in ``srp_gating_tb``
        (``wake``, ``reset_gates``) and in the release bench, which judge
        every gate at k+1, a+1 to r+1, the first beat after idle and T;
@@ -342,8 +343,13 @@ in ``runs/``.
        notes as a change for the chip to time.
      - ``make clock-report`` at SS, TT and FF, and
        ``scripts/arc_compare.py`` (``make arc-compare``) against
-       ``models/reference_1_1``, each with its run on the 1.2 database
-       pending
+       ``models/reference_1_1``. On the clean run of b9ecf66 sign-off's
+       mean arrivals are within 4.5 ps of 1.1's (``clk`` +0.6 / -0.8 /
+       -2.0 ps, ``clk_csr`` +4.5 / +0.2 / -0.2 ps at SS / TT / FF) and the
+       clock report's within 7.2 ps; 2,328 arc edges are worse by more
+       than 10 ps, all within the port budgets and named by port in
+       ``doc/arc_changes_1_2.rst`` and the integration notes
+       (``runs/2026-12-24-clean-run-1.2.rst``)
    * - I3
      - ``rst_n`` or ``rst_csr_n`` in idle. The readies are low during the
        reset, so no handshake occurs and a bank gate enabled by its handshake

@@ -676,40 +676,97 @@ Release 1.2
 ===========
 
 Release 1.2 is a new implementation of 1.1 that cuts the block's idle power.
-The chip is meant to swap the GDS, netlists and models and change nothing
+The chip swaps the GDS, netlists, SPEF, SDC and models and changes nothing
 else: the function, the register map, ``ID`` (version 0x02), the outline,
-the pins and the clock arrivals are 1.1's. Sign-off holds the ports, pin
-shapes, pin order and outline to a start written from the 1.1 database by
-``scripts/pins_def.tcl`` (``signoff/start/cloister_srp_1_1_pins.def``), and
-``make arc-compare`` compares every port arc of the new models with 1.1's,
-kept in ``models/reference_1_1``.
+the pins and the mean clock arrivals are 1.1's, and the port budgets of
+`Port budgets`_ are unchanged. Sign-off holds the ports, pin shapes, pin
+order and outline to a start written from the 1.1 database by
+``scripts/pins_def.tcl`` (``signoff/start/cloister_srp_1_1_pins.def``).
 
-Release 1.2 is not signed off yet. On its first flow run
-(``runs/2026-12-24-flow-1.2.rst``) the chip would see these differences:
+Every 1.2 figure below comes from the clean ``make signoff`` of commit
+b9ecf66 (``runs/2026-12-24-clean-run-1.2.rst``), which ended in SIGNOFF PASS
+with every project check passing; 1.1's come from the clean run of c608834.
+Figures elsewhere on this page are those of 1.0 and 1.1.
 
-.. list-table:: What changes for the chip from 1.1 to 1.2, first flow run
+.. list-table:: What changes for the chip from 1.1 to 1.2
    :header-rows: 1
 
    * - View or figure
      - Change
-   * - GDS, netlists, SPEF
-     - a new layout of the same outline
+   * - GDS, netlists, SPEF, SDC
+     - a new layout of the same outline, with 56,107 placed cells (1.1:
+       55,441); new views to drop in
    * - LEF
-     - the outline and the port list are 1.1's, but the flow's pin placer
-       ran again and moved 382 of the 406 pins, so sign-off's frozen check
-       fails on pins and pin order. The release will not go out until the
-       flow places the pins from the 1.1 start.
-   * - idle standard-cell power at SS
-     - 1.549 mW on the first final database, against 3.559 mW in 1.1
-       (43.5%), and 0.844 against 3.196 mW at TT; full load 27.285 mW at
-       SS, against 27.316 mW
-   * - mean clock arrival
-     - 12.8 to 19.9 ps earlier on ``clk`` and 15.8 to 31.8 ps earlier on
-       ``clk_csr`` than 1.1's at SS, TT and FF. This breaks the drop-in
-       promise, and the release will not go out until the arrivals are back
-       within 10 ps of 1.1's.
+     - none: ``make lef-compare`` finds the outline and all 408 pins (layer
+       and shapes) equal to 1.1's LEF, and nothing else differs
+   * - pins against 1.1's start
+     - sign-off's frozen check: 0 changes in ports, pins, pin order and
+       outline
+   * - mean clock arrival (sign-off's ``clock_arrival``)
+     - ``clk`` 270.8 / 209.1 / 177.6 ps at SS / TT / FF (1.1: 270.2 / 209.9 /
+       179.6), ``clk_csr`` 292.3 / 216.6 / 175.7 ps (1.1: 287.8 / 216.4 /
+       175.9): within 4.5 ps of 1.1's everywhere, so the chip's tree needs no
+       change
+   * - clock insertion (``make clock-report``)
+     - ``clk`` mean 279.0 ps, latest 318.7 ps, skew 79.9 ps at SS (1.1:
+       277.5, 317.6, 57.1); ``clk_csr`` mean 299.1, skew 5.6 ps (1.1: 291.9,
+       15.5)
+   * - idle standard-cell power
+     - 1.403 mW at SS and 0.689 mW at TT, against 3.559 and 3.196 mW: 39.4%
+       and 21.5% of 1.1's. Idle is 5.2% of full load at SS (1.1: 13.0%)
+   * - full-load standard-cell power
+     - 27.143 mW at SS and 32.312 mW at TT, against 27.316 and 32.534 mW
+   * - leakage at TT, standard cells
+     - 74.10 uW (1.1: 71.17 uW); the SRAMs' 1,160.10 uW are unchanged
+   * - IR drop at SS
+     - VDD 2.30% (14.5 mV), VSS 2.07% (13.1 mV), at 65.83 mW in all (1.1:
+       2.09% and 2.12% at 65.97 mW)
    * - timing models
-     - not written yet; the arc comparison against 1.1 has not run
+     - six new Liberty views, each corner written in a session of its own;
+       ``make model-check`` passes at SS, TT and FF (largest optimistic
+       difference 0.01 ps). Port arcs move: see below
+   * - scan
+     - 16 chains of 354 or 355 flops (1.1: 354 to 362), with a new chain
+       file; the lock-up latch's hold delay is eight BUFx2 in place of three
+       HB4xp67
+
+Arcs that the chip must time again
+----------------------------------
+
+``make arc-compare`` compares every port arc of the 1.2 models with 1.1's
+(``models/reference_1_1``) at SS, TT and FF, in the late and the early view.
+No port or arc is missing or new. 2,328 of the 8,004 arc edges are worse than
+1.1's by more than 10 ps. Every one stays within the port budgets of `Port
+budgets`_, which sign-off checks on the block, but a chip that timed its own
+paths against 1.1's actual arcs, with margin beyond the budgets, must time
+these again with the 1.2 models. The largest:
+
+* ``csr_arvalid`` input setup grows by 177.6 ps at SS (from -80.8 to
+  96.8 ps), 130.1 at TT and 101.7 at FF. In 1.2 a read acceptance also
+  enables ``u_read_gate``, a clock gate that stands under the clock entry
+  and so gets ``clk_csr`` about 230 ps before the block's registers.
+* ``csr_araddr``, ``csr_awaddr`` and ``csr_wstrb`` input setup grow by up to
+  172.0, 154.3 and 133.4 ps at SS, through the register file's read and
+  write decoding.
+* ``snap_tdata`` and ``cand_tdata`` input setup grow by up to 126.3 and
+  73.9 ps at SS on 52 bits each, and ``cand_tdata`` input hold by up to
+  82.9 ps on 33 bits.
+* ``res_data`` earliest clock-to-output falls by up to 124.6 ps at SS on
+  16 bits, ``res_data[18]`` most (515.7 to 391.1 ps): in 1.1 the ECO's
+  long nets to ``res_data[21:18]`` made those outputs late, and 1.2 drives
+  them from the result unit like the other bits. ``csr_rdata``'s earliest
+  clock-to-output falls by up to 77.2 ps on 31 bits. These are hold changes
+  at the chip's receivers.
+* ``scan_out`` latest clock-to-output grows by up to 174.9 ps at SS on 8
+  chains; shift runs at 250 MHz with 1,600 ps for each port.
+* The models' clock insertion moves: ``clk_csr`` latest 341.0 to 313.9 ps
+  and earliest 316.4 to 292.0 ps at SS, ``clk`` earliest 229.6 to
+  211.1 ps. The mean arrivals, to which the chip balances, are in the
+  table above.
+
+The whole list by port, generated by ``make arc-table``:
+
+.. include:: arc_changes_1_2.rst
 
 Not checked
 ===========

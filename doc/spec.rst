@@ -1618,8 +1618,9 @@ Targets
 
 Every locked limit and every project check must still pass, including the
 insertion delay within 350 ps, the port registers within 44.45 ps of the mean
-arrival, idle power within 15% of full load, and the Vt mix. The first 1.2
-database (``runs/2026-12-24-flow-1.2.rst``) met the idle target (1.549 mW at
-SS) with full load 0.03 mW under 1.1's, but not the clock arrival or the
-frozen pins, and the arc comparison has not run on it. No 1.2 database is
-signed off yet.
+arrival, idle power within 15% of full load, and the Vt mix. The clean
+``make signoff`` of b9ecf66 (``runs/2026-12-24-clean-run-1.2.rst``) met them
+all with SIGNOFF PASS: idle 1.403 mW at SS (39.4% of 1.1's) with full load
+27.143 mW, mean arrivals within 4.5 ps of 1.1's at every corner, pins and
+outline unchanged, and 2,328 port arc edges worse by more than 10 ps, which
+the integration notes name.

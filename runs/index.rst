@@ -298,6 +298,15 @@ this file.
      - 0
      - 0 (sign-off's windows)
      - 7,530
+   * - release 1.2, clean ``make signoff`` (`record <2026-12-24-clean-run-1.2.rst>`__)
+     - b9ecf66
+     - sign-off: PASS, 29 passed; views, model check and 9 project checks pass
+     - +10.1, worst of both clocks (sign-off)
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0 (sign-off's windows)
+     - 7,575
 
 Other records of release 1.1 and of the corrections to 1.0:
 ``2026-12-23-models-1.0.rst`` (margined timing models and the 5 ps model

@@ -5,19 +5,19 @@ cloister_srp,bench_idle_start_ns,18008.5
 cloister_srp,bench_lanes,4
 cloister_srp,bench_load_end_ns,17741.2
 cloister_srp,bench_load_start_ns,1208.15
-cloister_srp,cell_area_um2,7530.13
+cloister_srp,cell_area_um2,7575.39
 cloister_srp,core_area_um2,28883.6
 cloister_srp,decision_overhead_cycles,95
 cloister_srp,die_area_um2,30395.8
 cloister_srp,excepted_endpoints,0
 cloister_srp,exceptions,2
-cloister_srp,hold_slack_ns,0.00971
+cloister_srp,hold_slack_ns,0.008356
 cloister_srp,period_ns,0.889
-cloister_srp,power_mw,65.973
-cloister_srp,setup_slack_ns,0.01031
+cloister_srp,power_mw,65.8316
+cloister_srp,setup_slack_ns,0.010065
 cloister_srp,synth_cells,49882
 cloister_srp,timed_endpoints,24692
-cloister_srp,wire_length_um,327986
+cloister_srp,wire_length_um,330655
 cloister_srp_1_1,bench_decision_cycles,2655
 cloister_srp_1_1,bench_idle_end_ns,35788.5
 cloister_srp_1_1,bench_idle_start_ns,18008.5

@@ -7,10 +7,12 @@ that keeps every named neighbour under its limit and meets our SINR target, and 
 candidate with its power code. It is a flat hard macro in ASAP7 at 1.125 GHz (889 ps) with nine
 SRAMs and four projection lanes, placed three times on the chip.
 
-![layout](runs/layout.png)
+![placement by unit](runs/units-1.2.png)
 
-The picture is the GDS of release 1.1 from the clean run of fdb0b72; the clean run of c608834 drew
-the same layout.
+The picture is the placement of release 1.2 by unit, from its clean run (commit b9ecf66); its clock
+tree, with the root and bank gates under the two clock pins, is in
+[runs/clock-tree-1.2.png](runs/clock-tree-1.2.png). The GDS picture of release 1.1 is
+[runs/layout.png](runs/layout.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), chip integration is in
@@ -24,7 +26,7 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 |---|---|---|---|
 | 1.0 | the block as first handed to the chip | clean run of 3cae1d9, reproduced by the clean runs of fdb0b72 and c608834 with the same figures | signed off |
 | 1.1 | 1.0 with the feasible mask in `res_data[21:18]` and `LAST`, and `ID` version 0x02, made as a functional ECO on the routed 1.0 database | clean run of c608834, with the same figures as the clean run of fdb0b72 | signed off |
-| 1.2 | a re-implementation of 1.1 for idle power, with 1.1's function, interface, pins and outline | the main line; first flow run of bb1324b ([runs/2026-12-24-flow-1.2.rst](runs/2026-12-24-flow-1.2.rst)) | in progress, not signed off |
+| 1.2 | a re-implementation of 1.1 for idle power, with 1.1's function, interface, pins, outline and mean clock arrivals | clean run of b9ecf66 ([runs/2026-12-24-clean-run-1.2.rst](runs/2026-12-24-clean-run-1.2.rst)) | signed off |
 
 Release 1.0 is commit 1735607. Its figures come from a clean `make signoff` of 3cae1d9
 ([runs/2026-12-23-route-6.rst](runs/2026-12-23-route-6.rst)), and `signoff run --release` passed on
@@ -49,53 +51,61 @@ The main line carries the 1.1 function in its own sources. The two patches are a
 ECO stage and the 1.1 sign-off configuration are gone. Release 1.2, a re-implementation for idle
 power with the interface of 1.1, is built on it.
 
-### Release 1.2 status
+### Release 1.2 figures
 
-Release 1.2 cuts idle power as a drop-in for 1.1. Only a wake set of 48 registers (port handshakes,
-the registered resets, the root-gate enables, the ingress loaded state and the register file's
-error and loaded bits) stays on the free-running clocks. A control root gate on `clk` and a register-file
-root gate on `clk_csr` take everything else that 1.1 clocked freely, and four bank gates pass only
-their handshake edges and reset edges ([doc/spec.rst](doc/spec.rst)). 1.1's idle power was split
-first ([runs/2026-12-24-idle-split-1.1.rst](runs/2026-12-24-idle-split-1.1.rst)): 805 free-running
-`clk` registers, 669 of them records, with their branch, made 2.44 of its 3.56 mW at SS.
+Release 1.2 is the commit that carries [runs/2026-12-24-release-1.2.rst](runs/2026-12-24-release-1.2.rst),
+which records `signoff run --release` on the database of the clean run of b9ecf66. It cuts idle
+power as a drop-in for 1.1. Only a wake set of 48 registers (port handshakes, the registered resets,
+the root-gate enables, the ingress loaded state and the register file's error and loaded bits) stays
+on the free-running clocks. A control root gate on `clk` and a register-file root gate on `clk_csr`
+take everything else that 1.1 clocked freely, and four bank gates pass only their handshake edges and
+reset edges ([doc/spec.rst](doc/spec.rst)). 1.1's idle power was split first
+([runs/2026-12-24-idle-split-1.1.rst](runs/2026-12-24-idle-split-1.1.rst)): 805 free-running `clk`
+registers, 669 of them records, with their branch, made 2.44 of its 3.56 mW at SS. All gates stand
+under the clock entry two buffers from the port, the tree builder's balancing buffers go below the
+gates, and rounds of buffers below the gates bring each clock's mean arrival to 1.1's
+(`flow/post_cts.tcl`). The pins are placed from 1.1's start (`flow/pins.tcl`).
 
-1.2 has not been signed off. Its first flow run (RTL 3bbfe51, tree bb1324b, kept build folder) is
-recorded in [runs/2026-12-24-flow-1.2.rst](runs/2026-12-24-flow-1.2.rst); no clean `make signoff`
-of the main line has run yet. Figures so far, beside 1.1's clean run of c608834:
+One clean `make signoff NUM_CORES=12 SIGNOFF_JOBS=10` of b9ecf66, in a fresh clone beside the locked
+limits with an empty build folder, ran in one piece in 9,675 s (161 minutes; the machine was shared
+for part of it) with exit status 0: SIGNOFF PASS with 29 checks passed, the hand-off views written,
+the model check passed at SS, TT and FF, the LEF equal to 1.1's, and all 9 project checks passed
+([runs/2026-12-24-clean-run-1.2.rst](runs/2026-12-24-clean-run-1.2.rst)). `runs/signoff.csv` holds
+its sign-off figures. CI (`.ci/run` in a fresh clone of b9ecf66 with an empty HOME, at the lowest
+priority beside the clean run) passed in 1,124 s, 5 of 5 steps.
 
-| figure | 1.1 | 1.2 | source of the 1.2 figure |
-|---|---|---|---|
-| idle standard-cell power, SS / TT | 3.559 / 3.196 mW | 1.549 / 0.844 mW: 43.5% of 1.1's at SS (target at most 1.779 mW), 26.4% at TT | `make idle-power` on 6_final.odb, sign-off's extraction |
-| full-load standard-cell power, SS / TT | 27.316 / 32.534 mW | 27.285 / 32.471 mW: 0.03 mW under 1.1's at SS | the same run |
-| idle against full load, SS / TT | 13.0% / 9.8% | 5.7% / 2.6% (limit 15% at SS) | the same run |
-| idle at the tree stage, SS / TT | | 1.632 / 0.840 mW, placement parasitics, before leakage recovery | `make idle-split` on 4_cts.odb |
-| registers clocked in idle | 1,057 | 48, all in the wake set | `make idle-census` on 4_cts.odb |
-| `clk` mean arrival SS / TT / FF | 277.5 / 215.3 / 183.9 ps | 257.6 / 200.1 / 171.1 ps: open, 12.8 to 19.9 ps early against the 10 ps rule | `make clock-report` on 6_final.odb |
-| `clk_csr` mean arrival SS / TT / FF | 291.9 / 219.4 / 178.2 ps | 260.1 / 197.3 / 162.4 ps: open, 15.8 to 31.8 ps early | the same run |
-| `clk` max insertion and skew at SS | 317.6 ps, 57.1 ps | 288.1 ps, 52.1 ps | the same run |
-| sign-off verdict | SIGNOFF PASS, 29 passed | SIGNOFF FAIL: 28 passed, `frozen` failed (pins, pin order), in 802 s | `signoff run --record` on the first 1.2 database |
-| setup `func` SS / TT / FF | +10.4 / +158.7 / +226.5 ps | +10.3 / +168.0 / +236.1 ps, TNS 0 | the same run |
-| setup `shift` SS / TT / FF | +1,389.8 / +1,588.4 / +1,694.6 ps | +1,338.4 / +1,550.2 / +1,665.0 ps | the same run |
-| hold, both modes, SS / TT / FF | +23.2 / +15.6 / +8.4 ps | +29.5 / +18.4 / +9.7 ps | the same run |
-| port skew, clock skew, clock-pin slew at TT | 28.3, 54.3, 36.3 ps | 19.9, 48.9, 44.7 ps | the same run |
-| IR drop at SS, worst rail | 2.12% at 65.97 mW | 2.22% (13.97 mV) at 65.97 mW | the same run |
-| placed cells | 55,441 | 55,702 | the same run |
-| Vt mix, SLVT / LVT / RVT | 4.3 / 10.9 / 84.8% | 4.0 / 10.7 / 85.4% of 55,702 cells | `make vt-mix` on 6_final.odb |
-| leakage at TT, standard cells, before / after recovery | 71.17 uW after (1.0: 86.53 before, 71.25 after) | 83.92 / 71.49 uW | `make leakage` |
-| worst output data slew at SS | `res_data[21:18]` near 48 to 49 ps; the 310.5 ps worst of 1.1 is an internal pin | `cand_tready` 246.5 ps, margin 73.5 ps; `res_data[21:18]` 47.8 to 54.2 ps | `make output-slew` |
-| leakage recovery | 4,253 cells to RVT (1.0) | 4,164 cells to RVT, slew 0, capacitance 0 | the same run |
-| decision time | 2,655 cycles | 2,655 cycles (RTL) | sign-off's bench on 3bbfe51 |
-| pins and outline against 1.1 (`[frozen]`) | | open: outline and ports equal, but 382 of 406 pins moved, because the flow's pin placer ran again | `signoff run --record` on 6_final.odb |
-
-Pictures of the first 1.2 database, from `make pictures` (`flow/unit_image.py`) on its 6_final.odb:
-the placement by unit ([runs/units-1.2.png](runs/units-1.2.png)) and the clock nets by the gate they
-hang below, with the root gates (squares) and bank gates (triangles) under the two clock pins
-([runs/clock-tree-1.2.png](runs/clock-tree-1.2.png)). The script plots with matplotlib in OpenROAD's
-Python (Debian package python3-matplotlib).
+| target | limit | 1.2, clean run of b9ecf66 | 1.1, clean run of c608834 | state |
+|---|---|---|---|---|
+| idle standard-cell power at SS | at most half of 1.1's (1.779 mW) | 1.403 mW, 39.4% of 1.1's | 3.559 mW | closed |
+| idle standard-cell power at TT | | 0.689 mW, 21.5% of 1.1's | 3.196 mW | measured |
+| full-load standard-cell power at SS | no higher than 1.1's | 27.143 mW (TT 32.312) | 27.316 mW (TT 32.534) | closed |
+| idle power against full load | at most 15% at SS | 5.2% at SS, 2.1% at TT | 13.0%, 9.8% | closed |
+| registers clocked in idle | the wake set | 48, all in the wake set (`make idle-census`) | 1,057 | closed |
+| pins and outline against 1.1 | `[frozen]`: ports, pins, pin order, outline | 0 changes in each; LEF outline and 408 pins equal to 1.1's (`make lef-compare`) | | closed |
+| mean clock arrival (sign-off) | within 10 ps of 1.1's at SS / TT / FF | `clk` 270.8 / 209.1 / 177.6 ps, `clk_csr` 292.3 / 216.6 / 175.7 ps | `clk` 270.2 / 209.9 / 179.6, `clk_csr` 287.8 / 216.4 / 175.9 | closed |
+| clock insertion, `clk` (`make clock-report`) | 350 ps | SS mean 279.0, max 318.7, skew 79.9 ps; TT 215.0 / 249.8 / 63.0; FF 182.2 / 215.2 / 55.0 | SS 277.5 / 317.6 / 57.1; TT 215.3 / 255.8 / 56.3; FF 183.9 / 224.8 / 58.8 | closed |
+| clock insertion, `clk_csr` | 350 ps | SS 299.1 / 302.0 / 5.6; TT 221.2 / 224.6 / 5.2; FF 179.1 / 183.0 / 5.8 ps | SS 291.9 / 304.1 / 15.5; TT 219.4 / 228.4 / 12.2; FF 178.2 / 185.6 / 10.4 | closed |
+| port registers against the mean | 44.45 ps | port skew 38.2 ps, clock skew 72.1 ps | 28.3, 54.3 ps | closed |
+| clock-pin slew at TT | 60 ps | 35.4 ps, 0 of 5,680 pins over | 36.3 ps | closed |
+| setup, TNS | 0 ps | `func` SS +10.1, TT +174.3, FF +226.9 ps; `shift` SS +1,472.3, TT +1,639.0, FF +1,726.2 ps; TNS 0 | `func` +10.4 / +158.7 / +226.5; `shift` +1,389.8 / +1,588.4 / +1,694.6 | closed |
+| hold, `func` and `shift` | 0 ps | SS +29.1, TT +18.5, FF +8.4 ps | +23.2 / +15.6 / +8.4 | closed |
+| data slew at SS, capacitance | 320 ps, Liberty | 0 over at every corner; worst output `snap_tready` 208.6 ps, margin 111.4 ps (`make output-slew`) | 0 over (worst 310.5 ps, an internal pin) | closed |
+| static IR drop at SS | 3% a rail (18.9 mV) | VDD 2.30% (14.5 mV), VSS 2.07% (13.1 mV) at 65.83 mW | 2.09%, 2.12% at 65.97 mW | closed |
+| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 4.1%, LVT 10.5%, RVT 85.4% of 56,107 cells | 4.3 / 10.9 / 84.8% of 55,441 | closed |
+| leakage at TT, standard cells | recovered after closure | 86.34 uW before recovery, 74.10 uW after (4,186 cells to RVT); SRAMs 1,160.10 uW | 71.17 uW after | reported |
+| decision time at 4 lanes | 2,860 cycles | 2,655 cycles | 2,655 | closed |
+| placed cells | nearest 50,000 | 56,107 (49,882 at synthesis) | 55,441 | closed |
+| RTL coverage, mutants | 90%; 85% of 30, 70% of 20 in control | 100% lines and branches; 100% and 90.0% | 100%; 100% and 90.0% | closed |
+| equivalence, gate-level simulation, crossings, structure, routing, DRC, LVS | pass | pass (6 of 6, 22 of 22; DRC 0 in sign-off's windows) | pass | closed |
+| scan | 16 chains within 10%, every chain shifts | 16 chains of 354 or 355 flops, 48 of 48 shifts | 354 to 362, 48 of 48 | closed |
+| four-state outputs after reset | none unknown | 9 of 9 known | 9 of 9 | closed |
+| hand-off views and model check | every view, model within 5 ps | all written; model check passes at SS, TT and FF (worst 0.01 ps optimistic) | passed | closed |
+| port arcs against 1.1's models | worse by over 10 ps named | 2,328 of 8,004 arc edges, named by port in [doc/arc_changes_1_2.rst](doc/arc_changes_1_2.rst); worst `csr_arvalid` setup +177.6 ps at SS | | named |
+| `make signoff` run time | | 9,675 s in one piece, 103 minutes to the verdict | 8,979 s | measured |
 
 ### Release 1.1 figures
 
-`runs/signoff.csv` now holds the sign-off figures of the first 1.2 run; those of 1.1 are in the copy at
+`runs/signoff.csv` now holds the sign-off figures of the 1.2 clean run; those of 1.1 are in the copy at
 b4c6289.
 
 One clean `make signoff NUM_CORES=12 SIGNOFF_JOBS=10` of c608834, in a fresh clone beside the locked
@@ -137,12 +147,22 @@ file byte for byte. The table gives the 1.1 figures of the run of c608834.
 
 What was not checked, and known weaknesses:
 
-- Release 1.2 is open: its first database fails sign-off's frozen check on pins (the pin placer ran
-  again), its mean clock arrivals are 13 to 32 ps earlier than 1.1's against the 10 ps drop-in rule,
-  and no 1.2 hand-off, model check, arc comparison or clean `make signoff` has run
-  ([runs/2026-12-24-flow-1.2.rst](runs/2026-12-24-flow-1.2.rst), `signoff/pending`).
-- In 1.2 the `clk_csr` balancing chain still stands at the clock's root, above the register-file
-  gates, so it switches in idle (part of the 0.147 mW of the `clk_csr` tree at the tree stage).
+- 1.2 moves 2,328 of the models' 8,004 port arc edges by more than 10 ps against 1.1's (largest
+  `csr_arvalid` input setup, +177.6 ps at SS, since a read acceptance now also enables
+  `u_read_gate`, which gets its clock about 230 ps before the registers). All stay within the port
+  budgets, and the integration notes name them, but a chip that timed against 1.1's arcs must time
+  them again.
+- The free-running branches keep the tree builder's chain of three BUFx24 at the `clk` entry, and the
+  arrival rounds put their buffers at the head of each branch, so the free-running branch has one
+  more BUFx12f on `clk` and six on `clk_csr`, all near the pins and all switching in idle. At the
+  tree stage the free-running `clk` branch drew 0.297 mW and the `clk_csr` tree 0.129 mW of the
+  1.474 mW idle power at SS. Small buffers near the branch's own sinks, as the plan asks, were not
+  tried.
+- The arrival rounds aim at 1.1's sign-off arrivals through offsets from the flow's estimate to
+  sign-off (6.0 and 2.5 ps at SS) that were measured on the first 1.2 database only.
+- `clk` skew grew to 79.9 ps at SS (1.1: 57.1 ps) and port skew to 38.2 ps against the 44.45 ps
+  limit (1.1: 28.3 ps). The cause was not analysed; one candidate is that the balancing moved below
+  the gates copies the tree builder's buffer count, not its delay.
 - In 1.2 synthesis infers three bank gates below `u_control_gate` (the record store bank and two
   tone counters), as 1.1 has below the ingress gates. The gate-nesting assertion in `flow/synth.tcl`
   guards only the lane and power gates.
@@ -163,10 +183,12 @@ What was not checked, and known weaknesses:
   are new in 1.1, 7 of them in the port buffers' window (inside the kit's buffer layout, and two
   M4.S.5 on the new pin wiring). This is our own check, not sign-off, and it cannot say which rules
   sign-off counts ([runs/2026-12-24-drc-flow-deck.rst](runs/2026-12-24-drc-flow-deck.rst)).
-- Global routing leaves some clock runs below its lowest clock layer (M6), around the SRAMs. The
-  closure ECO buffers any register whose extracted clock slew exceeds 50 ps, which mended the two
-  pins that failed in the run of 946af14 ([runs/2026-12-23-route-5.rst](runs/2026-12-23-route-5.rst));
-  the cause in the router was not found.
+- Global routing left some clock runs below its lowest clock layer (M6) around the SRAMs in 1.0 and
+  1.1. The cause: the router keeps on the clock layers only nets without a register pin, and it
+  counts an SRAM's clock pin as one, so a leaf net that held an SRAM went down to M2 to M4. In 1.2
+  each SRAM takes its clock from a trunk net through a buffer of its own (`flow/post_cts.tcl`), and
+  the closure ECO of the clean run needed no clock leaf buffer (0 clock nets over 50 ps). The ECO's
+  mend stays in the flow.
 - The 1.0 hand-off as first delivered had models up to 17.9 ps optimistic in input hold
   (`cand_tdest[1]`, SS), which the old 30 ps model check let through. The writer now adds the
   block's measured difference to each port's checks, and the model check fails over 5 ps
@@ -183,12 +205,13 @@ What was not checked, and known weaknesses:
   but not at a release, and the rest (SRAM pins while idle, unused reads, unreachable arms) by
   written reasons. The release bench alone scores 93.3% and 85.0% on the default draw, and the
   mutants of the default draw survive there.
-- The ECO put one hold buffer on the shared `csr_araddr[5]` input net (for the `ID` bit 9 term), so
+- In 1.1 the ECO put one hold buffer on the shared `csr_araddr[5]` input net (for the `ID` bit 9 term), so
   every path from that pin is one buffer slower, and the four `res_data[21:18]` pins sit about
   75 um from the result unit, so those outputs run long nets. Timing passes with both.
-- The ECO's hold cells on the `LAST` terms are HB4xp67, which the 1.0 flow's dont-use list bars; the
-  stage places them by name. Its retry after a DRT-1231 stop of the router has never been triggered,
-  so that code is untested ([runs/2026-12-23-eco-1.1.rst](runs/2026-12-23-eco-1.1.rst)).
+- The 1.1 ECO's hold cells on the `LAST` terms are HB4xp67, which the 1.0 flow's dont-use list bars;
+  the stage placed them by name. In 1.2 that functional ECO stage is gone, one dont-use list holds for
+  every stage, and the scan lock-up delay uses BUFx2 in place of HB4xp67. The 1.1 stage's retry after
+  a DRT-1231 stop of the router was never triggered, so that code was untested ([runs/2026-12-23-eco-1.1.rst](runs/2026-12-23-eco-1.1.rst)).
 
 ## Use
 

@@ -308,6 +308,9 @@ this file.
      - 0 (sign-off's windows)
      - 7,575
 
+Release 1.2 is recorded in ``2026-12-24-release-1.2.rst`` (the release bars
+and the idle split of the released database beside 1.1's).
+
 Other records of release 1.1 and of the corrections to 1.0:
 ``2026-12-23-models-1.0.rst`` (margined timing models and the 5 ps model
 check), ``2026-12-23-mutants-1.0.rst`` (three mutant draws and every

@@ -71,7 +71,10 @@ limits with an empty build folder, ran in one piece in 9,675 s (161 minutes; the
 for part of it) with exit status 0: SIGNOFF PASS with 29 checks passed, the hand-off views written,
 the model check passed at SS, TT and FF, the LEF equal to 1.1's, and all 9 project checks passed
 ([runs/2026-12-24-clean-run-1.2.rst](runs/2026-12-24-clean-run-1.2.rst)). `runs/signoff.csv` holds
-its sign-off figures. CI (`.ci/run` in a fresh clone of b9ecf66 with an empty HOME, at the lowest
+its sign-off figures. `signoff run --release` then passed on that database from a checkout of
+34a8285, which adds only records and documents (30 passed, 730 s;
+[runs/2026-12-24-release-1.2.rst](runs/2026-12-24-release-1.2.rst), with the idle split of the
+released database beside 1.1's). CI (`.ci/run` in a fresh clone of b9ecf66 with an empty HOME, at the lowest
 priority beside the clean run) passed in 1,124 s, 5 of 5 steps.
 
 | target | limit | 1.2, clean run of b9ecf66 | 1.1, clean run of c608834 | state |

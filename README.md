@@ -55,7 +55,8 @@ power with the interface of 1.1, is built on it.
 
 Release 1.2 is the commit that carries [runs/2026-12-24-release-1.2.rst](runs/2026-12-24-release-1.2.rst),
 which records `signoff run --release` on the database of the clean run of b9ecf66. It cuts idle
-power as a drop-in for 1.1. Only a wake set of 48 registers (port handshakes, the registered resets,
+power as a drop-in for 1.1. Only a wake set of 49 bits in the RTL (the census finds 48 registers clocked in idle in the final
+netlist; port handshakes, the registered resets,
 the root-gate enables, the ingress loaded state and the register file's error and loaded bits) stays
 on the free-running clocks. A control root gate on `clk` and a register-file root gate on `clk_csr`
 take everything else that 1.1 clocked freely, and four bank gates pass only their handshake edges and
@@ -237,14 +238,17 @@ sign-off and is needed to judge any result.
 | `make idle-census` | the registers clocked in the workload's idle window of the netlist simulation, against `scripts/wake_set.txt` (one of the project checks) |
 | `make output-slew` | data slew and margin at every output port at SS (one of the project checks) |
 | `make arc-compare` | every port arc of the hand-off models against release 1.1's in `models/reference_1_1`; arcs worse by over 10 ps are listed |
+| `make arc-table` | the arcs that arc-compare lists, by port, as `doc/arc_changes_1_2.rst` (a generated file) |
+| `make lef-compare` | the hand-off LEF against release 1.1's (`models/reference_1_1`): outline and every pin equal, anything else that differs listed |
 | `make pictures` | placement by unit and the clock tree by gate, as PNG files |
-| `make signoff NUM_CORES=12` | `make final`, `signoff run --record`, then the hand-off views, the model check, the arc comparison and the project checks; it ends on every verdict |
+| `make signoff NUM_CORES=12` | `make final`, `signoff run --record`, then the hand-off views, the model check, the arc and LEF comparisons and the project checks; it ends on every verdict |
 
 `build/` holds every result. A stage is redone when the content of its inputs changes
 (`flow/freshen.py`), so a kept build folder stays in step with the checkout.
 
-CI runs `.ci/run`, which installs what the checks use and calls `make ci`. In fresh clones with an
-empty HOME, `.ci/run` of d03f1aa took 1,050 s and of 3ad2bee 1,182 s (beside other runs), both
+CI runs `.ci/run`, which installs what the checks use and calls `make ci`. In a fresh clone of the
+release 1.2 records (31fc75a) with an empty HOME, alone on the machine, `.ci/run` took 1,059 s and
+ended `5 passed, 0 failed`. In fresh clones with an empty HOME, `.ci/run` of d03f1aa took 1,050 s and of 3ad2bee 1,182 s (beside other runs), both
 ending `5 passed, 0 failed`. The CI run of c608834
 passed in 961 s, within the 20-minute budget. A run of `.ci/run` in a fresh clone of fdb0b72 with an
 empty HOME, at low priority beside a clean `make signoff`, took 2,045 s and ended `6 passed, 0 failed`.

@@ -26,7 +26,7 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 |---|---|---|---|
 | 1.0 | the block as first handed to the chip | clean run of 3cae1d9, reproduced by the clean runs of fdb0b72 and c608834 with the same figures | signed off |
 | 1.1 | 1.0 with the feasible mask in `res_data[21:18]` and `LAST`, and `ID` version 0x02, made as a functional ECO on the routed 1.0 database | clean run of c608834, with the same figures as the clean run of fdb0b72 | signed off |
-| 1.2 | a re-implementation of 1.1 for idle power, with 1.1's function, interface, pins, outline and mean clock arrivals | clean run of b9ecf66 ([runs/2026-12-24-clean-run-1.2.rst](runs/2026-12-24-clean-run-1.2.rst)) | signed off |
+| 1.2 | a re-implementation of 1.1 for idle power, with 1.1's function, interface, pins, outline and mean clock arrivals | clean run of b9ecf66 ([runs/2026-12-24-clean-run-1.2.rst](runs/2026-12-24-clean-run-1.2.rst)); release commit 31fc75a | signed off |
 
 Release 1.0 is commit 1735607. Its figures come from a clean `make signoff` of 3cae1d9
 ([runs/2026-12-23-route-6.rst](runs/2026-12-23-route-6.rst)), and `signoff run --release` passed on
@@ -53,7 +53,7 @@ power with the interface of 1.1, is built on it.
 
 ### Release 1.2 figures
 
-Release 1.2 is the commit that carries [runs/2026-12-24-release-1.2.rst](runs/2026-12-24-release-1.2.rst),
+Release 1.2 is commit 31fc75a, which adds [runs/2026-12-24-release-1.2.rst](runs/2026-12-24-release-1.2.rst),
 which records `signoff run --release` on the database of the clean run of b9ecf66. It cuts idle
 power as a drop-in for 1.1. Only a wake set of 49 bits in the RTL (the census finds 48 registers clocked in idle in the final
 netlist; port handshakes, the registered resets,

@@ -278,7 +278,7 @@ CHECK_THREADS = 4
 CHECK_OPENROAD = openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit
 CHECK_ENVIRONMENT = CHECK_DATABASE=$(CHECK_DATABASE) FLOW_HOME=$(FLOW_HOME)
 
-.PHONY: scan-shift four-state clock-report vt-mix idle-power idle-census idle-split leakage output-slew sram-power project-checks
+.PHONY: scan-shift four-state clock-report clock-groups vt-mix idle-power idle-census idle-split leakage output-slew sram-power project-checks
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(CHECK_DATABASE) --folder $(CHECKS)/scan_shift
@@ -314,6 +314,18 @@ idle-census:
 # Idle and full-load power by register group and clock-tree level. It is not one of project-checks.
 idle-split:
 	$(PYTHON) scripts/idle_split.py $(CHECK_DATABASE) --folder $(CHECKS)/idle_split --bench $(CHECK_BENCH)
+
+# A study of skew, not a check: each clock's sinks grouped by the clock gates above them, with the
+# earliest and latest sinks' clock paths, one session a corner
+clock-groups:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for corner in SS TT FF; do \
+		$(CHECK_ENVIRONMENT) CHECK_CORNER=$$corner $(CHECK_OPENROAD) -log $(CHECKS)/clock_groups_$$corner.log \
+			scripts/clock_groups.tcl > /dev/null || status=1; \
+		grep "^clock_groups:" $(CHECKS)/clock_groups_$$corner.log | grep -v "^clock_groups:    " || status=1; \
+	done; \
+	exit $$status
 
 # Before recovery is the closure ECO's database, 6_1_fill.odb, which the final stage starts from.
 LEAKAGE_BEFORE ?= $(RESULTS)/6_1_fill.odb

@@ -163,10 +163,16 @@ What was not checked, and known weaknesses:
   1.474 mW idle power at SS. Small buffers near the branch's own sinks, as the plan asks, were not
   tried.
 - The arrival rounds aim at 1.1's sign-off arrivals through offsets from the flow's estimate to
-  sign-off (6.0 and 2.5 ps at SS) that were measured on the first 1.2 database only.
+  sign-off (6.0 and 2.5 ps at SS) that were measured on the first 1.2 database. On the clean run
+  they held within 1.2 ps ([runs/2026-12-24-clock-skew-1.2.rst](runs/2026-12-24-clock-skew-1.2.rst)).
 - `clk` skew grew to 79.9 ps at SS (1.1: 57.1 ps) and port skew to 38.2 ps against the 44.45 ps
-  limit (1.1: 28.3 ps). The cause was not analysed; one candidate is that the balancing moved below
-  the gates copies the tree builder's buffer count, not its delay.
+  limit (1.1: 28.3 ps). `make clock-groups` on the clean run's database places the growth at the
+  early end: the snapshot data capture branch (71 port registers below `u_snap_data_gate`) arrives
+  from 238.8 ps, 21.7 ps earlier than in 1.1, while the latest sinks (an SRAM clock pin, 318.7 ps)
+  are as late as 1.1's. The skew is already there at the tree stage. The flow's steps after the tree
+  builder keep each branch head's arrival and add the same buffer at every head, so nothing balances
+  the small gated branches against the large ones. An arrival round that aims each branch's own mean
+  was not tried ([runs/2026-12-24-clock-skew-1.2.rst](runs/2026-12-24-clock-skew-1.2.rst)).
 - In 1.2 synthesis infers three bank gates below `u_control_gate` (the record store bank and two
   tone counters), as 1.1 has below the ingress gates. The gate-nesting assertion in `flow/synth.tcl`
   guards only the lane and power gates.
@@ -237,6 +243,7 @@ sign-off and is needed to judge any result.
 | `make idle-split` | idle and full-load standard-cell power by register group and clock-tree level at SS and TT |
 | `make idle-census` | the registers clocked in the workload's idle window of the netlist simulation, against `scripts/wake_set.txt` (one of the project checks) |
 | `make output-slew` | data slew and margin at every output port at SS (one of the project checks) |
+| `make clock-groups` | a study of skew, not a check: each clock's sinks grouped by the clock gates above them at SS, TT and FF, with the earliest and latest clock paths |
 | `make arc-compare` | every port arc of the hand-off models against release 1.1's in `models/reference_1_1`; arcs worse by over 10 ps are listed |
 | `make arc-table` | the arcs that arc-compare lists, by port, as `doc/arc_changes_1_2.rst` (a generated file) |
 | `make lef-compare` | the hand-off LEF against release 1.1's (`models/reference_1_1`): outline and every pin equal, anything else that differs listed |

@@ -324,7 +324,9 @@ in ``runs/``.
        enable pin then has about 480 ps, and the enable logic ahead of it a
        whole cycle.
      - sign-off's port skew check (38.2 ps at SS against 44.45 ps on the
-       clean run of b9ecf66, ``runs/2026-12-24-clean-run-1.2.rst``); the
+       clean run of b9ecf66, ``runs/2026-12-24-clean-run-1.2.rst``; the
+       farthest port registers are the snapshot data capture, early, not
+       the enable registers, ``runs/2026-12-24-clock-skew-1.2.rst``); the
        gating checkers in ``srp_gating_tb``
        (``wake``, ``reset_gates``) and in the release bench, which judge
        every gate at k+1, a+1 to r+1, the first beat after idle and T;
@@ -417,6 +419,10 @@ R10 in one run.
 The review of the idle power plan did not estimate whether the remaining idle
 power reaches the target, nor how the padded free-running branch tracks the
 gated branches across corners. Both rest on the first measurements of the 1.2
-database. The plan's wake set had also named reset synchronizers and a
+database. On the clean run's database, ``make clock-groups`` puts the
+free-running ``clk`` registers 14.3, 10.8 and 9.7 ps above the clock's mean
+over all sinks at SS, TT and FF, and the earliest gated branch (the snapshot
+data capture) 33.5, 22.2 and 16.5 ps below it
+(``runs/2026-12-24-clock-skew-1.2.rst``). The plan's wake set had also named reset synchronizers and a
 ``clk_csr`` divider, which the block does not have: each reset is registered
 once, and ``clk_csr`` comes divided from the chip.

@@ -100,7 +100,7 @@ priority beside the clean run) passed in 1,124 s, 5 of 5 steps.
 | decision time at 4 lanes | 2,860 cycles | 2,655 cycles | 2,655 | closed |
 | placed cells | nearest 50,000 | 56,107 (49,882 at synthesis) | 55,441 | closed |
 | RTL coverage, mutants | 90%; 85% of 30, 70% of 20 in control | 100% lines and branches; 100% and 90.0% | 100%; 100% and 90.0% | closed |
-| equivalence, gate-level simulation, crossings, structure, routing, DRC, LVS | pass | pass (6 of 6, 22 of 22; DRC 0 in sign-off's windows) | pass | closed |
+| equivalence, gate-level simulation, crossings, structure, routing, DRC, LVS | pass | pass (6 of 6, 22 of 22; DRC 0 in sign-off's windows, and 0 in 12 draws covering 185 of 308 windows; the flow's deck, run by us on all 308, marks only rules that sign-off passed in a drawn window) | pass | closed |
 | scan | 16 chains within 10%, every chain shifts | 16 chains of 354 or 355 flops, 48 of 48 shifts | 354 to 362, 48 of 48 | closed |
 | four-state outputs after reset | none unknown | 9 of 9 known | 9 of 9 | closed |
 | hand-off views and model check | every view, model within 5 ps | all written; model check passes at SS, TT and FF (worst 0.01 ps optimistic) | passed | closed |
@@ -193,6 +193,10 @@ What was not checked, and known weaknesses:
   are new in 1.1, 7 of them in the port buffers' window (inside the kit's buffer layout, and two
   M4.S.5 on the new pin wiring). This is our own check, not sign-off, and it cannot say which rules
   sign-off counts ([runs/2026-12-24-drc-flow-deck.rst](runs/2026-12-24-drc-flow-deck.rst)).
+  On 1.2, twelve draws covered 185 windows, all with 0 markers, and the flow's deck on all 308
+  windows found 55,883 markers of the same 19 rules, each also marked in windows that sign-off drew
+  and passed; 123 windows have had no sign-off DRC on 1.2
+  ([runs/2026-12-24-drc-1.2.rst](runs/2026-12-24-drc-1.2.rst)).
 - Global routing left some clock runs below its lowest clock layer (M6) around the SRAMs in 1.0 and
   1.1. The cause: the router keeps on the clock layers only nets without a register pin, and it
   counts an SRAM's clock pin as one, so a leaf net that held an SRAM went down to M2 to M4. In 1.2

@@ -153,15 +153,17 @@ What this shows
   the gates moved, it left the small branches early (snapshot data 71
   registers, candidate data 134, power 366) and the large ones late.
 
-What would mend it (not run)
-----------------------------
+What would mend it
+------------------
 
 An arrival round that aims each branch's own mean at the clock's target,
 instead of putting the same buffer on every head, would lift the snapshot
 data branch by about 30 ps and the candidate data and power branches by
 about 20, from the table above. That would move the port registers' arrivals
 and with them the ports' arcs, so it needs its own run, sign-off and arc
-comparison; it was not tried here, and release 1.2 stays as signed off.
+comparison. ``2026-12-24-branch-aim-trial.rst`` tries it as a what-if on this
+run's tree-stage database only; it is not part of the flow, and release 1.2
+stays as signed off.
 
 The arrival offsets on the clean run
 ------------------------------------

@@ -311,7 +311,8 @@ this file.
 Release 1.2 is recorded in ``2026-12-24-release-1.2.rst`` (the release bars
 and the idle split of the released database beside 1.1's), and
 ``2026-12-24-clock-skew-1.2.rst`` finds where its clock and port skew come
-from; ``2026-12-24-drc-1.2.rst`` holds eleven more draws of sign-off's DRC and
+from, with ``2026-12-24-branch-aim-trial.rst`` trying its mend on the tree
+stage as a what-if; ``2026-12-24-drc-1.2.rst`` holds eleven more draws of sign-off's DRC and
 the flow's deck on every window of its GDS.
 
 Other records of release 1.1 and of the corrections to 1.0:

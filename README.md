@@ -27,6 +27,7 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 | 1.0 | the block as first handed to the chip | clean run of 3cae1d9, reproduced by the clean runs of fdb0b72 and c608834 with the same figures | signed off |
 | 1.1 | 1.0 with the feasible mask in `res_data[21:18]` and `LAST`, and `ID` version 0x02, made as a functional ECO on the routed 1.0 database | clean run of c608834, with the same figures as the clean run of fdb0b72 | signed off |
 | 1.2 | a re-implementation of 1.1 for idle power, with 1.1's function, interface, pins, outline and mean clock arrivals | clean run of b9ecf66 ([runs/2026-12-24-clean-run-1.2.rst](runs/2026-12-24-clean-run-1.2.rst)); release commit 31fc75a | signed off |
+| 2.0 | the 1.25 GHz speed grade of 1.2, one database signed off at 1.25 GHz (`signoff/cloister_srp_1250.toml`) and at 1.125 GHz (`signoff/cloister_srp.toml`) | none yet | in work |
 
 Release 1.0 is commit 1735607. Its figures come from a clean `make signoff` of 3cae1d9
 ([runs/2026-12-23-route-6.rst](runs/2026-12-23-route-6.rst)), and `signoff run --release` passed on
@@ -50,6 +51,11 @@ The main line carries the 1.1 function in its own sources. The two patches are a
 `model/`, `tb/` and `design.json`, `tests/cases` are written again by the patched model, and the
 ECO stage and the 1.1 sign-off configuration are gone. Release 1.2, a re-implementation for idle
 power with the interface of 1.1, is built on it.
+
+Release 1.2 is rebuilt from its release commit 31fc75a with `make signoff NUM_CORES=12`. Beside
+the current locked limits such a rebuild fails the lock group, and only that group, on one file:
+the limits of the 1.25 GHz grade, `signoff/cloister_srp_1250.limits.toml`, which that commit does
+not carry.
 
 ### Release 1.2 figures
 

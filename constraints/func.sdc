@@ -1,4 +1,4 @@
-# Mission mode of cloister_srp, in ps and fF
+# Mission mode of cloister_srp at 1.125 GHz, in ps and fF
 
 # Core clock
 create_clock -name clk -period 889 [get_ports clk]

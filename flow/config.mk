@@ -10,7 +10,7 @@ export PLATFORM = asap7
 RTL_DIR ?= $(PROJECT_DIR)/rtl
 export VERILOG_FILES = $(wildcard $(RTL_DIR)/srp_pkg.sv) $(filter-out %/srp_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/func_1250.sdc
 export CLOISTER_SDC = $(SDC_FILE)
 
 # SRAM macros
@@ -28,7 +28,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Synthesis
 # The stock adder map and ABC's default flow leave the 8x8 multipliers well short of the clock.
 export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
-export ABC_CLOCK_PERIOD_IN_PS = 889
+export ABC_CLOCK_PERIOD_IN_PS = 800
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0

@@ -19,7 +19,7 @@ ROOT = Path(__file__).resolve().parent.parent
 
 # stage, prefix of its results, its own inputs (each stage also depends on the ones before)
 STAGES = [
-    ("synth", "1_", ["rtl/*.sv", "flow/synth.tcl", "flow/config.mk", "constraints/func.sdc"]),
+    ("synth", "1_", ["rtl/*.sv", "flow/synth.tcl", "flow/config.mk", "constraints/func_1250.sdc"]),
     ("floorplan", "2_", ["flow/floorplan.tcl", "flow/pins*.tcl", "flow/pdn.tcl", "flow/scan_swap.tcl",
                          "flow/supplies.tcl", "signoff/start/*.def"]),
     ("place", "3_", ["flow/scan_stitch.tcl", "flow/repair_placed.tcl"]),

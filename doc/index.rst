@@ -12,3 +12,4 @@ radio, a hard macro in ASAP7 at 1.125 GHz.
    interface
    integration
    design_review
+   release_history

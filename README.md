@@ -16,8 +16,9 @@ tree, with the root and bank gates under the two clock pins, is in
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), chip integration is in
-[doc/integration.rst](doc/integration.rst), and the review table is in
-[doc/design_review.rst](doc/design_review.rst). Runs and their records are in
+[doc/integration.rst](doc/integration.rst), the review table is in
+[doc/design_review.rst](doc/design_review.rst), and the figures of the earlier releases are in
+[doc/release_history.rst](doc/release_history.rst). Runs and their records are in
 [runs/](runs/index.rst).
 
 ## Releases
@@ -29,28 +30,9 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 | 1.2 | a re-implementation of 1.1 for idle power, with 1.1's function, interface, pins, outline and mean clock arrivals | clean run of b9ecf66 ([runs/2026-12-24-clean-run-1.2.rst](runs/2026-12-24-clean-run-1.2.rst)); release commit 31fc75a | signed off |
 | 2.0 | the 1.25 GHz speed grade of 1.2, one database signed off at 1.25 GHz (`signoff/cloister_srp_1250.toml`) and at 1.125 GHz (`signoff/cloister_srp.toml`) | none yet | in work |
 
-Release 1.0 is commit 1735607. Its figures come from a clean `make signoff` of 3cae1d9
-([runs/2026-12-23-route-6.rst](runs/2026-12-23-route-6.rst)), and `signoff run --release` passed on
-it ([runs/2026-12-23-release-1.0.rst](runs/2026-12-23-release-1.0.rst)). The repository holds no
-release tag, so each release is named by its commit.
-
-Release 1.1 is the commit that carries [runs/2026-12-24-clean-run-c608834.rst](runs/2026-12-24-clean-run-c608834.rst);
-the ECO and its figures are recorded in [runs/2026-12-24-release-1.1.rst](runs/2026-12-24-release-1.1.rst).
-It was made as a functional ECO on the signed-off 1.0 database, with the RTL, model and bench changes
-kept as patches that the build applied to a copy ([runs/2026-12-23-eco-1.1.rst](runs/2026-12-23-eco-1.1.rst)).
-
-Both releases are rebuilt from commit b4c6289, which built and signed off 1.0 and 1.1 in the clean
-run of c608834: check it out and run `make signoff NUM_CORES=12` there, without copying the locked
-limits' bench into it. Such a rebuild now fails the lock group, and only that group, because the
-locked limits hold the release bench (`tb/cloister_srp_tb.sv`, `tb/srp_tb_pkg.sv`,
-`tb/srp_tb_mask.svh` and `tests/cases`) in its 1.1 form, which that commit keeps only as a patch.
-`signoff run --only lock` in a checkout of b4c6289 reports 11 of the 13 locked files missing or
-changed. Copying the locked bench into that checkout would judge the 1.0 RTL by the 1.1 bench.
-
-The main line carries the 1.1 function in its own sources. The two patches are applied to `rtl/`,
-`model/`, `tb/` and `design.json`, `tests/cases` are written again by the patched model, and the
-ECO stage and the 1.1 sign-off configuration are gone. Release 1.2, a re-implementation for idle
-power with the interface of 1.1, is built on it.
+The repository holds no release tag, so each release is named by its commit. The figures of
+1.1 and 1.0, and the way to rebuild them from commit b4c6289, are in
+[doc/release_history.rst](doc/release_history.rst).
 
 Release 1.2 is rebuilt from its release commit 31fc75a with `make signoff NUM_CORES=12`. Beside
 the current locked limits such a rebuild fails the lock group, and only that group, on one file:
@@ -113,49 +95,7 @@ priority beside the clean run) passed in 1,124 s, 5 of 5 steps.
 | port arcs against 1.1's models | worse by over 10 ps named | 2,328 of 8,004 arc edges, named by port in [doc/arc_changes_1_2.rst](doc/arc_changes_1_2.rst); worst `csr_arvalid` setup +177.6 ps at SS | | named |
 | `make signoff` run time | | 9,675 s in one piece, 103 minutes to the verdict | 8,979 s | measured |
 
-### Release 1.1 figures
-
-`runs/signoff.csv` now holds the sign-off figures of the 1.2 clean run; those of 1.1 are in the copy at
-b4c6289.
-
-One clean `make signoff NUM_CORES=12 SIGNOFF_JOBS=10` of c608834, in a fresh clone beside the locked
-limits with an empty build folder, ended `SIGNOFF PASS` on both configurations: 28 passed for 1.0
-and 29 for 1.1, the lock compared in each, with exit status 0. All 7 project checks passed on 1.0,
-all 6 on the ECO database (scan shift with the rewritten chain file, four-state, clock insertion
-and skew, Vt mix, idle power with TT beside SS, TT leakage), the hand-off views, SRAM power and the
-5 ps model check passed on both, the 1.1 LEF equals 1.0's byte for byte, and `signoff run --release`
-on the 1.1 configuration then passed (30 passed)
-([runs/2026-12-24-clean-run-c608834.rst](runs/2026-12-24-clean-run-c608834.rst)). Its figures equal
-those of the earlier clean run of fdb0b72, whose 1.1 idle-power check had failed to build its
-testbench (fixed in 4cff762): the same `runs/signoff.csv` rows, and the same DEF, netlist and chain
-file byte for byte. The table gives the 1.1 figures of the run of c608834.
-
-| target | limit | measured on 1.1 (clean run of c608834) | state |
-|---|---|---|---|
-| decision time at 4 lanes | 2,860 cycles (10,240/4 + 300) | 2,655 cycles on the final netlist (gate-level `test=workload`) | closed |
-| lanes | 1, 2 or 4, nearest 50,000 placed cells | 4; 50,041 cells at the 1.1 synthesis, 55,441 placed | closed |
-| outline | die 219.33 x 138.58 um, fixed at RTL freeze | 30,395.8 um2, the 1.0 outline kept (frozen) | closed |
-| ECO size | at most 60 cells added, none moved, at most 1,000 nets routed again | 54 added, 4 tie cells removed, 0 resized, 0 moved, 521 nets routed again (the stage counts 616) | closed |
-| setup, TNS | 0 ps | `func` SS +10.4, TT +158.7, FF +226.5 ps; `shift` SS +1,389.8, TT +1,588.4, FF +1,694.6 ps; TNS 0 | closed |
-| hold, `func` and `shift` | 0 ps | SS +23.2, TT +15.6, FF +8.4 ps | closed |
-| clock insertion, `clk` at SS | 350 ps | 277.5 ps mean, 317.6 ps max, skew 57.1 ps; TT 215.3 / 255.8; FF 183.9 / 224.8 | closed |
-| port registers against the mean | 44.45 ps | port skew 28.3 ps, clock skew 54.3 ps | closed |
-| clock-pin slew at TT | 60 ps | 36.3 ps, 0 of 5,679 pins over | closed |
-| data slew at SS, capacitance | 320 ps, Liberty | 0 pins over at every corner (worst 310.5 ps), 0 | closed |
-| routing, DRC, LVS | 0, pass | 0 router markers; routing, DRC and LVS groups pass; DRC on 12 draws of 62 windows, 181 of 308 windows with 0 markers on each release; the flow's deck run by us on all 308 windows finds no marker of a rule that sign-off counted in a drawn window | closed |
-| static IR drop at SS | 3% a rail (18.9 mV) | VDD 2.09% (13.2 mV), VSS 2.12% (13.4 mV) at 65.97 mW | closed |
-| SRAM power counted for the IR drop | 3 mW a 256x64, 5 mW a 256x128 | 3.35 and 5.36 mW each (`make sram-power`) | closed |
-| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 4.3%, LVT 10.9%, RVT 84.8% of 55,441 cells | closed |
-| idle power | at most 15% of full load at SS | 13.0% at SS, 9.8% at TT (`make signoff`'s 1.1 project checks) | closed |
-| leakage at TT | reported | standard cells 71.17 uW (1.0: 71.25 uW); SRAMs 1,160.10 uW | reported |
-| RTL coverage, mutants | 90%; 85% of 30, 70% of 20 in control | 100% lines and branches; 100% and 90.0% with the gating benches, 93.3% and 85.0% by the release bench alone | closed |
-| equivalence, gate-level simulation, crossings, structure | pass | pass (6 of 6 against the 1.1 synthesis, 22 of 22) | closed |
-| scan | 16 chains within 10%, every chain shifts | 16 chains of 354 to 362 flops, 48 of 48 shifts with the rewritten chain file | closed |
-| four-state outputs after reset | none unknown | 9 of 9 known | closed |
-| hand-off views | GDS, LEF, netlists, SPEF, SDC, Liberty | all written; LEF equal to 1.0's; the 5 ps model check passes at SS, TT and FF with no port optimistic (worst -0.01 ps), and the models carry arcs on `res_data[21:18]` | closed |
-| `make signoff` run time | | 8,979 s (150 minutes) in one piece, 125 minutes to the 1.1 verdict, beside KLayout DRC jobs at low priority (fdb0b72: 8,477 s, also shared) | measured |
-
-What was not checked, and known weaknesses:
+## What was not checked, and known weaknesses
 
 - 1.2 moves 2,328 of the models' 8,004 port arc edges by more than 10 ps against 1.1's (largest
   `csr_arvalid` input setup, +177.6 ps at SS, since a read acceptance now also enables
@@ -192,21 +132,14 @@ What was not checked, and known weaknesses:
 - The SRAMs have typical Liberty only, so SRAM paths and SRAM power at SS and FF are estimates, and
   so are the models' SRAM leakage and the insertion at SRAM clock pins.
 - The kit has no LVS deck: sign-off traces metal and vias to the cells' pins and extracts no device.
-  Its DRC deck runs on 62 of the die's 308 windows a run. Twelve draws (the default and seeds 2 to 12)
-  covered 181 windows of 1.0 and the same 181 of 1.1, all with 0 markers. The draw favours windows
-  with standard cells, and the windows never drawn are mostly SRAM or at the die's corners and edges.
-  One of them holds the ECO's four `res_data[21:18]` port buffers
-  ([runs/2026-12-24-drc-seeds.rst](runs/2026-12-24-drc-seeds.rst)). Beside sign-off, we ran the
-  flow's deck on every one of the 308 windows of both releases (`scripts/drc_clip.py`): all
-  markers, 54,982 on 1.1 and 54,829 on 1.0, are of 19 rules that the deck also marks in windows
-  that sign-off drew and passed, so none is of a rule that sign-off was seen to count; 130 markers
-  are new in 1.1, 7 of them in the port buffers' window (inside the kit's buffer layout, and two
-  M4.S.5 on the new pin wiring). This is our own check, not sign-off, and it cannot say which rules
-  sign-off counts ([runs/2026-12-24-drc-flow-deck.rst](runs/2026-12-24-drc-flow-deck.rst)).
-  On 1.2, twelve draws covered 185 windows, all with 0 markers, and the flow's deck on all 308
-  windows found 55,883 markers of the same 19 rules, each also marked in windows that sign-off drew
-  and passed; 123 windows have had no sign-off DRC on 1.2
-  ([runs/2026-12-24-drc-1.2.rst](runs/2026-12-24-drc-1.2.rst)).
+  Its DRC deck runs on 62 of the die's 308 windows a run. The draw favours windows with standard
+  cells, and the windows never drawn are mostly SRAM or at the die's corners and edges. On 1.2,
+  twelve draws covered 185 windows, all with 0 markers, and the flow's deck (`scripts/drc_clip.py`)
+  on all 308 windows found 55,883 markers of the same 19 rules as on 1.1, each also marked in
+  windows that sign-off drew and passed; 123 windows have had no sign-off DRC on 1.2
+  ([runs/2026-12-24-drc-1.2.rst](runs/2026-12-24-drc-1.2.rst)). The flow's deck is our own check,
+  not sign-off, and it cannot say which rules sign-off counts. The draws and the flow's deck on 1.0
+  and 1.1 are in [doc/release_history.rst](doc/release_history.rst).
 - Global routing left some clock runs below its lowest clock layer (M6) around the SRAMs in 1.0 and
   1.1. The cause: the router keeps on the clock layers only nets without a register pin, and it
   counts an SRAM's clock pin as one, so a leaf net that held an SRAM went down to M2 to M4. In 1.2
@@ -270,7 +203,6 @@ sign-off and is needed to judge any result.
 
 CI runs `.ci/run`, which installs what the checks use and calls `make ci`. In a fresh clone of the
 release 1.2 records (31fc75a) with an empty HOME, alone on the machine, `.ci/run` took 1,059 s and
-ended `5 passed, 0 failed`. In fresh clones with an empty HOME, `.ci/run` of d03f1aa took 1,050 s and of 3ad2bee 1,182 s (beside other runs), both
-ending `5 passed, 0 failed`. The CI run of c608834
-passed in 961 s, within the 20-minute budget. A run of `.ci/run` in a fresh clone of fdb0b72 with an
-empty HOME, at low priority beside a clean `make signoff`, took 2,045 s and ended `6 passed, 0 failed`.
+ended `5 passed, 0 failed`. In fresh clones with an empty HOME, `.ci/run` of d03f1aa took 1,050 s
+and of 3ad2bee 1,182 s (beside other runs), both ending `5 passed, 0 failed`. The CI runs of fdb0b72
+and c608834, which built 1.0 and 1.1, are in [doc/release_history.rst](doc/release_history.rst).

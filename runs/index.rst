@@ -321,3 +321,7 @@ check), ``2026-12-23-mutants-1.0.rst`` (three mutant draws and every
 survivor), ``2026-12-24-drc-seeds.rst`` (DRC over more windows),
 ``2026-12-23-bench-1.1.rst`` (the 1.1 bench) and ``2026-12-23-eco-1.1.rst``
 (the ECO stage).
+
+Release 2.0, the 1.25 GHz grade: ``2026-12-25-measure-1.2-at-800.rst`` times
+the 1.2 database with the 1.25 GHz constraints by unit, stage and port group,
+which decides the RTL cuts.

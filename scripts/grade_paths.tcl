@@ -12,7 +12,11 @@ if {[info exists ::env(GRADE_NO_WIRE)]} {
 } else {
     set parasitics [read_parasitics $database $corner]
 }
-set ::env(SIGNOFF_MODE) $::env(GRADE_MODE)
+# The mode's case analysis holds scan_en as sign-off does. In shift that leaves the SI pins untimed in
+# this session, so GRADE_SCAN_FREE leaves scan_en free, as the flow's shift hold repair does.
+if {![info exists ::env(GRADE_SCAN_FREE)]} {
+    set ::env(SIGNOFF_MODE) $::env(GRADE_MODE)
+}
 read_sdc $::env(GRADE_SDC)
 
 # What-if: every data cell in one flavour
@@ -41,7 +45,7 @@ if {[info exists ::env(GRADE_FLAVOUR)]} {
 
 
 set stream [open $out w]
-puts $stream "# database $database corner $corner sdc $::env(GRADE_SDC) mode $::env(GRADE_MODE)"
+puts $stream "# database $database corner $corner sdc $::env(GRADE_SDC) mode $::env(GRADE_MODE)[expr {[info exists ::env(GRADE_SCAN_FREE)] ? { with scan_en free} : {}}]"
 puts $stream "# $parasitics"
 puts $stream "# endpoints [llength [sta::endpoints]]"
 set count 0

@@ -109,10 +109,46 @@ def table(rows, check):
     return groups
 
 
+def rows_of(groups):
+    rows = []
+    for label, entry in sorted(groups.items(), key=lambda item: item[1]['worst'][0]):
+        slack, start, end, cells = entry['worst']
+        rows.append([label, str(entry['endpoints']), str(entry['failing']), f'{slack:.1f}', f"{entry['tns']:.1f}",
+                     f'``{start}`` to ``{end}``', f'{cells[0]}/{cells[1]}/{cells[2]}'])
+    rows.append(['all', str(sum(e['endpoints'] for e in groups.values())),
+                 str(sum(e['failing'] for e in groups.values())),
+                 f"{min(e['worst'][0] for e in groups.values()):.1f}",
+                 f"{sum(e['tns'] for e in groups.values()):.1f}", '', ''])
+    return rows
+
+
+HEADINGS = ['unit or port group', 'endpoints', 'failing', 'worst slack (ps)', 'TNS (ps)', 'worst path',
+            'cells L/R/SL']
+
+
+def print_markdown(rows):
+    print('| ' + ' | '.join(HEADINGS) + ' |')
+    print('|' + '---|' * len(HEADINGS))
+    for row in rows:
+        print('| ' + ' | '.join(cell.replace('``', '`') for cell in row) + ' |')
+
+
+def print_rst(rows):
+    widths = [max(len(cell) for cell in column) for column in zip(HEADINGS, *rows)]
+    rule = '  '.join('=' * width for width in widths)
+    print(rule)
+    print('  '.join(heading.ljust(width) for heading, width in zip(HEADINGS, widths)).rstrip())
+    print(rule)
+    for row in rows:
+        print('  '.join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    print(rule)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('lists', nargs='+')
     parser.add_argument('--check', choices=['setup', 'hold'], default='setup')
+    parser.add_argument('--rst', action='store_true', help='reStructuredText tables')
     args = parser.parse_args()
 
     for path in args.lists:
@@ -123,18 +159,8 @@ def main():
         print(f'{path} ({args.check})')
         for line in header:
             print(line)
-        print('| unit or port group | endpoints | failing | worst slack (ps) | TNS (ps) | worst path | cells L/R/SL |')
-        print('|---|---|---|---|---|---|---|')
-        total_failing = 0
-        total_tns = 0.0
-        for label, entry in sorted(groups.items(), key=lambda item: item[1]['worst'][0]):
-            slack, start, end, cells = entry['worst']
-            total_failing += entry['failing']
-            total_tns += entry['tns']
-            print(f"| {label} | {entry['endpoints']} | {entry['failing']} | {slack:.1f} | {entry['tns']:.1f} | "
-                  f"`{start}` to `{end}` | {cells[0]}/{cells[1]}/{cells[2]} |")
-        print(f'| all | {sum(e["endpoints"] for e in groups.values())} | {total_failing} | '
-              f'{min(e["worst"][0] for e in groups.values()):.1f} | {total_tns:.1f} | | |')
+        print()
+        (print_rst if args.rst else print_markdown)(rows_of(groups))
         print()
 
 

@@ -161,9 +161,12 @@ dict for {name pins} $reset_pins {
 # The global router keeps only nets without a register pin on the clock layers, and it counts an SRAM's
 # clock pin as one. An SRAM on a leaf net took that leaf down to M2 to M4 for up to 60 um around the
 # macros, which broke the clock slew limit once extracted.
+# An SRAM hung here earlier still counts, since its tap buffer below takes it off the net. Otherwise
+# each SRAM would use up a trunk net, and a small SRAM branch has fewer trunk nets than nine.
 proc trunk_net {net} {
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ![$master isBlock] && ![regexp {^(BUF|INV|ICG)} [$master getName]]} {
             return 0
         }
     }
@@ -185,6 +188,9 @@ dict for {name net_name} $sram_clock_nets {
             set best $distance
             set nearest $net
         }
+    }
+    if {$best eq ""} {
+        utl::error FLW 949 "no trunk net of the SRAM branch for $name"
     }
     $iterm connect $nearest
     set box [$inst getBBox]

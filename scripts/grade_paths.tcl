@@ -17,6 +17,11 @@ if {[info exists ::env(GRADE_NO_WIRE)]} {
 if {![info exists ::env(GRADE_SCAN_FREE)]} {
     set ::env(SIGNOFF_MODE) $::env(GRADE_MODE)
 }
+# Clocks are propagated once the tree exists, which also sets the port delays from the registers' mean
+# arrival. Synthesized and placed databases are timed with ideal clocks.
+if {![info exists ::env(GRADE_IDEAL_CLOCKS)]} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(GRADE_SDC)
 
 # What-if: every data cell in one flavour
@@ -46,7 +51,7 @@ if {[info exists ::env(GRADE_FLAVOUR)]} {
 
 set stream [open $out w]
 puts $stream "# database $database corner $corner sdc $::env(GRADE_SDC) mode $::env(GRADE_MODE)[expr {[info exists ::env(GRADE_SCAN_FREE)] ? { with scan_en free} : {}}]"
-puts $stream "# $parasitics"
+puts $stream "# $parasitics; [expr {[info exists ::env(GRADE_IDEAL_CLOCKS)] ? {ideal} : {propagated}}] clocks"
 puts $stream "# endpoints [llength [sta::endpoints]]"
 set count 0
 foreach check {max min} {

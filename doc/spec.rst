@@ -255,10 +255,10 @@ passing trial becomes p. With no active neighbour all trials pass and p is
 Both comparisons pass on equality. The repeated limit check matters when no
 trial passes, because the search then ends at code 0 untested. For example,
 with I1 = 65,536 every trial fails, and code 0 is feasible for LIMIT1 = 46
-(equality) but not for 45. The comparisons are 48 bits wide. One 16x32 multiplier,
-pipelined in two stages, serves all of them, and a candidate takes about 40
-cycles. When two candidates finish projection together (four lanes), the lower
-index is evaluated first.
+(equality) but not for 45. The comparisons are 48 bits wide, and one 16x32
+multiplier serves all of them (see `Power control pipeline`_). When two
+candidates finish projection together (four lanes), the lower index is
+evaluated first.
 
 Among the active feasible candidates, the one with the largest score
 ``LIN[p] * S`` is chosen, and a tie goes to the lower index. If none is
@@ -313,6 +313,88 @@ With S = 3,000,000 the score is 13,076 x 3,000,000 = 39,228,000,000, so the
 candidate is feasible for any THRESH up to 598,571. After reset, all limits are
 0xFFFFFFFF and THRESH is 0, so all candidates are feasible at code 63 and the
 largest S wins.
+
+Power control pipeline
+----------------------
+
+A trial goes from its issue to the compare in five cycles:
+
+.. list-table:: Power control pipeline
+   :header-rows: 1
+
+   * - Cycle after issue
+     - Register loaded at the end of the cycle
+     - Logic before it
+   * - 0
+     - operands (``operand_lin``, ``operand_value``)
+     - trial code, power table, selection of the sum
+   * - 1
+     - two rows (``rows_sum``)
+     - 16 partial products, six carry-save levels
+   * - 2
+     - block sums (``low_sum``, ``block_sum``)
+     - 12-bit adds, each block above the lowest for carry-in 0 and for 1
+   * - 3
+     - product and bound (``product``, ``bound_value``)
+     - block carries select the sums, limit or threshold selected by slot
+   * - 4
+     - search code or violation flag
+     - 48-bit compare
+
+The four bisections are interleaved in rounds of five steps, one step for each
+of neighbours 0 to 3 and one for the signal. A trial is compared in the step
+just before that neighbour's turn in the next round, so each trial starts from
+the code that the last one left. The signal step stays idle during the six
+trial rounds. The smallest search code is taken at the end of round 6, round 7
+issues the four limit checks and the signal check, and the last step of round
+8 selects. A candidate therefore takes 46 cycles from ``start`` to ``done``,
+where release 1.2 took 38 with one stage fewer and rounds of four steps.
+
+For the 1.25 GHz grade we timed these paths on the synthesized netlist at SS
+and 800 ps, with every data cell LVT and no wire (``scripts/grade_paths.tcl``
+with ``GRADE_NO_WIRE`` and ``GRADE_FLAVOUR=L``). A path needs at least +60 ps
+there to leave room for the routed wire.
+
+.. list-table:: Worst power control paths, logic alone at SS and 800 ps
+   :header-rows: 1
+
+   * - Path
+     - 1.2 (ps)
+     - 2.0 (ps)
+   * - issue to the operands
+     - +251.0
+     - +242.6
+   * - operands to the two rows (carry-save tree)
+     - +159.9
+     - +138.6
+   * - two rows to the product (one 48-bit add in 1.2)
+     - -39.7
+     - +214.6 to the block sums
+   * - product to the search code (compare and update)
+     - +62.0
+     - +175.8
+   * - search codes to the code (smallest of four)
+     - +91.4
+     - +144.7
+   * - best score to the best candidate (selection)
+     - +216.3
+     - +203.9
+
+Three changes follow from these figures. The 48-bit add (``rows_sum`` to
+``product[44]``, -39.7 ps) became the carry-select adder of cycles 2 and 3.
+Synthesis builds much of a wide add as a ripple chain, and a trial with 24-bit
+halves still left -6.1 ps, while a 12-bit block fits even as a ripple chain.
+The compare and update (``product_slot`` to ``search_code``, +62.0 ps) spent
+190 ps in buffers for the fan-out of the slot to the bound multiplexer, and it
+failed by 52.0 ps in the routed 1.2 database before leakage recovery. The
+bound and the decoded check now come from registers of cycle 3. The smallest
+search code was a chain of three compares (``search_code`` to ``code``,
++91.4 ps, and +7.5 ps in the final 1.2 database with every cell swapped to
+LVT), and it is now a tree of two.
+
+The carry-save tree keeps its cycle. It failed in the final 1.2 database
+(-63.5 ps) only with the RVT cells of leakage recovery, and with every cell
+swapped to LVT it has +84.7 ps there.
 
 Pipeline
 ========
@@ -419,18 +501,19 @@ is 5,420 cycles, or 4.8 us.
    * - Pass total and stream combine
      - 2
    * - Power control of the last candidate
-     - 40
+     - 48
    * - Selection and result register
      - 2
    * - Overhead
-     - 55
+     - 63
 
 The overhead is an estimate. With four lanes the last group holds two
-candidates and power control runs twice at the end, about 95 cycles. When the
-ranges are so short that power control of one candidate is still busy as the
-next candidate's sums arrive, all four evaluations can fall after the
-projection, which still stays below 200 cycles of overhead. The bench measures
-the longest decision of its runs.
+candidates and power control runs twice at the end. The bench measures the
+longest decision of its runs, and at four lanes that is 2,671 cycles (111 of
+overhead), where release 1.2 took 2,655. When the ranges are so short that
+power control of one candidate is still busy as the next candidate's sums
+arrive, all four evaluations can fall after the projection, which comes to
+about 210 cycles of overhead.
 
 Concurrency, errors and resets
 ==============================
@@ -931,18 +1014,18 @@ clocked. In idle the root gate is closed and nothing in the group toggles.
 
 The lane and power groups follow the same rule, because once the SRAM group
 lost its nested gates, the lane branch became the deepest. The lane-field entry
-registers, lane stages 4 to 8 and the operand, row and product stages of the
-power multiplier load on every edge of their gated clock, and their contents
-count only while the stage's valid bit is set. The lane squares and the first
-flag are masked to 0 while stage 6 is empty, so an empty stage 8 adds 0 and the
-accumulator keeps its sum without an enable. The power score follows the
-product on every edge, since the signal check's product is valid in the step
-just before selection. The best candidate and its valid bit must hold across
-candidates, and with the power unit's control registers 98 flops there keep an
-enable. ``flow/synth.tcl`` unmaps the enable of every flop clocked from the
-lane and power root gates before ``clockgate``, so synthesis keeps feedback
-multiplexers there instead of a second gate, and it stops if a gate from
-``clockgate`` still hangs below either root gate.
+registers, lane stages 4 to 8 and the operand, row, block-sum and product
+stages of the power multiplier load on every edge of their gated clock, and
+their contents count only while the stage's valid bit is set. The lane squares
+and the first flag are masked to 0 while stage 6 is empty, so an empty stage 8
+adds 0 and the accumulator keeps its sum without an enable. The power score
+follows the product on every edge, since the signal check's product is valid
+in the step just before selection. The best candidate and its valid bit must
+hold across candidates, and with the power unit's control registers 99 flops
+there keep an enable. ``flow/synth.tcl`` unmaps the enable of every flop
+clocked from the lane and power root gates before ``clockgate``, so synthesis
+keeps feedback multiplexers there instead of a second gate, and it stops if a
+gate from ``clockgate`` still hangs below either root gate.
 
 A registered enable opens its gate one edge after the condition is seen. Each
 condition is therefore computed one cycle ahead from the valid bits upstream of

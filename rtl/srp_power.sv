@@ -27,14 +27,16 @@ module srp_power (
   output logic [5:0]  best_code
 );
 
-  // Step schedule. Steps 0 to 23 issue the trials of bit 5 down to bit 0, one neighbour
-  // a step. A result lands three steps after its issue, just before that neighbour's
-  // next turn. Steps 28 to 32 issue the final checks, and step 36 selects.
-  localparam int LastTrialStep = 23;
-  localparam int CodeStep = 27;
-  localparam int FirstCheckStep = 28;
-  localparam int SignalCheckStep = 32;
-  localparam int SelectStep = 36;
+  // Schedule in rounds of five steps, one slot a step: neighbours 0 to 3, then the signal.
+  // A result lands four steps after its issue, just before that slot's next turn. Rounds
+  // 0 to 5 issue the trials of bit 5 down to bit 0 and leave the signal slot idle, the
+  // code is taken at the end of round 6, round 7 issues the final checks, and the last
+  // step of round 8 selects.
+  localparam int Slots = 5;
+  localparam int TrialRounds = 6;
+  localparam int CodeRound = 6;
+  localparam int CheckRound = 7;
+  localparam int SelectRound = 8;
 
   typedef enum logic [1:0] {
     KindTrial,
@@ -76,27 +78,35 @@ module srp_power (
   endfunction
 
   // Sequencing
-  logic [5:0] step;
+  logic [2:0] phase;
+  logic [3:0] round;
+  logic       round_end;
   logic [5:0] search_code [4];
   logic [5:0] final_code;
   logic       violation;
   logic [47:0] score;
+
+  assign round_end = phase == 3'(Slots - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
     end else if (start) begin
       busy <= 1'b1;
-    end else if (busy && step == 6'(SelectStep)) begin
+    end else if (busy && round == 4'(SelectRound) && round_end) begin
       busy <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      step <= '0;
+      phase <= '0;
+      round <= '0;
+    end else if (busy && round_end) begin
+      phase <= '0;
+      round <= round + 4'd1;
     end else if (busy) begin
-      step <= step + 6'd1;
+      phase <= phase + 3'd1;
     end
   end
 
@@ -113,19 +123,18 @@ module srp_power (
 
     issue_valid = 1'b0;
     issue_kind = KindTrial;
-    issue_slot = {1'b0, step[1:0]};
+    issue_slot = phase;
     issue_code = final_code;
-    bit_index = 3'd5 - step[4:2];
-    if (step <= 6'(LastTrialStep)) begin
-      issue_valid = neighbours[step[1:0]];
-      issue_code = search_code[step[1:0]] | (6'd1 << bit_index);
-    end else if (step >= 6'(FirstCheckStep) && step <= 6'(SignalCheckStep)) begin
-      issue_slot = 3'(step - 6'(FirstCheckStep));
-      if (issue_slot[2]) begin
+    bit_index = 3'd5 - round[2:0];
+    if (round < 4'(TrialRounds)) begin
+      issue_valid = !phase[2] && neighbours[phase[1:0]];
+      issue_code = search_code[phase[1:0]] | (6'd1 << bit_index);
+    end else if (round == 4'(CheckRound)) begin
+      if (phase[2]) begin
         issue_valid = 1'b1;
         issue_kind = KindSignal;
       end else begin
-        issue_valid = neighbours[issue_slot[1:0]];
+        issue_valid = neighbours[phase[1:0]];
         issue_kind = KindLimit;
       end
     end
@@ -156,7 +165,7 @@ module srp_power (
     operand_value <= issue_value;
   end
 
-  // Multiplier, first stage
+  // Partial products and carry-save tree
   logic [1:0][47:0] product_rows;
 
   always_comb begin
@@ -180,29 +189,78 @@ module srp_power (
     rows_sum <= product_rows;
   end
 
-  // Multiplier, second stage
-  logic        product_valid;
-  kind_t       product_kind;
-  logic [1:0]  product_slot;
-  logic [5:0]  product_code;
-  logic [47:0] product;
+  // Final add, block sums
+  // The rows are added by a carry-select adder of 12-bit blocks. Every block above the
+  // lowest is summed here for both carry-ins, and in the next cycle the carries only
+  // select, so no carry runs through more than one block.
+  localparam int Block = 12;
+  localparam int Blocks = TreeWidth / Block;
+
+  logic           sums_valid;
+  kind_t          sums_kind;
+  logic [1:0]     sums_slot;
+  logic [5:0]     sums_code;
+  logic [Block:0] low_sum;
+  logic [Block:0] block_sum [1:Blocks-1][2];
 
   always_ff @(posedge clk) begin
-    product_kind <= rows_kind;
-    product_slot <= rows_slot;
-    product_code <= rows_code;
-    product <= rows_sum[0] + rows_sum[1];
+    sums_kind <= rows_kind;
+    sums_slot <= rows_slot;
+    sums_code <= rows_code;
+    low_sum <= (Block+1)'(rows_sum[0][Block-1:0]) + (Block+1)'(rows_sum[1][Block-1:0]);
+    for (int j = 1; j < Blocks; j++) begin
+      for (int carry = 0; carry < 2; carry++) begin
+        block_sum[j][carry] <= (Block+1)'(rows_sum[0][j*Block +: Block]) + (Block+1)'(rows_sum[1][j*Block +: Block])
+                             + (Block+1)'(carry);
+      end
+    end
+  end
+
+  // Final add, carry select
+  // The bound and the check that the product feeds are decoded here as well, to keep the
+  // slot out of the compare.
+  logic [47:0] selected_sum;
+  logic [3:0]  trial_check;
+  logic        limit_check;
+  logic        signal_check;
+  logic [5:0]  product_code;
+  logic [47:0] product;
+  logic [31:0] bound_value;
+
+  always_comb begin
+    logic carry;
+
+    carry = low_sum[Block];
+    selected_sum[Block-1:0] = low_sum[Block-1:0];
+    for (int j = 1; j < Blocks; j++) begin
+      selected_sum[j*Block +: Block] = block_sum[j][carry][Block-1:0];
+      carry = block_sum[j][carry][Block];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_code <= sums_code;
+    product <= selected_sum;
+    bound_value <= (sums_kind == KindSignal) ? threshold : limit[sums_slot];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
       rows_valid <= 1'b0;
-      product_valid <= 1'b0;
+      sums_valid <= 1'b0;
+      trial_check <= '0;
+      limit_check <= 1'b0;
+      signal_check <= 1'b0;
     end else begin
       operand_valid <= issue_valid;
       rows_valid <= operand_valid;
-      product_valid <= rows_valid;
+      sums_valid <= rows_valid;
+      for (int k = 0; k < 4; k++) begin
+        trial_check[k] <= sums_valid && sums_kind == KindTrial && sums_slot == 2'(k);
+      end
+      limit_check <= sums_valid && sums_kind == KindLimit;
+      signal_check <= sums_valid && sums_kind == KindSignal;
     end
   end
 
@@ -211,7 +269,7 @@ module srp_power (
   logic        within_limit;
   logic        reaches_threshold;
 
-  assign bound = {(product_kind == KindSignal) ? threshold : limit[product_slot], 16'd0};
+  assign bound = {bound_value, 16'd0};
   assign within_limit = product <= bound;
   assign reaches_threshold = product >= bound;
 
@@ -219,25 +277,25 @@ module srp_power (
     for (int k = 0; k < 4; k++) begin
       if (start) begin
         search_code[k] <= neighbours[k] ? 6'd0 : 6'd63;
-      end else if (product_valid && product_kind == KindTrial && product_slot == 2'(k) && within_limit) begin
+      end else if (trial_check[k] && within_limit) begin
         search_code[k] <= product_code;
       end
     end
   end
 
+  // Smallest search code
+  logic [5:0] lower_code [2];
   logic [5:0] lowest_code;
 
   always_comb begin
-    lowest_code = search_code[0];
-    for (int k = 1; k < 4; k++) begin
-      if (search_code[k] < lowest_code) begin
-        lowest_code = search_code[k];
-      end
+    for (int h = 0; h < 2; h++) begin
+      lower_code[h] = (search_code[2*h+1] < search_code[2*h]) ? search_code[2*h+1] : search_code[2*h];
     end
+    lowest_code = (lower_code[1] < lower_code[0]) ? lower_code[1] : lower_code[0];
   end
 
   always_ff @(posedge clk) begin
-    if (busy && step == 6'(CodeStep)) begin
+    if (busy && round == 4'(CodeRound) && round_end) begin
       final_code <= lowest_code;
     end
   end
@@ -245,17 +303,17 @@ module srp_power (
   always_ff @(posedge clk) begin
     if (start) begin
       violation <= 1'b0;
-    end else if (product_valid) begin
-      if (product_kind == KindLimit && !within_limit) begin
+    end else begin
+      if (limit_check && !within_limit) begin
         violation <= 1'b1;
       end
-      if (product_kind == KindSignal && !reaches_threshold) begin
+      if (signal_check && !reaches_threshold) begin
         violation <= 1'b1;
       end
     end
   end
 
-  // The signal check's product is valid in the step just before SelectStep, and nothing
+  // The signal check's product is valid in the step just before selection, and nothing
   // issues after it, so the score can follow the product on every edge without an enable.
   always_ff @(posedge clk) begin
     score <= product;
@@ -266,7 +324,7 @@ module srp_power (
   logic        select;
   logic        better;
 
-  assign select = busy && step == 6'(SelectStep);
+  assign select = busy && round == 4'(SelectRound) && round_end;
   assign better = !best_valid || score > best_score || (score == best_score && candidate < best_candidate);
 
   always_ff @(posedge clk) begin

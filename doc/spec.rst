@@ -399,80 +399,84 @@ swapped to LVT it has +84.7 ps there.
 Pipeline
 ========
 
-The pipeline runs from the tone-group address to the accumulator in nine
-cycles, against the bound of ten. The tenth cycle is kept in reserve for a
-stage that turns out not to fit at SS. No stage holds both a carry-propagate
-add and a multiplier array.
+The pipeline runs from the tone-group address to the accumulator in ten
+cycles, which is the bound. Release 1.2 needed nine at 889 ps and kept the
+tenth in reserve. The 1.25 GHz grade uses it, because three lane stages did
+not fit 800 ps (see `Stage budget at 1.25 GHz`_). No stage holds both a
+carry-propagate add and a multiplier array.
 
-.. list-table:: Pipeline, with estimated logic and wire delay at SS
+.. list-table:: Pipeline
    :header-rows: 1
 
    * - Cycle
      - Register loaded at the end of the cycle
      - Logic and wire before it
-     - Estimate (ps)
    * - 0
      - tone-group address and chip enables, beside each SRAM
      - sequencer count and compare, wire from the north centre to the macro row
-     - 300
    * - 1
      - SRAM read (address taken by the macro)
      - short wire in the channel, 50 ps SRAM setup with the 10% derate
-     - 80
    * - 2
      - read data captured beside the SRAM pins
      - 218 ps SRAM clock to data with the 10% derate, short wire
-     - 260
    * - 3
      - station row and candidate words at the entry of the lane field
      - station and candidate selection, wire from the channels
-     - 250
    * - 4
      - per-lane operand copies
      - broadcast fan-out
-     - 200
    * - 5
      - each product pair reduced to two rows
      - 8x8 partial products, six carry-save levels
-     - 480
    * - 6
-     - 19-bit I and Q
-     - eight rows plus the rounding constant 32 reduced to two, 19-bit add
-     - 510
+     - bits 11:6 of the rounded I and Q sums with the carry out of bit 11,
+       and bits 18:12 still as two rows
+     - eight rows plus the rounding constant 32 reduced to two (four levels),
+       12-bit add
    * - 7
-     - squares as two rows each
-     - shift by 6, saturate to 12 bits, squarer partial products reduced
-     - 450
+     - I and Q, saturated to 12 bits
+     - 7-bit add with the carry, saturation
    * - 8
-     - 25-bit energy
-     - four rows reduced to two, one 25-bit add
-     - 390
+     - I*I + Q*Q as two rows
+     - squarer partial products, fifteen rows reduced to two (six levels)
    * - 9
-     - 32-bit saturating accumulator, one per lane
-     - 32-bit add, saturation and restart selection
-     - 350
+     - accumulator bits 15:0 with their carry, and bits 23:16 of the energy
+       rows added
+     - 16-bit add of three rows, 8-bit add
+   * - 10
+     - accumulator bits 31:16 and the saturation flag, one per lane
+     - 17-bit add, saturation and restart selection
 
-The time available for logic and wire in one stage at SS follows from the
-period and the flop:
+The SRAM delays come from the typical-only macro model and are estimates.
 
-.. code-block:: text
+The rounding shift drops bits 5:0 of the sums, so cycle 6 keeps only their
+carry. It adds the low twelve bits of the two rows and registers bits 11:6
+with the carry out of bit 11, and cycle 7 adds bits 18:12 with that carry.
 
-   period                                   889 ps
-   setup uncertainty                        -27
-   setup of SDFHx1 (LVT, SS)                -25
-                                            ---
-                                            837 ps for clock-to-Q, logic and wire
-   5% late derate on the data path          837 / 1.05 = 797
-   clock-to-Q of SDFHx1 (LVT, SS)           -75
-                                            ---
-   available for logic and wire             about 720 ps
+The accumulator is split at bit 16, and its high half runs one cycle behind
+the low half. In cycle 9 the low half adds bits 15:0 of both energy rows, and
+its carry (0 to 2) goes on to cycle 10 together with bits 23:16 of the two
+rows added modulo 2^8. The rows sum to the energy modulo 2^24, so that byte
+is the high half's increment less the carry, modulo 2^8. The increment is at
+most 128, because the energy is below 2^23 and the low half below 2^16. The
+byte therefore lies between -2 and 128, and cycle 9 reads 254 and 255 as -2
+and -1. For example, an energy of 16 can arrive as the rows 0xFFFFF0 and
+0x000020. Their low halves give a carry of 1 and bits 15:0 of 0x0010, and
+their high bytes add to 0xFF. Read as -1, this cancels the carry, and the
+high half stays as it was.
 
-The estimates assume about 70 ps for one carry-save level (two XOR delays of
-LVT cells at SS) and about 40 ps per level of a prefix adder. The worst stage
-(cycle 6) leaves about 200 ps for placement, clock skew and local fan-out.
-The SRAM figures rest on the typical-only macro model and are estimates.
-All figures in the table are estimates until placed timing exists, and the
-placed results are kept in ``runs/``.
+A carry out of bit 31 sets a flag that holds the sum at 0xFFFFFFFF until the
+next pass starts. The flag is needed because a later energy of 0 would carry
+nothing and leave the sum below saturation. At a pass start, cycle 10 selects
+the increment alone after the add, so the first flag stays off the carry
+path.
+
+The stream combine in ``u_collect`` is split at bit 16 in the same way. It
+adds the low halves of the two stream sums and registers their carry, and
+one cycle later it adds the high halves and saturates. The records take a
+pass's totals three edges after the lanes load their sums, against two in
+release 1.2.
 
 The station row copies of cycle 4 are identical in every lane, and synthesis
 merges identical registers unless told otherwise. Merged, one register drives
@@ -480,6 +484,71 @@ the partial products of all lanes, about 128 gates spread over the lane
 field, which is the start of the one lane path that missed setup in the first
 full sign-off run (stage 4 to 5, -2.2 ps at SS). The lane RTL therefore marks
 the row copy ``keep``, so each lane has its own.
+
+Stage budget at 1.25 GHz
+------------------------
+
+The time available for logic and wire in one stage at SS follows from the
+period and the flop:
+
+.. code-block:: text
+
+                                            1.125 GHz   1.25 GHz
+   period                                   889 ps      800 ps
+   setup uncertainty                        -27         -27
+   setup of SDFHx1 (LVT, SS)                -25         -25
+                                            ---         ---
+   clock-to-Q, logic and wire               837         748
+   5% late derate on the data path          797         712
+   clock-to-Q of SDFHx1 (LVT, SS)           -75         -75
+                                            ---         ---
+   available for logic and wire             about 720   about 637
+
+Placement and wire only add to a path, so a path whose logic alone does not
+fit 637 ps with LVT cells is cut in the RTL. We time the synthesized netlist
+at SS and 800 ps with every data cell swapped to LVT and no wire
+(``scripts/grade_paths.tcl`` with ``GRADE_NO_WIRE=1`` and ``GRADE_FLAVOUR=L``,
+tabulated by ``scripts/grade_table.py``), and aim for at least 60 ps of
+slack in every stage, which the routed design needs for its wire. The table
+gives the worst slack of each lane stage and of the stream combine, for the
+1.2 RTL and for the ten-cycle pipeline, each synthesized by ``make synth``
+with the 800 ps flow settings.
+
+.. list-table:: Worst logic-alone slack at SS, 800 ps, LVT (ps)
+   :header-rows: 1
+
+   * - Stage
+     - 1.2
+     - Now
+     - Change
+   * - 5
+     - +166.1
+     - +191.5
+     - none
+   * - 6
+     - -48.7, from ``stage5_real`` to ``stage6_real``
+     - +128.6
+     - the 19-bit add keeps only its low twelve bits
+   * - 7
+     - +193.6
+     - +323.6
+     - takes the high seven bits of the add, and the squarer moves to cycle 8
+   * - 8
+     - -132.4, from ``stage7_square`` to ``stage8_energy``
+     - +181.1
+     - the squarer rows are reduced to two in one tree and not added
+   * - 9
+     - -67.8, from ``sum[0]`` to ``sum[19]``
+     - +109.3
+     - the accumulator's low half
+   * - 10
+     - none
+     - +85.4
+     - the accumulator's high half and the saturation
+   * - stream combine
+     - -30.1, from the lane sum to ``store_value``
+     - +90.6
+     - split over two cycles
 
 Decision time
 =============
@@ -496,24 +565,24 @@ is 5,420 cycles, or 4.8 us.
      - Cycles
    * - Acceptance to the first address (shadows, rejection check, gates open)
      - 2
-   * - Address to accumulator for the last tone group (cycles 0 to 9)
-     - 9
+   * - Address to accumulator for the last tone group (cycles 0 to 10)
+     - 10
    * - Pass total and stream combine
-     - 2
+     - 3
    * - Power control of the last candidate
      - 48
    * - Selection and result register
      - 2
    * - Overhead
-     - 63
+     - 65
 
 The overhead is an estimate. With four lanes the last group holds two
-candidates and power control runs twice at the end. The bench measures the
-longest decision of its runs, and at four lanes that is 2,671 cycles (111 of
-overhead), where release 1.2 took 2,655. When the ranges are so short that
-power control of one candidate is still busy as the next candidate's sums
-arrive, all four evaluations can fall after the projection, which comes to
-about 210 cycles of overhead.
+candidates and power control runs twice at the end. When the ranges are so
+short that power control of one candidate is still busy as the next
+candidate's sums arrive, all four evaluations can fall after the projection,
+which comes to about 210 cycles of overhead. The bench measures the longest
+decision of its runs, which is 2,673 cycles at four lanes against the
+bound of 2,860 (2,655 in release 1.2).
 
 Concurrency, errors and resets
 ==============================

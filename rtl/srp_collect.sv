@@ -1,8 +1,9 @@
 // Result records. At the end of each pass we add the two stream sums of every
 // candidate in the group, saturating at 32 bits, and write the total in place as
-// that candidate's signal or interference for the station. The pass descriptor
-// follows the lanes' fixed latency in a short delay line. With one lane the two
-// streams come from separate passes, and the first one waits in a register.
+// that candidate's signal or interference for the station. The add is split over two
+// cycles at bit 16. The pass descriptor follows the lanes' fixed latency in a short
+// delay line. With one lane the two streams come from separate passes, and the first
+// one waits in a register.
 
 module srp_collect #(
   parameter int LANES = 2
@@ -37,7 +38,7 @@ module srp_collect #(
 );
 
   localparam int GroupSize = LANES == 4 ? 2 : 1;
-  localparam int LaneLatency = 6;
+  localparam int LaneLatency = 7;
 
   typedef struct packed {
     logic       group_end;
@@ -46,7 +47,7 @@ module srp_collect #(
     logic       stream;
   } pass_t;
 
-  // Pass descriptors, cycles 4 to 9
+  // Pass descriptors, cycles 4 to 10
   pass_t       delay [LaneLatency];
   pass_t       pass;
 
@@ -59,13 +60,13 @@ module srp_collect #(
 
   assign pass = delay[LaneLatency - 1];
 
-  // Stream combine
-  logic [31:0] combined [GroupSize];
+  // Stream pairs
+  logic [31:0] first_sum [GroupSize];
+  logic [31:0] second_sum [GroupSize];
   logic        combine;
 
   if (LANES == 1) begin : g_one_lane
     logic [31:0] first_stream;
-    logic [32:0] total;
 
     always_ff @(posedge clk) begin
       if (sum_valid && !pass.stream) begin
@@ -73,18 +74,52 @@ module srp_collect #(
       end
     end
 
-    assign total = {1'b0, first_stream} + {1'b0, lane_sum[0]};
-    assign combined[0] = total[32] ? '1 : total[31:0];
+    assign first_sum[0] = first_stream;
+    assign second_sum[0] = lane_sum[0];
     assign combine = sum_valid & pass.stream;
   end else begin : g_lane_pairs
     for (genvar j = 0; j < GroupSize; j++) begin : g_pair
-      logic [32:0] total;
-
-      assign total = {1'b0, lane_sum[2 * j]} + {1'b0, lane_sum[2 * j + 1]};
-      assign combined[j] = total[32] ? '1 : total[31:0];
+      assign first_sum[j] = lane_sum[2 * j];
+      assign second_sum[j] = lane_sum[2 * j + 1];
     end
 
     assign combine = sum_valid;
+  end
+
+  // Stream combine, low halves
+  logic        combine_high;
+  logic [16:0] low_total [GroupSize];
+  logic [15:0] first_high [GroupSize];
+  logic [15:0] second_high [GroupSize];
+  pass_t       combine_pass;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      combine_high <= 1'b0;
+    end else begin
+      combine_high <= combine;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (combine) begin
+      for (int j = 0; j < GroupSize; j++) begin
+        low_total[j] <= {1'b0, first_sum[j][15:0]} + {1'b0, second_sum[j][15:0]};
+        first_high[j] <= first_sum[j][31:16];
+        second_high[j] <= second_sum[j][31:16];
+      end
+      combine_pass <= pass;
+    end
+  end
+
+  // Stream combine, high halves and saturation
+  logic [31:0] combined [GroupSize];
+
+  for (genvar j = 0; j < GroupSize; j++) begin : g_high
+    logic [16:0] high_total;
+
+    assign high_total = {1'b0, first_high[j]} + {1'b0, second_high[j]} + 17'(low_total[j][16]);
+    assign combined[j] = high_total[16] ? '1 : {high_total[15:0], low_total[j][15:0]};
   end
 
   logic        store;
@@ -97,18 +132,18 @@ module srp_collect #(
     if (!rst_n) begin
       store <= 1'b0;
     end else begin
-      store <= combine;
+      store <= combine_high;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (combine) begin
+    if (combine_high) begin
       for (int j = 0; j < GroupSize; j++) begin
         store_value[j] <= combined[j];
       end
-      store_group_end <= pass.group_end;
-      store_station <= pass.station;
-      store_group <= pass.group;
+      store_group_end <= combine_pass.group_end;
+      store_station <= combine_pass.station;
+      store_group <= combine_pass.group;
     end
   end
 

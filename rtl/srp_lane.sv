@@ -3,7 +3,8 @@
 // and adds I*I + Q*Q into a 32-bit saturating accumulator that restarts on the first
 // tone group of a pass. Products and squares are built as partial-product rows and
 // reduced in carry-save form, so that no stage holds both a multiplier array and a
-// carry-propagate add. Register stages are named by their cycle after the SRAM address.
+// carry-propagate add. The accumulator is split at bit 16, and its high half runs one
+// cycle behind. Register stages are named by their cycle after the SRAM address.
 
 module srp_lane (
   input  logic        clk,
@@ -90,7 +91,8 @@ module srp_lane (
 
   // Rows of a signed 12-bit square, folded so that each cross term appears once with
   // weight doubled. Cross-term rows i and i+5 do not overlap and share one row. The
-  // sign terms leave a constant of 2^12 modulo 2^23.
+  // sign terms leave a constant of 2^12 - 2^23 per square, which stage 8 adds for both
+  // squares as one row of 2^13 modulo 2^24.
   function automatic tree_rows_t square_rows(input logic [11:0] x);
     tree_rows_t rows;
     rows = '0;
@@ -108,7 +110,6 @@ module srp_lane (
     for (int i = 0; i < 11; i++) begin
       rows[6][12 + i] = ~(x[11] & x[i]);
     end
-    rows[7][12] = 1'b1;
     return rows;
   endfunction
 
@@ -125,6 +126,7 @@ module srp_lane (
   logic stage6_valid;
   logic stage7_valid;
   logic stage8_valid;
+  logic stage9_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -133,12 +135,14 @@ module srp_lane (
       stage6_valid <= 1'b0;
       stage7_valid <= 1'b0;
       stage8_valid <= 1'b0;
+      stage9_valid <= 1'b0;
     end else begin
       stage4_valid <= in_valid;
       stage5_valid <= stage4_valid;
       stage6_valid <= stage5_valid;
       stage7_valid <= stage6_valid;
       stage8_valid <= stage7_valid;
+      stage9_valid <= stage8_valid;
     end
   end
 
@@ -212,17 +216,17 @@ module srp_lane (
     stage5_last <= stage4_last;
   end
 
-  // Cycle 6: rounded four-term sums
-  logic [12:0] real_shifted;
-  logic [12:0] imag_shifted;
+  // Cycle 6: four-term sums with the rounding constant, low twelve bits added
+  logic [1:0][18:0] real_rows_sum;
+  logic [1:0][18:0] imag_rows_sum;
+  logic [12:0]      real_low;
+  logic [12:0]      imag_low;
 
   always_comb begin
     tree_rows_t real_rows;
     tree_rows_t imag_rows;
     tree_pair_t real_reduced;
     tree_pair_t imag_reduced;
-    logic [18:0] real_rounded;
-    logic [18:0] imag_rounded;
 
     real_rows = '0;
     imag_rows = '0;
@@ -241,92 +245,130 @@ module srp_lane (
 
     real_reduced = reduce_rows(real_rows, 9);
     imag_reduced = reduce_rows(imag_rows, 9);
-    real_rounded = real_reduced[0][18:0] + real_reduced[1][18:0];
-    imag_rounded = imag_reduced[0][18:0] + imag_reduced[1][18:0];
-    real_shifted = real_rounded[18:6];
-    imag_shifted = imag_rounded[18:6];
+    real_rows_sum = {real_reduced[1][18:0], real_reduced[0][18:0]};
+    imag_rows_sum = {imag_reduced[1][18:0], imag_reduced[0][18:0]};
   end
 
-  logic [12:0] stage6_real;
-  logic [12:0] stage6_imag;
-  logic        stage6_first;
-  logic        stage6_last;
+  assign real_low = {1'b0, real_rows_sum[0][11:0]} + {1'b0, real_rows_sum[1][11:0]};
+  assign imag_low = {1'b0, imag_rows_sum[0][11:0]} + {1'b0, imag_rows_sum[1][11:0]};
 
+  logic [6:0]       stage6_real_low;
+  logic [6:0]       stage6_imag_low;
+  logic [1:0][6:0]  stage6_real_high;
+  logic [1:0][6:0]  stage6_imag_high;
+  logic             stage6_first;
+  logic             stage6_last;
+
+  // Bits 5:0 of the sums are dropped by the rounding shift and kept only as their carry.
   always_ff @(posedge clk) begin
-    stage6_real <= real_shifted;
-    stage6_imag <= imag_shifted;
+    stage6_real_low <= real_low[12:6];
+    stage6_imag_low <= imag_low[12:6];
+    stage6_real_high <= {real_rows_sum[1][18:12], real_rows_sum[0][18:12]};
+    stage6_imag_high <= {imag_rows_sum[1][18:12], imag_rows_sum[0][18:12]};
     stage6_first <= stage5_first;
     stage6_last <= stage5_last;
   end
 
-  // Cycle 7: saturated squares
-  logic [1:0][1:0][22:0] square_pair;
+  // Cycle 7: rounded and saturated I and Q
+  logic [6:0] real_high;
+  logic [6:0] imag_high;
 
-  always_comb begin
-    tree_pair_t reduced;
+  assign real_high = stage6_real_high[0] + stage6_real_high[1] + 7'(stage6_real_low[6]);
+  assign imag_high = stage6_imag_high[0] + stage6_imag_high[1] + 7'(stage6_imag_low[6]);
 
-    reduced = reduce_rows(square_rows(saturate(stage6_real)), 8);
-    square_pair[0][0] = reduced[0][22:0];
-    square_pair[0][1] = reduced[1][22:0];
+  logic [11:0] stage7_real;
+  logic [11:0] stage7_imag;
+  logic        stage7_first;
+  logic        stage7_last;
 
-    reduced = reduce_rows(square_rows(saturate(stage6_imag)), 8);
-    square_pair[1][0] = reduced[0][22:0];
-    square_pair[1][1] = reduced[1][22:0];
-  end
-
-  logic [1:0][1:0][22:0] stage7_square;
-  logic                  stage7_first;
-  logic                  stage7_last;
-
-  // The squares and the first flag are masked to 0 while stage 6 is empty, so an empty
-  // stage 8 carries zero energy and the accumulator adds 0 instead of holding on an enable.
+  // I, Q and the first flag are masked to 0 while stage 6 is empty, so an empty stage
+  // carries zero energy and the accumulator adds 0 instead of holding on an enable.
   always_ff @(posedge clk) begin
-    stage7_square <= square_pair & {4{{23{stage6_valid}}}};
+    stage7_real <= saturate({real_high, stage6_real_low[5:0]}) & {12{stage6_valid}};
+    stage7_imag <= saturate({imag_high, stage6_imag_low[5:0]}) & {12{stage6_valid}};
     stage7_first <= stage6_first & stage6_valid;
     stage7_last <= stage6_last;
   end
 
-  // Cycle 8: I*I + Q*Q
-  // The energy is below 2^23, so the rows are summed modulo 2^23.
-  logic [22:0] energy;
+  // Cycle 8: I*I + Q*Q as two rows
+  // The two rows sum to the energy modulo 2^24.
+  tree_pair_t energy_rows;
 
   always_comb begin
+    tree_rows_t real_square;
+    tree_rows_t imag_square;
     tree_rows_t rows;
-    tree_pair_t reduced;
 
+    real_square = square_rows(stage7_real);
+    imag_square = square_rows(stage7_imag);
     rows = '0;
-    rows[0] = TreeWidth'(stage7_square[0][0]);
-    rows[1] = TreeWidth'(stage7_square[0][1]);
-    rows[2] = TreeWidth'(stage7_square[1][0]);
-    rows[3] = TreeWidth'(stage7_square[1][1]);
-    reduced = reduce_rows(rows, 4);
-    energy = reduced[0][22:0] + reduced[1][22:0];
+    for (int i = 0; i < 7; i++) begin
+      rows[i] = real_square[i];
+      rows[7 + i] = imag_square[i];
+    end
+    rows[14] = TreeWidth'(1 << 13);
+    energy_rows = reduce_rows(rows, 15);
   end
 
-  logic [22:0] stage8_energy;
+  tree_pair_t  stage8_energy;
   logic        stage8_first;
   logic        stage8_last;
 
   always_ff @(posedge clk) begin
-    stage8_energy <= energy;
+    stage8_energy <= energy_rows;
     stage8_first <= stage7_first;
     stage8_last <= stage7_last;
   end
 
-  // Cycle 9: saturating accumulate
-  logic [32:0] total;
+  // Cycle 9: low half of the accumulator
+  // Bits 23:16 of the two rows, added modulo 2^8, give the high half's increment less the
+  // low carry. The increment is at most 128 and the carry at most 2, so 254 and 255 stand
+  // for -2 and -1 and are sign-extended.
+  logic [15:0] stage9_low;
+  logic [1:0]  stage9_carry;
+  logic [16:0] stage9_high;
+  logic        stage9_first;
+  logic        stage9_last;
+  logic [17:0] low_total;
+  logic [7:0]  high_energy;
 
-  assign total = {1'b0, stage8_first ? 32'd0 : sum} + 33'(stage8_energy);
+  assign low_total = 18'(stage8_first ? 16'd0 : stage9_low) + 18'(stage8_energy[0][15:0]) + 18'(stage8_energy[1][15:0]);
+  assign high_energy = stage8_energy[0][23:16] + stage8_energy[1][23:16];
 
   always_ff @(posedge clk) begin
-    sum <= total[32] ? '1 : total[31:0];
+    stage9_low <= low_total[15:0];
+    stage9_carry <= low_total[17:16];
+    stage9_high <= {{9{&high_energy[7:1]}}, high_energy};
+    stage9_first <= stage8_first;
+    stage9_last <= stage8_last;
+  end
+
+  // Cycle 10: high half and saturation
+  logic [16:0] high_restart;
+  logic [16:0] high_sum;
+  logic [16:0] high_total;
+  logic        clamp;
+  logic        saturated;
+
+  // The restart selects after the add, so that the first flag stays off the carry path.
+  assign high_restart = stage9_high + 17'(stage9_carry);
+  assign high_sum = {1'b0, sum[31:16]} + stage9_high + 17'(stage9_carry);
+  assign high_total = stage9_first ? high_restart : high_sum;
+
+  // A carry out of bit 31 saturates the sum, and the flag holds it there until the next
+  // pass starts, since a later energy of 0 would carry nothing.
+  assign clamp = high_total[16] | (saturated & ~stage9_first);
+
+  always_ff @(posedge clk) begin
+    saturated <= clamp;
+    sum <= clamp ? '1 : {high_total[15:0], stage9_low};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= stage8_valid & stage8_last;
+      sum_valid <= stage9_valid & stage9_last;
     end
   end
 

@@ -71,7 +71,7 @@ module srp_sequencer #(
 );
 
   localparam int GroupSize = LANES == 4 ? 2 : 1;
-  localparam logic [3:0] DrainCycles = 4'd12;
+  localparam logic [3:0] DrainCycles = 4'd13;
 
   typedef enum logic [2:0] {
     Idle,

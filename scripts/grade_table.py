@@ -9,8 +9,8 @@ import sys
 
 # Register endpoints by unit and stage, first match wins
 UNITS = [
-    (r'g_lane\[\d+\]\.u_lane\.stage([4-8])_', 'lane stage {}'),
-    (r'g_lane\[\d+\]\.u_lane\.sum', 'lane stage 9'),
+    (r'g_lane\[\d+\]\.u_lane\.stage(\d+)_', 'lane stage {}'),
+    (r'g_lane\[\d+\]\.u_lane\.(sum|saturated)', 'lane accumulator'),
     (r'(u_operand\.|entry_)', 'operand select (stage 3)'),
     (r'(g_snap|g_cand)\[\d+\]\.u_sram\.|cand_word', 'SRAM ports (stages 0 to 2)'),
     (r'(u_power\.|best_|busy|power_(code|done|feasible|busy))', 'power control'),

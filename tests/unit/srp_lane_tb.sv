@@ -113,7 +113,7 @@ module srp_lane_tb;
     if (last) begin
       if (acc == 64'hFFFF_FFFF) saturations++;
       expected_q.push_back(acc);
-      expected_cycle_q.push_back(cycle + 5);
+      expected_cycle_q.push_back(cycle + 6);
     end
     next_cycle();
     in_valid <= 0;
@@ -141,8 +141,11 @@ module srp_lane_tb;
     // A pass of 1,100 all -128 elements is longer than any real pass, so it can saturate.
     for (int t = 0; t < 1100; t++) send(t == 0, t == 1099, {8{8'h80}}, {8{8'h80}});
     send(1, 1, {8{8'h80}}, {8{8'h80}});
+    // A saturated sum must hold through terms of zero energy, which carry nothing into the high half.
+    for (int t = 0; t < 1030; t++) send(t == 0, 1'b0, {8{8'h80}}, {8{8'h80}});
+    for (int t = 0; t < 4; t++) send(1'b0, t == 3, '0, '0);
     repeat (10) next_cycle();
-    if (checked != 3002) begin $display("ERROR %0d sums checked before reset", checked); errors++; end
+    if (checked != 3003) begin $display("ERROR %0d sums checked before reset", checked); errors++; end
     // reset in mid-pass
     send(1, 0, {8{8'h11}}, {8{8'h22}});
     send(0, 1, {8{8'h11}}, {8{8'h22}});

@@ -3,8 +3,8 @@
 `timescale 1ns/1ps
 module srp_sequencer_tb;
   localparam int LANES = 2;
-  localparam int PIPELINE = 10;
-  localparam int CLOSE_BY = 13;
+  localparam int PIPELINE = 11;
+  localparam int CLOSE_BY = 14;
 
   logic        clk = 0;
   logic        rst_n = 0;

@@ -1,4 +1,4 @@
-# Scan chains by location
+# Scan chains by clock branch and location
 set db [ord::get_db]
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
@@ -26,70 +26,131 @@ proc clock_source {net} {
     return [[lindex [$net getBTerms] 0] getName]
 }
 
-# Serpentine through a group of flops
-# The chain runs west along the upper half of the group and back east along the lower half, so both
-# its ends lie near the scan pins on the east edge.
-proc serpentine {members} {
-    set sorted [lsort -integer -index 1 -decreasing $members]
-    set half [expr {[llength $sorted] / 2}]
-    set upper [lsort -integer -index 0 -decreasing [lrange $sorted 0 [expr {$half - 1}]]]
-    set lower [lsort -integer -index 0 -increasing [lrange $sorted $half end]]
-    return [concat $upper $lower]
+# Clock branch of a net: the clock gate or the clock port behind it, through buffers and inverters
+proc clock_branch {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
 }
 
-# Scan flops by clock domain
-set flops [dict create clk {} clk_csr {}]
+# Strips through one branch
+# The branch is cut into horizontal strips run west and east in turn. A strip is as tall as the flops'
+# mean spacing times the square root of 3, which for flops spread evenly gives the least wire.
+proc strips {members} {
+    set sorted [lsort -integer -index 1 -decreasing $members]
+    set count [llength $sorted]
+    set xs [lmap member $sorted {lindex $member 0}]
+    set width [expr {max(1000, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+    set height [expr {max(1000, [lindex $sorted 0 1] - [lindex $sorted end 1])}]
+    set strips [expr {max(1, round($height / sqrt(3.0 * $width * $height / $count)))}]
+    set order {}
+    for {set strip 0} {$strip < $strips} {incr strip} {
+        set part [lrange $sorted [expr {$strip * $count / $strips}] [expr {($strip + 1) * $count / $strips - 1}]]
+        lappend order {*}[lsort -integer -index 0 [expr {$strip % 2 ? "-increasing" : "-decreasing"}] $part]
+    }
+    return $order
+}
+
+proc distance {from to} {
+    return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+# Branches one after another
+# From the current end of the sequence, the branch whose start or end lies nearest comes next, run
+# from that side.
+proc branch_sequence {branches position} {
+    set runs [lmap members [dict values $branches] {strips $members}]
+    set sequence {}
+    while {[llength $runs]} {
+        set best ""
+        for {set index 0} {$index < [llength $runs]} {incr index} {
+            set run [lindex $runs $index]
+            foreach {reverse end} [list 0 [lindex $run 0] 1 [lindex $run end]] {
+                set gap [distance $position $end]
+                if {$best eq "" || $gap < $best} {
+                    set best $gap
+                    set chosen [list $index $reverse]
+                }
+            }
+        }
+        lassign $chosen index reverse
+        set run [lindex $runs $index]
+        if {$reverse} {
+            set run [lreverse $run]
+        }
+        lappend sequence {*}$run
+        set position [lindex $run end]
+        set runs [lreplace $runs $index $index]
+    }
+    return $sequence
+}
+
+# Scan flops by clock domain and branch
+set register_branches {}
+set core_branches {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set domain [clock_source [[$inst findITerm CLK] getNet]]
-    if {![dict exists $flops $domain]} {
-        utl::error FLW 923 "scan flop [$inst getName] is clocked from $domain"
-    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    set domain [clock_source $clock_net]
     lassign [$inst getLocation] x y
-    dict lappend flops $domain [list $x $y $inst]
+    switch $domain {
+        clk_csr { dict lappend register_branches [clock_branch $clock_net] [list $x $y $inst] }
+        clk { dict lappend core_branches [clock_branch $clock_net] [list $x $y $inst] }
+        default { utl::error FLW 923 "scan flop [$inst getName] is clocked from $domain" }
+    }
 }
-set register_flops [dict get $flops clk_csr]
-set core_flops [dict get $flops clk]
-set total [expr {[llength $register_flops] + [llength $core_flops]}]
+set register_count [tcl::mathop::+ 0 {*}[lmap members [dict values $register_branches] {llength $members}]]
+set core_count [tcl::mathop::+ 0 {*}[lmap members [dict values $core_branches] {llength $members}]]
+set total [expr {$register_count + $core_count}]
+set shortest [expr {$total / $chain_count}]
+if {$register_count >= $shortest} {
+    utl::error FLW 926 "$register_count clk_csr flops do not fit one chain of $shortest"
+}
 
-# Crossing chain
-# The clk_csr flops are too few for a chain of their own. They head one chain of the common length,
-# and the clk flops nearest the end of their serpentine fill it up behind a lock-up latch.
+# One sequence through every flop
+# Chains are cut from one sequence in which each clock branch is a single run, so a chain changes branch
+# only where a run ends inside it. A hop between two branches sees the skew between them and the derate
+# of both clock paths from the port, which the hold repair in shift pays for in buffers. The clk_csr
+# branches come first, from the north-east corner, and hand over to clk flops in the first chain, which
+# takes the lock-up latch.
+set core [$block getCoreArea]
+set start [list [$core xMax] [$core yMax]]
+set register_part [branch_sequence $register_branches $start]
+if {[llength $register_part] > 0} {
+    set start [lrange [lindex $register_part end] 0 1]
+}
+set sequence [concat $register_part [branch_sequence $core_branches $start]]
+
+# Chains of equal length
+# Chains are numbered from north to south by their centre, as their scan ports are on the east edge.
 set chains {}
-if {[llength $register_flops] > 0} {
-    set length [expr {($total + $chain_count - 1) / $chain_count}]
-    set filling [expr {$length - [llength $register_flops]}]
-    if {$filling < 1} {
-        utl::error FLW 926 "[llength $register_flops] clk_csr flops do not fit one chain of $length"
+set branch_changes 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    set members [lrange $sequence $first $last]
+    set height [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set head [expr {$chain == 0 ? $register_count : 0}]
+    set domain [expr {$head > 0 ? "clk_csr,clk" : "clk"}]
+    set previous ""
+    foreach member $members {
+        set branch [clock_branch [[[lindex $member 2] findITerm CLK] getNet]]
+        if {$previous ne "" && $branch ne $previous} { incr branch_changes }
+        set previous $branch
     }
-    set register_part [serpentine $register_flops]
-    lassign [lindex $register_part end] end_x end_y
-    set by_distance {}
-    foreach member $core_flops {
-        lassign $member x y
-        lappend by_distance [list [expr {abs($x - $end_x) + abs($y - $end_y)}] $member]
-    }
-    set by_distance [lsort -integer -index 0 $by_distance]
-    set core_part {}
-    foreach entry [lrange $by_distance 0 [expr {$filling - 1}]] { lappend core_part [lindex $entry 1] }
-    set core_flops {}
-    foreach entry [lrange $by_distance $filling end] { lappend core_flops [lindex $entry 1] }
-    lappend chains [list $end_y clk_csr,clk [concat $register_part [serpentine $core_part]] \
-        [llength $register_part]]
-    incr chain_count -1
-}
-
-# Bands of clk flops
-# The other clk flops are cut into one horizontal band per chain.
-set sorted [lsort -integer -index 1 -decreasing $core_flops]
-set count [llength $sorted]
-for {set band 0} {$band < $chain_count} {incr band} {
-    set members [lrange $sorted [expr {$band * $count / $chain_count}] \
-        [expr {($band + 1) * $count / $chain_count - 1}]]
-    set height [lindex $members [expr {[llength $members] / 2}] 1]
-    lappend chains [list $height clk [serpentine $members] 0]
+    lappend chains [list $height $domain $members $head]
 }
 set chains [lsort -integer -index 0 -decreasing $chains]
+utl::info FLW 927 "[dict size $register_branches] clk_csr and [dict size $core_branches] clk branches,\
+    $branch_changes scan hops between branches"
 
 # Output net of a flop, created where the flop drives nothing
 proc output_net {block inst} {

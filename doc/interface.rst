@@ -3,7 +3,7 @@ Interface
 =========
 
 This page gives what is seen at the ports and registers of ``cloister_srp``
-in releases 1.1 and 1.2, which have one interface. Release 1.0 differs only in
+in releases 1.1, 1.2 and 2.0, which have one interface. Release 1.0 differs only in
 two fields, listed at the end.
 A rising edge of ``clk`` is called an edge, and edges are numbered in ``clk``
 cycles. A transfer completes at edge t when its valid and ready are both high
@@ -14,6 +14,10 @@ Ports
 =====
 
 Input and output budgets count from the mean clock arrival at the registers.
+The block has two speed grades from one layout: ``clk`` at 1.125 GHz (889 ps)
+and at 1.25 GHz (800 ps), with ``clk_csr`` at half the rate in each.
+The stream ports keep 445 ps in both grades, since the sounding and
+beamforming units are no nearer at the faster clock.
 The ``shift`` budget of all ports is 40% of the 4 ns test clock period.
 
 .. list-table::
@@ -24,7 +28,7 @@ The ``shift`` budget of all ports is 40% of the 4 ns test clock period.
      - Width
      - Clock
      - Edge of die
-     - Budget (func)
+     - Budget (func) at 1.125 / 1.25 GHz
    * - ``clk``
      - in
      - 1
@@ -42,139 +46,139 @@ The ``shift`` budget of all ports is 40% of the 4 ns test clock period.
      - 1
      - ``clk``
      - north, centre
-     - 320 ps
+     - 320 / 288 ps
    * - ``rst_csr_n``
      - in
      - 1
      - ``clk_csr``
      - north, centre
-     - 800 ps
+     - 800 / 720 ps
    * - ``snap_tdata``
      - in
      - 64
      - ``clk``
      - west
-     - 445 ps
+     - 445 / 445 ps
    * - ``snap_tvalid``, ``snap_tlast``
      - in
      - 1 each
      - ``clk``
      - west
-     - 445 ps
+     - 445 / 445 ps
    * - ``snap_tdest``
      - in
      - 3
      - ``clk``
      - west
-     - 445 ps
+     - 445 / 445 ps
    * - ``snap_tready``
      - out
      - 1
      - ``clk``
      - west
-     - 445 ps
+     - 445 / 445 ps
    * - ``cand_tdata``
      - in
      - 128
      - ``clk``
      - west
-     - 445 ps
+     - 445 / 445 ps
    * - ``cand_tvalid``, ``cand_tlast``
      - in
      - 1 each
      - ``clk``
      - west
-     - 445 ps
+     - 445 / 445 ps
    * - ``cand_tdest``
      - in
      - 2
      - ``clk``
      - west
-     - 445 ps
+     - 445 / 445 ps
    * - ``cand_tready``
      - out
      - 1
      - ``clk``
      - west
-     - 445 ps
+     - 445 / 445 ps
    * - ``trig_valid``, ``trig_data``
      - in
      - 1, 32
      - ``clk``
      - north
-     - 320 ps
+     - 320 / 288 ps
    * - ``trig_ready``
      - out
      - 1
      - ``clk``
      - north
-     - 320 ps
+     - 320 / 288 ps
    * - ``res_valid``, ``res_data``
      - out
      - 1, 32
      - ``clk``
      - north
-     - 320 ps
+     - 320 / 288 ps
    * - ``res_ready``
      - in
      - 1
      - ``clk``
      - north
-     - 320 ps
+     - 320 / 288 ps
    * - ``csr_awvalid``, ``csr_awaddr``
      - in
      - 1, 8
      - ``clk_csr``
      - north
-     - 800 ps
+     - 800 / 720 ps
    * - ``csr_wvalid``, ``csr_wdata``, ``csr_wstrb``
      - in
      - 1, 32, 4
      - ``clk_csr``
      - north
-     - 800 ps
+     - 800 / 720 ps
    * - ``csr_awready``, ``csr_wready``
      - out
      - 1 each
      - ``clk_csr``
      - north
-     - 800 ps
+     - 800 / 720 ps
    * - ``csr_bvalid``, ``csr_bresp``
      - out
      - 1, 2
      - ``clk_csr``
      - north
-     - 800 ps
+     - 800 / 720 ps
    * - ``csr_bready``
      - in
      - 1
      - ``clk_csr``
      - north
-     - 800 ps
+     - 800 / 720 ps
    * - ``csr_arvalid``, ``csr_araddr``
      - in
      - 1, 8
      - ``clk_csr``
      - north
-     - 800 ps
+     - 800 / 720 ps
    * - ``csr_arready``
      - out
      - 1
      - ``clk_csr``
      - north
-     - 800 ps
+     - 800 / 720 ps
    * - ``csr_rvalid``, ``csr_rdata``, ``csr_rresp``
      - out
      - 1, 32, 2
      - ``clk_csr``
      - north
-     - 800 ps
+     - 800 / 720 ps
    * - ``csr_rready``
      - in
      - 1
      - ``clk_csr``
      - north
-     - 800 ps
+     - 800 / 720 ps
    * - ``scan_en``
      - in
      - 1

@@ -1403,8 +1403,11 @@ than the shortest. The ``clk_csr`` flops (about 280) are too few for a chain of
 their own, so they head one chain and hand over to ``clk`` flops through one
 lock-up latch. Every other chain stays within ``clk``. The scan ports stand in
 the RTL with ``scan_out`` tied low. A project script swaps the flops to SDFH and
-stitches them by location after global placement, because the flow's scan
-replacement fails on ASAP7. SDFH has only a QN output, so the chains invert, and
+stitches them after global placement, because the flow's scan replacement
+fails on ASAP7. Flops are grouped by the clock gate or port that clocks them,
+and each group runs as one stretch, ordered by location, of the sequence that
+is cut into the chains. A hop between two gate branches meets their clock
+skew, so fewer such hops need fewer hold buffers in shift. SDFH has only a QN output, so the chains invert, and
 a chain with an odd number of flops returns its input inverted. The clock gates
 have their test pins on ``scan_en`` and are transparent during shift.
 

@@ -9,13 +9,19 @@ to four stations of neighbouring access points. For each candidate it finds the
 highest transmit power that keeps each named neighbour under its interference
 limit, checks our SINR target at that power, and returns one candidate with its
 power code. The block is sized for the 320 MHz channel, hardened once and flat
-as ``cloister_srp`` in ASAP7 at 1.125 GHz, and placed three times on the chip.
+as ``cloister_srp`` in ASAP7, and placed three times on the chip.
 
-This page describes release 1.2. Its interface is that of release 1.1 with no
+The block comes in two speed grades from one layout, since parts are binned:
+``clk`` at 1.25 GHz (800 ps) and at 1.125 GHz (889 ps), with ``clk_csr`` at
+half the rate in each. This page describes release 2.0, the implementation
+that signs off at both. Its interface is that of releases 1.1 and 1.2 with no
 change: the same ports, handshakes, register map and reset behaviour, and the
-same ``ID`` (version 0x02). Release 1.2 is a new implementation that gates the
-clocks much closer to the root, so that the block draws less power in idle
-(see `Clock gating`_ and `Release 1.2`_).
+same ``ID`` (version 0x02). Against 1.2 the lane pipeline takes its reserve
+cycle, and power control and the stream combine take added cycles, so a
+decision takes up to 18 cycles longer (see `Stage budget at 1.25 GHz`_).
+Release 1.2 gated the clocks much closer to the root, so that the block draws
+less power in idle, and 2.0 keeps that (see `Clock gating`_ and
+`Release 1.2`_).
 
 The ports and registers are specified in :doc:`interface`. What the chip must
 provide is collected in :doc:`integration`.

@@ -383,31 +383,29 @@ estimate_parasitics -placement
 utl::info FLW 950 "$moved_gates gates moved up their paths with $moved_buffers buffers below them,\
     $removed buffers above the gates removed"
 
-# Clock arrival of release 1.1
-# The chip times against 1.1's mean arrivals (doc/integration.rst, sign-off's clock_arrival figures):
-# clk 270.2 ps at SS and 179.6 ps at FF, clk_csr 287.8 and 175.9. Each round puts one buffer at the head
-# of every branch below a port: on each gate's output, and on each trunk net's loads that lead to no
-# gate (the free-running registers), so the skew within a clock stays as the tree builder left it and
-# only buffers below the gates or on the free-running branch are added. The flow's estimate at this
-# stage read 6.0 ps (clk) and 2.5 ps (clk_csr) above sign-off at SS and 2.4 and 0.9 ps above it at FF on
-# the first 1.2 database, which the aims allow for.
+# Branches of each clock
+# A branch is a gate's output, or on a trunk net the loads that lead to no gate, which are the free-running
+# registers' tree. A free-running branch's head is the input of its first buffer that fans out, so the
+# delay that it gets stands near its own registers. Each head is {name kind value}: a gate's name with its
+# output net, or the name of the trunk net's driver with the head's pins.
 proc branch_heads {port} {
     global branch_gates
     set block [ord::get_db_block]
     set heads {}
     foreach name [dict get $branch_gates $port] {
-        lappend heads [list net [[[$block findInst $name] findITerm GCLK] getNet]]
+        lappend heads [list $name net [[[$block findInst $name] findITerm GCLK] getNet]]
     }
     # Trunk nets are those on a path from the port to a gate.
     set port_net [[$block findBTerm $port] getNet]
-    set trunk_nets [dict create [$port_net getName] $port_net]
+    set trunk_nets [dict create [$port_net getName] [list $port_net $port]]
     foreach entry [gate_paths $port_net {}] {
         foreach inst [lindex $entry 1] {
             set net [[$inst findITerm Y] getNet]
-            dict set trunk_nets [$net getName] $net
+            dict set trunk_nets [$net getName] [list $net [$inst getName]]
         }
     }
-    dict for {name net} $trunk_nets {
+    foreach name [lsort [dict keys $trunk_nets]] {
+        lassign [dict get $trunk_nets $name] net driver
         set pins {}
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
@@ -415,13 +413,59 @@ proc branch_heads {port} {
             set master [[$inst getMaster] getName]
             if {[string match ICG* $master] || [dead_load $inst]} continue
             if {[string match BUF* $master] && [dict exists $trunk_nets [[[$inst findITerm Y] getNet] getName]]} continue
-            lappend pins [sta::find_pin [$iterm getName]]
+            lappend pins $iterm
         }
-        if {[llength $pins]} {
-            lappend heads [list pins $pins]
+        if {![llength $pins]} continue
+        set first [[lindex $pins 0] getInst]
+        while {[llength $pins] == 1 && [string match BUF* [[$first getMaster] getName]]} {
+            set loads [lmap iterm [input_iterms [buffer_output $first]] {expr {[dead_load [$iterm getInst]] ? [continue] : $iterm}}]
+            if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} break
+            set pins $loads
+            set first [[lindex $pins 0] getInst]
         }
+        lappend heads [list "$driver free-running" pins [lmap iterm $pins {sta::find_pin [$iterm getName]}]]
     }
     return $heads
+}
+
+proc input_iterms {net} {
+    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc buffer_output {inst} {
+    return [[$inst findITerm Y] getNet]
+}
+
+# Registers below a list of clock pins, by instance name; SRAMs are left out, as from the mean arrival
+proc head_registers {iterms} {
+    set registers {}
+    foreach iterm $iterms {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[string match ICG* [$master getName]]} {
+            set output [[$inst findITerm GCLK] getNet]
+        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+            set output [buffer_output $inst]
+        } else {
+            if {[$master isSequential]} {
+                lappend registers [$inst getName]
+            }
+            continue
+        }
+        if {$output ne "NULL"} {
+            lappend registers {*}[head_registers [input_iterms $output]]
+        }
+    }
+    return $registers
+}
+
+proc head_iterms {head} {
+    lassign $head name kind value
+    if {$kind eq "net"} {
+        return [input_iterms $value]
+    }
+    return [lmap pin $value {sta::sta_to_db_pin $pin}]
 }
 
 # The centre of a branch head's loads, where its new buffer goes
@@ -437,72 +481,281 @@ proc branch_location {insts} {
     return [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]]
 }
 
-# One buffer of a master at the head of every branch below a port; returns the buffers' names
-proc arrival_round {port master} {
-    set names {}
-    foreach head [branch_heads $port] {
-        lassign $head kind value
-        if {$kind eq "net"} {
-            set loads {}
-            foreach iterm [$value getITerms] {
-                if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
-            }
-            set buffer [insert_buffer -buffer_cell $master -net [$value getName] \
-                -location [branch_location $loads] -buffer_name arrival_delay -net_name arrival_delayed]
-        } else {
-            set loads [lmap pin $value {[sta::sta_to_db_pin $pin] getInst}]
-            set buffer [insert_buffer -buffer_cell $master -load_pins $value \
-                -location [branch_location $loads] -buffer_name arrival_delay -net_name arrival_delayed]
-        }
-        lappend names [get_full_name $buffer]
+# One buffer of a master at a branch head; returns its name
+proc head_buffer {head master} {
+    lassign $head name kind value
+    set loads [lmap iterm [head_iterms $head] {$iterm getInst}]
+    if {$kind eq "net"} {
+        set buffer [insert_buffer -buffer_cell $master -net [$value getName] \
+            -location [branch_location $loads] -buffer_name arrival_delay -net_name arrival_delayed]
+    } else {
+        set buffer [insert_buffer -buffer_cell $master -load_pins $value \
+            -location [branch_location $loads] -buffer_name arrival_delay -net_name arrival_delayed]
     }
-    estimate_parasitics -placement
-    return $names
+    return [get_full_name $buffer]
 }
 
-# Errors against 1.1's arrival at the slow and the fast corner, in ps
-proc arrival_errors {port} {
+# Free-running branches near their registers
+# The tree builder pads each free-running branch with a chain of BUFx24 from the clock entry to the
+# branch's first fan-out, and every one of them toggles in idle. We keep the chain's first buffer, which
+# drives the wire from the entry, take the rest out with the branch's dummy loads, and give each buffer of
+# the branch the smallest master whose loads see at most 40 ps of slew at the slow corner. The arrival
+# rounds below then pad the branch with small buffers at its first fan-out, near its registers.
+proc live_buffers {net} {
+    set buffers {}
+    foreach iterm [input_iterms $net] {
+        set inst [$iterm getInst]
+        if {![dead_load $inst] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend buffers $inst
+        }
+    }
+    return $buffers
+}
+
+# The buffers below a net, deepest first
+proc branch_buffers {net} {
+    set found {}
+    foreach inst [live_buffers $net] {
+        set output [buffer_output $inst]
+        if {$output ne "NULL"} {
+            lappend found {*}[branch_buffers $output]
+        }
+        lappend found $inst
+    }
+    return $found
+}
+
+proc slowest_load_slew {inst} {
+    set slew 0.0
+    foreach iterm [input_iterms [buffer_output $inst]] {
+        set slew [expr {max($slew, [get_property [sta::find_pin [$iterm getName]] slew_max_rise])}]
+    }
+    return $slew
+}
+
+set chain_removed 0
+set dummies_removed 0
+set sized {}
+foreach port {clk clk_csr} {
+    foreach head [branch_heads $port] {
+        lassign $head name kind value
+        if {$kind ne "pins"} continue
+        set root [[sta::sta_to_db_pin [lindex $value 0]] getInst]
+        if {[llength $value] != 1 || ![string match BUF* [[$root getMaster] getName]]} {
+            utl::warn FLW 955 "$name branch of $port does not start with one buffer and keeps its tree"
+            continue
+        }
+
+        # The chain above the first fan-out, up to the trunk net
+        set chain {}
+        set iterm [sta::sta_to_db_pin [lindex $value 0]]
+        while 1 {
+            set driver [driver_of [$iterm getNet]]
+            if {$driver eq "NULL" || [live_loads [$iterm getNet]] != 1} break
+            lappend chain $driver
+            set iterm [$driver findITerm A]
+        }
+        set entry [lindex $chain end]
+        foreach inst [lrange $chain 0 end-1] {
+            set input [[$inst findITerm A] getNet]
+            set root_input [$root findITerm A]
+            $root_input disconnect
+            $root_input connect $input
+            remove_idle_buffer $inst
+            incr chain_removed
+        }
+
+        # Dummy loads
+        set buffers [concat [branch_buffers [buffer_output $root]] [list $root]]
+        if {$entry ne ""} {
+            lappend buffers $entry
+        }
+        foreach inst $buffers {
+            foreach iterm [input_iterms [buffer_output $inst]] {
+                set load [$iterm getInst]
+                if {[regexp {^(INV|BUF)} [[$load getMaster] getName]] && [dead_load $load]} {
+                    remove_idle_buffer $load
+                    incr dummies_removed
+                }
+            }
+        }
+        estimate_parasitics -placement
+
+        # Smallest masters, from the registers up
+        foreach inst $buffers {
+            set original [[$inst getMaster] getName]
+            foreach master {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                estimate_parasitics -placement
+                if {[slowest_load_slew $inst] <= 40.0} break
+            }
+            dict incr sized "$original to [[$inst getMaster] getName]"
+        }
+    }
+}
+estimate_parasitics -placement
+utl::info FLW 954 "free-running branches: $chain_removed chain buffers and $dummies_removed dummy loads removed,\
+    buffers sized [join [lmap {change count} $sized {expr {"$count $change"}}] {, }]"
+
+# Clock arrival of each branch
+# The chip times against 1.1's mean arrivals (doc/integration.rst, sign-off's clock_arrival figures):
+# clk 270.2 ps at SS and 179.6 ps at FF, clk_csr 287.8 and 175.9. Port budgets count from the mean of a
+# clock's registers, and the tree builder balances one gated branch against another only coarsely (the
+# snapshot data capture branch of 1.2 came 21.7 ps early), so every branch is aimed at 1.1's arrival on its
+# own, which also puts the clock's mean there. The flow's estimate at this stage read 6.0 ps (clk) and
+# 2.5 ps (clk_csr) above sign-off at SS and 2.4 and 0.9 ps above it at FF on the first 1.2 database, which
+# the aims allow for.
+
+# Errors of every branch and of each clock's mean against 1.1's arrival, {slow fast} in ps, keyed by
+# branch name and by clock. The registers' arrivals are midway between early and late, as sign-off's
+# mean arrival takes them, and the search stops at the deepest clock pin.
+proc arrival_errors {heads} {
     set aims {clk {slow 270.2 fast 179.6} clk_csr {slow 287.8 fast 175.9}}
     set offsets {clk {slow -6.0 fast -2.4} clk_csr {slow -2.5 fast -0.9}}
-    return [lmap corner {slow fast} {expr {[mean_clock_arrival $port $corner] + [dict get $offsets $port $corner]
-        - [dict get $aims $port $corner]}}]
+    set pins {}
+    set deepest ""
+    set level -1
+    foreach pin [sta::all_registers -clock_pins] {
+        set vertex [lindex [$pin vertices] 0]
+        if {[$vertex level] > $level} {
+            set level [$vertex level]
+            set deepest $pin
+        }
+        dict set pins [[[sta::sta_to_db_pin $pin] getInst] getName] $vertex
+    }
+    get_property $deepest arrival_max_rise
+
+    set errors {}
+    set clock_sums {}
+    foreach port {clk clk_csr} {
+        foreach head [dict get $heads $port] {
+            set sums {slow 0.0 fast 0.0}
+            set count 0
+            foreach register [head_registers [head_iterms $head]] {
+                if {![dict exists $pins $register]} {
+                    utl::error FLW 956 "$register below [lindex $head 0] has no clock pin in the timer"
+                }
+                set vertex [dict get $pins $register]
+                set edge [::clock_arrival::active_edge $vertex]
+                if {$edge eq ""} continue
+                set arrivals [::clock_arrival::at_vertex $vertex $edge]
+                foreach corner {slow fast} {
+                    dict set sums $corner [expr {[dict get $sums $corner] + [dict get $arrivals $port $corner]}]
+                }
+                incr count
+            }
+            if {!$count} continue
+            dict set errors [lindex $head 0] [lmap corner {slow fast} {expr {[sta::time_sta_ui \
+                [expr {[dict get $sums $corner] / $count}]] + [dict get $offsets $port $corner] \
+                - [dict get $aims $port $corner]}}]
+            dict lappend clock_sums $port [list $count [dict get $sums slow] [dict get $sums fast]]
+        }
+        set count [tcl::mathop::+ {*}[lmap entry [dict get $clock_sums $port] {lindex $entry 0}]]
+        dict set errors $port [lmap corner {slow fast} index {1 2} {expr {[sta::time_sta_ui [expr {[tcl::mathop::+ \
+            {*}[lmap entry [dict get $clock_sums $port] {lindex $entry $index}]] / $count}]] \
+            + [dict get $offsets $port $corner] - [dict get $aims $port $corner]}}]
+    }
+    return $errors
 }
 
 proc worst_error {errors} {
     return [tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]]
 }
 
-# Each round tries one buffer of each master at every head and keeps the master that brings the larger of
-# the two errors down the most; the rounds stop when none does. The masters' delays scale differently
-# from SS to FF (RVT the most), which lets the rounds meet 1.1's ratio of SS to FF arrival.
-foreach port {clk clk_csr} {
-    set errors [arrival_errors $port]
-    set rounds {}
-    for {set round 0} {$round < 16} {incr round} {
-        set best ""
-        set best_errors $errors
-        foreach master {BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL} {
-            set names [arrival_round $port $master]
-            set trial [arrival_errors $port]
-            utl::info FLW 951 [format "%s round %d: %d %s give %.1f ps at SS and %.1f ps at FF from 1.1's" \
-                $port $round [llength $names] $master {*}$trial]
-            if {![llength $names]} {
-                utl::error FLW 952 "no branch heads below $port"
-            }
-            remove_buffers {*}$names
-            estimate_parasitics -placement
-            if {[worst_error $trial] < [worst_error $best_errors]} {
-                set best $master
-                set best_errors $trial
+proc all_heads {} {
+    return [dict create clk [branch_heads clk] clk_csr [branch_heads clk_csr]]
+}
+
+# Each round tries one buffer of each of three masters at every head and measures what it adds to each
+# branch at SS and FF. Each branch then takes the mix of up to six buffers of each master whose predicted
+# errors come nearest to 6% short of 1.1's arrival at both corners, with the fewest large buffers within
+# 1 ps of that, if the mix brings its larger error down by 0.5 ps or more. The rounds stop when no branch
+# moves. A branch can only be delayed, and a stack of buffers adds a few percent more or less than the sum
+# of single ones, so each round aims short and leaves the rest to the next, which measures the stack. The
+# masters' delays scale differently from SS to FF (RVT the most, SLVT the least), which lets a branch meet
+# 1.1's ratio of SS to FF arrival. Gated branches take large buffers, which switch only while their gate is
+# open. Free-running branches take small SLVT buffers, and BUFx12f_SL where the branch needs more delay at
+# FF than small ones give.
+set masters {net {BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL} \
+    pins {BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}}
+set errors [arrival_errors [all_heads]]
+set added {}
+for {set round 0} {$round < 12} {incr round} {
+    set steps {}
+    foreach trial {0 1 2} {
+        set names {}
+        dict for {port heads} [all_heads] {
+            foreach head $heads {
+                lappend names [head_buffer $head [lindex [dict get $masters [lindex $head 1]] $trial]]
             }
         }
-        if {$best eq ""} break
-        arrival_round $port $best
-        set errors [arrival_errors $port]
-        lappend rounds $best
+        if {![llength $names]} {
+            utl::error FLW 952 "no branch heads below the clock ports"
+        }
+        estimate_parasitics -placement
+        dict for {name error} [arrival_errors [all_heads]] {
+            dict set steps $name $trial [lmap after $error before [dict get $errors $name] {expr {$after - $before}}]
+        }
+        remove_buffers {*}$names
+        estimate_parasitics -placement
     }
-    utl::info FLW 943 [format "%s after %d rounds (%s): %.1f ps at SS and %.1f ps at FF from 1.1's, estimated" \
-        $port [llength $rounds] [join $rounds ", "] {*}$errors]
+
+    set chosen {}
+    dict for {port heads} [all_heads] {
+        foreach head $heads {
+            set name [lindex $head 0]
+            if {![dict exists $errors $name]} continue
+            set aim [lmap error [dict get $errors $name] {expr {0.06 * $error}}]
+            set options {}
+            for {set combination 1} {$combination < 343} {incr combination} {
+                set counts [list [expr {$combination % 7}] [expr {$combination / 7 % 7}] [expr {$combination / 49}]]
+                set predicted [dict get $errors $name]
+                foreach count $counts trial {0 1 2} {
+                    set predicted [lmap error $predicted step [dict get $steps $name $trial] {expr {$error + $count * $step}}]
+                }
+                set short [lmap error $predicted target $aim {expr {$error - $target}}]
+                lappend options [list [worst_error $short] [lindex $counts 2] [tcl::mathop::+ {*}$counts] $counts \
+                    [worst_error $predicted]]
+            }
+            set least [lindex [lsort -real -index 0 $options] 0 0]
+            set near [lmap option $options {expr {[lindex $option 0] <= $least + 1.0 ? $option : [continue]}}]
+            set best [lindex [lsort -integer -index 1 [lsort -integer -index 2 [lsort -real -index 0 $near]]] 0]
+            if {[lindex $best 4] < [worst_error [dict get $errors $name]] - 0.5} {
+                lappend chosen [list $head [lindex $best 3]]
+            }
+        }
+    }
+    if {![llength $chosen]} break
+    foreach choice $chosen {
+        lassign $choice head counts
+        set name [lindex $head 0]
+        set list {}
+        foreach count $counts master [dict get $masters [lindex $head 1]] {
+            for {set index 0} {$index < $count} {incr index} {
+                head_buffer $head $master
+            }
+            if {$count} {
+                lappend list "$count $master"
+                dict lappend added $name "$count $master"
+            }
+        }
+        utl::info FLW 951 [format "round %d: %s at %s, which was %.1f ps at SS and %.1f ps at FF from 1.1's (%s per buffer)" \
+            $round [join $list ", "] $name {*}[dict get $errors $name] \
+            [join [lmap trial {0 1 2} {format %.1f/%.1f {*}[dict get $steps $name $trial]}] ", "]]
+    }
+    estimate_parasitics -placement
+    set errors [arrival_errors [all_heads]]
+}
+dict for {port heads} [all_heads] {
+    foreach head $heads {
+        set name [lindex $head 0]
+        if {![dict exists $errors $name]} continue
+        set buffers [expr {[dict exists $added $name] ? [join [dict get $added $name] ", "] : "none"}]
+        utl::info FLW 953 [format "%s branch %s: %d registers, %.1f ps at SS and %.1f ps at FF from 1.1's (buffers: %s)" \
+            $port $name [llength [head_registers [head_iterms $head]]] {*}[dict get $errors $name] $buffers]
+    }
+    utl::info FLW 943 [format "%s after %d rounds: %.1f ps at SS and %.1f ps at FF from 1.1's, estimated" \
+        $port $round {*}[dict get $errors $port]]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -606,10 +606,46 @@ utl::info FLW 954 "free-running branches: $chain_removed chain buffers and $dumm
 # 2.5 ps (clk_csr) above sign-off at SS and 2.4 and 0.9 ps above it at FF on the first 1.2 database, which
 # the aims allow for.
 
+# Registers on port paths, by instance name: the walk from each input port forward and from each output
+# port back through the logic, which stops at registers, clock gates and SRAMs. The clock and scan ports
+# are left out.
+proc port_registers {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {$name in {clk clk_csr scan_en} || [string match scan_* $name] || [$bterm getNet] eq "NULL"} continue
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set nets [list [$bterm getNet]]
+        set seen [dict create [[$bterm getNet] getName] 1]
+        while {[llength $nets]} {
+            set net [lindex $nets end]
+            set nets [lrange $nets 0 end-1]
+            foreach iterm [$net getITerms] {
+                if {$forward == [$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[regexp {^(DFF|SDF|ASYNC|DHL|DLL|ICG|fakeram)} [[$inst getMaster] getName]]} {
+                    dict set found [$inst getName] 1
+                    continue
+                }
+                foreach next [$inst getITerms] {
+                    if {$forward != [$next isOutputSignal] || [$next getSigType] ne "SIGNAL" || [$next getNet] eq "NULL"} continue
+                    if {[dict exists $seen [[$next getNet] getName]]} continue
+                    dict set seen [[$next getNet] getName] 1
+                    lappend nets [$next getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
 # Errors of every branch and of each clock's mean against 1.1's arrival, {slow fast} in ps, keyed by
-# branch name and by clock. The registers' arrivals are midway between early and late, as sign-off's
-# mean arrival takes them, and the search stops at the deepest clock pin.
-proc arrival_errors {heads} {
+# branch name and by clock. A branch that holds registers on port paths is measured by the middle of
+# their earliest and latest arrival, since sign-off holds each of them to the clock's mean (40 ps at
+# 800 ps) and some branches spread them over 40 ps; any other branch by its mean. The registers'
+# arrivals are midway between early and late, as sign-off's mean arrival takes them, and the search
+# stops at the deepest clock pin.
+proc arrival_errors {heads ports} {
     set aims {clk {slow 270.2 fast 179.6} clk_csr {slow 287.8 fast 175.9}}
     set offsets {clk {slow -6.0 fast -2.4} clk_csr {slow -2.5 fast -0.9}}
     set pins {}
@@ -631,6 +667,7 @@ proc arrival_errors {heads} {
         foreach head [dict get $heads $port] {
             set sums {slow 0.0 fast 0.0}
             set count 0
+            set ends {}
             foreach register [head_registers [head_iterms $head]] {
                 if {![dict exists $pins $register]} {
                     utl::error FLW 956 "$register below [lindex $head 0] has no clock pin in the timer"
@@ -640,14 +677,26 @@ proc arrival_errors {heads} {
                 if {$edge eq ""} continue
                 set arrivals [::clock_arrival::at_vertex $vertex $edge]
                 foreach corner {slow fast} {
-                    dict set sums $corner [expr {[dict get $sums $corner] + [dict get $arrivals $port $corner]}]
+                    set arrival [dict get $arrivals $port $corner]
+                    dict set sums $corner [expr {[dict get $sums $corner] + $arrival}]
+                    if {[dict exists $ports $register]} {
+                        dict lappend ends $corner $arrival
+                    }
                 }
                 incr count
             }
             if {!$count} continue
+            set middles {}
+            foreach corner {slow fast} {
+                if {[dict exists $ends $corner]} {
+                    set values [dict get $ends $corner]
+                    dict set middles $corner [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+                } else {
+                    dict set middles $corner [expr {[dict get $sums $corner] / $count}]
+                }
+            }
             dict set errors [lindex $head 0] [lmap corner {slow fast} {expr {[sta::time_sta_ui \
-                [expr {[dict get $sums $corner] / $count}]] + [dict get $offsets $port $corner] \
-                - [dict get $aims $port $corner]}}]
+                [dict get $middles $corner]] + [dict get $offsets $port $corner] - [dict get $aims $port $corner]}}]
             dict lappend clock_sums $port [list $count [dict get $sums slow] [dict get $sums fast]]
         }
         set count [tcl::mathop::+ {*}[lmap entry [dict get $clock_sums $port] {lindex $entry 0}]]
@@ -678,7 +727,8 @@ proc all_heads {} {
 # FF than small ones give.
 set masters {net {BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL} \
     pins {BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}}
-set errors [arrival_errors [all_heads]]
+set ports [port_registers]
+set errors [arrival_errors [all_heads] $ports]
 set added {}
 for {set round 0} {$round < 12} {incr round} {
     set steps {}
@@ -693,7 +743,7 @@ for {set round 0} {$round < 12} {incr round} {
             utl::error FLW 952 "no branch heads below the clock ports"
         }
         estimate_parasitics -placement
-        dict for {name error} [arrival_errors [all_heads]] {
+        dict for {name error} [arrival_errors [all_heads] $ports] {
             dict set steps $name $trial [lmap after $error before [dict get $errors $name] {expr {$after - $before}}]
         }
         remove_buffers {*}$names
@@ -744,17 +794,19 @@ for {set round 0} {$round < 12} {incr round} {
             [join [lmap trial {0 1 2} {format %.1f/%.1f {*}[dict get $steps $name $trial]}] ", "]]
     }
     estimate_parasitics -placement
-    set errors [arrival_errors [all_heads]]
+    set errors [arrival_errors [all_heads] $ports]
 }
 dict for {port heads} [all_heads] {
     foreach head $heads {
         set name [lindex $head 0]
         if {![dict exists $errors $name]} continue
         set buffers [expr {[dict exists $added $name] ? [join [dict get $added $name] ", "] : "none"}]
-        utl::info FLW 953 [format "%s branch %s: %d registers, %.1f ps at SS and %.1f ps at FF from 1.1's (buffers: %s)" \
-            $port $name [llength [head_registers [head_iterms $head]]] {*}[dict get $errors $name] $buffers]
+        set registers [head_registers [head_iterms $head]]
+        set on_ports [llength [lmap register $registers {expr {[dict exists $ports $register] ? 1 : [continue]}}]]
+        utl::info FLW 953 [format "%s branch %s: %d registers, %d on port paths, %.1f ps at SS and %.1f ps at FF from 1.1's (buffers: %s)" \
+            $port $name [llength $registers] $on_ports {*}[dict get $errors $name] $buffers]
     }
-    utl::info FLW 943 [format "%s after %d rounds: %.1f ps at SS and %.1f ps at FF from 1.1's, estimated" \
+    utl::info FLW 943 [format "%s after %d rounds: mean %.1f ps at SS and %.1f ps at FF from 1.1's, estimated" \
         $port $round {*}[dict get $errors $port]]
 }
 detailed_placement

@@ -278,7 +278,7 @@ CHECK_THREADS = 4
 CHECK_OPENROAD = openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit
 CHECK_ENVIRONMENT = CHECK_DATABASE=$(CHECK_DATABASE) FLOW_HOME=$(FLOW_HOME)
 
-.PHONY: scan-shift four-state clock-report clock-groups branch-aim vt-mix idle-power idle-census idle-split leakage output-slew sram-power project-checks
+.PHONY: scan-shift four-state clock-report clock-groups vt-mix idle-power idle-census idle-split leakage output-slew sram-power project-checks
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(CHECK_DATABASE) --folder $(CHECKS)/scan_shift
@@ -325,17 +325,6 @@ clock-groups:
 			scripts/clock_groups.tcl > /dev/null || status=1; \
 		grep "^clock_groups:" $(CHECKS)/clock_groups_$$corner.log | grep -v "^clock_groups:    " || status=1; \
 	done; \
-	exit $$status
-
-# A what-if, not a check: on the tree-stage database, each clk branch's mean aimed at the clock's mean
-# (scripts/branch_aim.tcl). The database it writes is read by CHECK_TREE_ESTIMATE=1 make clock-groups.
-BRANCH_AIM_DATABASE ?= $(RESULTS)/4_1_cts.odb
-BRANCH_AIM_OUT ?= build/branch_aim/4_1_cts_aim.odb
-branch-aim:
-	@mkdir -p $(dir $(BRANCH_AIM_OUT))
-	@CHECK_DATABASE=$(BRANCH_AIM_DATABASE) BRANCH_AIM_OUT=$(BRANCH_AIM_OUT) FLOW_HOME=$(FLOW_HOME) $(CHECK_OPENROAD) \
-		-log $(dir $(BRANCH_AIM_OUT))branch_aim.log scripts/branch_aim.tcl > /dev/null; \
-	status=$$?; grep "^branch_aim:" $(dir $(BRANCH_AIM_OUT))branch_aim.log || status=1; \
 	exit $$status
 
 # Before recovery is the closure ECO's database, 6_1_fill.odb, which the final stage starts from.

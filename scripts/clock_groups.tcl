@@ -4,8 +4,9 @@
 # same chain of clock gates from the port (the free-running branch has none), with the group's count
 # and its least, mean and greatest arrival, then the earliest and latest sinks with the cells of their
 # clock path. Registers on port paths (a timing path from an input port or to an output port) are
-# counted apart, since sign-off's port skew judges them. It fails when a sink's path cannot be traced
-# to a clock port.
+# counted apart, since sign-off's port skew judges them. Each clock's free-running branch is also summed
+# up: its buffers, the capacitance that they drive and their power. It fails when a sink's path cannot
+# be traced to a clock port.
 source [file dirname [info script]]/open_design.tcl
 
 set database build/flow/results/asap7/cloister_srp/base/6_final.odb
@@ -80,6 +81,50 @@ foreach clock {clk clk_csr} {
     }
     puts "clock_groups: $clock   [summary $all]  every sink"
     puts "clock_groups: $clock   [summary [on_ports $all]]  every sink on a port path"
+}
+
+# The free-running branch of each clock
+# Its buffers are those on a free-running sink's clock path that lead to no gate. The capacitance that
+# they drive and their own power at this corner count the clock's rate as activity, which is what they
+# draw in idle too.
+set above_gates {}
+set free {}
+foreach sink $sinks {
+    lassign $sink arrival clock name path
+    set steps [lrange $path 1 end]
+    set first_gate [lsearch -index 1 -glob $steps ICG*]
+    if {$first_gate >= 0} {
+        foreach step [lrange $steps 0 [expr {$first_gate - 1}]] {
+            dict set above_gates [lindex $step 0] 1
+        }
+    } else {
+        foreach step $steps {
+            dict set free $clock [lindex $step 0] [lindex $step 1]
+        }
+    }
+}
+foreach clock {clk clk_csr} {
+    set masters {}
+    set capacitance 0.0
+    set power 0.0
+    if {[dict exists $free $clock]} {
+        dict for {inst master} [dict get $free $clock] {
+            if {[dict exists $above_gates $inst]} continue
+            dict incr masters $master
+            set output [[[ord::get_db_block] findInst $inst] findITerm Y]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                check_fail clock_groups "$master $inst on the $clock tree drives nothing"
+            }
+            set net [sta::find_net [[$output getNet] getName]]
+            set capacitance [expr {$capacitance + [$net capacitance [sta::cmd_scene] max]}]
+            lassign [sta::instance_power [sta::find_instance $inst] [sta::cmd_scene]] internal switching
+            set power [expr {$power + $internal + $switching}]
+        }
+    }
+    set count [tcl::mathop::+ 0 {*}[dict values $masters]]
+    puts [format "clock_groups: %s free-running branch: %d buffers (%s), %.1f fF driven, %.4f mW in its buffers" \
+        $clock $count [join [lmap {master number} $masters {expr {"$number $master"}}] ", "] \
+        [expr {$capacitance * 1e15}] [expr {$power * 1e3}]]
 }
 
 # The earliest and latest sinks of each clock, with their clock paths and the arrival at each cell's input

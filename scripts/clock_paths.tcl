@@ -1,4 +1,4 @@
-# Clock paths and port registers, for the clock studies (scripts/clock_groups.tcl, scripts/branch_aim.tcl)
+# Clock paths and port registers, for scripts/clock_groups.tcl
 # Each proc names the calling study in its failures. open_design.tcl gives check_fail.
 
 # The clock path of a sink, port first: each driving cell as {instance master}

@@ -190,7 +190,7 @@ dict for {name net_name} $sram_clock_nets {
         }
     }
     if {$best eq ""} {
-        utl::error FLW 949 "no trunk net of the SRAM branch for $name"
+        utl::error FLW 946 "no trunk net of the SRAM branch for $name"
     }
     $iterm connect $nearest
     set box [$inst getBBox]

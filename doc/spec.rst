@@ -1180,6 +1180,18 @@ the head of the free-running branch) then bring each clock's mean arrival to
 the larger of the two errors down most, since their delays scale differently
 from SS to FF, and the rounds stop when none does.
 
+Release 2.0 holds the port registers within 40 ps of the mean, 5% of 800 ps,
+and 1.2's snapshot data capture branch arrived 21.7 ps early, because its rounds
+kept each branch head's arrival. The rounds now aim every branch on its own
+(each gate output and the free-running loads) at 1.1's mean at SS and FF
+together. Each round measures one buffer of three masters at every branch, and
+each branch takes the mix that brings the larger of its two errors nearest
+zero. A branch with port registers is aimed by the middle of their earliest
+and latest arrival, the others by their mean. The free-running branch loses
+the builder's chain of BUFx24 and its dummy loads, its buffers become the
+smallest SLVT size within 40 ps of slew, and its delay comes from small SLVT
+buffers beside its registers, since every one of them toggles in idle.
+
 Port paths
 ----------
 
@@ -1187,8 +1199,9 @@ Every port path starts or ends at a register near the pins. The readies and
 valids of all ports come from flops (design review R11), so no path runs from an
 input port to an output port. Each reset port reaches only a few flops: its
 copy, and the port registers listed under Resets. ``rst_n`` then has
-889 - 320 - 27 = 542 ps to eleven flops, and ``rst_csr_n`` has
-1,778 - 800 - 27 = 951 ps to six.
+889 - 320 - 27 = 542 ps to eleven flops at 1.125 GHz and 800 - 288 - 27 =
+485 ps at 1.25 GHz, and ``rst_csr_n`` has 1,778 - 800 - 27 = 951 ps and
+1,600 - 720 - 27 = 853 ps to six.
 
 Area and outline
 ================

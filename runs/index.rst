@@ -325,4 +325,6 @@ survivor), ``2026-12-24-drc-seeds.rst`` (DRC over more windows),
 Release 2.0, the 1.25 GHz grade: ``2026-12-25-measure-1.2-at-800.rst`` times
 the 1.2 database with the 1.25 GHz constraints by unit, stage and port group,
 which decides the RTL cuts; ``2026-12-25-scan-order.rst`` orders the scan
-chains by clock branch and finds what the shift hold buffers serve.
+chains by clock branch and finds what the shift hold buffers serve, and
+``2026-12-25-branch-aim.rst`` aims every clock branch at SS and FF together
+in the clock tree stage.

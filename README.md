@@ -121,8 +121,10 @@ priority beside the clean run) passed in 1,124 s, 5 of 5 steps.
   A what-if on the clean run's tree-stage database (`make branch-aim`) aimed each branch's mean at
   the clock's with 2 arrival buffers out and 7 in: the port register farthest from the mean went from
   36.7 to 17.7 ps at SS in the tree-stage estimate, the skew over all sinks from 70.1 to 47.1 ps at
-  SS but from 45.6 to 51.0 ps at FF, as it decides at SS alone. It was neither routed nor signed off
-  and is not part of the flow ([runs/2026-12-24-branch-aim-trial.rst](runs/2026-12-24-branch-aim-trial.rst)).
+  SS but from 45.6 to 51.0 ps at FF, as it decides at SS alone
+  ([runs/2026-12-24-branch-aim-trial.rst](runs/2026-12-24-branch-aim-trial.rst)). For release 2.0
+  the clock tree stage aims every branch at SS and FF together, and the what-if target is gone
+  ([runs/2026-12-25-branch-aim.rst](runs/2026-12-25-branch-aim.rst)).
 - In 1.2 synthesis infers three bank gates below `u_control_gate` (the record store bank and two
   tone counters), as 1.1 has below the ingress gates. The gate-nesting assertion in `flow/synth.tcl`
   guards only the lane and power gates.
@@ -191,7 +193,6 @@ sign-off and is needed to judge any result.
 | `make idle-census` | the registers clocked in the workload's idle window of the netlist simulation, against `scripts/wake_set.txt` (one of the project checks) |
 | `make output-slew` | data slew and margin at every output port at SS (one of the project checks) |
 | `make clock-groups` | a study of skew, not a check: each clock's sinks grouped by the clock gates above them at SS, TT and FF, with the earliest and latest clock paths |
-| `make branch-aim` | a what-if, not a check: on the tree-stage database, each `clk` branch's mean aimed at the clock's mean; `CHECK_TREE_ESTIMATE=1 make clock-groups CHECK_DATABASE=build/branch_aim/4_1_cts_aim.odb` reads the result |
 | `make arc-compare` | every port arc of the hand-off models against release 1.1's in `models/reference_1_1`; arcs worse by over 10 ps are listed |
 | `make arc-table` | the arcs that arc-compare lists, by port, as `doc/arc_changes_1_2.rst` (a generated file) |
 | `make lef-compare` | the hand-off LEF against release 1.1's (`models/reference_1_1`): outline and every pin equal, anything else that differs listed |

@@ -10,8 +10,9 @@ the first placements showed two more (R11 and R12). A review of the
 closure amendments found four (C1 to C4), and a review of the registered
 resets and the SRAM gating found three more (R13 to R15), and a review of the
 lane and power gating found two (R16 and R17). A review of the release 1.1
-result word ECO found four (E1 to E4), and a review of the release 1.2 idle
-power plan found five (I1 to I5). The
+result word ECO found four (E1 to E4), a review of the release 1.2 idle
+power plan found five (I1 to I5), and a review of the 1.25 GHz speed grade
+plan found four (S1 to S4). The
 table keeps each failing case, its severity, the fix now in the
 specification, and the bench run or flow run that covers it. Results are kept
 in ``runs/``.
@@ -398,6 +399,51 @@ in ``runs/``.
      - ``srp_gating_tb`` ``wake`` (clears of ``ERRORS`` in idle against error
        sets one edge before, at and after the clear, each read back);
        ``test=collisions`` of the release bench (a clear against a set)
+   * - S1
+     - A register path loses 89 ps at 800 ps, but a port path loses the
+       period's change less its budget's: 89 ps for the stream ports, 57 ps
+       for the MAC ports and 98 ps for the AXI4-Lite ports and
+       ``rst_csr_n``. 1.2's ``csr_araddr[4:2]`` setup arc of 583.4 ps at SS
+       comes to 1,622.7 ps against 1,600, and a cut in the RTL would add a
+       read cycle that the port sees.
+     - high
+     - Each path class has its own loss. Port paths are closed by cells and
+       placement, never by a cycle that a port sees, and the register-file
+       read keeps its latency.
+     - the measurement of 1.2 at 800 ps by unit and port group
+       (``runs/2026-12-25-measure-1.2-at-800.rst``: the AXI4-Lite inputs
+       miss by 47.7 ps and the stream inputs by 39.7 ps at SS); sign-off of
+       ``cloister_srp_1250`` on the 2.0 database
+   * - S2
+     - 0.83 of 1.2's 1.40 mW idle power at SS is leakage. If about 12,000
+       more cells stay off RVT for the faster clock, the 1.125 GHz part
+       passes 1.779 mW, the figure the chip adopted 1.2 for, while the 15%
+       bar still passes at about 8%.
+     - medium
+     - Idle standard-cell power at SS at 1.125 GHz stays at or below
+       1.779 mW by the same script and windows, and leakage recovery goes on
+       until it holds.
+     - ``make idle-power`` at 1.125 GHz on the 2.0 database, with the idle
+       split beside 1.2's
+   * - S3
+     - The stream ports have 445 ps because the sounding and beamforming
+       units are distant. Scaled to 400 ps at 800 ps, the budget would take
+       45 ps from the chip's longest nets, and the block would be signed off
+       against a budget the chip may not meet.
+     - medium
+     - The 1.25 GHz limits keep 445 ps on ``snap_*`` and ``cand_*``, which
+       leaves 355 ps from the pin to the capture register.
+     - sign-off's port checks at 1.25 GHz; the stream port group rows of
+       ``runs/2026-12-25-measure-1.2-at-800.rst``
+   * - S4
+     - The plan gave 288 ps to every other ``func`` port, while the limits
+       time ``rst_csr_n`` with the AXI4-Lite ports at 720 ps of
+       ``clk_csr``, as 1.2's constraints do. An SDC written from the plan
+       would fail the constraint check.
+     - medium
+     - ``rst_csr_n`` is timed with the AXI4-Lite ports at 720 ps
+       (``constraints/func_1250.sdc``).
+     - sign-off's ``sdc`` check of ``cloister_srp_1250``
    * - 
      - Examined and not taken. The stream readies were said to miss their
        445 ps output budget if their flops sit at the 350 ps insertion cap.

@@ -126,16 +126,35 @@ clean:
 	rm -rf $(WORK_HOME)/results/asap7/cloister_srp/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/cloister_srp/$(FLOW_VARIANT) \
 		$(WORK_HOME)/reports/asap7/cloister_srp/$(FLOW_VARIANT) $(WORK_HOME)/objects/asap7/cloister_srp/$(FLOW_VARIANT)
 
+# Speed grades
+# One database signs off at 1.25 GHz and at 1.125 GHz. GRADE picks the constraints, the locked limits,
+# the sign-off configuration and its output folder for the checks that depend on the clock.
+GRADES = 1250 1125
+GRADE ?= 1250
+SDC_1250 = constraints/func_1250.sdc
+SDC_1125 = constraints/func.sdc
+LIMITS_1250 = signoff/cloister_srp_1250.limits.toml
+LIMITS_1125 = signoff/cloister_srp.limits.toml
+CONFIG_1250 = signoff/cloister_srp_1250.toml
+CONFIG_1125 = signoff/cloister_srp.toml
+SIGNOFF_OUT_1250 ?= build/signoff/cloister_srp_1250
+SIGNOFF_OUT_1125 ?= build/signoff/cloister_srp
+
 # Hand-off views
 # Each timing model is written in a session of its own, since with several corners loaded the fast
 # model takes the slow clock-to-output. Parasitics are sign-off's extraction of each corner when it
 # is newer than the database, and otherwise the flow's own.
 # Two more sessions a corner time the block and the model in the model check's context, and each port
 # where the model is optimistic gets the difference as margin in the hand-off model.
+# The models are written once, in the context of HANDOFF_GRADE. Their arcs do not depend on the
+# period, and the model check times them at both grades. The SDC is written for each grade and for shift.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_DATABASE ?= $(RESULTS)/6_final.odb
-HANDOFF_EXTRACTION = build/signoff/cloister_srp/parasitics
-HANDOFF_ENVIRONMENT = HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_DIR=$(HANDOFF_DIR) FLOW_HOME=$(FLOW_HOME)
+HANDOFF_EXTRACTION ?= build/signoff/cloister_srp/parasitics
+HANDOFF_GRADE ?= 1250
+HANDOFF_CONSTRAINTS = $(foreach grade,$(GRADES),$(basename $(notdir $(SDC_$(grade))))) shift
+HANDOFF_ENVIRONMENT = HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_DIR=$(HANDOFF_DIR) FLOW_HOME=$(FLOW_HOME) \
+	HANDOFF_SDC=$(SDC_$(HANDOFF_GRADE)) HANDOFF_LIMITS=$(LIMITS_$(HANDOFF_GRADE))
 .PHONY: handoff
 handoff:
 	mkdir -p $(HANDOFF_DIR)/logs
@@ -151,9 +170,9 @@ handoff:
 	done
 	$(HANDOFF_ENVIRONMENT) $(OPENROAD) -exit -log $(HANDOFF_DIR)/logs/views.log flow/handoff_views.tcl > /dev/null \
 		|| { tail -5 $(HANDOFF_DIR)/logs/views.log; exit 1; }
-	for mode in func shift; do \
-		$(HANDOFF_ENVIRONMENT) HANDOFF_MODE=$$mode $(OPENROAD) -exit -log $(HANDOFF_DIR)/logs/sdc_$$mode.log flow/handoff_sdc.tcl \
-			> /dev/null || { tail -5 $(HANDOFF_DIR)/logs/sdc_$$mode.log; exit 1; }; \
+	for constraints in $(HANDOFF_CONSTRAINTS); do \
+		$(HANDOFF_ENVIRONMENT) HANDOFF_CONSTRAINTS=$$constraints $(OPENROAD) -exit -log $(HANDOFF_DIR)/logs/sdc_$$constraints.log \
+			flow/handoff_sdc.tcl > /dev/null || { tail -5 $(HANDOFF_DIR)/logs/sdc_$$constraints.log; exit 1; }; \
 	done
 	for corner in SS TT FF; do \
 		$(HANDOFF_ENVIRONMENT) HANDOFF_CORNER=$$corner $(OPENROAD) -exit -log $(HANDOFF_DIR)/logs/slews_$$corner.log flow/handoff_slews.tcl \
@@ -172,18 +191,28 @@ handoff:
 # Model check and readback of the hand-off views
 # Each corner has a block session and then a model session, which reads the block's mean arrival.
 # Outputs of an earlier check are removed first, so a failed block session cannot leave its
-# corner's model compared against old figures.
+# corner's model compared against old figures. make model-check runs model-check-grade at each grade,
+# with the grade's period and port budgets.
 MODEL_CHECK_DATABASE ?= $(HANDOFF_DATABASE)
 MODEL_CHECK_EXTRACTION ?= $(HANDOFF_EXTRACTION)
-MODEL_CHECK_OUT ?= $(HANDOFF_DIR)/model_check
+MODEL_CHECK_OUT ?= $(HANDOFF_DIR)/model_check/$(GRADE)
 MODEL_CHECK_THREADS ?= 2
 MODEL_CHECK_OPENROAD = openroad -no_splash -no_init -threads $(MODEL_CHECK_THREADS) -exit
 MODEL_CHECK_ENVIRONMENT = MODEL_CHECK_DATABASE=$(MODEL_CHECK_DATABASE) MODEL_CHECK_EXTRACTION=$(MODEL_CHECK_EXTRACTION) \
-	MODEL_CHECK_OUT=$(MODEL_CHECK_OUT) HANDOFF_DIR=$(HANDOFF_DIR) FLOW_HOME=$(FLOW_HOME)
-.PHONY: model-check handoff-readback
+	MODEL_CHECK_OUT=$(MODEL_CHECK_OUT) MODEL_CHECK_LIMITS=$(LIMITS_$(GRADE)) HANDOFF_DIR=$(HANDOFF_DIR) FLOW_HOME=$(FLOW_HOME)
+.PHONY: model-check model-check-grade handoff-readback
 model-check:
+	@status=0; \
+	for grade in $(GRADES); do \
+		$(MAKE) --no-print-directory model-check-grade GRADE=$$grade || status=1; \
+	done; \
+	exit $$status
+
+model-check-grade:
+	@test -n "$(LIMITS_$(GRADE))" || { echo "model-check: no grade $(GRADE), only $(GRADES)"; exit 1; }
 	@mkdir -p $(MODEL_CHECK_OUT)
 	@rm -f $(MODEL_CHECK_OUT)/*.tsv $(MODEL_CHECK_OUT)/*.txt $(MODEL_CHECK_OUT)/*.log $(MODEL_CHECK_OUT)/*.out
+	@echo "model-check: grade $(GRADE), $(LIMITS_$(GRADE))"
 	@status=0; \
 	for corner in SS TT FF; do \
 		for side in block model; do \
@@ -197,20 +226,22 @@ model-check:
 	done; \
 	exit $$status
 
-# Port arcs of the hand-off models against release 1.1's. Arcs worse by more than 10 ps are listed,
+# Port arcs of the hand-off models against release 1.2's. Arcs worse by more than 10 ps are listed,
 # and fail only with ARC_COMPARE_FLAGS=--fail-over; a missing port or arc always fails.
 ARC_COMPARE_MODELS ?= $(HANDOFF_DIR)
-ARC_COMPARE_REFERENCE ?= models/reference_1_1
+ARC_COMPARE_REFERENCE ?= models/reference_1_2
+ARC_COMPARE_RELEASES ?= 1.2 to 2.0
 ARC_COMPARE_FLAGS ?=
 .PHONY: arc-compare
 arc-compare:
 	$(PYTHON) scripts/arc_compare.py --models $(ARC_COMPARE_MODELS) --reference $(ARC_COMPARE_REFERENCE) $(ARC_COMPARE_FLAGS)
 
 # The arcs that arc-compare names, by port, for the integration notes (a generated file)
-ARC_TABLE ?= doc/arc_changes_1_2.rst
+ARC_TABLE ?= doc/arc_changes_2_0.rst
 .PHONY: arc-table
 arc-table:
-	$(PYTHON) scripts/arc_compare.py --models $(ARC_COMPARE_MODELS) --reference $(ARC_COMPARE_REFERENCE) --table $(ARC_TABLE)
+	$(PYTHON) scripts/arc_compare.py --models $(ARC_COMPARE_MODELS) --reference $(ARC_COMPARE_REFERENCE) \
+		--releases '$(ARC_COMPARE_RELEASES)' --table $(ARC_TABLE)
 
 # The LEF abstract against 1.1's: outline and every pin equal, everything else that differs listed
 LEF_REFERENCE ?= models/reference_1_1/cloister_srp.lef
@@ -222,8 +253,8 @@ HANDOFF_READBACK_OUT ?= $(HANDOFF_DIR)/readback
 handoff-readback:
 	@mkdir -p $(HANDOFF_READBACK_OUT)
 	@rm -f $(HANDOFF_READBACK_OUT)/*
-	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_READBACK_OUT=$(HANDOFF_READBACK_OUT) FLOW_HOME=$(FLOW_HOME) \
-		$(MODEL_CHECK_OPENROAD) -log $(HANDOFF_READBACK_OUT)/readback.log flow/handoff_readback.tcl \
+	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_READBACK_OUT=$(HANDOFF_READBACK_OUT) HANDOFF_LIMITS=$(LIMITS_$(GRADE)) \
+		FLOW_HOME=$(FLOW_HOME) $(MODEL_CHECK_OPENROAD) -log $(HANDOFF_READBACK_OUT)/readback.log flow/handoff_readback.tcl \
 		> $(HANDOFF_READBACK_OUT)/readback.out 2>&1 \
 		|| { grep "^handoff_readback:" $(HANDOFF_READBACK_OUT)/readback.log || tail -3 $(HANDOFF_READBACK_OUT)/readback.out; exit 1; }
 	@grep "^handoff_readback:" $(HANDOFF_READBACK_OUT)/readback.log
@@ -269,31 +300,38 @@ ci:
 
 # Project checks on the final database
 # Each prints its figure and fails when its target is missed or it cannot run. The variables point
-# them at another database.
+# them at another database. Checks whose figure depends on the clock take GRADE, and project-checks
+# runs them at each grade.
 CHECKS ?= build/checks
 CHECK_DATABASE ?= $(RESULTS)/6_final.odb
-CHECK_SIGNOFF ?= build/signoff/cloister_srp
+CHECK_SIGNOFF ?= $(SIGNOFF_OUT_$(GRADE))
 CHECK_BENCH ?= .
-CHECK_THREADS = 4
+CHECK_THREADS ?= 4
 CHECK_OPENROAD = openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit
-CHECK_ENVIRONMENT = CHECK_DATABASE=$(CHECK_DATABASE) FLOW_HOME=$(FLOW_HOME)
+CHECK_ENVIRONMENT = CHECK_DATABASE=$(CHECK_DATABASE) CHECK_SDC=$(SDC_$(GRADE)) CHECK_LIMITS=$(LIMITS_$(GRADE)) \
+	FLOW_HOME=$(FLOW_HOME)
+CHECK_PYTHON = CHECK_THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) $(PYTHON)
 
-.PHONY: scan-shift four-state clock-report clock-groups vt-mix idle-power idle-census idle-split leakage output-slew sram-power project-checks
+.PHONY: scan-shift four-state clock-report clock-groups vt-mix idle-power idle-census idle-split leakage \
+	output-slew sram-power grade project-checks
+
+grade:
+	@test -n "$(SDC_$(GRADE))" || { echo "no grade $(GRADE), only $(GRADES)"; exit 1; }
 
 scan-shift:
-	$(PYTHON) scripts/scan_shift.py $(CHECK_DATABASE) --folder $(CHECKS)/scan_shift
+	$(CHECK_PYTHON) scripts/scan_shift.py $(CHECK_DATABASE) --folder $(CHECKS)/scan_shift
 
-four-state:
-	$(PYTHON) scripts/four_state.py $(CHECK_DATABASE) --folder $(CHECKS)/four_state
+four-state: grade
+	$(CHECK_PYTHON) scripts/four_state.py $(CHECK_DATABASE) --folder $(CHECKS)/four_state --sdc $(SDC_$(GRADE))
 
 # One session a corner, and the floorplan's utilization as check-floorplan measures it
-clock-report:
+clock-report: grade
 	@mkdir -p $(CHECKS)
 	@status=0; \
 	for corner in SS TT FF; do \
-		$(CHECK_ENVIRONMENT) CHECK_CORNER=$$corner $(CHECK_OPENROAD) -log $(CHECKS)/clock_report_$$corner.log \
+		$(CHECK_ENVIRONMENT) CHECK_CORNER=$$corner $(CHECK_OPENROAD) -log $(CHECKS)/clock_report_$(GRADE)_$$corner.log \
 			scripts/clock_report.tcl > /dev/null || status=1; \
-		grep "^clock_report:" $(CHECKS)/clock_report_$$corner.log || status=1; \
+		grep "^clock_report:" $(CHECKS)/clock_report_$(GRADE)_$$corner.log || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-floorplan DATABASE=$(CHECK_DATABASE) NUM_CORES=$(CHECK_THREADS) \
 		> $(CHECKS)/floorplan.log 2>&1; \
@@ -302,14 +340,19 @@ clock-report:
 	exit $$status
 
 vt-mix:
-	$(PYTHON) scripts/vt_mix.py $(CHECK_DATABASE) --folder $(CHECKS)/vt_mix
+	$(CHECK_PYTHON) scripts/vt_mix.py $(CHECK_DATABASE) --folder $(CHECKS)/vt_mix
 
-idle-power:
-	$(PYTHON) scripts/idle_power.py $(CHECK_DATABASE) --folder $(CHECKS)/idle_power --bench $(CHECK_BENCH)
+# The chip adopted release 1.2 for its idle power, so at 1.125 GHz idle must also stay within 1.2's
+# own target of 1.779 mW at SS.
+IDLE_MAX_MW_1125 = 1.779
+idle-power: grade
+	$(CHECK_PYTHON) scripts/idle_power.py $(CHECK_DATABASE) --folder $(CHECKS)/idle_power --bench $(CHECK_BENCH) \
+		--sdc $(SDC_$(GRADE)) $(if $(IDLE_MAX_MW_$(GRADE)),--idle-max-mw $(IDLE_MAX_MW_$(GRADE)))
 
 # Registers clocked in the idle window of the workload, against scripts/wake_set.txt. It also takes a netlist (.v).
-idle-census:
-	$(PYTHON) scripts/idle_census.py $(CHECK_DATABASE) --folder $(CHECKS)/idle_census --bench $(CHECK_BENCH)
+idle-census: grade
+	$(CHECK_PYTHON) scripts/idle_census.py $(CHECK_DATABASE) --folder $(CHECKS)/idle_census --bench $(CHECK_BENCH) \
+		--sdc $(SDC_$(GRADE))
 
 # Idle and full-load power by register group and clock-tree level. It is not one of project-checks.
 idle-split:
@@ -340,39 +383,71 @@ leakage:
 	exit $$status
 
 # Data slew at each output port at SS, worst first
-output-slew:
+output-slew: grade
 	@mkdir -p $(CHECKS)
-	@$(CHECK_ENVIRONMENT) $(CHECK_OPENROAD) -log $(CHECKS)/output_slew.log scripts/output_slew.tcl > /dev/null; \
-	status=$$?; grep "^output_slew:" $(CHECKS)/output_slew.log || status=1; \
+	@$(CHECK_ENVIRONMENT) $(CHECK_OPENROAD) -log $(CHECKS)/output_slew_$(GRADE).log scripts/output_slew.tcl > /dev/null; \
+	status=$$?; grep "^output_slew:" $(CHECKS)/output_slew_$(GRADE).log || status=1; \
 	exit $$status
 
-# Reads the sign-off run's instance power, so it follows that run.
-sram-power:
-	$(PYTHON) scripts/sram_power.py --signoff $(CHECK_SIGNOFF)
+# Reads the instance power of the grade's sign-off run, so it follows that run.
+sram-power: grade
+	$(PYTHON) scripts/sram_power.py --signoff $(CHECK_SIGNOFF) --limits $(LIMITS_$(GRADE))
 
+# Each check whose figure depends on the clock runs at every grade, the others once at GRADE. Every
+# check runs, and the summary is kept in $(CHECKS)/verdicts.txt.
+PROJECT_CHECKS = scan-shift four-state $(foreach grade,$(GRADES),clock-report/$(grade)) vt-mix \
+	$(foreach grade,$(GRADES),idle-power/$(grade)) idle-census $(foreach grade,$(GRADES),output-slew/$(grade)) \
+	leakage $(foreach grade,$(GRADES),sram-power/$(grade))
 project-checks:
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/verdicts.txt
 	@passed=0; failed=0; \
-	for check in scan-shift four-state clock-report vt-mix idle-power idle-census output-slew leakage sram-power; do \
-		echo "project-checks: $$check"; \
-		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "project-checks: $$check FAILED"; fi; \
+	for step in $(PROJECT_CHECKS); do \
+		check=$${step%/*}; grade=$${step#*/}; \
+		test "$$check" = "$$step" && grade=$(GRADE); \
+		echo "project-checks: $$check at $$grade"; \
+		if $(MAKE) --no-print-directory $$check GRADE=$$grade; then \
+			passed=$$((passed + 1)); echo "project-checks: $$check at $$grade passed" >> $(CHECKS)/verdicts.txt; \
+		else \
+			failed=$$((failed + 1)); echo "project-checks: $$check at $$grade FAILED" | tee -a $(CHECKS)/verdicts.txt; \
+		fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "project-checks: $$passed passed, $$failed failed" | tee -a $(CHECKS)/verdicts.txt; \
 	test $$failed -eq 0
 
-# The whole sign-off: every stage to GDS, the sign-off command, and then the hand-off views with
-# their model check and the project's own checks. It ends on every verdict.
-.PHONY: signoff views
+# The whole sign-off: every stage to GDS, the sign-off command at each grade on the one database, the
+# hand-off views with their model check, and the project's own checks. Every step runs, and the last
+# lines are the verdicts.
+.PHONY: signoff signoff-grades views verdicts
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) --no-print-directory signoff-grades || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	$(MAKE) --no-print-directory verdicts; \
+	exit $$status
+
+signoff-grades:
+	@status=0; \
+	$(foreach grade,$(GRADES),signoff run $(CONFIG_$(grade)) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT_$(grade)) --record || status=1;) \
 	exit $$status
 
 views:
+	@mkdir -p $(HANDOFF_DIR)
+	@rm -f $(HANDOFF_DIR)/verdicts.txt
 	@status=0; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory model-check || status=1; \
-	$(MAKE) --no-print-directory arc-compare || status=1; \
-	$(MAKE) --no-print-directory lef-compare || status=1; \
-	$(MAKE) --no-print-directory project-checks || status=1; \
+	for step in handoff model-check arc-compare lef-compare; do \
+		if $(MAKE) --no-print-directory $$step; then \
+			echo "views: $$step passed" >> $(HANDOFF_DIR)/verdicts.txt; \
+		else \
+			status=1; echo "views: $$step FAILED" | tee -a $(HANDOFF_DIR)/verdicts.txt; \
+		fi; \
+	done; \
 	exit $$status
+
+# The verdict of each sign-off run, each hand-off step and each project check, as last run
+verdicts:
+	@$(foreach grade,$(GRADES),echo "signoff: $(CONFIG_$(grade)) $$(grep -m1 -o '"verdict": "[A-Z]*"' \
+		$(SIGNOFF_OUT_$(grade))/report.json 2> /dev/null || echo 'has no report')";)
+	@cat $(HANDOFF_DIR)/verdicts.txt 2> /dev/null || echo "views: no verdicts in $(HANDOFF_DIR)"
+	@cat $(CHECKS)/verdicts.txt 2> /dev/null || echo "project-checks: no verdicts in $(CHECKS)"

@@ -15,15 +15,19 @@ report_parasitic_annotation
 
 # Functional constraints without their port drivers
 # write_timing_model counts an input's driving cell into every arc that starts there, the clock
-# ports' too, so the chip would count the driver twice. We read a copy of func.sdc without them.
+# ports' too, so the chip would count the driver twice. We read a copy of the SDC without them.
 # scan_en stays free, so that the model keeps its checks, and the chip holds it low in operation.
-set source [open constraints/func.sdc]
+set constraints $::env(HANDOFF_SDC)
+if {![file exists $constraints]} {
+    check_fail handoff "$constraints does not exist"
+}
+set source [open $constraints]
 set text [read $source]
 close $source
 set lines [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\s}]
 foreach line $lines {
     if {![string match #* [string trim $line]] && [string match *set_driving_cell* $line]} {
-        check_fail handoff "constraints/func.sdc sets a driving cell in a form that cannot be left out: $line"
+        check_fail handoff "$constraints sets a driving cell in a form that cannot be left out: $line"
     }
 }
 set model_sdc $folder/logs/model_func_$corner.sdc
@@ -194,4 +198,4 @@ foreach {delay suffix} {max "" min _early} {
     }
 }
 
-puts "handoff: $corner model, area $area um2, leakage [format %.2f [expr {$leakage * 1e6}]] uW"
+puts "handoff: $corner model from $constraints, area $area um2, leakage [format %.2f [expr {$leakage * 1e6}]] uW"

@@ -4,19 +4,23 @@ source scripts/model_context.tcl
 set side $::env(HANDOFF_SIDE)
 set corner $::env(HANDOFF_CORNER)
 set folder $::env(HANDOFF_DIR)
-set entries [port_entries signoff/cloister_srp.limits.toml]
+set limits $::env(HANDOFF_LIMITS)
+if {[catch {list [port_entries $limits] [clock_period $limits]} found]} {
+    check_fail handoff $found
+}
+lassign $found entries period
 set blocktable $folder/logs/margins_block_$corner.tsv
 set modeltable $folder/logs/margins_model_$corner.tsv
 set means_file $folder/logs/margins_means_$corner.txt
 
 # Block side
 if {$side eq "block"} {
-    set means [block_context handoff $::env(HANDOFF_DATABASE) $folder/cloister_srp_$corner.spef $entries $corner]
+    set means [block_context handoff $::env(HANDOFF_DATABASE) $folder/cloister_srp_$corner.spef $entries $period $corner]
     port_paths $blocktable ""
     set sink [open $means_file w]
     puts $sink $means
     close $sink
-    puts "handoff: $corner block ports timed in the model context, mean arrival [format %.1f [dict get $means clk]] ps (clk)"
+    puts "handoff: $corner block ports timed in the model context of $limits, mean arrival [format %.1f [dict get $means clk]] ps (clk)"
     exit 0
 }
 if {$side ne "model"} {
@@ -32,7 +36,7 @@ set means [read $source]
 close $source
 set late $folder/logs/unmargined_$corner.lib
 set early $folder/logs/unmargined_${corner}_early.lib
-model_context handoff $folder/cloister_srp.lef $late $early $entries $means $folder/logs/margins_top_$corner.v $corner
+model_context handoff $folder/cloister_srp.lef $late $early $entries $period $means $folder/logs/margins_top_$corner.v $corner
 port_paths $modeltable block/
 
 # Margins

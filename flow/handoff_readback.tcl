@@ -133,7 +133,11 @@ report_instance block
 
 # Model arcs at each corner
 # Ports at zero delay only show that every corner's arcs time. The budgets are in the model check.
-create_clock -name clk -period 889 [get_ports clk]
+source scripts/model_context.tcl
+if {[catch {clock_period $::env(HANDOFF_LIMITS)} period]} {
+    fail $period
+}
+create_clock -name clk -period $period [get_ports clk]
 create_generated_clock -name clk_csr -source [get_ports clk] -divide_by 2 [get_ports clk_csr]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]

@@ -1,8 +1,13 @@
-# Constraints of one mode as sign-off reads them, written out whole
+# Constraints of one mode and speed grade as sign-off reads them, written out whole
 source scripts/open_design.tcl
 
-set mode $::env(HANDOFF_MODE)
+# constraints/func.sdc is the 1.125 GHz grade and func_1250.sdc the 1.25 GHz one, both of mode func.
+set name $::env(HANDOFF_CONSTRAINTS)
+set mode [regsub {_[0-9]+$} $name ""]
 set folder $::env(HANDOFF_DIR)
+if {![file exists constraints/$name.sdc]} {
+    check_fail handoff "constraints/$name.sdc does not exist"
+}
 open_design handoff $::env(HANDOFF_DATABASE) SS
 read_spef $folder/cloister_srp_SS.spef
 
@@ -10,20 +15,21 @@ read_spef $folder/cloister_srp_SS.spef
 # to a reference register's clock pin. Sign-off picks that register at each corner on its own.
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc constraints/$name.sdc
 
-set sdc $folder/cloister_srp_$mode.sdc
+set sdc $folder/cloister_srp_$name.sdc
 write_sdc -no_timestamp $sdc
 set source [open $sdc]
 set text [read $source]
 close $source
+set period [get_property [get_clocks clk] period]
 set sink [open $sdc w]
-puts $sink "# cloister_srp, mode $mode, from constraints/$mode.sdc with the port budgets resolved at SS."
+puts $sink "# cloister_srp, mode $mode with clk at [format %g $period] ps, from constraints/$name.sdc with the port budgets resolved at SS."
 puts $sink "# The reason for each exception is given in that file."
 puts -nonewline $sink $text
 close $sink
 
 foreach clock {clk clk_csr} {
-    puts "handoff: $mode, mean arrival of $clock at SS [format %.1f [mean_clock_arrival $clock]] ps"
+    puts "handoff: $name, mean arrival of $clock at SS [format %.1f [mean_clock_arrival $clock]] ps"
 }
 puts "handoff: $sdc"

@@ -7,7 +7,7 @@ open_design handoff $::env(HANDOFF_DATABASE) $corner
 read_spef $folder/cloister_srp_$corner.spef
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(HANDOFF_SDC)
 
 set sink [open $folder/logs/slews_$corner.tcl w]
 foreach port [all_inputs] {

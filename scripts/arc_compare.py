@@ -218,7 +218,7 @@ def write_table(path, changes, arguments):
         "     - Arc",
         "     - Bits over",
         "     - Worst change SS / TT / FF (ps)",
-        "     - Worst bit at SS, 1.1 to 1.2 (ps)",
+        f"     - Worst bit at SS, {arguments.releases} (ps)",
     ]
     for (bus, related, kind), row in sorted(rows.items(), key=lambda item: -max(
             (item[1][c][0] for c in ("SS", "TT", "FF") if item[1][c]), default=0)):
@@ -232,7 +232,8 @@ def write_table(path, changes, arguments):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--models", default="build/handoff", help="folder of the models to judge")
-    parser.add_argument("--reference", default="models/reference_1_1", help="folder of the reference models")
+    parser.add_argument("--reference", default="models/reference_1_2", help="folder of the reference models")
+    parser.add_argument("--releases", default="1.2 to 2.0", help="the reference and the new release, for the table")
     parser.add_argument("--limits", default="signoff/cloister_srp.limits.toml")
     parser.add_argument("--threshold", type=float, default=10.0, help="ps")
     parser.add_argument("--fail-over", action="store_true", help="fail on any arc worse than the threshold")

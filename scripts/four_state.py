@@ -18,7 +18,9 @@ def main():
     parser.add_argument("database", nargs="?", default=str(gate_level.FINAL_DATABASE),
                         help="final database (.odb) or netlist (.v)")
     parser.add_argument("--folder", default=str(gate_level.CHECKS / CHECK))
+    parser.add_argument("--sdc", default=str(gate_level.CONSTRAINTS), help="constraints that set the clock")
     arguments = parser.parse_args()
+    period_ns = gate_level.clock_period_ns(CHECK, Path(arguments.sdc))
 
     folder = Path(arguments.folder)
     folder.mkdir(parents=True, exist_ok=True)
@@ -29,7 +31,8 @@ def main():
     sources = [gate_level.ROOT / "scripts" / "four_state_tb.sv", netlist, *models]
     gate_level.run(CHECK, ["iverilog", "-g2012", "-o", str(simulation), "-s", "four_state_tb", *map(str, sources)],
                    folder / "compile.log", 1800)
-    text = gate_level.run(CHECK, ["vvp", "-n", str(simulation)], folder / "simulate.log", 1800)
+    text = gate_level.run(CHECK, ["vvp", "-n", str(simulation), f"+period_ns={period_ns:g}"], folder / "simulate.log",
+                          1800)
 
     results = {}
     for line in text.splitlines():
@@ -52,7 +55,7 @@ def main():
         else:
             print(f"{name:12s} known, {value} at the end")
     print(f"{CHECK}: {len(CONTROLS) - len(unknown)} of {len(CONTROLS)} control outputs known "
-          f"after rst_n for 16 clk and rst_csr_n for 4 clk_csr cycles")
+          f"after rst_n for 16 clk and rst_csr_n for 4 clk_csr cycles, clk at {period_ns * 1000:g} ps")
     if unknown:
         gate_level.fail(CHECK, f"unknown after reset: {' '.join(unknown)}")
     print(f"{CHECK}: PASS")

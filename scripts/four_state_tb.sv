@@ -57,13 +57,20 @@ module four_state_tb;
   int unknown [9];
   int first_unknown [9];
 
-  // clk at 889 ps, clk_csr at half its rate with rising edges together
+  // clk at the period of +period_ns, clk_csr at half its rate with rising edges together
+  real period_ns = 0.0;
   int edges = 0;
-  always begin
-    #0.444 clk = 1;
-    clk_csr = ~clk_csr;
-    edges++;
-    #0.445 clk = 0;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      $display("FOUR_STATE no_period");
+      $finish;
+    end
+    forever begin
+      #(period_ns / 2) clk = 1;
+      clk_csr = ~clk_csr;
+      edges++;
+      #(period_ns / 2) clk = 0;
+    end
   end
 
   initial begin
@@ -77,7 +84,7 @@ module four_state_tb;
 
     // Sample late in each low phase, from the last edge in reset on
     for (int cycle = 0; cycle <= WATCH_CYCLES; cycle++) begin
-      #0.3;
+      #(0.35 * period_ns);
       for (int i = 0; i < 9; i++)
         if (control[8 - i] !== 1'b0 && control[8 - i] !== 1'b1) begin
           unknown[i]++;

@@ -13,7 +13,8 @@ PLATFORM = FLOW_HOME / "platforms" / "asap7"
 RESULTS = ROOT / "build" / "flow" / "results" / "asap7" / "cloister_srp" / "base"
 FINAL_DATABASE = RESULTS / "6_final.odb"
 CHECKS = ROOT / "build" / "checks"
-THREADS = 4
+CONSTRAINTS = ROOT / "constraints" / "func.sdc"
+THREADS = int(os.environ.get("CHECK_THREADS", "4"))
 SRAM_MODELS = [ROOT / "models" / "fakeram_256x64.sv", ROOT / "models" / "fakeram_256x128.sv"]
 RELEASES = [("AO", "211120.lib.gz"), ("INVBUF", "220122.lib.gz"), ("OA", "211120.lib.gz"), ("SEQ", "220123.lib"),
             ("SIMPLE", "211120.lib.gz")]
@@ -43,6 +44,17 @@ def run(check, command, log, timeout, environment=None):
         tail = "\n".join(text.splitlines()[-15:])
         fail(check, f"{command[0]} exited with {finished.returncode}, see {log}\n{tail}")
     return text
+
+
+def clock_period_ns(check, constraints):
+    """Period of clk in a speed grade's constraints, which are in ps."""
+    constraints = Path(constraints)
+    if not constraints.is_file():
+        fail(check, f"{constraints} does not exist")
+    found = re.search(r"^create_clock\s+-name\s+clk\s+-period\s+([0-9.]+)\s", constraints.read_text(), re.M)
+    if not found:
+        fail(check, f"no period of clk in {constraints}")
+    return float(found.group(1)) / 1000
 
 
 def netlist(check, path, folder):

@@ -149,9 +149,11 @@ def main():
     parser.add_argument("--folder", default=str(gate_level.CHECKS / CHECK))
     parser.add_argument("--bench", default=str(gate_level.ROOT), help="folder that holds the testbench's tb/")
     parser.add_argument("--wake-set", default=str(WAKE_SET))
+    parser.add_argument("--sdc", default=str(gate_level.CONSTRAINTS), help="constraints that set the clock")
     arguments = parser.parse_args()
 
     groups = wake_set(Path(arguments.wake_set))
+    period_ns = gate_level.clock_period_ns(CHECK, Path(arguments.sdc))
     folder = Path(arguments.folder)
     folder.mkdir(parents=True, exist_ok=True)
     netlist = gate_level.netlist(CHECK, Path(arguments.database).resolve(), folder)
@@ -161,11 +163,12 @@ def main():
     # Idle window of the workload run
     bench = [Path(arguments.bench) / name for name in idle_power.BENCH_FILES]
     binary = idle_power.build(netlist, gate_level.cell_models(CHECK, netlist, folder), folder, bench)
-    figures = idle_power.workload(binary, folder, CHECK)
+    print(f"clk at {period_ns * 1000:g} ps ({Path(arguments.sdc).name})")
+    figures = idle_power.workload(binary, folder, CHECK, period_ns)
     start, end = (float(figures[name]) for name in idle_power.WINDOWS["idle"])
     if end <= start:
         gate_level.fail(CHECK, f"the idle window {start} to {end} ns is empty")
-    vcd = idle_power.dump(binary, folder, "idle", figures, CHECK)
+    vcd = idle_power.dump(binary, folder, "idle", figures, CHECK, period_ns)
     nets = {net for _, net in [*registers.values(), *gates.values()] if not CONSTANT.fullmatch(net)}
     edges = rising_edges(vcd, nets, end)
     vcd.unlink()

@@ -3,8 +3,12 @@ source [file dirname [info script]]/open_design.tcl
 
 set database $::env(CHECK_DATABASE)
 set corner $::env(CHECK_CORNER)
+set constraints constraints/func.sdc
+if {[info exists ::env(CHECK_SDC)]} {
+    set constraints $::env(CHECK_SDC)
+}
 open_design idle_power $database $corner
-read_sdc constraints/func.sdc
+read_sdc $constraints
 set source [read_parasitics $database $corner]
 read_vcd -scope cloister_srp_tb/dut $::env(CHECK_VCD)
 

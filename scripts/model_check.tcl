@@ -22,19 +22,27 @@ proc report_ports {} {
     }
 }
 
-set entries [port_entries signoff/cloister_srp.limits.toml]
+# Port budgets and period of one speed grade
+set limits signoff/cloister_srp.limits.toml
+if {[info exists ::env(MODEL_CHECK_LIMITS)]} {
+    set limits $::env(MODEL_CHECK_LIMITS)
+}
+if {[catch {list [port_entries $limits] [clock_period $limits]} found]} {
+    check_fail model_check $found
+}
+lassign $found entries period
 set blocktable $out/block_$corner.tsv
 set modeltable $out/model_$corner.tsv
 set means_file $out/means_$corner.txt
 
 if {$side eq "block"} {
-    set means [block_context model_check $::env(MODEL_CHECK_DATABASE) $::env(MODEL_CHECK_EXTRACTION)/$corner.spef $entries $corner]
+    set means [block_context model_check $::env(MODEL_CHECK_DATABASE) $::env(MODEL_CHECK_EXTRACTION)/$corner.spef $entries $period $corner]
     port_paths $blocktable ""
     report_ports
     set sink [open $means_file w]
     puts $sink $means
     close $sink
-    puts "model_check: block at $corner, mean arrival [dict get $means clk] ps (clk), [dict get $means clk_csr] ps (clk_csr)"
+    puts "model_check: block at $corner, clk $period ps ($limits), mean arrival [dict get $means clk] ps (clk), [dict get $means clk_csr] ps (clk_csr)"
     exit 0
 }
 if {$side ne "model"} {
@@ -62,7 +70,7 @@ set source [open $means_file]
 set means [read $source]
 close $source
 model_context model_check $views/cloister_srp.lef $views/cloister_srp_$corner.lib $views/cloister_srp_${corner}_early.lib \
-    $entries $means $out/model_top.v $corner
+    $entries $period $means $out/model_top.v $corner
 port_paths $modeltable block/
 report_ports
 
@@ -127,4 +135,4 @@ if {[llength $failures]} {
     }
     check_fail model_check "$corner [llength $failures] differences over the tolerance of $tolerance ps or unmatched"
 }
-puts "model_check: PASS $corner, model within $tolerance ps of the block on every optimistic difference"
+puts "model_check: PASS $corner at $period ps, model within $tolerance ps of the block on every optimistic difference"

@@ -1,9 +1,12 @@
 # Port context shared by the model check and the hand-off margins, for the block or its model
 source scripts/open_design.tcl
 
-# Port budgets, drivers and loads of the functional mode, from the locked limits
+# Port budgets, drivers and loads of the functional mode, and the clock period, from the locked limits
 # For each key the first entry whose name and mode match binds, as sign-off reads them.
-proc port_entries {file} {
+proc limits_entries {file table} {
+    if {![file exists $file]} {
+        error "$file does not exist"
+    }
     set source [open $file]
     set entries {}
     set inside 0
@@ -13,7 +16,7 @@ proc port_entries {file} {
             if {$inside} {
                 lappend entries $entry
             }
-            set inside [expr {$line eq {[[timing.port]]}}]
+            set inside [expr {$line eq "\[\[$table\]\]"}]
             set entry {}
             continue
         }
@@ -26,6 +29,24 @@ proc port_entries {file} {
         lappend entries $entry
     }
     return $entries
+}
+
+proc port_entries {file} {
+    return [limits_entries $file timing.port]
+}
+
+# Period of clk in ps; clk_csr is divided from it by two.
+proc clock_period {file} {
+    foreach entry [limits_entries $file timing.clock] {
+        if {[dict exists $entry modes] && "func" ni [dict get $entry modes]} continue
+        if {![dict exists $entry period_ns]} continue
+        foreach pattern [dict get $entry name] {
+            if {[string match $pattern clk]} {
+                return [expr {[dict get $entry period_ns] * 1000}]
+            }
+        }
+    }
+    error "no period of clk in $file"
 }
 
 proc port_setting {entries port key} {
@@ -45,8 +66,8 @@ proc port_setting {entries port key} {
 # The clocks enter at the ports, and the budgets count from the block's mean register arrival M at
 # this corner, so each input delay is budget + M and each output delay budget - M. The model has no
 # registers, so it takes M from the block's run.
-proc apply_context {entries means} {
-    create_clock -name clk -period 889 [get_ports clk]
+proc apply_context {entries period means} {
+    create_clock -name clk -period $period [get_ports clk]
     create_generated_clock -name clk_csr -source [get_ports clk] -divide_by 2 [get_ports clk_csr]
     set_clock_uncertainty -setup 27 [all_clocks]
     set_clock_uncertainty -hold 8 [all_clocks]
@@ -80,7 +101,7 @@ proc apply_context {entries means} {
 # Routed block at one corner in the port context
 # Returns the mean arrivals. OpenSTA times a load or driver set after the first timing update
 # wrongly until the parasitics are read again, so the SPEF is read a second time.
-proc block_context {check database spef entries corner} {
+proc block_context {check database spef entries period corner} {
     if {![file exists $spef]} {
         check_fail $check "$spef does not exist"
     }
@@ -97,7 +118,7 @@ proc block_context {check database spef entries corner} {
 
     source /opt/signoff/sdc.tcl
     set ::clock_tree_built 1
-    create_clock -name clk -period 889 [get_ports clk]
+    create_clock -name clk -period $period [get_ports clk]
     create_generated_clock -name clk_csr -source [get_ports clk] -divide_by 2 [get_ports clk_csr]
     set_propagated_clock [all_clocks]
     set_driving_cell -lib_cell [port_setting $entries clk driver] -pin Y [get_ports {clk clk_csr}]
@@ -108,7 +129,7 @@ proc block_context {check database spef entries corner} {
     foreach clock [all_clocks] {
         delete_clock $clock
     }
-    apply_context $entries $means
+    apply_context $entries $period $means
     read_spef $spef
     return $means
 }
@@ -116,7 +137,7 @@ proc block_context {check database spef entries corner} {
 # Model under an empty top
 # The LEF and the late and early Liberty are read as a chip would read them, and every pin of one
 # must be in the other.
-proc model_context {check lef late early entries means topfile corner} {
+proc model_context {check lef late early entries period means topfile corner} {
     foreach file [list $lef $late $early] {
         if {![file exists $file]} {
             check_fail $check "$file does not exist"
@@ -180,7 +201,7 @@ proc model_context {check lef late early entries means topfile corner} {
     link_design model_top
     puts "$check: $corner LEF and Liberty loaded, [llength $lefpins] signal pins, area [get_property $cell area] um2"
 
-    apply_context $entries $means
+    apply_context $entries $period $means
 }
 
 # Worst path from each input and to each output, setup and hold

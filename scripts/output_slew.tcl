@@ -5,15 +5,25 @@ set database build/flow/results/asap7/cloister_srp/base/6_final.odb
 if {[info exists ::env(CHECK_DATABASE)]} {
     set database $::env(CHECK_DATABASE)
 }
+set constraints constraints/func.sdc
+if {[info exists ::env(CHECK_SDC)]} {
+    set constraints $::env(CHECK_SDC)
+}
+if {![file exists $constraints]} {
+    check_fail output_slew "$constraints does not exist"
+}
 open_design output_slew $database SS
 set source [read_parasitics $database SS]
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $constraints
 
 # A limit in the locked limits tightens the Liberty one.
 set limits_file signoff/cloister_srp.limits.toml
 if {[info exists ::env(CHECK_LIMITS)]} {
     set limits_file $::env(CHECK_LIMITS)
+}
+if {![file exists $limits_file]} {
+    check_fail output_slew "$limits_file does not exist"
 }
 set limits [open $limits_file]
 set locked ""
@@ -45,7 +55,7 @@ if {$rows eq ""} {
     check_fail output_slew "no output port"
 }
 
-puts "output_slew: database $database, SS, $source"
+puts "output_slew: database $database, SS, $source, $constraints and $limits_file"
 set over 0
 foreach row [lsort -real -index 0 $rows] {
     lassign $row margin name slew limit driver

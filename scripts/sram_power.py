@@ -10,8 +10,10 @@ from pathlib import Path
 CHECK = "sram_power"
 ROOT = Path(__file__).resolve().parent.parent
 
-# The specification's SRAM power for the IR drop, and the macros of one block
-ASSUMED_MW = {"fakeram_256x64": 3.0, "fakeram_256x128": 5.0}
+# The specification's SRAM power for the IR drop at each speed grade's clk period (ns), since it scales
+# with the clock, and the macros of one block
+ASSUMED_MW = {0.889: {"fakeram_256x64": 3.0, "fakeram_256x128": 5.0},
+              0.8: {"fakeram_256x64": 3.33, "fakeram_256x128": 5.56}}
 INSTANCES = {"fakeram_256x64": 5, "fakeram_256x128": 4}
 
 
@@ -37,13 +39,22 @@ def main():
     with open(arguments.limits, "rb") as limits_file:
         limits = tomllib.load(limits_file)
     added = limits.get("power", {}).get("macro_mw", {})
-    for cell in ASSUMED_MW:
+    periods = [clock.get("period_ns") for clock in limits.get("timing", {}).get("clock", [])
+               if clock.get("name") == "clk" and "func" in clock.get("modes", ["func"])]
+    if not periods or periods[0] not in ASSUMED_MW:
+        fail(f"{arguments.limits} gives clk a period of {periods[0] if periods else 'none'}, "
+             f"and the SRAM power is known at {', '.join(f'{period:g}' for period in ASSUMED_MW)} ns only")
+    period = periods[0]
+    assumed = ASSUMED_MW[period]
+    for cell in assumed:
         if cell not in added:
             fail(f"{arguments.limits} gives no power.macro_mw for {cell}")
 
     figures = json.loads(report.read_text()).get("figures", {})
     if "macro_power_mw" not in figures:
         fail(f"{report} has no macro_power_mw figure")
+    if figures.get("period_ns") != period:
+        fail(f"{report} ran clk at {figures.get('period_ns')} ns, and {arguments.limits} at {period:g} ns")
 
     # Macro rows of the instance table
     macros = []
@@ -55,7 +66,7 @@ def main():
         for row in rows:
             if not row["cell"].startswith("fakeram_"):
                 continue
-            if row["cell"] not in ASSUMED_MW:
+            if row["cell"] not in assumed:
                 fail(f"{row['instance']} is an unknown macro {row['cell']}")
             try:
                 liberty_mw = float(row["total_w"]) * 1e3
@@ -86,15 +97,16 @@ def main():
     for instance, cell, liberty_mw in sorted(macros):
         addition = 0.0 if includes_addition else added[cell]
         counted = liberty_mw + addition
-        verdict = "ok" if counted >= ASSUMED_MW[cell] else "LOW"
+        verdict = "ok" if counted >= assumed[cell] else "LOW"
         misses += verdict == "LOW"
         print(f"{instance:28} {cell:16} {liberty_mw:10.3f} {added[cell]:8.3f} {counted:10.3f} "
-              f"{ASSUMED_MW[cell]:10.1f} {verdict}")
+              f"{assumed[cell]:10.2f} {verdict}")
 
-    print(f"macros counted {counted_total:.3f} mW by sign-off")
+    print(f"macros counted {counted_total:.3f} mW by sign-off in {folder}, clk at {period * 1000:g} ps")
     if misses:
         fail(f"{misses} of {len(macros)} SRAMs count less than the power the IR drop assumes")
-    print(f"{CHECK}: PASS {len(macros)} SRAMs at or above 3 mW (256x64) and 5 mW (256x128)")
+    print(f"{CHECK}: PASS {len(macros)} SRAMs at or above {assumed['fakeram_256x64']:g} mW (256x64) and "
+          f"{assumed['fakeram_256x128']:g} mW (256x128)")
 
 
 if __name__ == "__main__":

@@ -272,7 +272,7 @@ srp_sram_FILES = rtl/srp_sram_256x64.sv rtl/srp_sram_256x128.sv models/fakeram_2
 .PHONY: model-test unit-test signoff-function signoff-early ci
 
 model-test:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_grades.py
 
 unit-test:
 	mkdir -p build/unit

@@ -78,7 +78,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func_1250.sdc"
     ]
   },
   "goal": {

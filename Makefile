@@ -287,6 +287,7 @@ signoff-function:
 
 signoff-early: global-place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
+	signoff run $(CONFIG_1250) -j $(SIGNOFF_JOBS) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early_1250
 
 # The README's test command. Every step runs, and the last line counts them.
 ci:

@@ -115,6 +115,21 @@ SLVT 8.7%, LVT 12.9% and RVT 78.3% (1.2: 4.1, 10.5 and 85.4% of 56,107).
 What was not done
 -----------------
 
-The views, the model check and the project checks at both grades were run
-after this record's sign-off; their results are in the README. No clean run,
-``--release`` or CI of a release was done on this database.
+``make views`` and ``make project-checks`` then ran on this database.
+
+* The hand-off wrote an SDC for each grade and shift. The model check passed
+  at SS, TT and FF at 800 and 889 ps (worst optimistic difference 0.01 ps),
+  and the LEF equals 1.1's.
+* The arc comparison against 1.2's models fails. 2,291 arc edges are worse by
+  more than 10 ps, the largest ``scan_out[9]`` clock to output, +293.8 ps at
+  SS, since the chains now end where the cut falls. 48 arcs are missing or
+  new on ``scan_in[4]`` and ``scan_in[6]``, whose chains swapped clocks when
+  the crossing chain moved to another port.
+* 10 of 13 project checks pass. The clock report at 1.25 GHz fails on the port
+  register above, and output slew fails at both grades on ``scan_out[12]``
+  (357.9 ps against 320 ps, driven by ``output422``).
+* Idle at 1.25 GHz is 1.5020 mW at SS and 0.5069 mW at TT, against full load
+  of 30.3064 and 35.6710 mW. TT leakage in standard cells is 119.35 uW before
+  recovery and 102.15 uW after (1.2: 86.34 and 74.10 uW).
+
+No clean run, ``--release`` or CI of a release was done on this database.

@@ -327,4 +327,6 @@ the 1.2 database with the 1.25 GHz constraints by unit, stage and port group,
 which decides the RTL cuts; ``2026-12-25-scan-order.rst`` orders the scan
 chains by clock branch and finds what the shift hold buffers serve, and
 ``2026-12-25-branch-aim.rst`` aims every clock branch at SS and FF together
-in the clock tree stage.
+in the clock tree stage; ``2026-12-25-checks-two-grades.rst`` runs the project
+checks at both grades on 1.2's database, and ``2026-12-25-flow-2.0.rst`` is
+the first implementation of 2.0 at 800 ps with both sign-off verdicts.

@@ -5,7 +5,8 @@ trigger from the MAC it projects four candidate two-stream precoders onto the ch
 station and up to four neighbouring stations, finds for each candidate the highest transmit power
 that keeps every named neighbour under its limit and meets our SINR target, and returns one
 candidate with its power code. It is a flat hard macro in ASAP7 at 1.125 GHz (889 ps) with nine
-SRAMs and four projection lanes, placed three times on the chip.
+SRAMs and four projection lanes, placed three times on the chip. Release 2.0, in work, adds a
+1.25 GHz (800 ps) grade that signs off on the same layout.
 
 ![placement by unit](runs/units-1.2.png)
 
@@ -28,7 +29,7 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 | 1.0 | the block as first handed to the chip | clean run of 3cae1d9, reproduced by the clean runs of fdb0b72 and c608834 with the same figures | signed off |
 | 1.1 | 1.0 with the feasible mask in `res_data[21:18]` and `LAST`, and `ID` version 0x02, made as a functional ECO on the routed 1.0 database | clean run of c608834, with the same figures as the clean run of fdb0b72 | signed off |
 | 1.2 | a re-implementation of 1.1 for idle power, with 1.1's function, interface, pins, outline and mean clock arrivals | clean run of b9ecf66 ([runs/2026-12-24-clean-run-1.2.rst](runs/2026-12-24-clean-run-1.2.rst)); release commit 31fc75a | signed off |
-| 2.0 | the 1.25 GHz speed grade of 1.2, one database signed off at 1.25 GHz (`signoff/cloister_srp_1250.toml`) and at 1.125 GHz (`signoff/cloister_srp.toml`) | none yet | in work |
+| 2.0 | the 1.25 GHz speed grade of 1.2, one database signed off at 1.25 GHz (`signoff/cloister_srp_1250.toml`) and at 1.125 GHz (`signoff/cloister_srp.toml`) | none yet; first implementation at 240dba7 ([runs/2026-12-25-flow-2.0.rst](runs/2026-12-25-flow-2.0.rst)) | in work: 1.125 GHz signs off, 1.25 GHz misses port skew by 0.2 ps |
 
 The repository holds no release tag, so each release is named by its commit. The figures of
 1.1 and 1.0, and the way to rebuild them from commit b4c6289, are in
@@ -38,6 +39,44 @@ Release 1.2 is rebuilt from its release commit 31fc75a with `make signoff NUM_CO
 the current locked limits such a rebuild fails the lock group, and only that group, on one file:
 the limits of the 1.25 GHz grade, `signoff/cloister_srp_1250.limits.toml`, which that commit does
 not carry.
+
+### Release 2.0 in work
+
+Release 2.0 is the 1.25 GHz grade. The RTL cuts the paths whose logic alone did not fit 800 ps at
+SS in LVT ([runs/2026-12-25-measure-1.2-at-800.rst](runs/2026-12-25-measure-1.2-at-800.rst)), the
+scan chains follow the clock branches, and the clock tree stage aims every branch at SS and FF
+together. One run of the flow at 800 ps exists, with the database of the flow inputs of commit
+240dba7; it is not a clean run, and no release has been made. Every figure below is from that
+run ([runs/2026-12-25-flow-2.0.rst](runs/2026-12-25-flow-2.0.rst)) unless it names another.
+
+| target | figure | state |
+|---|---|---|
+| sign-off at 1.125 GHz (`signoff/cloister_srp.toml`) | SIGNOFF PASS, 29 passed | closed on this run |
+| sign-off at 1.25 GHz (`signoff/cloister_srp_1250.toml`) | SIGNOFF FAIL, 28 passed; port skew 40.2 ps against 40 ps at SS, 2 of 305 port registers (`g_snap[0].u_sram.wd_in`) | open |
+| setup at 1.25 GHz, SS / TT / FF | +11.1 / +106.3 / +150.3 ps, TNS 0 (shift +1,466.4 ps at SS) | closed on this run |
+| setup at 1.125 GHz, SS / TT / FF | +100.1 / +195.3 / +239.3 ps | closed on this run |
+| hold, both modes, SS / TT / FF | +28.8 / +21.0 / +9.4 ps | closed on this run |
+| idle standard-cell power at SS at 1.125 GHz, at most 1.779 mW | 1.4707 mW (1.2: 1.4034); 0.4732 mW at TT; 5.4% of full load at SS | closed on this run |
+| decision time, at most 2,860 cycles at four lanes | 2,673 cycles (1.2: 2,655) | closed |
+| Vt mix, SLVT at most 28%, RVT at least 35% | SLVT 8.7%, LVT 12.9%, RVT 78.3% of 55,319 cells | closed on this run |
+| IR drop at 1.25 GHz with the scaled SRAM power | VDD 2.28%, VSS 2.58% | closed on this run |
+| shift hold buffers | 4,516 at the tree stage (1.2: 5,121); most of the rest serve functional hold ([runs/2026-12-25-scan-order.rst](runs/2026-12-25-scan-order.rst)) | reported |
+| idle and full-load power at 1.25 GHz, SS / TT | idle 1.5020 / 0.5069 mW, full load 30.3064 / 35.6710 mW (5.0% at SS) | closed on this run |
+| views (`make views`) | hand-off with an SDC for each grade; model check passes at SS, TT and FF at 800 and 889 ps (worst optimistic 0.01 ps); LEF equal to 1.1's | closed on this run |
+| arcs against 1.2's models (`make arc-compare`) | FAIL: 2,291 arc edges worse by over 10 ps (largest `scan_out[9]` clock to output, +293.8 ps at SS, as chains now end away from their pins), 48 missing or new on `scan_in[4]` and `scan_in[6]`, whose chains swapped clocks when the crossing chain moved | open |
+| project checks at both grades (`make project-checks`) | 10 of 13 pass: scan shift (48 of 48 shifts), four-state, Vt mix, idle power at both grades, idle census (48 registers, all in the wake set), clock report at 1.125 GHz, leakage, SRAM power at both grades. Three fail: the clock report at 1.25 GHz (the port register above) and output slew at both grades (`scan_out[12]` 357.9 ps against 320 ps, a chain end far from its pin) | open |
+| TT leakage in standard cells, before and after recovery | 119.35 and 102.15 uW (1.2: 86.34 and 74.10 uW) | reported |
+| clean `make signoff`, `--release` on both, CI of the release | not run | open |
+
+The port skew miss is one leaf of the snapshot data capture branch, 40.2 ps early at SS, 29.5 ps at
+TT and 24.4 ps at FF. A clock buffer at those registers in the closure ECO was tried on a copy and
+took the FF hold of their input paths to -2.2 ps after the reroute, so it was taken out again; the
+mend belongs in the clock tree stage, before hold repair. The choice for `u_read_gate`, which a
+port enables and which stands at the clock entry, is kept from 1.2: in the 1.2 database its clock
+arrives 64.7 ps after the edge and its registers' at 272.4 ps, through 8 delay buffers below it
+that together draw 29.4 uW at SS at 1.125 GHz when clocked. Standing below them would move its
+clock about 150 ps later and take about that much off the `csr_arvalid` setup arc, for about
+0.028 mW more idle power at SS (estimates from that database, not a run).
 
 ### Release 1.2 figures
 
@@ -59,8 +98,8 @@ One clean `make signoff NUM_CORES=12 SIGNOFF_JOBS=10` of b9ecf66, in a fresh clo
 limits with an empty build folder, ran in one piece in 9,675 s (161 minutes; the machine was shared
 for part of it) with exit status 0: SIGNOFF PASS with 29 checks passed, the hand-off views written,
 the model check passed at SS, TT and FF, the LEF equal to 1.1's, and all 9 project checks passed
-([runs/2026-12-24-clean-run-1.2.rst](runs/2026-12-24-clean-run-1.2.rst)). `runs/signoff.csv` holds
-its sign-off figures. `signoff run --release` then passed on that database from a checkout of
+([runs/2026-12-24-clean-run-1.2.rst](runs/2026-12-24-clean-run-1.2.rst)). `runs/signoff.csv` at
+31fc75a holds its sign-off figures; on the main line it now holds those of the first 2.0 run. `signoff run --release` then passed on that database from a checkout of
 34a8285, which adds only records and documents (30 passed, 730 s;
 [runs/2026-12-24-release-1.2.rst](runs/2026-12-24-release-1.2.rst), with the idle split of the
 released database beside 1.1's). CI (`.ci/run` in a fresh clone of b9ecf66 with an empty HOME, at the lowest
@@ -180,7 +219,7 @@ sign-off and is needed to judge any result.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, unit benches, `signoff --only lock,design,bench,mutants`, the flow through global placement with its constraint and floorplan checks, and `signoff --early` on the placed database |
+| `make ci` | the test command: model tests (with `tests/test_grades.py`, which holds the two grades' design files and configurations equal except in the grade), unit benches, `signoff --only lock,design,bench,mutants`, the flow through global placement with its constraint and floorplan checks, and `signoff --early` at both grades on the placed database |
 | `make place` | synthesis, floorplan, grid, scan swap, global placement, chain stitching and detailed placement |
 | `make report-place` | placed timing at SS by clock |
 | `make check-floorplan` | floorplan and scan targets on a placed database |
@@ -188,16 +227,17 @@ sign-off and is needed to judge any result.
 | `make handoff` | GDS, abstract LEF, netlist and supply netlist, SPEF, SDC of each mode, scan chain file, and a Liberty model (late and early) at SS, TT and FF in `build/handoff` |
 | `make model-check` | times the routed block and its Liberty model at each corner in the same context and fails where the model is optimistic by over 5 ps in any check |
 | `make handoff-readback` | reads the LEF and the six Liberty models into OpenROAD under an empty top |
-| `make project-checks` | scan shift, four-state simulation, clock insertion and skew, Vt mix, idle power, the idle census, output slew, leakage and SRAM power on the final database |
+| `make project-checks` | scan shift, four-state simulation, clock insertion and skew, Vt mix, idle power, the idle census, output slew, leakage and SRAM power on the final database; the checks whose figure depends on the clock run at both grades, and `GRADE=1250` or `GRADE=1125` runs one check at one grade |
 | `make idle-split` | idle and full-load standard-cell power by register group and clock-tree level at SS and TT |
 | `make idle-census` | the registers clocked in the workload's idle window of the netlist simulation, against `scripts/wake_set.txt` (one of the project checks) |
 | `make output-slew` | data slew and margin at every output port at SS (one of the project checks) |
 | `make clock-groups` | a study of skew, not a check: each clock's sinks grouped by the clock gates above them at SS, TT and FF, with the earliest and latest clock paths |
-| `make arc-compare` | every port arc of the hand-off models against release 1.1's in `models/reference_1_1`; arcs worse by over 10 ps are listed |
+| `make arc-compare` | every port arc of the hand-off models against release 1.2's in `models/reference_1_2`; arcs worse by over 10 ps are listed |
 | `make arc-table` | the arcs that arc-compare lists, by port, as `doc/arc_changes_1_2.rst` (a generated file) |
 | `make lef-compare` | the hand-off LEF against release 1.1's (`models/reference_1_1`): outline and every pin equal, anything else that differs listed |
 | `make pictures` | placement by unit and the clock tree by gate, as PNG files |
-| `make signoff NUM_CORES=12` | `make final`, `signoff run --record`, then the hand-off views, the model check, the arc and LEF comparisons and the project checks; it ends on every verdict |
+| `make signoff NUM_CORES=12` | `make final`, `signoff run --record` at 1.25 GHz and at 1.125 GHz on the one database, then the hand-off views (an SDC for each grade), the model check at both grades, the arc and LEF comparisons and the project checks; it ends on every verdict |
+| `scripts/grade_paths.tcl`, `scripts/grade_table.py` | a study, not a check: every endpoint's worst path by unit, pipeline stage and port group, with what-ifs for one cell flavour and for logic alone (commands in [runs/2026-12-25-measure-1.2-at-800.rst](runs/2026-12-25-measure-1.2-at-800.rst)) |
 
 `build/` holds every result. A stage is redone when the content of its inputs changes
 (`flow/freshen.py`), so a kept build folder stays in step with the checkout.

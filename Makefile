@@ -274,13 +274,41 @@ srp_sram_FILES = rtl/srp_sram_256x64.sv rtl/srp_sram_256x128.sv models/fakeram_2
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_grades.py
 
-unit-test:
+unit-test: reset-start
 	mkdir -p build/unit
 	$(foreach unit,$(UNIT_BENCHES),rm -rf build/unit/$(unit) && \
 		verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(unit)_tb \
 			--Mdir build/unit/$(unit) tests/unit/$(unit)_tb.sv $($(unit)_FILES) > build/unit/$(unit).log 2>&1 && \
 		build/unit/$(unit)/V$(unit)_tb > build/unit/$(unit).result && \
 		grep -H "BENCH PASS" build/unit/$(unit).result &&) true
+
+# The whole block from random start states: each seed gives every register, latch and SRAM word a
+# new random value at time 0, and each run applies rst_n, rst_csr_n or both at their minimum lengths.
+RESET_START_SEEDS ?= $(shell seq 1 64)
+RESET_START_FILES = $(filter rtl/%.sv,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")) \
+	models/fakeram_256x64.sv models/fakeram_256x128.sv
+
+.PHONY: reset-start
+reset-start:
+	mkdir -p build/unit
+	rm -rf build/unit/srp_reset_start build/unit/srp_reset_start.result
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --top-module srp_reset_start_tb \
+		--Mdir build/unit/srp_reset_start tests/unit/srp_reset_start_tb.sv $(RESET_START_FILES) \
+		> build/unit/srp_reset_start.log 2>&1
+	@failed=0; runs=0; \
+	for seed in $(RESET_START_SEEDS); do for reset in core csr both; do \
+		runs=$$((runs + 1)); \
+		build/unit/srp_reset_start/Vsrp_reset_start_tb +verilator+rand+reset+2 +verilator+seed+$$seed +reset=$$reset \
+			> build/unit/srp_reset_start.run 2>&1; \
+		if grep -q "BENCH PASS" build/unit/srp_reset_start.run; then \
+			echo "seed $$seed reset=$$reset: pass" >> build/unit/srp_reset_start.result; \
+		else \
+			failed=$$((failed + 1)); echo "seed $$seed reset=$$reset: FAIL" >> build/unit/srp_reset_start.result; \
+			grep -m3 "ERROR" build/unit/srp_reset_start.run | sed "s/^/  seed $$seed reset=$$reset: /" | tee -a build/unit/srp_reset_start.result; \
+		fi; \
+	done; done; \
+	echo "reset-start: $$((runs - failed)) of $$runs runs pass" | tee -a build/unit/srp_reset_start.result; \
+	test $$runs -gt 0 && test $$failed -eq 0
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function

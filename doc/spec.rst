@@ -692,7 +692,10 @@ guard:
   on ``rst_n``, and the enable register of the ``clk_csr`` gate, which is
   forced to 1 on ``rst_csr_n``. Each gate then passes edges k+1 to m, or the
   ``clk_csr`` edges at which ``csr_rst_n`` is in force, which are exactly the
-  edges at which the flops behind it are reset. Registers that take
+  edges at which the flops behind it are reset. The ``clk_csr`` gate's flops
+  are the two response flags, which sample the port and are reset from K on,
+  so that gate also takes the ``rst_csr_n`` port itself in its enable and
+  passes K from any start state. Registers that take
   ``core_rst_n`` are never behind a local gate from synthesis, because
   synthesis gates no bank that has a reset, so each of them sees every edge
   that its root gate passes. The two ingress data gates are not forced,
@@ -934,9 +937,10 @@ so its flat name starts with the instance name.
      - ``clk_csr``
      - the B and R response flags (``csr_bvalid``, ``csr_rvalid``)
      - ``csr_clock_enable``, from ``csr_awvalid`` and ``csr_wvalid``,
-       ``csr_arvalid`` and a pending response, forced on ``rst_csr_n``
+       ``csr_arvalid`` and a pending response, forced on ``rst_csr_n``,
+       ORed with the inverted ``rst_csr_n`` port
      - from the acceptance edge T until the ``clk_csr`` edge after the
-       response handshake, and K+2 to M
+       response handshake, and K to M
 
 The control gate opens on the edge after the trigger acceptance edge a,
 because its enable samples ``trig_valid`` with ``trig_ready`` at a, and busy
@@ -959,9 +963,11 @@ write valids, or the read valid, and takes the transfer at T = E+1. The
 ``clk_csr`` gate's enable samples the same valids at E, so the gate passes T.
 It stays open while a response is pending
 and for one edge after it clears. The two response flags sample the
-``rst_csr_n`` port. The gate passes K whenever a response is pending or a
-transfer completes at K, so both flags are 0 from the cycle after K as in
-1.1, and an idle slave has nothing to clear.
+``rst_csr_n`` port and must be 0 from the cycle after K from any start state,
+as power-up or scan shift leaves it. The enable register is forced only at K
+itself, so the gate's enable is that register ORed with the inverted
+``rst_csr_n`` port, which is low through the low phase before K. The gate
+therefore passes K to M, and an idle slave has nothing to clear.
 
 .. list-table:: Bank clock gates
    :header-rows: 1
@@ -1501,7 +1507,7 @@ result word and register against the reference model's values and prints
      - the failing cases of the rows in :doc:`design_review`
    * - ``test=resets``
      - each reset alone and both together, at the minimum length, from a
-       random start state, in mid-traffic, in each cycle of a register
+       start state reached by random traffic, in mid-traffic, in each cycle of a register
        transfer, with a trigger, a beat and a register access offered at the
        first edge of each reset, and an access in the first cycle after it
    * - ``test=random``
@@ -1526,9 +1532,10 @@ the ports and the tables in `Clock gating`_:
   is in force,
 * the control, trigger, result, write and read gates pass exactly the edges
   that their groups need (a+1 to r+1, a, r, T and the edges in force),
-* the ``clk_csr`` gate passes every edge that takes a transfer or is in
-  force, and none unless a valid, a ready, a response or a reset was seen at
-  one of the two ``clk_csr`` edges before,
+* the ``clk_csr`` gate passes every edge that takes a transfer, samples
+  ``rst_csr_n`` low or is in force, and none unless one of these holds or a
+  valid, a ready, a response or a reset was seen at one of the two ``clk_csr``
+  edges before,
 * the lane, power, SRAM and ingress gates pass no edge in idle,
 * with ``scan_en`` high every gate passes every edge.
 
@@ -1598,7 +1605,26 @@ stream combine, with the bounds given under Arithmetic as the reason. They are
 the only lines and branches that the bench leaves unreached. Mutants
 that survive are answered with better tests. Beyond the bench, project scripts
 simulate a shift through each scan chain and run a short four-state
-simulation in which no control output is unknown after reset.
+simulation of the final netlist, which starts with every register unknown and
+samples the control outputs from the last edge of the resets on, so it finds an
+output that is still unknown after reset but not one that is known and wrong
+during it.
+
+Neither bench starts from an arbitrary register state: the start state of
+``test=resets`` is one that random traffic reaches. The unit bench
+``tests/unit/srp_reset_start_tb.sv`` (``make reset-start``, part of ``make
+unit-test``) does. Verilator gives every register, clock-gate latch and SRAM
+word of the RTL a random value at time 0, for each of 64 seeds, as power-up or
+scan shift leaves them. With every other input at 0, the bench applies
+``rst_n`` alone, ``rst_csr_n`` alone, and both together from the first edge,
+each at its minimum length. It checks every handshake output in every cycle
+from the one after k or K, as the Resets table of :doc:`interface` gives them:
+``trig_ready``, ``snap_tready``, ``cand_tready`` and ``res_valid`` low through
+the cycle that ends at m, ``res_data`` 0 from k+1, the five AXI4-Lite
+handshakes low through the cycle that ends at M, and ``trig_ready`` low from
+the cycle after K+1 through the cycle that ends at M+1. After the resets it
+checks that no handshake rises without a valid and that ``trig_ready`` is high
+from the cycle after m. It is built with ``LANES`` at 4 only.
 
 RTL freeze
 ==========

@@ -155,10 +155,12 @@ module cloister_srp #(
   // Register file gates
   // The write and read banks load at their acceptance edges, which the root gate's
   // registered enable would pass one edge late, so they have bank gates of their own.
-  // A csr reset comes with no handshake, so it opens them too.
+  // A csr reset comes with no handshake, so it opens them too. The response flags clear
+  // at K, the first edge that samples rst_csr_n low, while the registered enable is set
+  // only at K itself, so the rst_csr_n port opens the root gate for K from any state.
   srp_clock_gate u_csr_gate (
     .clk(clk_csr),
-    .enable(csr_clock_enable),
+    .enable(csr_clock_enable | ~rst_csr_n),
     .test_enable(scan_en),
     .gated_clk(response_clk)
   );

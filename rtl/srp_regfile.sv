@@ -91,7 +91,8 @@ module srp_regfile #(
   end
 
   // A response changes only on an edge that its root gate passes, since the gate has seen
-  // both valids before the acceptance edge and the response itself until it clears.
+  // both valids before the acceptance edge and the response itself until it clears, and
+  // the rst_csr_n port opens it for every edge that samples the port low.
   always_ff @(posedge response_clk) begin
     if (!port_rst_csr_n) begin
       write_response <= 1'b0;

@@ -287,10 +287,13 @@ module srp_gating_checks (
     read_take = csr_arvalid & csr_arready;
     write_need = write_take | csr_in_force;
     read_need = read_take | csr_in_force;
-    csr_need = write_take | read_take | csr_in_force;
+    // The response flags sample the rst_csr_n port, so the gate passes every edge that
+    // samples it low, from K on, as well as the edges in force.
+    csr_need = write_take | read_take | csr_in_force | !rst_csr_n;
 
     // The enable is registered from the valids, the pending responses and the port reset,
-    // so an edge may pass only one or two clk_csr edges after one of them was seen.
+    // so an edge may pass only one or two clk_csr edges after one of them was seen, or
+    // one that samples the port reset low.
     active = csr_awvalid | csr_wvalid | csr_arvalid | csr_bvalid | csr_rvalid | csr_awready | csr_wready | csr_arready;
     csr_allowed = csr_need | (|csr_active_at[1:0]) | (|csr_reset_at[1:0]);
     csr_reset_at = {csr_reset_at[2:0], !rst_csr_n};
@@ -399,7 +402,7 @@ module srp_gating_checks (
         if (csr_in_force) csr_forced_edges++;
         judge_exact(WriteGate, write_need);
         judge_exact(ReadGate, read_need);
-        if (csr_need && !passed[CsrGate]) miss("clk_csr gate held an edge that takes a transfer or is in force");
+        if (csr_need && !passed[CsrGate]) miss("clk_csr gate held an edge that takes a transfer, samples rst_csr_n low or is in force");
         if (!csr_allowed && passed[CsrGate]) miss("clk_csr gate passed an edge with no transfer, response or reset near");
         if (csr_need) open_judged[CsrGate]++;
         if (!csr_allowed) closed_judged[CsrGate]++;

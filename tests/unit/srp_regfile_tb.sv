@@ -23,7 +23,7 @@ module srp_regfile_tb;
   logic response_open, write_open, read_open;
   logic response_clk, write_clk, read_clk;
   always_latch if (!clk_csr) begin
-    response_open = csr_clock_enable;
+    response_open = csr_clock_enable | ~rst_csr_n;
     write_open = write_accept | ~csr_rst_n;
     read_open = read_accept | ~csr_rst_n;
   end

@@ -407,9 +407,10 @@ Pipeline
 
 The pipeline runs from the tone-group address to the accumulator in ten
 cycles, which is the bound. Release 1.2 needed nine at 889 ps and kept the
-tenth in reserve. The 1.25 GHz grade uses it, because three lane stages did
-not fit 800 ps (see `Stage budget at 1.25 GHz`_). No stage holds both a
-carry-propagate add and a multiplier array.
+tenth in reserve. The 1.25 GHz grade uses it, because lane stages 6 and 8 did
+not fit 800 ps (see `Stage budget at 1.25 GHz`_): the add of the energy's two
+rows leaves cycle 8 and takes cycle 9, and the accumulator follows in cycle
+10. No stage holds both a carry-propagate add and a multiplier array.
 
 .. list-table:: Pipeline
    :header-rows: 1
@@ -447,12 +448,11 @@ carry-propagate add and a multiplier array.
      - I*I + Q*Q as two rows
      - squarer partial products, fifteen rows reduced to two (six levels)
    * - 9
-     - accumulator bits 15:0 with their carry, and bits 23:16 of the energy
-       rows added
-     - 16-bit add of three rows, 8-bit add
+     - the energy I*I + Q*Q
+     - 24-bit add of the two rows
    * - 10
-     - accumulator bits 31:16 and the saturation flag, one per lane
-     - 17-bit add, saturation and restart selection
+     - the 32-bit sum, one per lane
+     - one-cycle 32-bit saturating add, with the restart
 
 The SRAM delays come from the typical-only macro model and are estimates.
 
@@ -460,25 +460,16 @@ The rounding shift drops bits 5:0 of the sums, so cycle 6 keeps only their
 carry. It adds the low twelve bits of the two rows and registers bits 11:6
 with the carry out of bit 11, and cycle 7 adds bits 18:12 with that carry.
 
-The accumulator is split at bit 16, and its high half runs one cycle behind
-the low half. In cycle 9 the low half adds bits 15:0 of both energy rows, and
-its carry (0 to 2) goes on to cycle 10 together with bits 23:16 of the two
-rows added modulo 2^8. The rows sum to the energy modulo 2^24, so that byte
-is the high half's increment less the carry, modulo 2^8. The increment is at
-most 128, because the energy is below 2^23 and the low half below 2^16. The
-byte therefore lies between -2 and 128, and cycle 9 reads 254 and 255 as -2
-and -1. For example, an energy of 16 can arrive as the rows 0xFFFFF0 and
-0x000020. Their low halves give a carry of 1 and bits 15:0 of 0x0010, and
-their high bytes add to 0xFF. Read as -1, this cancels the carry, and the
-high half stays as it was.
+The two rows of cycle 8 sum to the energy modulo 2^24, and the energy is at
+most 2^23, so cycle 9 adds them in 24 bits. The accumulator in cycle 10 is a
+one-cycle 32-bit saturating add: each edge adds the energy to the sum, or to 0
+at a pass start, and a result above 2^32 - 1 loads 0xFFFFFFFF. Since the energy
+is below 2^24, bits 31:24 take only the carry out of bit 23, and the sum
+saturates when that carry meets a high byte of all ones. A saturated sum stays
+at 0xFFFFFFFF, since a later energy either carries again or is 0. A sum
+follows its last energy term by one cycle, which the lane's unit bench checks.
 
-A carry out of bit 31 sets a flag that holds the sum at 0xFFFFFFFF until the
-next pass starts. The flag is needed because a later energy of 0 would carry
-nothing and leave the sum below saturation. At a pass start, cycle 10 selects
-the increment alone after the add, so the first flag stays off the carry
-path.
-
-The stream combine in ``u_collect`` is split at bit 16 in the same way. It
+The stream combine in ``u_collect`` is split at bit 16. It
 adds the low halves of the two stream sums and registers their carry, and
 one cycle later it adds the high halves and saturates. The records take a
 pass's totals three edges after the lanes load their sums, against two in
@@ -518,7 +509,8 @@ tabulated by ``scripts/grade_table.py``), and aim for at least 60 ps of
 slack in every stage, which the routed design needs for its wire. The table
 gives the worst slack of each lane stage and of the stream combine, for the
 1.2 RTL and for the ten-cycle pipeline, each synthesized by ``make synth``
-with the 800 ps flow settings.
+with the 800 ps flow settings. Synthesis moves these figures by a few tens of
+ps from one RTL change to the next.
 
 .. list-table:: Worst logic-alone slack at SS, 800 ps, LVT (ps)
    :header-rows: 1
@@ -529,32 +521,36 @@ with the 800 ps flow settings.
      - Change
    * - 5
      - +166.1
-     - +191.5
+     - +193.3
      - none
    * - 6
      - -48.7, from ``stage5_real`` to ``stage6_real``
-     - +128.6
+     - +97.3
      - the 19-bit add keeps only its low twelve bits
    * - 7
      - +193.6
-     - +323.6
+     - +326.4
      - takes the high seven bits of the add, and the squarer moves to cycle 8
    * - 8
      - -132.4, from ``stage7_square`` to ``stage8_energy``
-     - +181.1
+     - +179.8
      - the squarer rows are reduced to two in one tree and not added
    * - 9
-     - -67.8, from ``sum[0]`` to ``sum[19]``
-     - +109.3
-     - the accumulator's low half
+     - -67.8, from ``sum[0]`` to ``sum[19]`` (the accumulator)
+     - +124.3
+     - the add of the energy's two rows
    * - 10
      - none
-     - +85.4
-     - the accumulator's high half and the saturation
+     - +114.0
+     - the accumulator, a one-cycle 32-bit saturating add as in 1.2
    * - stream combine
      - -30.1, from the lane sum to ``store_value``
-     - +90.6
+     - +88.6
      - split over two cycles
+
+The accumulator was stage 9 in 1.2, and 1.2's netlist, synthesized for
+889 ps, failed there by 67.8 ps. The one-cycle add synthesized with the 800 ps
+settings fits with 114.0 ps.
 
 Decision time
 =============

@@ -3,8 +3,9 @@
 // and adds I*I + Q*Q into a 32-bit saturating accumulator that restarts on the first
 // tone group of a pass. Products and squares are built as partial-product rows and
 // reduced in carry-save form, so that no stage holds both a multiplier array and a
-// carry-propagate add. The accumulator is split at bit 16, and its high half runs one
-// cycle behind. Register stages are named by their cycle after the SRAM address.
+// carry-propagate add. The energy's two rows are added in cycle 9, and the accumulator
+// is a one-cycle 32-bit saturating add in cycle 10. Register stages are named by their
+// cycle after the SRAM address.
 
 module srp_lane (
   input  logic        clk,
@@ -320,48 +321,33 @@ module srp_lane (
     stage8_last <= stage7_last;
   end
 
-  // Cycle 9: low half of the accumulator
-  // Bits 23:16 of the two rows, added modulo 2^8, give the high half's increment less the
-  // low carry. The increment is at most 128 and the carry at most 2, so 254 and 255 stand
-  // for -2 and -1 and are sign-extended.
-  logic [15:0] stage9_low;
-  logic [1:0]  stage9_carry;
-  logic [16:0] stage9_high;
+  // Cycle 9: energy
+  logic [23:0] stage9_energy;
   logic        stage9_first;
   logic        stage9_last;
-  logic [17:0] low_total;
-  logic [7:0]  high_energy;
-
-  assign low_total = 18'(stage8_first ? 16'd0 : stage9_low) + 18'(stage8_energy[0][15:0]) + 18'(stage8_energy[1][15:0]);
-  assign high_energy = stage8_energy[0][23:16] + stage8_energy[1][23:16];
 
   always_ff @(posedge clk) begin
-    stage9_low <= low_total[15:0];
-    stage9_carry <= low_total[17:16];
-    stage9_high <= {{9{&high_energy[7:1]}}, high_energy};
+    stage9_energy <= stage8_energy[0] + stage8_energy[1];
     stage9_first <= stage8_first;
     stage9_last <= stage8_last;
   end
 
-  // Cycle 10: high half and saturation
-  logic [16:0] high_restart;
-  logic [16:0] high_sum;
-  logic [16:0] high_total;
+  // Cycle 10: one-cycle 32-bit saturating accumulate
+  // The energy is below 2^24, so bits 31:24 take only the carry out of bit 23, and the sum
+  // saturates when that carry meets a high byte of all ones. The restart clears the sum
+  // before the add.
+  logic [31:0] base;
+  logic [24:0] low_total;
+  logic [7:0]  high_total;
   logic        clamp;
-  logic        saturated;
 
-  // The restart selects after the add, so that the first flag stays off the carry path.
-  assign high_restart = stage9_high + 17'(stage9_carry);
-  assign high_sum = {1'b0, sum[31:16]} + stage9_high + 17'(stage9_carry);
-  assign high_total = stage9_first ? high_restart : high_sum;
-
-  // A carry out of bit 31 saturates the sum, and the flag holds it there until the next
-  // pass starts, since a later energy of 0 would carry nothing.
-  assign clamp = high_total[16] | (saturated & ~stage9_first);
+  assign base = stage9_first ? 32'd0 : sum;
+  assign low_total = {1'b0, base[23:0]} + {1'b0, stage9_energy};
+  assign high_total = base[31:24] + 8'(low_total[24]);
+  assign clamp = low_total[24] & (&base[31:24]);
 
   always_ff @(posedge clk) begin
-    saturated <= clamp;
-    sum <= clamp ? '1 : {high_total[15:0], stage9_low};
+    sum <= clamp ? '1 : {high_total, low_total[23:0]};
   end
 
   always_ff @(posedge clk) begin

@@ -1,4 +1,5 @@
-// Unit testbench for srp_lane against a behavioural dot product, round and square.
+// Unit testbench for srp_lane against a behavioural dot product, round and square, and
+// of its accumulator as a one-cycle 32-bit saturating add.
 
 `timescale 1ns/1ps
 module srp_lane_tb;
@@ -69,6 +70,52 @@ module srp_lane_tb;
     cycle++;
   end
 
+  // One-cycle accumulate: in the cycle after each edge, sum is the sum before that edge, or 0
+  // on a pass's first term, plus the term that the energy register holds at that edge,
+  // saturated at 2^32 - 1. That term is the reference energy of the next element in order,
+  // and an empty stage holds 0, so the sum holds.
+  longint term_q[$];
+  bit first_q[$];
+  longint sum_expected;
+  bit sum_check = 0;
+  int terms_checked = 0;
+
+  always @(posedge clk) begin
+    sum_check = 0;
+    if (!rst_n) begin
+      term_q = {};
+      first_q = {};
+    end else begin
+      longint base;
+      longint term;
+      bit first_term;
+      term = 0;
+      first_term = 0;
+      if (dut.stage9_valid) begin
+        if (term_q.size() == 0) begin
+          $display("ERROR energy register valid with no element sent, cycle %0d", cycle); errors++;
+        end else begin
+          term = term_q.pop_front();
+          first_term = first_q.pop_front();
+          terms_checked++;
+        end
+      end
+      if (dut.stage9_energy !== term[23:0]) begin
+        $display("ERROR cycle %0d energy register %0d expected %0d", cycle, dut.stage9_energy, term); errors++;
+      end
+      base = first_term ? 0 : longint'(dut.sum);
+      sum_expected = base + term;
+      if (sum_expected > 64'hFFFF_FFFF) sum_expected = 64'hFFFF_FFFF;
+      sum_check = 1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (sum_check && sum !== sum_expected[31:0]) begin
+      $display("ERROR cycle %0d sum %0d, expected %0d one cycle after its term", cycle, sum, sum_expected); errors++;
+    end
+  end
+
   function automatic logic [63:0] random_word(int mode);
     logic [63:0] w;
     case (mode)
@@ -106,6 +153,8 @@ module srp_lane_tb;
     longint e;
     in_valid <= 1; in_first <= first; in_last <= last; in_row <= h; in_stream <= w;
     e = energy(h, w);
+    term_q.push_back(e);
+    first_q.push_back(first);
     if (first) acc = 0;
     acc = acc + e;
     if (acc > 64'hFFFF_FFFF) begin acc = 64'hFFFF_FFFF; end
@@ -157,8 +206,8 @@ module srp_lane_tb;
     send(1, 1, {8{8'h80}}, {8{8'h80}});
     repeat (12) next_cycle();
     if (expected_q.size() != 0) begin $display("ERROR %0d sums missing", expected_q.size()); errors++; end
-    $display("lane: %0d elements, %0d sums checked, %0d saturated sums, %0d saturated I/Q, %0d ties", elements, checked, saturations, saturated_parts, ties);
-    if (errors == 0 && saturations > 0 && saturated_parts > 0) $display("BENCH PASS"); else $display("BENCH FAIL");
+    $display("lane: %0d elements, %0d sums checked, %0d terms added one cycle after the energy register, %0d saturated sums, %0d saturated I/Q, %0d ties", elements, checked, terms_checked, saturations, saturated_parts, ties);
+    if (errors == 0 && saturations > 0 && saturated_parts > 0 && terms_checked > 0) $display("BENCH PASS"); else $display("BENCH FAIL");
     $finish;
   end
 endmodule

@@ -396,7 +396,8 @@ Candidate c runs from 0 to 3, so the records occupy 0x40 to 0x54, 0x60 to
      - first and last tone group of station k
    * - ``RESULT_c``
      - 5:0, 8
-     - power code and feasible bit of candidate c
+     - power code that the bisection reached, also when the feasible bit is 0,
+       and feasible bit of candidate c
    * - ``SIG_c``
      - 31:0
      - S of candidate c
@@ -423,7 +424,7 @@ write channels are independent.
   ``csr_bvalid`` is high from the cycle after T until the B handshake.
 * ``csr_arready`` comes from a flop in the same way. It is high for the one
   cycle after a ``clk_csr`` edge that sees ``csr_arvalid`` high with no read
-  response pending, and the read is taken at the next edge T.
+  response pending and the ready low, and the read is taken at the next edge T.
 * No handshake output depends combinationally on an input, because the
   800 ps budgets on both sides of the port leave no time for a gate.
 * ``csr_rdata`` is sampled at the AR acceptance edge T from the values in the
@@ -444,6 +445,8 @@ edge r.
   cycles that Resets names for each reset. It is low from the cycle after a through the
   cycle that ends at r, and high again in the cycle after r. Stream traffic
   never affects it.
+* The MAC holds ``trig_valid`` and ``trig_data`` steady from the cycle in which
+  ``trig_valid`` rises until the trigger is taken.
 * ``trig_data`` is sampled at a. The shadows of ``LIMIT1`` to ``LIMIT4``,
   ``THRESH`` and ``RANGE0`` to ``RANGE4`` take the values from the cycle before
   a, and the decision uses only them.
@@ -595,8 +598,10 @@ the logic that takes it is reset.
        offered from the cycle before m on is taken within the bound under
        Streams, the first at m+1.
      - The readies can rise in the cycle after M, so the first AXI4-Lite
-       transfer is taken at the ``clk_csr`` edge M+2. ``trig_ready`` is high
-       from the cycle after M+1, so the first trigger can be taken at M+2.
+       transfer is taken at the ``clk_csr`` edge M+2. A master that raises its
+       valids after M, as AXI requires, has its first transfer taken at M+4.
+       ``trig_ready`` is high from the cycle after M+1, so the first trigger
+       can be taken at M+2.
 
 For example, with ``rst_n`` sampled low at edges 10 to 25, a beat or trigger
 offered with its ready high in the cycle before edge 10 is taken at 10 and then

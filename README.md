@@ -219,7 +219,8 @@ sign-off and is needed to judge any result.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests (with `tests/test_grades.py`, which holds the two grades' design files and configurations equal except in the grade), unit benches, `signoff --only lock,design,bench,mutants`, the flow through global placement with its constraint and floorplan checks, and `signoff --early` at both grades on the placed database |
+| `make ci` | the test command: model tests (with `tests/test_grades.py`, which holds the two grades' design files and configurations equal except in the grade), unit benches with `make reset-start`, `signoff --only lock,design,bench,mutants`, the flow through global placement with its constraint and floorplan checks, and `signoff --early` at both grades on the placed database |
+| `make reset-start` | part of `make unit-test`: the whole RTL in Verilator from 64 random start states (every register, gate latch and SRAM word), each reset alone and both together at their minimum lengths, every handshake output checked from the cycle after k or K |
 | `make place` | synthesis, floorplan, grid, scan swap, global placement, chain stitching and detailed placement |
 | `make report-place` | placed timing at SS by clock |
 | `make check-floorplan` | floorplan and scan targets on a placed database |

@@ -307,6 +307,15 @@ this file.
      - 0
      - 0 (sign-off's windows)
      - 7,575
+   * - 2.0 sources with the reset and accumulator mends, clean ``make signoff`` (`record <2026-12-25-clean-run-2.0.rst>`__)
+     - 85c5184
+     - sign-off: PASS at 1.25 GHz and at 1.125 GHz, 29 passed each; 13 project checks pass; arc comparison against 1.2 fails
+     - +7.8 at 800 ps, +96.8 at 889 ps, worst of both clocks (sign-off)
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0 (sign-off's windows)
+     - 7,525
 
 Release 1.2 is recorded in ``2026-12-24-release-1.2.rst`` (the release bars
 and the idle split of the released database beside 1.1's), and
@@ -330,3 +339,7 @@ chains by clock branch and finds what the shift hold buffers serve, and
 in the clock tree stage; ``2026-12-25-checks-two-grades.rst`` runs the project
 checks at both grades on 1.2's database, and ``2026-12-25-flow-2.0.rst`` is
 the first implementation of 2.0 at 800 ps with both sign-off verdicts.
+``2026-12-25-clean-run-2.0.rst`` is the clean ``make signoff`` of the 2.0
+sources with the ``clk_csr`` gate and accumulator mends, which passes sign-off
+at both grades, with its pictures ``units-2.0.png``, ``clock-tree-2.0.png`` and
+``layout-2.0.png``.

@@ -8,12 +8,14 @@ candidate with its power code. It is a flat hard macro in ASAP7 at 1.125 GHz (88
 SRAMs and four projection lanes, placed three times on the chip. Release 2.0, in work, adds a
 1.25 GHz (800 ps) grade that signs off on the same layout.
 
-![placement by unit](runs/units-1.2.png)
+![placement by unit](runs/units-2.0.png)
 
-The picture is the placement of release 1.2 by unit, from its clean run (commit b9ecf66); its clock
+The picture is the placement by unit of the 2.0 sources, from the clean run of 85c5184; its clock
 tree, with the root and bank gates under the two clock pins, is in
-[runs/clock-tree-1.2.png](runs/clock-tree-1.2.png). The GDS picture of release 1.1 is
-[runs/layout.png](runs/layout.png).
+[runs/clock-tree-2.0.png](runs/clock-tree-2.0.png), and its GDS in
+[runs/layout-2.0.png](runs/layout-2.0.png). Release 1.2's placement and clock tree are in
+[runs/units-1.2.png](runs/units-1.2.png) and [runs/clock-tree-1.2.png](runs/clock-tree-1.2.png), and
+the GDS picture of release 1.1 is [runs/layout.png](runs/layout.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), chip integration is in
@@ -29,7 +31,7 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 | 1.0 | the block as first handed to the chip | clean run of 3cae1d9, reproduced by the clean runs of fdb0b72 and c608834 with the same figures | signed off |
 | 1.1 | 1.0 with the feasible mask in `res_data[21:18]` and `LAST`, and `ID` version 0x02, made as a functional ECO on the routed 1.0 database | clean run of c608834, with the same figures as the clean run of fdb0b72 | signed off |
 | 1.2 | a re-implementation of 1.1 for idle power, with 1.1's function, interface, pins, outline and mean clock arrivals | clean run of b9ecf66 ([runs/2026-12-24-clean-run-1.2.rst](runs/2026-12-24-clean-run-1.2.rst)); release commit 31fc75a | signed off |
-| 2.0 | the 1.25 GHz speed grade of 1.2, one database signed off at 1.25 GHz (`signoff/cloister_srp_1250.toml`) and at 1.125 GHz (`signoff/cloister_srp.toml`) | none yet; first implementation at 240dba7 ([runs/2026-12-25-flow-2.0.rst](runs/2026-12-25-flow-2.0.rst)) | in work: 1.125 GHz signs off, 1.25 GHz misses port skew by 0.2 ps |
+| 2.0 | the 1.25 GHz speed grade of 1.2, one database signed off at 1.25 GHz (`signoff/cloister_srp_1250.toml`) and at 1.125 GHz (`signoff/cloister_srp.toml`) | none released; clean run of 85c5184 ([runs/2026-12-25-clean-run-2.0.rst](runs/2026-12-25-clean-run-2.0.rst)) | in work: both grades sign off and the 13 project checks pass; the arc comparison against 1.2 fails |
 
 The repository holds no release tag, so each release is named by its commit. The figures of
 1.1 and 1.0, and the way to rebuild them from commit b4c6289, are in
@@ -42,41 +44,61 @@ not carry.
 
 ### Release 2.0 in work
 
-Release 2.0 is the 1.25 GHz grade. The RTL cuts the paths whose logic alone did not fit 800 ps at
-SS in LVT ([runs/2026-12-25-measure-1.2-at-800.rst](runs/2026-12-25-measure-1.2-at-800.rst)), the
-scan chains follow the clock branches, and the clock tree stage aims every branch at SS and FF
-together. One run of the flow at 800 ps exists, with the database of the flow inputs of commit
-240dba7; it is not a clean run, and no release has been made. Every figure below is from that
-run ([runs/2026-12-25-flow-2.0.rst](runs/2026-12-25-flow-2.0.rst)) unless it names another.
+Release 2.0 is the 1.25 GHz grade. It is not released. The RTL cuts the paths whose logic alone
+did not fit 800 ps at SS in LVT
+([runs/2026-12-25-measure-1.2-at-800.rst](runs/2026-12-25-measure-1.2-at-800.rst)). Each lane
+accumulator stays a one-cycle 32-bit saturating add, ten cycles after the SRAM address. The scan
+chains follow the clock branches, and the clock tree stage aims every branch at SS and FF together.
+The `rst_csr_n` port opens the `clk_csr` root gate, so `csr_bvalid` and `csr_rvalid` fall at K from
+any start state, as `make reset-start` checks from 64 random start states.
+
+One clean `make signoff NUM_CORES=12 SIGNOFF_JOBS=10` of 85c5184 ran in a fresh clone with an empty
+build folder, in one piece in 10,059 s. It exited with status 2, because the arc comparison
+against 1.2's models fails; every other verdict passes
+([runs/2026-12-25-clean-run-2.0.rst](runs/2026-12-25-clean-run-2.0.rst)). Every figure below is from
+that run unless it names another. CI (`.ci/run` in a fresh clone of dcd54af, which differs from
+85c5184 only in the README, with an empty HOME, at the lowest priority beside the run) passed in
+1,242 s, 5 of 5 steps. `signoff run --release` was not run.
 
 | target | figure | state |
 |---|---|---|
 | sign-off at 1.125 GHz (`signoff/cloister_srp.toml`) | SIGNOFF PASS, 29 passed | closed on this run |
-| sign-off at 1.25 GHz (`signoff/cloister_srp_1250.toml`) | SIGNOFF FAIL, 28 passed; port skew 40.2 ps against 40 ps at SS, 2 of 305 port registers (`g_snap[0].u_sram.wd_in`) | open |
-| setup at 1.25 GHz, SS / TT / FF | +11.1 / +106.3 / +150.3 ps, TNS 0 (shift +1,466.4 ps at SS) | closed on this run |
-| setup at 1.125 GHz, SS / TT / FF | +100.1 / +195.3 / +239.3 ps | closed on this run |
-| hold, both modes, SS / TT / FF | +28.8 / +21.0 / +9.4 ps | closed on this run |
-| idle standard-cell power at SS at 1.125 GHz, at most 1.779 mW | 1.4707 mW (1.2: 1.4034); 0.4732 mW at TT; 5.4% of full load at SS | closed on this run |
+| sign-off at 1.25 GHz (`signoff/cloister_srp_1250.toml`) | SIGNOFF PASS, 29 passed; port skew 31.6 ps against 40 ps at SS (`g_snap[0].u_sram.wd_in[49]`) | closed on this run |
+| setup at 1.25 GHz, SS / TT / FF | +7.8 / +104.0 / +147.0 ps, TNS 0 (shift +1,479.2 ps at SS) | closed on this run |
+| setup at 1.125 GHz, SS / TT / FF | +96.8 / +193.0 / +236.0 ps | closed on this run |
+| hold, both modes, SS / TT / FF | +32.7 / +21.1 / +9.0 ps | closed on this run |
+| accumulator | a one-cycle 32-bit saturating add in each lane; the lane unit bench checks that each sum follows its last energy term by one cycle | closed |
+| AXI4-Lite responses in `rst_csr_n` from any start state | `csr_bvalid` and `csr_rvalid` 0 from the cycle after K in 192 of 192 runs of `make reset-start`; the gating bench requires the `clk_csr` gate to pass K | closed |
+| idle standard-cell power at SS at 1.125 GHz, at most 1.779 mW | 1.6035 mW (1.2: 1.4034); 0.4814 mW at TT; 5.9% of full load at SS | closed on this run |
+| idle and full-load power at 1.25 GHz, SS / TT | idle 1.6330 / 0.5132 mW, full load 30.1453 / 35.2795 mW (5.4% at SS) | closed on this run |
+| registers clocked in idle | 48, all in the wake set (`make idle-census`) | closed on this run |
 | decision time, at most 2,860 cycles at four lanes | 2,673 cycles (1.2: 2,655) | closed |
-| Vt mix, SLVT at most 28%, RVT at least 35% | SLVT 8.7%, LVT 12.9%, RVT 78.3% of 55,319 cells | closed on this run |
-| IR drop at 1.25 GHz with the scaled SRAM power | VDD 2.28%, VSS 2.58% | closed on this run |
-| shift hold buffers | 4,516 at the tree stage (1.2: 5,121); most of the rest serve functional hold ([runs/2026-12-25-scan-order.rst](runs/2026-12-25-scan-order.rst)) | reported |
-| idle and full-load power at 1.25 GHz, SS / TT | idle 1.5020 / 0.5069 mW, full load 30.3064 / 35.6710 mW (5.0% at SS) | closed on this run |
-| views (`make views`) | hand-off with an SDC for each grade; model check passes at SS, TT and FF at 800 and 889 ps (worst optimistic 0.01 ps); LEF equal to 1.1's | closed on this run |
-| arcs against 1.2's models (`make arc-compare`) | FAIL: 2,291 arc edges worse by over 10 ps (largest `scan_out[9]` clock to output, +293.8 ps at SS, as chains now end away from their pins), 48 missing or new on `scan_in[4]` and `scan_in[6]`, whose chains swapped clocks when the crossing chain moved | open |
-| project checks at both grades (`make project-checks`) | 10 of 13 pass: scan shift (48 of 48 shifts), four-state, Vt mix, idle power at both grades, idle census (48 registers, all in the wake set), clock report at 1.125 GHz, leakage, SRAM power at both grades. Three fail: the clock report at 1.25 GHz (the port register above) and output slew at both grades (`scan_out[12]` 357.9 ps against 320 ps, a chain end far from its pin) | open |
-| TT leakage in standard cells, before and after recovery | 119.35 and 102.15 uW (1.2: 86.34 and 74.10 uW) | reported |
-| clean `make signoff`, `--release` on both, CI of the release | not run | open |
+| Vt mix, SLVT at most 28%, RVT at least 35% | SLVT 11.4%, LVT 12.8%, RVT 75.8% of 54,759 cells | closed on this run |
+| IR drop with the scaled SRAM power | VDD 2.26%, VSS 2.29% at 1.25 GHz; 2.04%, 2.06% at 1.125 GHz | closed on this run |
+| clocks, SS | `clk` insertion mean 279.1, max 311.7, skew 66.1 ps; `clk_csr` 297.0 / 301.7 / 7.7 ps; mean arrival 271.3 and 290.5 ps (1.1: 270.2 and 287.8) | closed on this run |
+| shift hold buffers | 4,373 at the tree stage (1.2: 5,121); most of the rest serve functional hold ([runs/2026-12-25-scan-order.rst](runs/2026-12-25-scan-order.rst)) | reported |
+| views (`make views`) | hand-off with an SDC for each grade; model check passes at SS, TT and FF at 800 and 889 ps; LEF equal to 1.1's | closed on this run |
+| arcs against 1.2's models (`make arc-compare`) | FAIL: 2,074 arc edges worse by over 10 ps (largest `scan_out[11]` clock to output, +220.5 ps at SS, as chains end away from their pins; `rst_csr_n` setup +145.8 ps at SS, from the `clk_csr` gate mend), 48 missing or new on `scan_in[4]` and `scan_in[6]`, whose chains swapped clocks when the crossing chain moved | open |
+| project checks at both grades (`make project-checks`) | 13 of 13 pass: scan shift (48 of 48 shifts), four-state, clock report at both grades, Vt mix, idle power at both grades, idle census, output slew at both grades (worst `cand_tready` 251.0 ps against 320 ps), leakage, SRAM power at both grades | closed on this run |
+| TT leakage in standard cells, before and after recovery | 141.32 and 114.42 uW (1.2: 86.34 and 74.10 uW) | reported |
+| `--release` on both configurations, the 2.0 arc table and integration notes, a release commit | not run | open |
 
-The port skew miss is one leaf of the snapshot data capture branch, 40.2 ps early at SS, 29.5 ps at
-TT and 24.4 ps at FF. A clock buffer at those registers in the closure ECO was tried on a copy and
-took the FF hold of their input paths to -2.2 ps after the reroute, so it was taken out again; the
-mend belongs in the clock tree stage, before hold repair. The choice for `u_read_gate`, which a
-port enables and which stands at the clock entry, is kept from 1.2: in the 1.2 database its clock
-arrives 64.7 ps after the edge and its registers' at 272.4 ps, through 8 delay buffers below it
-that together draw 29.4 uW at SS at 1.125 GHz when clocked. Standing below them would move its
-clock about 150 ps later and take about that much off the `csr_arvalid` setup arc, for about
-0.028 mW more idle power at SS (estimates from that database, not a run).
+The arc comparison fails on the scan ports, as it did on the first implementation: the chain order
+of 2.0 moved the crossing chain to another scan port and ends chains where their cut falls. Beside
+those, the `rst_csr_n` setup arc grows by 145.8 ps at SS (-12.6 to 133.3 ps), because the port now
+enables `u_csr_gate`, whose clock arrives at the clock entry. The port still meets its budget at
+both grades. The first implementation, of 240dba7's flow inputs, missed port skew at 1.25 GHz with
+40.2 ps on the same snapshot write-data bank
+([runs/2026-12-25-flow-2.0.rst](runs/2026-12-25-flow-2.0.rst)); this run's placement and tree leave
+it at 31.6 ps with no flow setting changed, so nothing in the flow holds it there. Idle power at SS
+rose by 0.133 mW over the first implementation, with SLVT at 11.4% of cells against 8.7%; the cause
+of the higher SLVT share was not looked for. No ECO or metal change was made on this layout. The
+choice for `u_read_gate`, which a port enables and which stands at the clock entry, is kept from
+1.2: in the 1.2 database its clock arrives 64.7 ps after the edge and its registers' at 272.4 ps,
+through 8 delay buffers below it that together draw 29.4 uW at SS at 1.125 GHz when clocked.
+Standing below them would move its clock about 150 ps later and take about that much off the
+`csr_arvalid` setup arc, for about 0.028 mW more idle power at SS (estimates from that database,
+not a run).
 
 ### Release 1.2 figures
 
@@ -99,7 +121,7 @@ limits with an empty build folder, ran in one piece in 9,675 s (161 minutes; the
 for part of it) with exit status 0: SIGNOFF PASS with 29 checks passed, the hand-off views written,
 the model check passed at SS, TT and FF, the LEF equal to 1.1's, and all 9 project checks passed
 ([runs/2026-12-24-clean-run-1.2.rst](runs/2026-12-24-clean-run-1.2.rst)). `runs/signoff.csv` at
-31fc75a holds its sign-off figures; on the main line it now holds those of the first 2.0 run. `signoff run --release` then passed on that database from a checkout of
+31fc75a holds its sign-off figures; on the main line it now holds those of the clean run of 85c5184. `signoff run --release` then passed on that database from a checkout of
 34a8285, which adds only records and documents (30 passed, 730 s;
 [runs/2026-12-24-release-1.2.rst](runs/2026-12-24-release-1.2.rst), with the idle split of the
 released database beside 1.1's). CI (`.ci/run` in a fresh clone of b9ecf66 with an empty HOME, at the lowest
@@ -136,6 +158,17 @@ priority beside the clean run) passed in 1,124 s, 5 of 5 steps.
 
 ## What was not checked, and known weaknesses
 
+- In the 2.0 sources the `rst_csr_n` port enables `u_csr_gate` at the clock entry, so the port's
+  setup arc is 145.8 ps larger at SS than 1.2's (133.3 ps against -12.6 ps), within its budget at both
+  grades. Clocking the two response flags from the free-running `clk_csr` would have kept the arc
+  and added two registers to the wake set; it was not built.
+- `make reset-start` builds the block with `LANES` at 4 only, and its start states are those of 64
+  Verilator seeds. On the RTL of df6760b, 12 of the 64 seeds reach the failing state.
+- Mutant survivor 96 of the default draw on the 2.0 sources (`round == CodeRound` held at 1 in the
+  load of `u_power.final_code`) is answered by reading the power unit, not by a run: the loads that
+  it adds are overwritten or repeat the same value before the code is read
+  ([runs/2026-12-25-clean-run-2.0.rst](runs/2026-12-25-clean-run-2.0.rst)). Sign-off did not prove
+  it equivalent.
 - 1.2 moves 2,328 of the models' 8,004 port arc edges by more than 10 ps against 1.1's (largest
   `csr_arvalid` input setup, +177.6 ps at SS, since a read acceptance now also enables
   `u_read_gate`, which gets its clock about 230 ps before the registers). All stay within the port

@@ -483,9 +483,11 @@ the first ``clk`` flop.
      - ``clk_csr`` (284), lock-up latch, ``clk`` (71)
      - 355
 
-The 16 chains hold 5,670 flops. The chains are stitched by location, so the
-index of the crossing chain can change from run to run, and the header line
-of each chain in the chain file names its domains. In the project's scan
+The 16 chains hold 5,670 flops. The crossing chain is always chain 4, so
+``scan_in[4]`` is timed on ``clk_csr`` and every other scan input on ``clk``
+(``SCAN_CROSSING_PORT`` in ``flow/config.mk``; ``make check-floorplan`` fails
+if it is on another port). The other chains are stitched by location, and the
+header line of each chain in the chain file names its domains. In the project's scan
 simulation on that run's netlist every chain shifted end to end, 48 of 48
 shifts with ``clk_csr`` at -50, 0 and +50 ps from ``clk``. The order of the flops in each
 chain is in ``cloister_srp_scan_chains.txt`` of the hand-off.

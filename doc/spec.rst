@@ -1422,7 +1422,10 @@ Test
 Full scan uses 16 chains, balanced so that the longest is at most 10% longer
 than the shortest. The ``clk_csr`` flops (about 280) are too few for a chain of
 their own, so they head one chain and hand over to ``clk`` flops through one
-lock-up latch. Every other chain stays within ``clk``. The scan ports stand in
+lock-up latch. Every other chain stays within ``clk``. The crossing chain is
+always on ``scan_in[4]`` and ``scan_out[4]``, as in release 1.2, because the chip
+times each scan input on the clock of its chain's first flop; the other chains
+take the other ports from north to south. The scan ports stand in
 the RTL with ``scan_out`` tied low. A project script swaps the flops to SDFH and
 stitches them after global placement, because the flow's scan replacement
 fails on ASAP7. Flops are grouped by the clock gate or port that clocks them,

@@ -60,6 +60,8 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.58
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_CHAINS = 16
+# Scan port of the chain that crosses from clk_csr to clk, fixed by release 1.2's timing models
+export SCAN_CROSSING_PORT = 4
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/supplies.tcl

@@ -130,7 +130,8 @@ if {[llength $register_part] > 0} {
 set sequence [concat $register_part [branch_sequence $core_branches $start]]
 
 # Chains of equal length
-# Chains are numbered from north to south by their centre, as their scan ports are on the east edge.
+# Chains are numbered from north to south by their centre, as their scan ports are on the east edge; the
+# crossing chain then moves to its own port (below).
 set chains {}
 set branch_changes 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -149,6 +150,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend chains [list $height $domain $members $head]
 }
 set chains [lsort -integer -index 0 -decreasing $chains]
+
+# Scan port of the crossing chain
+# The chip times each scan input on the clock of its chain's first flop, so the port that takes the
+# crossing chain, the one that starts on clk_csr, is part of the interface: release 1.2 put it on scan
+# port SCAN_CROSSING_PORT (4). It keeps that port wherever its centre falls, and the other chains take the
+# other ports from north to south.
+set crossing_port $::env(SCAN_CROSSING_PORT)
+if {![string is integer -strict $crossing_port] || $crossing_port < 0 || $crossing_port >= $chain_count} {
+    utl::error FLW 928 "SCAN_CROSSING_PORT $crossing_port is not a scan port from 0 to [expr {$chain_count - 1}]"
+}
+set crossing [lsearch -exact -not -index 3 $chains 0]
+if {$crossing < 0} {
+    utl::error FLW 929 "no chain crosses from clk_csr to clk"
+}
+set chains [linsert [lreplace $chains $crossing $crossing] $crossing_port [lindex $chains $crossing]]
+utl::info FLW 930 "The crossing chain, north to south chain $crossing, takes scan port $crossing_port"
 utl::info FLW 927 "[dict size $register_branches] clk_csr and [dict size $core_branches] clk branches,\
     $branch_changes scan hops between branches"
 

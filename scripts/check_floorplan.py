@@ -15,6 +15,8 @@ SEAM_MIN = 0.5
 SEAM_MAX = 2.0
 CHAINS = 16
 CHAIN_SPREAD = 0.10
+# The chain that crosses from clk_csr to clk: release 1.2's models time scan_in[4] on clk_csr
+CROSSING_CHAIN = 4
 # Any latch, and the kind that serves as the lock-up latch (DLL is transparent while CLK is low)
 LATCH = re.compile(r"(DLL|DHL)x\d+_ASAP7_75t_")
 LOCKUP = re.compile(r"DLLx\d+_ASAP7_75t_")
@@ -62,6 +64,7 @@ def check_settings(values):
         "MIN_ROUTING_LAYER": SIGNAL_LAYERS[0],
         "MAX_ROUTING_LAYER": SIGNAL_LAYERS[-1],
         "SCAN_CHAINS": str(CHAINS),
+        "SCAN_CROSSING_PORT": str(CROSSING_CHAIN),
     }
     for name, value in expected.items():
         if values.get(name) != value:
@@ -237,6 +240,7 @@ def check_chains(block):
     seen = set()
     lengths = []
     crossings = 0
+    crossing_ports = []
     for index in range(CHAINS):
         scan_in = block.findBTerm(f"scan_in[{index}]")
         if scan_in is None or scan_in.getNet() is None:
@@ -278,6 +282,7 @@ def check_chains(block):
         description = f"{length} flops on {' then '.join(map(str, order))}"
         if order == ["clk_csr", "clk"]:
             crossings += 1
+            crossing_ports.append(index)
             head = sum(1 for latch, _, domain, _ in stages if not latch and domain == "clk_csr")
             if found != [head]:
                 fail(f"chain {index} crosses from clk_csr to clk without exactly one lock-up latch at the crossing")
@@ -305,6 +310,8 @@ def check_chains(block):
         fail(f"{len(stray)} latches are outside the chains, such as {sorted(stray)[0]}")
     if crossings != 1:
         fail(f"{crossings} chains cross from clk_csr to clk, not exactly one")
+    elif crossing_ports != [CROSSING_CHAIN]:
+        fail(f"the crossing chain is on scan port {crossing_ports[0]}, not {CROSSING_CHAIN} as in release 1.2's models")
     if lengths and max(lengths) and 1 - min(lengths) / max(lengths) > CHAIN_SPREAD:
         fail(f"chain lengths run from {min(lengths)} to {max(lengths)}, more than {CHAIN_SPREAD:.0%} apart", "scan_balance")
     elif lengths:

@@ -6,3 +6,4 @@ export MACRO_ROWS_HALO_Y = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M9
 export SCAN_CHAINS = 8
+export SCAN_CROSSING_PORT = 6

@@ -140,6 +140,69 @@ dict for {net_name entries} $slow_clock_pins {
 }
 utl::info FLW 974 "$leaf_buffers leaf buffers for [dict size $slow_clock_pins] clock nets over 50 ps"
 
+# Signal pins near the slew limit
+# repair_design below finds a net over the limit on the extracted wires, but it sizes its buffers on
+# estimated wires, on which such a net passes, so it leaves the net as it is. A scan_en branch of 40 loads
+# that the router took 40 um on thin metal had 389 ps at its far loads against the kit's 320 ps, from
+# 103 ps at its driver. Input pins of standard cells whose extracted slew at the slow corner exceeds 300 ps
+# (the limit less 20 ps) are grouped as for the clock pins above, and each group gets a buffer halfway
+# between the driver and the group's centre, which splits the long wire and takes the group's pins off it.
+set slow_signal_pins {}
+foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max_rise]
+    if {$slew eq "" || max($slew, [get_property $pin slew_max_fall]) <= 300} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} continue
+    lassign [$iterm getAvgXY] found x y
+    dict lappend slow_signal_pins [[$iterm getNet] getName] [list $pin $x $y]
+    utl::info FLW 978 [format "%s has %.1f ps of slew at the slow corner" [get_full_name $pin] \
+        [expr {max($slew, [get_property $pin slew_max_fall])}]]
+}
+set signal_buffers 0
+dict for {net_name entries} $slow_signal_pins {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found driver_x driver_y
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        set bterm [lindex [$net getBTerms] 0]
+        if {$bterm eq ""} {
+            utl::error FLW 979 "net $net_name has no driver"
+        }
+        lassign [$bterm getFirstPinLocation] found driver_x driver_y
+    }
+    set groups {}
+    foreach entry $entries {
+        lassign $entry pin x y
+        set index 0
+        foreach group $groups {
+            lassign [lindex $group 0] first_pin first_x first_y
+            if {abs($x - $first_x) + abs($y - $first_y) <= 15000} break
+            incr index
+        }
+        if {$index < [llength $groups]} {
+            lset groups $index end+1 $entry
+        } else {
+            lappend groups [list $entry]
+        }
+    }
+    foreach group $groups {
+        set centre_x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+        set centre_y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+        set buffer_x [expr {($driver_x + $centre_x) / 2000.0}]
+        set buffer_y [expr {($driver_y + $centre_y) / 2000.0}]
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [lmap entry $group {lindex $entry 0}] \
+            -location [list $buffer_x $buffer_y] -buffer_name slew_eco -net_name slew_eco
+        incr signal_buffers
+    }
+}
+utl::info FLW 980 "$signal_buffers buffers for [dict size $slow_signal_pins] signal nets over 300 ps"
+
 # Slew and capacitance
 # Repair before routing saw estimated wires only. Here it sees the extracted ones, on which the long enable
 # nets of clock gates and SRAM write-data nets broke the slew limit.

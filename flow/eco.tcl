@@ -143,8 +143,8 @@ utl::info FLW 974 "$leaf_buffers leaf buffers for [dict size $slow_clock_pins] c
 # Signal pins near the slew limit
 # repair_design below finds a net over the limit on the extracted wires, but it sizes its buffers on
 # estimated wires, on which such a net passes, so it leaves the net as it is. A scan_en branch of 40 loads
-# that the router took 40 um on thin metal had 389 ps at its far loads against the kit's 320 ps, from
-# 103 ps at its driver. Input pins of standard cells whose extracted slew at the slow corner exceeds 300 ps
+# about 40 um from its driver had 389 ps at its far loads against the kit's 320 ps, from 103 ps at its
+# driver. Input pins of standard cells whose extracted slew at the slow corner exceeds 300 ps
 # (the limit less 20 ps) are grouped as for the clock pins above, and each group gets a buffer halfway
 # between the driver and the group's centre, which splits the long wire and takes the group's pins off it.
 set slow_signal_pins {}

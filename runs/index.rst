@@ -316,6 +316,24 @@ this file.
      - 0
      - 0 (sign-off's windows)
      - 7,525
+   * - 2.0 sources, crossing scan chain on port 4, clean ``make signoff`` (`record <2026-12-26-signoff-scan-port.rst>`__, run 1)
+     - 195c568
+     - sign-off: FAIL at both grades, electrical only (34 pins over the 320 ps slew limit, worst 389 ps); views, arc comparison and 13 project checks pass
+     - +11.0 at 800 ps, +100.0 at 889 ps, worst of both clocks (sign-off)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0 (sign-off's windows)
+     - 7,498
+   * - 2.0 sources with the ECO's slew pass, ``make signoff`` from run 1's routed stages (`record <2026-12-26-signoff-scan-port.rst>`__, run 2)
+     - 5f9a04c
+     - sign-off: PASS at 1.25 GHz and at 1.125 GHz, 29 passed each; views, arc comparison and 13 project checks pass
+     - +11.0 at 800 ps, +100.0 at 889 ps, worst of both clocks (sign-off)
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0 (sign-off's windows)
+     - 7,500
 
 Release 1.2 is recorded in ``2026-12-24-release-1.2.rst`` (the release bars
 and the idle split of the released database beside 1.1's), and
@@ -341,5 +359,8 @@ checks at both grades on 1.2's database, and ``2026-12-25-flow-2.0.rst`` is
 the first implementation of 2.0 at 800 ps with both sign-off verdicts.
 ``2026-12-25-clean-run-2.0.rst`` is the clean ``make signoff`` of the 2.0
 sources with the ``clk_csr`` gate and accumulator mends, which passes sign-off
-at both grades, with its pictures ``units-2.0.png``, ``clock-tree-2.0.png`` and
-``layout-2.0.png``.
+at both grades. ``2026-12-26-signoff-scan-port.rst`` keeps the crossing scan
+chain on port 4, so that the arc comparison against 1.2 passes, and adds a
+slew pass to the closure ECO after the clean run of that commit failed sign-off
+on data slew; the pictures ``units-2.0.png``, ``clock-tree-2.0.png`` and
+``layout-2.0.png`` are from its second run.

@@ -10,7 +10,7 @@ SRAMs and four projection lanes, placed three times on the chip. Release 2.0, in
 
 ![placement by unit](runs/units-2.0.png)
 
-The picture is the placement by unit of the 2.0 sources, from the clean run of 85c5184; its clock
+The picture is the placement by unit of the 2.0 sources, from the `make signoff` run of 5f9a04c; its clock
 tree, with the root and bank gates under the two clock pins, is in
 [runs/clock-tree-2.0.png](runs/clock-tree-2.0.png), and its GDS in
 [runs/layout-2.0.png](runs/layout-2.0.png). Release 1.2's placement and clock tree are in
@@ -31,7 +31,7 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 | 1.0 | the block as first handed to the chip | clean run of 3cae1d9, reproduced by the clean runs of fdb0b72 and c608834 with the same figures | signed off |
 | 1.1 | 1.0 with the feasible mask in `res_data[21:18]` and `LAST`, and `ID` version 0x02, made as a functional ECO on the routed 1.0 database | clean run of c608834, with the same figures as the clean run of fdb0b72 | signed off |
 | 1.2 | a re-implementation of 1.1 for idle power, with 1.1's function, interface, pins, outline and mean clock arrivals | clean run of b9ecf66 ([runs/2026-12-24-clean-run-1.2.rst](runs/2026-12-24-clean-run-1.2.rst)); release commit 31fc75a | signed off |
-| 2.0 | the 1.25 GHz speed grade of 1.2, one database signed off at 1.25 GHz (`signoff/cloister_srp_1250.toml`) and at 1.125 GHz (`signoff/cloister_srp.toml`) | none released; clean run of 85c5184 ([runs/2026-12-25-clean-run-2.0.rst](runs/2026-12-25-clean-run-2.0.rst)) | in work: both grades sign off and the 13 project checks pass; the arc comparison against 1.2 fails |
+| 2.0 | the 1.25 GHz speed grade of 1.2, one database signed off at 1.25 GHz (`signoff/cloister_srp_1250.toml`) and at 1.125 GHz (`signoff/cloister_srp.toml`) | none released; `make signoff` of 5f9a04c on the routed stages of the clean run of 195c568 ([runs/2026-12-26-signoff-scan-port.rst](runs/2026-12-26-signoff-scan-port.rst)) | in work: both grades sign off, the views and the arc comparison against 1.2 pass, and the 13 project checks pass; no clean run of 5f9a04c |
 
 The repository holds no release tag, so each release is named by its commit. The figures of
 1.1 and 1.0, and the way to rebuild them from commit b4c6289, are in
@@ -52,53 +52,68 @@ chains follow the clock branches, and the clock tree stage aims every branch at 
 The `rst_csr_n` port opens the `clk_csr` root gate, so `csr_bvalid` and `csr_rvalid` fall at K from
 any start state, as `make reset-start` checks from 64 random start states.
 
-One clean `make signoff NUM_CORES=12 SIGNOFF_JOBS=10` of 85c5184 ran in a fresh clone with an empty
-build folder, in one piece in 10,059 s. It exited with status 2, because the arc comparison
-against 1.2's models fails; every other verdict passes
-([runs/2026-12-25-clean-run-2.0.rst](runs/2026-12-25-clean-run-2.0.rst)). Every figure below is from
-that run unless it names another. CI (`.ci/run` in a fresh clone of dcd54af, which differs from
-85c5184 only in the README, with an empty HOME, at the lowest priority beside the run) passed in
-1,242 s, 5 of 5 steps. `signoff run --release` was not run.
+`make signoff` of 85c5184 exited with status 2, because the arc comparison against 1.2's models
+failed on 48 arcs of `scan_in[4]` and `scan_in[6]`
+([runs/2026-12-25-clean-run-2.0.rst](runs/2026-12-25-clean-run-2.0.rst)). The chain that starts on
+`clk_csr` had moved from scan port 4 to port 6, so those two inputs were timed on each other's
+clock. Since 195c568 the crossing chain keeps scan port 4, as in 1.2.
+
+* A clean `make signoff NUM_CORES=12 SIGNOFF_JOBS=10` of 195c568 ran in a fresh clone with an empty
+  build folder, in 13,613 s. The arc comparison, the views and the 13 project checks passed. It
+  still exited with status 2: sign-off's electrical group failed at both grades, with 34 pins over
+  the 320 ps slew limit, worst 389 ps, 33 of them on one `scan_en` branch whose loads lie about
+  40 um from its driver.
+* Since 5f9a04c the closure ECO buffers every net with a pin whose extracted slew exceeds 300 ps.
+* `make signoff NUM_CORES=12 SIGNOFF_JOBS=10` of 5f9a04c then exited with status 0 in 8,842 s: SIGNOFF PASS at both grades, and every view and project check passed
+  ([runs/2026-12-26-signoff-scan-port.rst](runs/2026-12-26-signoff-scan-port.rst)). Its build folder held a copy of that clean run's stages through routing, which make
+  kept because their inputs were unchanged, and it ran the ECO and every later step again.
+
+Every figure below is from that run unless it names another. No clean run of 5f9a04c from an
+empty folder was made. CI (`.ci/run` in a fresh clone of 195c568 with an empty HOME, at low
+priority beside the clean run) passed in 1,140 s, 5 of 5 steps. `signoff run --release` was not
+run.
 
 | target | figure | state |
 |---|---|---|
 | sign-off at 1.125 GHz (`signoff/cloister_srp.toml`) | SIGNOFF PASS, 29 passed | closed on this run |
-| sign-off at 1.25 GHz (`signoff/cloister_srp_1250.toml`) | SIGNOFF PASS, 29 passed; port skew 31.6 ps against 40 ps at SS (`g_snap[0].u_sram.wd_in[49]`) | closed on this run |
-| setup at 1.25 GHz, SS / TT / FF | +7.8 / +104.0 / +147.0 ps, TNS 0 (shift +1,479.2 ps at SS) | closed on this run |
-| setup at 1.125 GHz, SS / TT / FF | +96.8 / +193.0 / +236.0 ps | closed on this run |
-| hold, both modes, SS / TT / FF | +32.7 / +21.1 / +9.0 ps | closed on this run |
+| sign-off at 1.25 GHz (`signoff/cloister_srp_1250.toml`) | SIGNOFF PASS, 29 passed; port skew 25.1 ps against 40 ps at SS (`g_snap[0].u_sram.wd_in[41]`) | closed on this run |
+| setup at 1.25 GHz, SS / TT / FF | +11.0 / +114.7 / +157.2 ps, TNS 0 (shift +1,471.0 ps at SS) | closed on this run |
+| setup at 1.125 GHz, SS / TT / FF | +100.0 / +203.7 / +246.2 ps | closed on this run |
+| hold, both modes, SS / TT / FF | +13.2 / +13.6 / +7.7 ps | closed on this run |
+| data slew, limit 320 ps | 0 pins over at any corner (worst `place5801/A` 315.2 ps at SS); 12 ECO buffers on 7 nets | closed on this run |
 | accumulator | a one-cycle 32-bit saturating add in each lane; the lane unit bench checks that each sum follows its last energy term by one cycle | closed |
 | AXI4-Lite responses in `rst_csr_n` from any start state | `csr_bvalid` and `csr_rvalid` 0 from the cycle after K in 192 of 192 runs of `make reset-start`; the gating bench requires the `clk_csr` gate to pass K | closed |
-| idle standard-cell power at SS at 1.125 GHz, at most 1.779 mW | 1.6035 mW (1.2: 1.4034); 0.4814 mW at TT; 5.9% of full load at SS | closed on this run |
-| idle and full-load power at 1.25 GHz, SS / TT | idle 1.6330 / 0.5132 mW, full load 30.1453 / 35.2795 mW (5.4% at SS) | closed on this run |
+| idle standard-cell power at SS at 1.125 GHz, at most 1.779 mW | 1.6279 mW (1.2: 1.4034); 0.4908 mW at TT; 6.0% of full load at SS | closed on this run |
+| idle and full-load power at 1.25 GHz, SS / TT | idle 1.6581 / 0.5234 mW, full load 30.1880 / 35.2995 mW (5.5% at SS) | closed on this run |
 | registers clocked in idle | 48, all in the wake set (`make idle-census`) | closed on this run |
 | decision time, at most 2,860 cycles at four lanes | 2,673 cycles (1.2: 2,655) | closed |
-| Vt mix, SLVT at most 28%, RVT at least 35% | SLVT 11.4%, LVT 12.8%, RVT 75.8% of 54,759 cells | closed on this run |
-| IR drop with the scaled SRAM power | VDD 2.26%, VSS 2.29% at 1.25 GHz; 2.04%, 2.06% at 1.125 GHz | closed on this run |
-| clocks, SS | `clk` insertion mean 279.1, max 311.7, skew 66.1 ps; `clk_csr` 297.0 / 301.7 / 7.7 ps; mean arrival 271.3 and 290.5 ps (1.1: 270.2 and 287.8) | closed on this run |
-| shift hold buffers | 4,373 at the tree stage (1.2: 5,121); most of the rest serve functional hold ([runs/2026-12-25-scan-order.rst](runs/2026-12-25-scan-order.rst)) | reported |
+| Vt mix, SLVT at most 28%, RVT at least 35% | SLVT 11.8%, LVT 12.9%, RVT 75.3% of 54,385 cells | closed on this run |
+| IR drop with the scaled SRAM power | VDD 2.32%, VSS 2.34% at 1.25 GHz; 2.09%, 2.10% at 1.125 GHz | closed on this run |
+| clocks, SS | `clk` insertion mean 278.3, max 303.8, skew 59.5 ps; `clk_csr` 295.2 / 307.8 / 15.9 ps; mean arrival 270.6 and 288.8 ps (1.1: 270.2 and 287.8) | closed on this run |
+| shift hold buffers | 4,373 at the tree stage in the clean run of 85c5184 (1.2: 5,121); most of the rest serve functional hold ([runs/2026-12-25-scan-order.rst](runs/2026-12-25-scan-order.rst)); not counted on this run | reported |
+| scan ports | the crossing chain on `scan_in[4]` and `scan_out[4]` as in 1.2 (`make check-floorplan`, in CI); 48 of 48 chain shifts in the project's scan simulation | closed on this run |
 | views (`make views`) | hand-off with an SDC for each grade; model check passes at SS, TT and FF at 800 and 889 ps; LEF equal to 1.1's | closed on this run |
-| arcs against 1.2's models (`make arc-compare`) | FAIL: 2,074 arc edges worse by over 10 ps (largest `scan_out[11]` clock to output, +220.5 ps at SS, as chains end away from their pins; `rst_csr_n` setup +145.8 ps at SS, from the `clk_csr` gate mend), 48 missing or new on `scan_in[4]` and `scan_in[6]`, whose chains swapped clocks when the crossing chain moved | open |
-| project checks at both grades (`make project-checks`) | 13 of 13 pass: scan shift (48 of 48 shifts), four-state, clock report at both grades, Vt mix, idle power at both grades, idle census, output slew at both grades (worst `cand_tready` 251.0 ps against 320 ps), leakage, SRAM power at both grades | closed on this run |
-| TT leakage in standard cells, before and after recovery | 141.32 and 114.42 uW (1.2: 86.34 and 74.10 uW) | reported |
+| arcs against 1.2's models (`make arc-compare`) | PASS: 0 missing or new; 2,144 arc edges worse by over 10 ps, listed (largest `scan_out[11]` clock to output, +240.3 ps at SS, as chains end away from their pins; `rst_csr_n` setup +150.8 ps at SS, from the `clk_csr` gate mend) | closed on this run; the worse arcs are for the integration notes |
+| project checks at both grades (`make project-checks`) | 13 of 13 pass: scan shift (48 of 48 shifts), four-state (9 of 9), clock report at both grades, Vt mix, idle power at both grades, idle census, output slew at both grades (worst `scan_out[6]` 231.2 ps against 320 ps), leakage, SRAM power at both grades | closed on this run |
+| TT leakage in standard cells, before and after recovery | 140.98 and 116.16 uW (1.2: 86.34 and 74.10 uW) | reported |
 | `--release` on both configurations, the 2.0 arc table and integration notes, a release commit | not run | open |
 
-The arc comparison fails on the scan ports, as it did on the first implementation: the chain order
-of 2.0 moved the crossing chain to another scan port and ends chains where their cut falls. Beside
-those, the `rst_csr_n` setup arc grows by 145.8 ps at SS (-12.6 to 133.3 ps), because the port now
-enables `u_csr_gate`, whose clock arrives at the clock entry. The port still meets its budget at
-both grades. The first implementation, of 240dba7's flow inputs, missed port skew at 1.25 GHz with
-40.2 ps on the same snapshot write-data bank
-([runs/2026-12-25-flow-2.0.rst](runs/2026-12-25-flow-2.0.rst)); this run's placement and tree leave
-it at 31.6 ps with no flow setting changed, so nothing in the flow holds it there. Idle power at SS
-rose by 0.133 mW over the first implementation, with SLVT at 11.4% of cells against 8.7%; the cause
-of the higher SLVT share was not looked for. No ECO or metal change was made on this layout. The
-choice for `u_read_gate`, which a port enables and which stands at the clock entry, is kept from
-1.2: in the 1.2 database its clock arrives 64.7 ps after the edge and its registers' at 272.4 ps,
-through 8 delay buffers below it that together draw 29.4 uW at SS at 1.125 GHz when clocked.
-Standing below them would move its clock about 150 ps later and take about that much off the
-`csr_arvalid` setup arc, for about 0.028 mW more idle power at SS (estimates from that database,
-not a run).
+The arc comparison no longer fails, but 2,144 arc edges are worse than 1.2's by more than 10 ps,
+and a chip that timed against 1.2's models must time them again. The scan outputs are the largest,
+because chains end where their cut falls and not near their pins. The `rst_csr_n` setup arc grows
+by 150.8 ps at SS (-12.6 to 138.2 ps), because the port now enables `u_csr_gate`, whose clock
+arrives at the clock entry. The port still meets its budget at both grades. Port skew at 1.25 GHz
+is 25.1 ps here and was 40.2 ps in the first implementation
+([runs/2026-12-25-flow-2.0.rst](runs/2026-12-25-flow-2.0.rst)), with no flow setting made for it,
+so nothing in the flow holds it below 40 ps. Idle power at SS is higher than 1.2's, with SLVT at
+11.8% of cells; the cause of the higher SLVT share against the first implementation (8.7%) was not
+looked for. The closure ECO put 12 buffers on 7 nets of this layout for slew
+([runs/2026-12-26-signoff-scan-port.rst](runs/2026-12-26-signoff-scan-port.rst)). The choice for `u_read_gate`, which a port enables and which stands at the clock entry, is
+kept from 1.2: in the 1.2 database its clock arrives 64.7 ps after the edge and its registers' at
+272.4 ps, through 8 delay buffers below it that together draw 29.4 uW at SS at 1.125 GHz when
+clocked. Standing below them would move its clock about 150 ps later and take about that much off
+the `csr_arvalid` setup arc, for about 0.028 mW more idle power at SS (estimates from that
+database, not a run).
 
 ### Release 1.2 figures
 
@@ -121,7 +136,7 @@ limits with an empty build folder, ran in one piece in 9,675 s (161 minutes; the
 for part of it) with exit status 0: SIGNOFF PASS with 29 checks passed, the hand-off views written,
 the model check passed at SS, TT and FF, the LEF equal to 1.1's, and all 9 project checks passed
 ([runs/2026-12-24-clean-run-1.2.rst](runs/2026-12-24-clean-run-1.2.rst)). `runs/signoff.csv` at
-31fc75a holds its sign-off figures; on the main line it now holds those of the clean run of 85c5184. `signoff run --release` then passed on that database from a checkout of
+31fc75a holds its sign-off figures; on the main line it now holds those of the `make signoff` run of 5f9a04c. `signoff run --release` then passed on that database from a checkout of
 34a8285, which adds only records and documents (30 passed, 730 s;
 [runs/2026-12-24-release-1.2.rst](runs/2026-12-24-release-1.2.rst), with the idle split of the
 released database beside 1.1's). CI (`.ci/run` in a fresh clone of b9ecf66 with an empty HOME, at the lowest
@@ -159,9 +174,15 @@ priority beside the clean run) passed in 1,124 s, 5 of 5 steps.
 ## What was not checked, and known weaknesses
 
 - In the 2.0 sources the `rst_csr_n` port enables `u_csr_gate` at the clock entry, so the port's
-  setup arc is 145.8 ps larger at SS than 1.2's (133.3 ps against -12.6 ps), within its budget at both
+  setup arc is 150.8 ps larger at SS than 1.2's (138.2 ps against -12.6 ps), within its budget at both
   grades. Clocking the two response flags from the free-running `clk_csr` would have kept the arc
   and added two registers to the wake set; it was not built.
+- The closure ECO's slew pass lists standard-cell pins over a fixed 300 ps, the kit's 320 ps limit
+  less 20 ps. It leaves the SRAM inputs, whose Liberty limit is 227 ps, to `repair_design`, which
+  finds a net on the extracted wires but sizes its repair on estimated ones and so can leave a miss.
+  Sign-off found no pin over its limit on the run of 5f9a04c.
+- The run of 5f9a04c kept the clean run of 195c568's stages through routing; no clean run of
+  5f9a04c from an empty build folder was made.
 - `make reset-start` builds the block with `LANES` at 4 only, and its start states are those of 64
   Verilator seeds. On the RTL of df6760b, 12 of the 64 seeds reach the failing state.
 - Mutant survivor 96 of the default draw on the 2.0 sources (`round == CodeRound` held at 1 in the
